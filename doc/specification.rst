@@ -1,0 +1,392 @@
+==========================================
+Icicle-HRR hash-partitioned record router
+==========================================
+
+1. Overview
+===========
+
+Icicle-HRR sorts 128-bit records from eight ingress lanes to eight home
+engines. Each record carries a 64-bit key and a 64-bit payload. The key,
+XORed with a configured seed, is hashed with CRC-32C, and the top three bits
+of the CRC name the record's home engine. Records for one engine are buffered
+in that engine's SRAM bin and leave on its egress link in the order in which
+the allocator granted them. When a bin is full, later records for it are
+written through an AXI4 master into a ring in memory and read back in order.
+A register-ring node on a separate 100 MHz clock holds the seed, the ring
+bases and sizes, and per-bin counters.
+
+The block is built flat in ASAP7 at 943 ps (1.06 GHz) at the slow corner. It
+is delivered in two revisions of one netlist: revision A0 at 44% utilization
+and revision B0, 17 um shorter, at 48%.
+
+The ports, registers, ring flits and memory layout are defined in the
+interface specification (doc/interface.rst). This document gives the
+function, the pipeline, the clocks and resets, the floorplan and the budgets.
+
+2. Function
+===========
+
+2.1 Records and hashing
+-----------------------
+
+Lane n presents its record on bits [64n+63:64n] of ``ing_key`` and
+``ing_payload``. A record is accepted at a rising ``clk_core`` edge at which
+``ing_valid[n]`` and ``ing_ready[n]`` are both high.
+
+The hash is the standard CRC-32C (Castagnoli, reflected polynomial
+0x82F63B78, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) of the eight
+bytes of ``key ^ seed``. Byte 0 is bits [7:0] and is processed first, and
+each byte is processed from its least significant bit. The home engine is
+bits [31:29] of the final CRC value. The following vectors are used by the
+testbench.
+
+==========================  ============  ======
+``key ^ seed``              CRC-32C       home
+==========================  ============  ======
+0x0000000000000000          0x8C28B28A    4
+0x0000000000000001          0xC514CFAD    6
+0x0123456789ABCDEF          0x65B0D823    3
+0xFFFFFFFFFFFFFFFF          0x48674BC7    2
+==========================  ============  ======
+
+The CRC-32C of the ASCII string "123456789" is 0xE3069283, which checks the
+bit and byte order of any reference implementation.
+
+2.2 Allocation
+--------------
+
+A record that has been hashed waits in its lane's H register and requests
+one of nine outputs: bin b (its home), or the spill output. Each output
+grants at most one request per cycle. A lane holds its record in H until it
+is granted, so records of one lane never overtake each other.
+
+Each output keeps a round-robin pointer. The lane granted is the first
+requesting lane at or after the pointer, counting upwards modulo 8, and the
+pointer then moves to the lane after the granted one. The pointer resets to
+lane 0. The order between records that reach one output in the same cycle is
+therefore fixed by the pointer, and no other order between lanes is
+promised.
+
+The request of the record in H is decided from registered state of its home
+bin b, as follows.
+
+=====================================  =====================================
+State of bin b                         Request
+=====================================  =====================================
+``spill_count[b]`` = 0, not full       bin output b
+``spill_count[b]`` = 0, full           spill output, if a spill grant is
+                                       allowed, else none (the record waits)
+``spill_count[b]`` > 0                 spill output, if a spill grant is
+                                       allowed, else none (the record waits)
+=====================================  =====================================
+
+A spill grant for bin b is allowed only when all of these hold:
+
+1. ``spill_count[b]`` is below the ring capacity of bin b (``SIZE[b]`` x 8
+   records). A ring of size 0 therefore disables spill for its bin, and a
+   full bin then holds its lanes until a word is freed.
+2. Bin b has a free record slot in write staging (a write credit).
+3. Bin b is full, or fewer than two bins are in spill state. While two or
+   more bins spill, a record for a spilling bin that has free words waits in
+   H, so that refill can empty the ring and the bin leaves spill state.
+
+A record for a bin in spill state never enters the bin directly, even when
+the bin has free words, because it must follow the records in the ring.
+
+2.3 Bins
+--------
+
+Each bin is one 64 x 256 SRAM. A word holds one or two records. A record
+granted to bin b opens a new word, unless the previous cycle's grant to b
+opened a word that is still unpaired, in which case the two records share
+that word. A record that has no partner by the next cycle is written alone
+and uses a whole word. A bin therefore holds 64 to 128 records.
+
+Occupancy is counted in words. A word is in use from the grant that opens
+it (or the refill reservation that claims it) until it is read. Bin b is full
+when all 64 words are in use and no word opened by the previous cycle's grant
+is unpaired. A bin filled at one record per cycle takes exactly 128 records
+before it is full.
+
+A bin writes its SRAM on even cycles and reads it on odd cycles. The phase is
+counted from the end of core reset. A word is read only when the read-word
+register and the egress skid can take all of its records. The egress skid
+holds ``SKID_DEPTH`` records (3 as built, 1 to 3 allowed) and drives
+``egr_*`` from flops.
+
+2.4 Spill and refill
+--------------------
+
+``spill_count[b]`` counts the records granted to the spill output for bin b
+that have not yet been written back into bin b. Bin b is in spill state
+exactly while ``spill_count[b]`` is not 0. The state is set only by a spill
+grant and ends in the cycle in which the last refilled record is written
+into the bin, so every later grant to the bin follows that record.
+
+The spill writer pairs the records of each bin into 256-bit beats and keeps
+them in the write staging SRAM, eight words (sixteen record slots) for each
+bin. Each bin's ring in memory is a sequence of 16-byte record slots from a
+128-byte aligned base. The write position, acknowledged position and read
+position of each ring count record slots and wrap at the ring capacity.
+Write staging is indexed by the ring slot, so its sixteen slots per bin are
+the two 128-byte ring units that are being filled.
+
+A burst never leaves one 128-byte ring unit, so no burst crosses the ring
+end or a 4 KB boundary. The records of a unit are released for writing when
+the unit is filled, or when 16 cycles have passed without a new record for
+the bin. A released range is written by one INCR burst of one to four beats
+with AWID equal to the bin, and a beat whose other slot is not released is
+written with a 16-byte strobe. The remaining slots of a partly written unit
+are written later by a second burst. A write credit returns when the beat
+that holds the record is accepted on the W channel.
+
+A write response moves the bin's acknowledged position to the end of the
+burst. Refill reads only acknowledged slots, because AXI4 does not order a
+read after a write on another channel. A read burst stays inside one ring
+unit and covers the acknowledged slots from the read position, so a beat
+whose second slot is acknowledged later is read a second time for that slot
+alone. Before a read burst is issued, the refill reader reserves one bin word
+for each of its beats and one block of four words in the refill staging
+SRAM. The 64 staging words form 16 blocks shared by all bins, so up to 16
+read bursts are outstanding, which sustains one record per cycle at a read
+latency of about 120 cycles. Because each beat already owns a bin word,
+staged data can always drain, and a stalled engine cannot block another
+engine's refill.
+
+Refilled words are written into their bin through its write slot, one word
+every second cycle over all bins, so refill runs at one record per cycle.
+
+An error response (SLVERR or DECERR) is counted in the bin's error counter.
+The transfer is otherwise taken as complete, and read data with an error are
+delivered as received.
+
+2.5 Configuration
+-----------------
+
+Software writes the seed, ring bases and ring sizes in the ring node's
+working registers, then writes the COMMIT register. A commit copies the
+whole working set into a transfer bank and starts a transfer to clk_core.
+The bank is held stable until the transfer completes. A commit that arrives
+during a transfer is held pending and starts the next transfer when the
+current one ends.
+
+The core loads the set into its shadow registers when a transfer completes.
+The new seed applies to every record hashed from the next cycle on. A new
+base and size apply to bin b at the first cycle in which ``spill_count[b]``
+is 0, and in that cycle the bin's write, acknowledged and read positions are
+set to 0. Until then the bin keeps its previous ring.
+
+Per-bin counters (records granted to the bin or to spill, records granted to
+spill, AXI error responses) count in clk_core. They are copied as one
+snapshot into clk_ring registers through a free-running handshake, so a
+ring read never waits on the core. All counters of one snapshot belong to
+the same core cycle.
+
+3. Pipeline and latency
+=======================
+
+3.1 Stages
+----------
+
+Every stage is a register. The edge numbers below count rising ``clk_core``
+edges from the edge at which the record is accepted (edge 0).
+
+=======  ===========================================  ========  ===========
+Stage    Register                                     Edge      Region
+=======  ===========================================  ========  ===========
+I        ingress skid head                            0         west band
+H        home and record                              1         west band
+A        grant and granted record                     2         crossbar
+X        crossbar output                              3         at the bin
+P        partner wait, write word and address         4 or 5    at the bin
+W        SRAM write (even cycles)                     5 to 7    macro
+Rd       SRAM read (odd cycles)                       6 to 8    macro
+R        read word                                    7 to 9    at the bin
+E        egress skid head, ``egr_valid`` high         8 to 10   east band
+=======  ===========================================  ========  ===========
+
+Latency is counted from the accepting edge to the first edge after which the
+record is on ``egr_*`` with ``egr_valid`` high. With no contention and no
+spill it is at most 10 cycles, below the limit of 11. The worst case is the
+first record of a pair: it waits one cycle for its partner, then for a write
+slot. The latency table of section 3.2 is filled from the latency run of the
+testbench.
+
+3.2 Latency by case
+-------------------
+
+The table gives the latency of a record with no contention, no spill and an
+engine that is always ready.
+
+================================================  ==========
+Case                                              Bound
+================================================  ==========
+alone (no record for the bin in the next cycle)   10 cycles
+first of a pair                                   10 cycles
+second of a pair                                  10 cycles
+================================================  ==========
+
+The bound holds for either phase of the write slot. The testbench measures
+every case at both phases and reports the worst as ``FIGURE
+latency_cycles``.
+
+3.3 Throughput
+--------------
+
+When every cycle's records name eight different engines and every engine is
+ready, each lane is granted every cycle, each bin receives one record per
+cycle and pairs them, and 8 records per cycle leave the block. A bin needs
+the read-word register and its egress skid to hold at least five records to
+read one word every two cycles across the credit loop, which sets
+``SKID_DEPTH`` to 3.
+
+4. Clocks, modes and resets
+===========================
+
+4.1 Clocks and modes
+--------------------
+
+The block has two clocks with no phase relation. Both enter on the north
+edge.
+
+==========  ========  ========  ================================================
+Clock       func      shift     Contents
+==========  ========  ========  ================================================
+clk_core    943 ps    10 ns     lanes, allocator, crossbar, bins, egress, spill
+clk_ring    10 ns     10 ns     ring node, working registers, bank, mirrors
+==========  ========  ========  ================================================
+
+In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Every flop is a
+scan flop. There are 16 chains in clk_core, equal in length within one flop,
+and one chain in clk_ring. No chain crosses a clock domain, so no lockup
+latch is used. Every register group with an enable is clocked through an
+``hrr_clock_gate`` (an ICG cell whose test enable is ``scan_en``).
+
+4.2 Clock-domain crossings
+--------------------------
+
+Every crossing goes through a two-flop synchronizer (``hrr_sync``), or is
+data held stable by a synchronized handshake.
+
+================================  ===================  =====================
+Crossing                          Scheme               Data held by
+================================  ===================  =====================
+configuration bank to core        four-phase request   ring bank, until ack
+core request after its reset      synchronized level   core, until loaded
+counter snapshot to ring          four-phase request   core snapshot, until
+                                                       ack
+``ring_node_id``                  static strap         board
+``rst_core_n``, ``rst_ring_n``    reset synchronizer   none
+================================  ===================  =====================
+
+The core samples the bank in the cycle in which it first sees the request
+high, which is at most three ``clk_core`` cycles (2.8 ns) after the ring
+raises it, well inside the 10 ns for which the bank is held. The core never
+loads on a falling edge of the request, so the drop caused by a ring reset
+loads nothing.
+
+4.3 Resets
+----------
+
+Each reset is active low and asynchronous at its pin. It enters through a
+three-stage synchronizer in its own domain, and every flop uses synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset. The port
+handshake flops (``ing_ready``, ``egr_valid``, ``axi_*valid``,
+``axi_bready``, ``axi_rready``, ``ring_o_valid``) take their reset from the
+second stage and the logic behind them from the third. A port is therefore
+closed one cycle before, and opens one cycle after, the logic behind it.
+
+The table gives what each reset does.
+
+===================  ==========================================================
+Reset                Effect
+===================  ==========================================================
+``rst_core_n`` only  Every record, the spill state, the ring positions and the
+                     counters are cleared. AXI valid outputs fall within three
+                     ``clk_core`` cycles of the assertion, and ``axi_bready``
+                     and ``axi_rready`` are low. After the release the core
+                     requests the configuration, and ``ing_ready`` stays low
+                     until it has been loaded. The ring node keeps its
+                     registers and answers with the last committed bank.
+``rst_ring_n`` only  The working registers, the bank and the counter mirrors
+                     return to their defaults. Flits that arrive during the
+                     reset are dropped and ``ring_o_valid`` is low. The core
+                     keeps running on its last configuration. A transfer in
+                     progress is abandoned without a load.
+both                 Both of the above. After both are released the core loads
+                     the default set (seed 0, all ring sizes 0).
+===================  ==========================================================
+
+``rst_core_n`` is also the AXI reset of the master port. The interconnect
+must be reset with it, so no response to a transfer issued before the reset
+arrives after it.
+
+Each reset must be held low for at least 40 ns. That covers the three
+synchronizer stages of its own domain (3 x 10 ns for ``rst_ring_n``) and
+the two-stage synchronizer in the other domain that must see the handshake
+flops at their reset value (2 x 943 ps for ``rst_core_n`` seen from the
+core, 2 x 10 ns seen from the ring), with one cycle of margin. The two
+resets may be asserted and released in any order and at any phase.
+
+5. Floorplan
+============
+
+The core is sized from the cell area of the scan netlist (after the scan flop
+swap, before any buffering) plus the ten macros (33.25 x 46.8 um each), at
+44% utilization for revision A, with a width 1.4 times the height.
+Revision B keeps the width and origin and is 44/48 of revision A's height.
+
+The regions follow the data flow from west to east.
+
+=====================  ==================  ==================================
+Region                 x (share of width)  Contents
+=====================  ==================  ==================================
+West band              0 to 0.08           8 lanes, lane 0 south
+Crossbar               0.08 to 0.37        allocator, A registers, crossbar
+South of the crossbar  0.08 to 0.37        spill engine, two staging SRAMs
+Bin array              0.37 to 0.94        8 bin SRAMs in two rows
+East band              0.94 to 1.0         8 egress skids, engine 0 south
+North west             north edge          ring node, clock and reset entry
+=====================  ==================  ==================================
+
+A thermal and process monitor sits at the crossbar's expected hot spot. It
+takes a 15 x 15 um placement blockage with routing blockages on M1 to M5,
+centred at one third of the die width and at half of revision A's height, in
+chip coordinates, in both revisions.
+
+Ingress pins are on the west edge, egress on the east, AXI4 on the south, and
+the ring, clocks, resets and scan on the north. West, east and south pins
+lie below revision B's height and keep their coordinates in revision B.
+North pins move down with the edge in the same order.
+
+6. Budgets
+==========
+
+6.1 Timing
+----------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+derates on cells and nets and 10% on the SRAMs, which have only a typical
+view. The uncertainty is 30 ps for setup and 8 ps for hold.
+
+=========================  =================================  ===========
+Path                       Derivation                         Budget
+=========================  =================================  ===========
+ingress pin to I register  943 - 500 - 30 - setup              about 380 ps
+E register to egress pin   943 - 420 - 30                      about 490 ps
+AXI4 pin to register       943 - 380 - 30 - setup              about 500 ps
+SRAM clock to R register   943 - 240 - 30 - setup              about 640 ps
+H to A (allocation)        943 - 30 - setup                    one cycle
+ring pin to register       10000 - 4000 - 30                   about 6 ns
+=========================  =================================  ===========
+
+6.2 Power grid
+--------------
+
+Rails on M1 and M2 follow the rows. Straps on M5 (vertical) and M6
+(horizontal) carry current to the rails and over the macros, whose M4 supply
+pins connect to M5. The mesh on M8 (horizontal) and M9 (vertical) carries the
+block's supply pins. M7 holds only the vias between M6 and M8. Signal
+routing uses M1 to M7. The static drop must stay within 3% of the supply on
+each of VDD and VSS at the workload's power, with each SRAM counted as
+6 mW.
