@@ -26,11 +26,23 @@
   "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
   "bench": {
     "top": "hrr_tb",
-    "files": ["sim/fakeram7_64x256.sv", "tb/hrr_tb.sv"],
+    "files": ["sim/fakeram7_64x256.sv", "tb/hrr_ref_pkg.sv", "tb/hrr_axi_mem.sv", "tb/hrr_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hotkey",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=ring",
+      "+test=fill",
+      "+test=multispill",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/hrr_ref_pkg.sv",

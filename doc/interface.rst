@@ -44,16 +44,18 @@ Port                Dir    Bits   Function
 ``ing_payload``     in     512    payloads, 64 bits per lane
 ==================  =====  =====  ==========================================
 
-``ing_ready`` is low while the core is in reset and until the configuration
-has been loaded after the core reset.
+``ing_ready`` is low while the core is in reset (from the second stage of its
+reset synchronizer until one cycle after the third) and until the
+configuration has been loaded after the core reset.
 
 1.3 Egress (east, clk_core)
 ---------------------------
 
 Engine n uses bit n of ``egr_valid`` and ``egr_ready`` and bits
 [64n+63:64n] of ``egr_key`` and ``egr_payload``. All outputs come directly
-from flops. ``egr_ready`` is sampled into a flop, and the engine may change
-it in any cycle.
+from flops. The engine may change ``egr_ready`` in any cycle. A record
+leaves at every edge at which ``egr_valid`` and ``egr_ready`` are both high,
+and the next record of the engine, if any, is on the port after that edge.
 
 ==================  =====  =====  ==========================================
 Port                Dir    Bits   Function
@@ -103,8 +105,9 @@ Port                Dir    Bits   Function
 ``axi_rready``      out    1
 ==================  =====  =====  ==========================================
 
-The master never issues a write burst before the bursts ahead of it on AW
-have sent their W beats in full. W beats follow the AW order. Responses of
+W beats follow the AW order, and the address of a burst may be issued
+before the W beats of earlier bursts have been sent. Up to 16 write bursts
+are outstanding over all IDs. Responses of
 one ID must return in order, as AXI4 requires. Responses of different IDs may
 return in any order, and the master accepts B and R beats of any ID in any
 cycle in which ``axi_bready`` or ``axi_rready`` is high. ``axi_bready`` is
@@ -189,14 +192,16 @@ A write to a read-only register sets ``error`` and has no effect, except
 that any write to ``COMMIT`` commits.
 
 The counters wrap at 2^32. ``STATUS[b]`` is 1 while ``AXIERR[b]`` is not 0,
-so it is sticky until a core reset clears the counter. Counter values are a
-snapshot that is at most 8 ``clk_ring`` cycles old. The reset values of the
-counter registers are those of the mirror after a ring reset; they show the
-core's counts again after the next snapshot.
+so it is sticky until a core reset clears the counter. Counter registers
+read a snapshot of the core's counters. A ring reset clears the snapshot,
+and the core's counts show again after the next one.
 
-``COMMIT`` reads bit 0 high from the commit until the core has loaded the
-set and the handshake has returned to idle, and bit 1 high while a commit
-waits behind a transfer in progress.
+``COMMIT`` reads bit 0 high from the ring cycle after the commit until the
+core has loaded the set and the handshake has returned to idle, and bit 1
+high while a commit waits behind a transfer in progress. Both read 0 within
+30 ``clk_ring`` cycles of the last commit. Counter snapshots are at most
+8 ``clk_ring`` cycles old, and ``AXIERR`` at most 9 because of its counting
+pipeline.
 
 4. Memory layout of a ring
 ==========================
@@ -281,7 +286,14 @@ From the crossbar's spill output: ``spill_valid``, ``spill_bin[2:0]`` and
 spill grant holds a write credit. It returns credits with
 ``credit_valid``, ``credit_bin[2:0]`` and ``credit_count[1:0]`` (1 or 2) when
 a W beat is accepted. It exports each bin's acknowledged position
-``ack_pos[b]`` to the refill reader, and ``ev_axi_err`` pulses for B errors.
+``ack_pos[b]``, with a lap bit ``ack_lap[b]`` that toggles when the position
+wraps, to the refill reader, and ``ev_axi_err`` pulses for B errors. Without
+the lap bit a ring that is exactly full would look empty. ``apply[b]`` never
+comes in a cycle with a spill record for bin b.
+
+Write staging is addressed by bin, unit parity and beat. The unit parity is
+the low bit of the ring unit, XORed with the lap bit when the ring size is
+odd, so that the units on either side of the wrap never share words.
 
 6.3 Refill reader
 -----------------

@@ -91,7 +91,10 @@ A spill grant for bin b is allowed only when all of these hold:
    H, so that refill can empty the ring and the bin leaves spill state.
 
 A record for a bin in spill state never enters the bin directly, even when
-the bin has free words, because it must follow the records in the ring.
+the bin has free words, because it must follow the records in the ring. A
+single spilling bin whose records keep arriving at the spill rate can stay in
+spill state for as long as they arrive. Its engine is then served at one
+record per cycle through memory, which is the engine's full rate.
 
 2.3 Bins
 --------
@@ -106,7 +109,9 @@ Occupancy is counted in words. A word is in use from the grant that opens
 it (or the refill reservation that claims it) until it is read. Bin b is full
 when all 64 words are in use and no word opened by the previous cycle's grant
 is unpaired. A bin filled at one record per cycle takes exactly 128 records
-before it is full.
+before it is full. With its engine stalled, a bin with ``SKID_DEPTH`` = 3
+also moves two words (four records) into the read-word register and the
+egress skid, so it takes exactly 132 records before the first spill grant.
 
 A bin writes its SRAM on even cycles and reads it on odd cycles. The phase is
 counted from the end of core reset. A word is read only when the read-word
@@ -149,15 +154,16 @@ alone. Before a read burst is issued, the refill reader reserves one bin word
 for each of its beats and one block of four words in the refill staging
 SRAM. The 64 staging words form 16 blocks shared by all bins, so up to 16
 read bursts are outstanding, which sustains one record per cycle at a read
-latency of about 120 cycles. Because each beat already owns a bin word,
+latency of about 110 cycles. Because each beat already owns a bin word,
 staged data can always drain, and a stalled engine cannot block another
 engine's refill.
 
 Refilled words are written into their bin through its write slot, one word
 every second cycle over all bins, so refill runs at one record per cycle.
 
-An error response (SLVERR or DECERR) is counted in the bin's error counter.
-The transfer is otherwise taken as complete, and read data with an error are
+An error response (SLVERR or DECERR) is counted in the bin's error counter,
+once for each B response and once for each R beat that carries it. The
+transfer is otherwise taken as complete, and read data with an error are
 delivered as received.
 
 2.5 Configuration
@@ -171,7 +177,9 @@ during a transfer is held pending and starts the next transfer when the
 current one ends.
 
 The core loads the set into its shadow registers when a transfer completes.
-The new seed applies to every record hashed from the next cycle on. A new
+The new seed applies to every record hashed from the next cycle on. A record
+accepted between the commit and the cycle in which ``COMMIT`` reads idle
+may be hashed with either seed. A new
 base and size apply to bin b at the first cycle in which ``spill_count[b]``
 is 0, and in that cycle the bin's write, acknowledged and read positions are
 set to 0. Until then the bin keeps its previous ring.
@@ -198,35 +206,39 @@ I        ingress skid head                            0         west band
 H        home and record                              1         west band
 A        grant and granted record                     2         crossbar
 X        crossbar output                              3         at the bin
-P        partner wait, write word and address         4 or 5    at the bin
-W        SRAM write (even cycles)                     5 to 7    macro
-Rd       SRAM read (odd cycles)                       6 to 8    macro
-R        read word                                    7 to 9    at the bin
-E        egress skid head, ``egr_valid`` high         8 to 10   east band
+P        partner wait, write word and address         4         at the bin
+W        SRAM write (even cycles)                     5 or 6    macro
+Rd       SRAM read (odd cycles)                       6 or 7    macro
+R        read word                                    7 or 8    at the bin
+E        egress skid head, ``egr_valid`` high         8 or 9    east band
 =======  ===========================================  ========  ===========
 
 Latency is counted from the accepting edge to the first edge after which the
 record is on ``egr_*`` with ``egr_valid`` high. With no contention and no
-spill it is at most 10 cycles, below the limit of 11. The worst case is the
-first record of a pair: it waits one cycle for its partner, then for a write
-slot. The latency table of section 3.2 is filled from the latency run of the
-testbench.
+spill it is at most 9 cycles, below the limit of 11. A record waits at most
+one cycle for a write slot, and a pair is written when its second record
+arrives.
 
 3.2 Latency by case
 -------------------
 
-The table gives the latency of a record with no contention, no spill and an
-engine that is always ready.
+The table gives the latency in cycles of a record with no contention, no
+spill and an engine that is always ready, with ``SKID_DEPTH`` = 3. The
+stages load at these edges: H 1, A 2, X 3, P 4, W 5 or 6, Rd W + 1,
+R W + 2 and E W + 3. "Write slot at edge 5" means that edge 5 is an even
+cycle of the bin.
 
-================================================  ==========
-Case                                              Bound
-================================================  ==========
-alone (no record for the bin in the next cycle)   10 cycles
-first of a pair                                   10 cycles
-second of a pair                                  10 cycles
-================================================  ==========
+================================================  =============  ============
+Case                                              Write slot at  Read slot at
+                                                  edge 5         edge 5
+================================================  =============  ============
+alone (no record for the bin in the next cycle)   8              9
+first of a pair                                   8              9
+second of a pair                                  9              8
+================================================  =============  ============
 
-The bound holds for either phase of the write slot. The testbench measures
+The worst case is 9 cycles, two below the limit of 11. The spare stages may
+be spent on wire stages if placed timing needs them. The testbench measures
 every case at both phases and reports the worst as ``FIGURE
 latency_cycles``.
 
@@ -307,10 +319,17 @@ Reset                Effect
                      and ``axi_rready`` are low. After the release the core
                      requests the configuration, and ``ing_ready`` stays low
                      until it has been loaded. The ring node keeps its
-                     registers and answers with the last committed bank.
+                     registers and answers with the last committed bank. If
+                     a transfer was under way at the reset, its request is
+                     answered at once, and ``ing_ready`` can rise about 8
+                     cycles after the release.
 ``rst_ring_n`` only  The working registers, the bank and the counter mirrors
-                     return to their defaults. Flits that arrive during the
-                     reset are dropped and ``ring_o_valid`` is low. The core
+                     return to their defaults. Flits that arrive from the
+                     third ``clk_ring`` edge after the assertion until the
+                     third edge after the release are dropped, and
+                     ``ring_o_valid`` is low then. A flit within two edges of
+                     either transition is either dropped or handled
+                     correctly. The core
                      keeps running on its last configuration. A transfer in
                      progress is abandoned without a load.
 both                 Both of the above. After both are released the core loads

@@ -1,0 +1,877 @@
+// ============================================================================
+// hrr_spill_wr.sv
+// Spill writer: write combining, AW, W and B channels
+// ============================================================================
+
+module hrr_spill_wr (
+  input  logic              clk,
+  input  logic              rst_port,
+  input  logic              rst_logic,
+  input  logic              scan_en,
+
+  // spill records from the crossbar
+  input  logic              spill_valid,
+  input  logic [2:0]        spill_bin,
+  input  logic [127:0]      spill_record,
+
+  // write credits to the allocator
+  output logic              credit_valid,
+  output logic [2:0]        credit_bin,
+  output logic [1:0]        credit_count,
+
+  // active rings
+  input  logic [7:0][40:0]  act_base,
+  input  logic [7:0][11:0]  act_size,
+  input  logic [7:0]        apply,
+
+  // acknowledged positions to the reader
+  output logic [7:0][14:0]  ack_pos,
+  output logic [7:0]        ack_lap,
+
+  output logic [7:0]        ev_axi_err,
+
+  // AXI4 write address
+  output logic [3:0]        axi_awid,
+  output logic [47:0]       axi_awaddr,
+  output logic [7:0]        axi_awlen,
+  output logic              axi_awvalid,
+  input  logic              axi_awready,
+
+  // AXI4 write data
+  output logic [255:0]      axi_wdata,
+  output logic [31:0]       axi_wstrb,
+  output logic              axi_wlast,
+  output logic              axi_wvalid,
+  input  logic              axi_wready,
+
+  // AXI4 write response
+  input  logic [3:0]        axi_bid,
+  input  logic [1:0]        axi_bresp,
+  input  logic              axi_bvalid,
+  output logic              axi_bready
+);
+
+  // Positions count 16-byte slots and wrap at the ring capacity (size x 8).
+  // Each position carries a lap bit that toggles at the wrap, which tells a
+  // full ring from an empty one.
+
+  // ==========================================================================
+  // Round-robin pick
+  // ==========================================================================
+
+  function automatic logic [2:0] lowest(input logic [7:0] request);
+    lowest = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (request[i]) begin
+        lowest = 3'(i);
+      end
+    end
+  endfunction
+
+  // first request at or after the pointer
+  function automatic logic [2:0] pick_next(input logic [7:0] request,
+                                           input logic [2:0] pointer);
+    logic [7:0] upper;
+    upper = request & (8'hFF << pointer);
+    pick_next = |upper ? lowest(upper) : lowest(request);
+  endfunction
+
+  // ==========================================================================
+  // Per-bin state
+  // ==========================================================================
+
+  logic [7:0][14:0]  write_pos;
+  logic [7:0]        write_lap;
+  logic [7:0][2:0]   write_word;
+  logic [7:0]        write_odd;
+  logic [7:0][14:0]  release_pos;
+  logic [7:0]        release_lap;
+  logic [7:0][14:0]  sent_pos;
+  logic [7:0]        sent_lap;
+  logic [7:0][127:0] pair_record;
+  logic [7:0]        unreleased;
+  logic [7:0]        lone_pending;
+  logic [7:0][3:0]   idle_count;
+  logic [7:0]        outstanding;
+  logic [7:0][3:0]   burst_head;
+  logic [7:0][3:0]   burst_tail;
+
+  // per burst awaiting a response
+  logic [15:0]       free_burst;
+  logic [15:0][3:0]  next_burst;
+  logic [15:0][2:0]  burst_length;
+  logic [7:0][4:0]   unread;
+  logic [7:0][4:0]   unread_step;
+
+  // issue stage
+  logic        issue_valid;
+  logic [2:0]  issue_bin;
+  logic [3:0]  issue_entry;
+  logic [40:0] issue_address;
+  logic [1:0]  issue_first;
+  logic [1:0]  issue_last;
+  logic        issue_first_odd;
+  logic        issue_end_odd;
+  logic        issue_parity;
+  logic [2:0]  issue_length;
+  logic [14:0] issue_next_pos;
+  logic        issue_next_lap;
+  logic        issue_fire;
+  logic        issue_clk;
+
+  // ==========================================================================
+  // Record intake
+  // ==========================================================================
+
+  logic [7:0]  record_hit;
+  logic [14:0] record_pos;
+  logic        record_lap;
+  logic [11:0] record_size;
+  logic        record_odd;
+  logic        record_unit_end;
+  logic [14:0] next_write_pos;
+  logic        next_write_lap;
+
+  always_comb begin
+    record_hit  = '0;
+    record_hit[spill_bin] = spill_valid;
+    record_pos  = write_pos[spill_bin];
+    record_lap  = write_lap[spill_bin];
+    record_size = act_size[spill_bin];
+  end
+
+  assign record_odd      = record_pos[0];
+  assign record_unit_end = record_pos[2:0] == 3'd7;
+
+  always_comb begin
+    next_write_pos = record_pos + 15'd1;
+    next_write_lap = record_lap;
+    if (record_unit_end && record_pos[14:3] + 12'd1 == record_size) begin
+      next_write_pos = '0;
+      next_write_lap = ~record_lap;
+    end
+  end
+
+  // ==========================================================================
+  // Idle timer and release
+  // ==========================================================================
+
+  logic [7:0] timer_expired;
+  logic [7:0] release_now;
+  logic [7:0] lone_write_bin;
+  logic [7:0] lone_ready;
+  logic       pair_write;
+  logic       lone_write;
+  logic [2:0] lone_bin;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      timer_expired[b] = unreleased[b] && !lone_pending[b] && idle_count[b] == 4'd15
+                         && !record_hit[b] && !apply[b];
+    end
+  end
+
+  // staging write priority
+  assign pair_write = spill_valid && record_odd;
+
+  // A lone write rewrites the whole word. It waits while that word still
+  // holds an unread upper slot from 16 positions back, which the 16 credits
+  // of a bin allow.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      lone_ready[b] = lone_pending[b] && unread[b] != 5'd16;
+    end
+  end
+
+  always_comb begin
+    lone_bin = '0;
+    for (int b = 7; b >= 0; b--) begin
+      if (lone_ready[b]) begin
+        lone_bin = 3'(b);
+      end
+    end
+  end
+
+  assign lone_write = !pair_write && |lone_ready;
+
+  always_comb begin
+    lone_write_bin = '0;
+    lone_write_bin[lone_bin] = lone_write;
+  end
+
+  // A record that ends its unit releases it. An expired timer releases at
+  // once when the last record is paired, otherwise after the lone write.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      release_now[b] = (record_hit[b] && record_unit_end)
+                       || (timer_expired[b] && !write_odd[b])
+                       || lone_write_bin[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (rst_logic || apply[b]) begin
+        unreleased[b]   <= 1'b0;
+        lone_pending[b] <= 1'b0;
+        idle_count[b]   <= '0;
+      end else begin
+        if (record_hit[b]) begin
+          idle_count[b] <= '0;
+        end else if (unreleased[b] && idle_count[b] != 4'd15) begin
+          idle_count[b] <= idle_count[b] + 4'd1;
+        end
+
+        if (record_hit[b]) begin
+          unreleased[b] <= !record_unit_end;
+        end else if (release_now[b]) begin
+          unreleased[b] <= 1'b0;
+        end
+
+        if (record_hit[b] || lone_write_bin[b]) begin
+          lone_pending[b] <= 1'b0;
+        end else if (timer_expired[b] && write_odd[b]) begin
+          lone_pending[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Position registers
+  // ==========================================================================
+
+  logic [7:0] write_pos_clk;
+  logic [7:0] release_pos_clk;
+  logic [7:0] sent_pos_clk;
+  logic [7:0] ack_pos_clk;
+  logic [7:0] pair_clk;
+  logic [7:0] burst_push;
+  logic [7:0] burst_pop;
+  logic [14:0] ack_next_pos;
+  logic        ack_next_lap;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bin
+    logic [14:0]     bin_write_pos;
+    logic            bin_write_lap;
+    logic [14:0]     bin_release_pos;
+    logic            bin_release_lap;
+    logic [14:0]     bin_sent_pos;
+    logic            bin_sent_lap;
+    logic [14:0]     bin_ack_pos;
+    logic            bin_ack_lap;
+    logic [127:0]    bin_pair_record;
+
+    hrr_clock_gate u_write_pos_gate (
+      .clk     (clk),
+      .en      (rst_logic || apply[b] || record_hit[b]),
+      .test_en (scan_en),
+      .gclk    (write_pos_clk[b])
+    );
+
+    always_ff @(posedge write_pos_clk[b]) begin
+      if (rst_logic || apply[b]) begin
+        bin_write_pos <= '0;
+        bin_write_lap <= 1'b0;
+      end else begin
+        bin_write_pos <= next_write_pos;
+        bin_write_lap <= next_write_lap;
+      end
+    end
+
+    hrr_clock_gate u_release_pos_gate (
+      .clk     (clk),
+      .en      (rst_logic || apply[b] || release_now[b]),
+      .test_en (scan_en),
+      .gclk    (release_pos_clk[b])
+    );
+
+    always_ff @(posedge release_pos_clk[b]) begin
+      if (rst_logic || apply[b]) begin
+        bin_release_pos <= '0;
+        bin_release_lap <= 1'b0;
+      end else if (record_hit[b]) begin
+        bin_release_pos <= next_write_pos;
+        bin_release_lap <= next_write_lap;
+      end else begin
+        bin_release_pos <= bin_write_pos;
+        bin_release_lap <= bin_write_lap;
+      end
+    end
+
+    hrr_clock_gate u_sent_pos_gate (
+      .clk     (clk),
+      .en      (rst_logic || apply[b] || burst_push[b]),
+      .test_en (scan_en),
+      .gclk    (sent_pos_clk[b])
+    );
+
+    always_ff @(posedge sent_pos_clk[b]) begin
+      if (rst_logic || apply[b]) begin
+        bin_sent_pos <= '0;
+        bin_sent_lap <= 1'b0;
+      end else begin
+        bin_sent_pos <= issue_next_pos;
+        bin_sent_lap <= issue_next_lap;
+      end
+    end
+
+    hrr_clock_gate u_ack_pos_gate (
+      .clk     (clk),
+      .en      (rst_logic || apply[b] || burst_pop[b]),
+      .test_en (scan_en),
+      .gclk    (ack_pos_clk[b])
+    );
+
+    always_ff @(posedge ack_pos_clk[b]) begin
+      if (rst_logic || apply[b]) begin
+        bin_ack_pos <= '0;
+        bin_ack_lap <= 1'b0;
+      end else begin
+        bin_ack_pos <= ack_next_pos;
+        bin_ack_lap <= ack_next_lap;
+      end
+    end
+
+    // even-slot record waiting for its partner
+    hrr_clock_gate u_pair_gate (
+      .clk     (clk),
+      .en      (record_hit[b] && !record_odd),
+      .test_en (scan_en),
+      .gclk    (pair_clk[b])
+    );
+
+    always_ff @(posedge pair_clk[b]) begin
+      bin_pair_record <= spill_record;
+    end
+
+    // staging word of the write position
+    assign write_word[b]   = {bin_write_pos[3] ^ (bin_write_lap & act_size[b][0]), bin_write_pos[2:1]};
+    assign write_odd[b]    = bin_write_pos[0];
+    assign write_pos[b]    = bin_write_pos;
+    assign write_lap[b]    = bin_write_lap;
+    assign release_pos[b]  = bin_release_pos;
+    assign release_lap[b]  = bin_release_lap;
+    assign sent_pos[b]     = bin_sent_pos;
+    assign sent_lap[b]     = bin_sent_lap;
+    assign ack_pos[b]      = bin_ack_pos;
+    assign ack_lap[b]      = bin_ack_lap;
+    assign pair_record[b]  = bin_pair_record;
+  end
+
+  // ==========================================================================
+  // Write staging SRAM
+  // ==========================================================================
+
+  // A staging word is addressed by bin, unit parity and beat. The parity
+  // includes the lap because with an odd ring size the unit number alone
+  // repeats across the wrap.
+  logic         staging_ce;
+  logic         staging_we;
+  logic [5:0]   staging_addr;
+  logic [255:0] staging_wdata;
+  logic [255:0] staging_rdata;
+  logic [2:0]   staging_bin;
+  logic         staging_read;
+  logic [5:0]   read_addr;
+
+  assign staging_bin = pair_write ? spill_bin : lone_bin;
+
+  assign staging_ce    = pair_write || lone_write || staging_read;
+  assign staging_we    = pair_write || lone_write;
+  assign staging_wdata = {spill_record, pair_record[staging_bin]};
+
+  always_comb begin
+    if (pair_write) begin
+      staging_addr = {spill_bin, write_word[spill_bin]};
+    end else if (lone_write) begin
+      staging_addr = {lone_bin, write_word[lone_bin]};
+    end else begin
+      staging_addr = read_addr;
+    end
+  end
+
+  hrr_sram_64x256 u_staging (
+    .clk   (clk),
+    .ce    (staging_ce),
+    .we    (staging_we),
+    .addr  (staging_addr),
+    .wdata (staging_wdata),
+    .rdata (staging_rdata)
+  );
+
+  // ==========================================================================
+  // Burst selection
+  // ==========================================================================
+
+  logic [7:0]  work;
+  logic [7:0]  eligible;
+  logic [2:0]  pick_pointer;
+  logic [2:0]  chosen;
+  logic        choose;
+  logic        pick_valid;
+  logic [2:0]  pick_bin;
+  logic        pick_advance;
+  logic [14:0] pick_sent;
+  logic        pick_sent_lap;
+  logic [14:0] pick_release;
+  logic [11:0] pick_size;
+  logic        same_unit;
+  logic [3:0]  end_slot;
+  logic [2:0]  last_slot;
+  logic [11:0] next_unit;
+  logic [15:0] spare_burst;
+  logic [3:0]  spare_entry;
+
+  // A bin in the compute or issue stage is not picked again until its sent
+  // position has moved.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      work[b]     = release_pos[b] != sent_pos[b] || release_lap[b] != sent_lap[b];
+      eligible[b] = work[b] && !apply[b]
+                    && !(pick_valid && pick_bin == 3'(b))
+                    && !(issue_valid && issue_bin == 3'(b));
+    end
+  end
+
+  assign chosen = pick_next(eligible, pick_pointer);
+  assign choose = |eligible && (!pick_valid || pick_advance);
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      pick_pointer <= '0;
+      pick_valid   <= 1'b0;
+      pick_bin     <= '0;
+    end else begin
+      if (choose) begin
+        pick_pointer <= chosen + 3'd1;
+        pick_bin     <= chosen;
+      end
+      pick_valid <= choose || (pick_valid && !pick_advance);
+    end
+  end
+
+  // burst of the picked bin
+  assign pick_sent     = sent_pos[pick_bin];
+  assign pick_sent_lap = sent_lap[pick_bin];
+  assign pick_release  = release_pos[pick_bin];
+  assign pick_size     = act_size[pick_bin];
+  assign same_unit     = pick_release[14:3] == pick_sent[14:3]
+                         && release_lap[pick_bin] == pick_sent_lap;
+  assign end_slot      = same_unit ? {1'b0, pick_release[2:0]} : 4'd8;
+  assign last_slot     = 3'(end_slot - 4'd1);
+  assign next_unit     = pick_sent[14:3] + 12'd1;
+
+  always_comb begin
+    spare_burst = free_burst;
+    if (issue_valid) begin
+      spare_burst[issue_entry] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    spare_entry = '0;
+    for (int k = 15; k >= 0; k--) begin
+      if (spare_burst[k]) begin
+        spare_entry = 4'(k);
+      end
+    end
+  end
+
+  assign pick_advance = pick_valid && (!issue_valid || issue_fire) && |spare_burst;
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= pick_advance || (issue_valid && !issue_fire);
+    end
+  end
+
+  hrr_clock_gate u_issue_gate (
+    .clk     (clk),
+    .en      (rst_logic || pick_advance),
+    .test_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (rst_logic) begin
+      issue_bin   <= '0;
+      issue_first <= '0;
+      issue_last  <= '0;
+    end else begin
+      issue_bin   <= pick_bin;
+      issue_first <= pick_sent[2:1];
+      issue_last  <= last_slot[2:1];
+    end
+    issue_entry     <= spare_entry;
+    issue_address   <= act_base[pick_bin] + 41'(pick_sent[14:3]);
+    issue_first_odd <= pick_sent[0];
+    issue_end_odd   <= !last_slot[0];
+    issue_parity    <= pick_sent[3] ^ (pick_sent_lap & pick_size[0]);
+    issue_length    <= 3'(end_slot - {1'b0, pick_sent[2:0]} - 4'd1);
+    if (same_unit) begin
+      issue_next_pos <= pick_release;
+      issue_next_lap <= release_lap[pick_bin];
+    end else if (next_unit == pick_size) begin
+      issue_next_pos <= '0;
+      issue_next_lap <= ~pick_sent_lap;
+    end else begin
+      issue_next_pos <= {next_unit, 3'd0};
+      issue_next_lap <= pick_sent_lap;
+    end
+  end
+
+  // ==========================================================================
+  // AW channel
+  // ==========================================================================
+
+  logic [1:0] command_count;
+  logic       aw_clk;
+
+  assign issue_fire    = issue_valid && !axi_awvalid && command_count != 2'd2;
+
+  always_comb begin
+    burst_push = '0;
+    burst_push[issue_bin] = issue_fire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      axi_awvalid <= 1'b0;
+    end else begin
+      axi_awvalid <= issue_fire || (axi_awvalid && !axi_awready);
+    end
+  end
+
+  hrr_clock_gate u_aw_gate (
+    .clk     (clk),
+    .en      (rst_logic || issue_fire),
+    .test_en (scan_en),
+    .gclk    (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    axi_awaddr <= {issue_address, issue_first, 5'd0};
+    if (rst_logic) begin
+      axi_awid  <= '0;
+      axi_awlen <= '0;
+    end else begin
+      axi_awid  <= {1'b0, issue_bin};
+      axi_awlen <= {6'd0, issue_last - issue_first};
+    end
+  end
+
+  // ==========================================================================
+  // W command queue
+  // ==========================================================================
+
+  // bursts in AW order
+  logic [1:0][9:0] command;
+  logic            command_write;
+  logic            command_read;
+  logic            command_clk;
+  logic            command_pop;
+  logic [2:0]      head_bin;
+  logic            head_parity;
+  logic [1:0]      head_first;
+  logic [1:0]      head_last;
+  logic            head_first_odd;
+  logic            head_end_odd;
+  logic [1:0]      beat_index;
+  logic [1:0]      beat;
+
+  hrr_clock_gate u_command_gate (
+    .clk     (clk),
+    .en      (issue_fire),
+    .test_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command[command_write] <= {issue_bin, issue_parity, issue_first, issue_last,
+                               issue_first_odd, issue_end_odd};
+  end
+
+  assign {head_bin, head_parity, head_first, head_last, head_first_odd,
+          head_end_odd} = command[command_read];
+
+  assign beat        = head_first + beat_index;
+  assign read_addr   = {head_bin, head_parity, beat};
+  assign command_pop = staging_read && beat == head_last;
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      command_write <= 1'b0;
+      command_read  <= 1'b0;
+      command_count <= '0;
+      beat_index    <= '0;
+    end else begin
+      if (issue_fire) begin
+        command_write <= !command_write;
+      end
+      if (command_pop) begin
+        command_read <= !command_read;
+      end
+      command_count <= command_count + 2'(issue_fire) - 2'(command_pop);
+
+      if (command_pop) begin
+        beat_index <= '0;
+      end else if (staging_read) begin
+        beat_index <= beat_index + 2'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // W channel
+  // ==========================================================================
+
+  // A beat read from staging waits in the SRAM output until the W register
+  // takes it. The next read is issued only when that slot frees at this edge.
+  logic       staged_valid;
+  logic       staged_lower;
+  logic       staged_upper;
+  logic       staged_last;
+  logic [2:0] staged_bin;
+  logic       w_load;
+  logic       w_clk;
+  logic       staged_clk;
+  logic       read_lower;
+  logic       read_upper;
+  logic       w_lower;
+  logic       w_upper;
+  logic [2:0] w_bin;
+
+  assign w_load       = staged_valid && (!axi_wvalid || axi_wready);
+  assign staging_read = command_count != 2'd0 && !pair_write && !lone_write
+                        && (!staged_valid || w_load);
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= staging_read || (staged_valid && !w_load);
+    end
+  end
+
+  assign read_lower = !(beat_index == 2'd0 && head_first_odd);
+  assign read_upper = !(beat == head_last && head_end_odd);
+
+  hrr_clock_gate u_staged_gate (
+    .clk     (clk),
+    .en      (staging_read),
+    .test_en (scan_en),
+    .gclk    (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_lower <= read_lower;
+    staged_upper <= read_upper;
+    staged_last  <= beat == head_last;
+    staged_bin   <= head_bin;
+  end
+
+  // records of each bin not yet read out of staging
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      unread_step[b] = unread[b] + 5'(record_hit[b]);
+      if (staging_read && head_bin == 3'(b)) begin
+        if (read_lower && read_upper) begin
+          unread_step[b] = unread[b] + 5'(record_hit[b]) - 5'd2;
+        end else begin
+          unread_step[b] = unread[b] + 5'(record_hit[b]) - 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (rst_logic || apply[b]) begin
+        unread[b] <= '0;
+      end else begin
+        unread[b] <= unread_step[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      axi_wvalid <= 1'b0;
+    end else begin
+      axi_wvalid <= w_load || (axi_wvalid && !axi_wready);
+    end
+  end
+
+  hrr_clock_gate u_w_gate (
+    .clk     (clk),
+    .en      (rst_logic || w_load),
+    .test_en (scan_en),
+    .gclk    (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    axi_wdata <= staging_rdata;
+    if (rst_logic) begin
+      w_lower   <= 1'b0;
+      w_upper   <= 1'b0;
+      axi_wlast <= 1'b0;
+      w_bin     <= '0;
+    end else begin
+      w_lower   <= staged_lower;
+      w_upper   <= staged_upper;
+      axi_wlast <= staged_last;
+      w_bin     <= staged_bin;
+    end
+  end
+
+  assign axi_wstrb = {{16{w_upper}}, {16{w_lower}}};
+
+  // credits return one cycle after the beat is accepted
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      credit_valid <= 1'b0;
+      credit_bin   <= '0;
+      credit_count <= '0;
+    end else begin
+      credit_valid <= axi_wvalid && axi_wready;
+      credit_bin   <= w_bin;
+      credit_count <= 2'(w_lower) + 2'(w_upper);
+    end
+  end
+
+  // ==========================================================================
+  // B channel
+  // ==========================================================================
+
+  logic        response_valid;
+  logic [3:0]  response_id;
+  logic        response_error;
+  logic [2:0]  response_bin;
+  logic        response_hit;
+  logic [14:0] ack_sum;
+  logic [3:0]  done_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      axi_bready <= 1'b0;
+    end else begin
+      axi_bready <= !rst_logic;
+    end
+  end
+
+  // responses are registered at the pins before use
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      response_valid <= 1'b0;
+      response_id    <= '0;
+      response_error <= 1'b0;
+    end else begin
+      response_valid <= axi_bvalid && axi_bready;
+      response_id    <= axi_bid;
+      response_error <= axi_bresp[1];
+    end
+  end
+
+  assign response_bin = response_id[2:0];
+  assign response_hit = response_valid && !response_id[3] && outstanding[response_bin];
+  assign done_entry   = burst_head[response_bin];
+
+  always_comb begin
+    burst_pop = '0;
+    burst_pop[response_bin] = response_hit;
+  end
+
+  assign ack_sum = ack_pos[response_bin] + 15'(burst_length[done_entry]) + 15'd1;
+
+  always_comb begin
+    ack_next_pos = ack_sum;
+    ack_next_lap = ack_lap[response_bin];
+    if (ack_sum == {act_size[response_bin], 3'd0}) begin
+      ack_next_pos = '0;
+      ack_next_lap = ~ack_lap[response_bin];
+    end
+  end
+
+  // Each bin keeps its bursts in issue order as a list through the shared
+  // entries, because responses of one ID return in order.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (rst_logic || apply[b]) begin
+        outstanding[b] <= 1'b0;
+        burst_head[b]  <= '0;
+        burst_tail[b]  <= '0;
+      end else begin
+        if (burst_push[b]) begin
+          burst_tail[b] <= issue_entry;
+        end
+
+        if (burst_pop[b]) begin
+          if (burst_head[b] != burst_tail[b]) begin
+            burst_head[b] <= next_burst[done_entry];
+          end else if (burst_push[b]) begin
+            burst_head[b] <= issue_entry;
+          end else begin
+            outstanding[b] <= 1'b0;
+          end
+        end else if (burst_push[b] && !outstanding[b]) begin
+          burst_head[b]  <= issue_entry;
+          outstanding[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++) begin
+      if (rst_logic) begin
+        free_burst[k] <= 1'b1;
+      end else if (issue_fire && issue_entry == 4'(k)) begin
+        free_burst[k] <= 1'b0;
+      end else if (response_hit && done_entry == 4'(k)) begin
+        free_burst[k] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 16; k++) begin : g_burst
+    logic       entry_clk;
+    logic       link;
+    logic       allocate;
+    logic [3:0] entry_next;
+    logic [2:0] entry_length;
+
+    assign allocate = issue_fire && issue_entry == 4'(k);
+    assign link     = issue_fire && outstanding[issue_bin] && burst_tail[issue_bin] == 4'(k);
+
+    hrr_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (allocate || link),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (link) begin
+        entry_next <= issue_entry;
+      end
+      if (allocate) begin
+        entry_length <= issue_length;
+      end
+    end
+
+    assign next_burst[k]   = entry_next;
+    assign burst_length[k] = entry_length;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      ev_axi_err <= '0;
+    end else begin
+      ev_axi_err <= burst_pop & {8{response_error}};
+    end
+  end
+
+endmodule

@@ -1,0 +1,489 @@
+// ============================================================================
+// hrr_axi_mem.sv
+// AXI4 slave memory with protocol and ring checks
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hrr_axi_mem
+  import hrr_ref_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [3:0]   awid,
+  input  logic [47:0]  awaddr,
+  input  logic [7:0]   awlen,
+  input  logic         awvalid,
+  output logic         awready,
+
+  input  logic [255:0] wdata,
+  input  logic [31:0]  wstrb,
+  input  logic         wlast,
+  input  logic         wvalid,
+  output logic         wready,
+
+  output logic [3:0]   bid,
+  output logic [1:0]   bresp,
+  output logic         bvalid,
+  input  logic         bready,
+
+  input  logic [3:0]   arid,
+  input  logic [47:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic         arvalid,
+  output logic         arready,
+
+  output logic [3:0]   rid,
+  output logic [255:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast,
+  output logic         rvalid,
+  input  logic         rready
+);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  // A slot that has been read stays readable until it is written again,
+  // because a beat can be read a second time for its other slot.
+  typedef enum logic [1:0] {
+    SLOT_FREE,
+    SLOT_WRITTEN,
+    SLOT_ACKED,
+    SLOT_READ
+  } slot_state_t;
+
+  typedef struct {
+    int          id;
+    logic [47:0] address;
+    int          length;
+    int          beat;
+    logic [7:0]  slots;
+  } write_burst_t;
+
+  typedef struct {
+    logic [255:0] data;
+    logic [31:0]  strobe;
+    logic         last;
+  } write_beat_t;
+
+  typedef struct {
+    longint      due;
+    longint      order;
+    bit          error;
+    logic [47:0] address;
+    logic [7:0]  slots;
+  } write_response_t;
+
+  typedef struct {
+    longint      due;
+    longint      order;
+    bit          error;
+    logic [47:0] address;
+    int          length;
+    int          beat;
+  } read_burst_t;
+
+  slot_state_t     slot_state [longint];
+  logic [127:0]    slot_data  [longint];
+
+  write_burst_t    aw_queue [$];
+  write_beat_t     w_queue  [$];
+  write_response_t b_queue  [16][$];
+  read_burst_t     r_queue  [16][$];
+
+  longint          cycle;
+  longint          issue_order;
+  int              reset_edges;
+  int              stall_left;
+  int              stall_length;
+  int              b_shown;
+  int              r_shown;
+  int              r_current;
+
+  // previous samples for the hold rules
+  logic            aw_waiting;
+  logic [59:0]     aw_held;
+  logic            w_waiting;
+  logic [288:0]    w_held;
+  logic            ar_waiting;
+  logic [59:0]     ar_held;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic int pick(int low, int high);
+    return high <= low ? low : low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  function automatic logic [127:0] slot_value(longint slot);
+    return slot_data.exists(slot) ? slot_data[slot] : {2{64'hDEAD_BEEF_0BAD_F00D}};
+  endfunction
+
+  function automatic bit acked(longint slot);
+    return slot_state.exists(slot) && (slot_state[slot] == SLOT_ACKED || slot_state[slot] == SLOT_READ);
+  endfunction
+
+  function automatic void clear_all();
+    slot_state.delete();
+    slot_data.delete();
+    aw_queue.delete();
+    w_queue.delete();
+    for (int id = 0; id < 16; id++) begin
+      b_queue[id].delete();
+      r_queue[id].delete();
+    end
+    foreach (mem_slots_written[b]) begin
+      mem_slots_written[b] = 0;
+      mem_errors[b]        = 0;
+    end
+    mem_slots_held   = 0;
+    mem_write_bursts = 0;
+    mem_read_bursts  = 0;
+    r_current        = -1;
+    aw_waiting       = 1'b0;
+    w_waiting        = 1'b0;
+    ar_waiting       = 1'b0;
+  endfunction
+
+  // Checks shared by AW and AR: the burst lies in one 128-byte unit of the
+  // ring that belongs to its ID.
+  function automatic void check_burst(string channel, logic [3:0] id,
+                                      logic [47:0] address, logic [7:0] length);
+    if (id > 4'd7) begin
+      fail($sformatf("%s burst with ID %0d", channel, id));
+    end
+    if (length > 8'd3) begin
+      fail($sformatf("%s burst of %0d beats at %012h", channel, length + 1, address));
+    end
+    if (address[4:0] != 5'd0) begin
+      fail($sformatf("%s address %012h is not 32-byte aligned", channel, address));
+    end
+    if (int'(address[6:5]) + int'(length) > 3) begin
+      fail($sformatf("%s burst at %012h of %0d beats crosses a 128-byte unit",
+                     channel, address, length + 1));
+    end
+    if (!in_ring(int'(id[2:0]), address, 32 * (int'(length) + 1))) begin
+      fail($sformatf("%s burst at %012h of %0d beats lies outside the ring of bin %0d",
+                     channel, address, length + 1, id[2:0]));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Write data into memory
+  // ==========================================================================
+
+  task automatic take_write_beats();
+    while (aw_queue.size() > 0 && w_queue.size() > 0) begin
+      write_burst_t burst = aw_queue[0];
+      write_beat_t  beat  = w_queue.pop_front();
+      logic [47:0]  address = burst.address + 48'(32 * burst.beat);
+      bit           last    = burst.beat == burst.length;
+
+      if (beat.last != last) begin
+        fail($sformatf("WLAST %0d on beat %0d of a %0d-beat burst at %012h",
+                       beat.last, burst.beat + 1, burst.length + 1, burst.address));
+      end
+
+      for (int half = 0; half < 2; half++) begin
+        logic [15:0] strobe = beat.strobe[16*half +: 16];
+        longint      slot   = longint'(address >> 4) + half;
+        if (strobe != 16'h0000 && strobe != 16'hFFFF) begin
+          fail($sformatf("W strobe %04h on slot %0d of %012h is partial", strobe, half, address));
+        end
+        else if (strobe == 16'hFFFF) begin
+          if (slot_state.exists(slot) && slot_state[slot] != SLOT_FREE && slot_state[slot] != SLOT_READ) begin
+            fail($sformatf("bin %0d overwrote ring slot at %012h before it was read back",
+                           burst.id, slot << 4));
+          end
+          slot_state[slot] = SLOT_WRITTEN;
+          mem_slots_held++;
+          slot_data[slot]  = beat.data[128*half +: 128];
+          burst.slots[2*burst.beat + half] = 1'b1;
+          mem_slots_written[burst.id]++;
+          scoreboard.mark_spilled(burst.id, beat.data[128*half +: 64], beat.data[128*half + 64 +: 64]);
+        end
+      end
+
+      if (last) begin
+        write_response_t response;
+        response.due     = cycle + pick(mem_write_latency[0], mem_write_latency[1]);
+        response.order   = issue_order++;
+        response.error   = chance(mem_b_error_pct);
+        response.address = burst.address;
+        response.slots   = burst.slots;
+        b_queue[burst.id].push_back(response);
+        void'(aw_queue.pop_front());
+        mem_write_bursts++;
+        mem_bursts_run++;
+      end
+      else begin
+        burst.beat++;
+        aw_queue[0] = burst;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Read address checks
+  // ==========================================================================
+
+  // Refill may read only acknowledged slots. The first beat may carry a slot
+  // before the read position, and the last beat one after the acknowledged
+  // position, so only those two halves are exempt.
+  task automatic check_read_slots(logic [3:0] id, logic [47:0] address, int length);
+    for (int k = 0; k <= length; k++) begin
+      longint low  = longint'((address + 48'(32 * k)) >> 4);
+      bit     lo   = acked(low);
+      bit     hi   = acked(low + 1);
+      if (!lo && !hi) begin
+        fail($sformatf("refill of bin %0d reads beat %012h, which holds no acknowledged slot",
+                       id, low << 4));
+      end
+      else if ((k < length && !hi) || (k > 0 && !lo)) begin
+        fail($sformatf("refill of bin %0d reads a slot of %012h that is not acknowledged",
+                       id, low << 4));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Clocked model
+  // ==========================================================================
+
+  initial begin
+    cycle        = 0;
+    issue_order  = 0;
+    reset_edges  = 0;
+    stall_left   = 0;
+    stall_length = 0;
+    b_shown      = -1;
+    r_shown      = -1;
+    awready      = 1'b0;
+    wready       = 1'b0;
+    arready      = 1'b0;
+    bvalid       = 1'b0;
+    rvalid       = 1'b0;
+    bid          = '0;
+    bresp        = '0;
+    rid          = '0;
+    rdata        = '0;
+    rresp        = '0;
+    rlast        = 1'b0;
+    clear_all();
+  end
+
+  task automatic clock_edge();
+    cycle++;
+
+    // interconnect reset
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges == 1 && (awvalid || wvalid || arvalid || aw_queue.size() != 0 ||
+                               w_queue.size() != 0 || b_shown >= 0 || r_shown >= 0)) begin
+        mem_resets_busy++;
+      end
+      if (reset_edges >= 4) begin
+        if (awvalid || wvalid || arvalid) begin
+          fail($sformatf("AXI valid high %0d cycles into the core reset (aw %0b w %0b ar %0b)",
+                         reset_edges - 1, awvalid, wvalid, arvalid));
+        end
+        if (bready || rready) begin
+          fail($sformatf("axi_bready or axi_rready high %0d cycles into the core reset",
+                         reset_edges - 1));
+        end
+      end
+      clear_all();
+      b_shown    = -1;
+      r_shown    = -1;
+      stall_left = 0;
+      awready <= 1'b0;
+      wready  <= 1'b0;
+      arready <= 1'b0;
+      bvalid  <= 1'b0;
+      rvalid  <= 1'b0;
+    end
+    else begin
+      reset_edges = 0;
+
+      // hold rules of the master
+      if (aw_waiting && (!awvalid || {awid, awaddr, awlen} != aw_held)) begin
+        fail("AW request changed or withdrawn before AWREADY");
+      end
+      if (w_waiting && (!wvalid || {wdata, wstrb, wlast} != w_held)) begin
+        fail("W beat changed or withdrawn before WREADY");
+      end
+      if (ar_waiting && (!arvalid || {arid, araddr, arlen} != ar_held)) begin
+        fail("AR request changed or withdrawn before ARREADY");
+      end
+      aw_waiting = awvalid && !awready;
+      aw_held    = {awid, awaddr, awlen};
+      w_waiting  = wvalid && !wready;
+      w_held     = {wdata, wstrb, wlast};
+      ar_waiting = arvalid && !arready;
+      ar_held    = {arid, araddr, arlen};
+
+      // read address, checked before this edge's write responses count
+      if (arvalid && arready) begin
+        read_burst_t burst;
+        check_burst("AR", arid, araddr, arlen);
+        check_read_slots(arid, araddr, int'(arlen));
+        burst.due     = cycle + pick(mem_read_latency[0], mem_read_latency[1]);
+        burst.order   = issue_order++;
+        burst.error   = chance(mem_r_error_pct);
+        burst.address = araddr;
+        burst.length  = int'(arlen);
+        burst.beat    = 0;
+        r_queue[arid].push_back(burst);
+        mem_read_bursts++;
+        mem_bursts_run++;
+      end
+
+      // write data and write address
+      if (wvalid && wready) begin
+        write_beat_t beat;
+        beat.data   = wdata;
+        beat.strobe = wstrb;
+        beat.last   = wlast;
+        w_queue.push_back(beat);
+      end
+      take_write_beats();
+      if (awvalid && awready) begin
+        write_burst_t burst;
+        check_burst("AW", awid, awaddr, awlen);
+        if (aw_queue.size() >= 16) begin
+          fail($sformatf("AW burst at %012h issued with 16 bursts still waiting for W beats",
+                         awaddr));
+        end
+        burst.id      = int'(awid[2:0]);
+        burst.address = awaddr;
+        burst.length  = int'(awlen);
+        burst.beat    = 0;
+        burst.slots   = '0;
+        aw_queue.push_back(burst);
+        take_write_beats();
+      end
+
+      // write response taken
+      if (bvalid && bready) begin
+        write_response_t response = b_queue[b_shown].pop_front();
+        for (int s = 0; s < 8; s++) begin
+          if (response.slots[s]) begin
+            slot_state[longint'(response.address >> 4) + s] = SLOT_ACKED;
+          end
+        end
+        if (response.error) mem_errors[b_shown]++;
+        b_shown = -1;
+      end
+
+      // read beat taken
+      if (rvalid && rready) begin
+        read_burst_t burst = r_queue[r_shown][0];
+        longint      low   = longint'((burst.address + 48'(32 * burst.beat)) >> 4);
+        for (longint slot = low; slot < low + 2; slot++) begin
+          if (slot_state.exists(slot) && slot_state[slot] == SLOT_ACKED) begin
+            slot_state[slot] = SLOT_READ;
+            mem_slots_held--;
+          end
+        end
+        if (burst.beat == burst.length) begin
+          if (burst.error) mem_errors[r_shown]++;
+          void'(r_queue[r_shown].pop_front());
+          r_current = -1;
+        end
+        else begin
+          burst.beat++;
+          r_queue[r_shown][0] = burst;
+          r_current = r_shown;
+        end
+        r_shown = -1;
+      end
+
+      // next write response
+      if (!bvalid || bready) begin
+        int     chosen = -1;
+        longint oldest = 0;
+        int     ready_count = 0;
+        for (int id = 0; id < 16; id++) begin
+          if (b_queue[id].size() > 0 && b_queue[id][0].due <= cycle) begin
+            ready_count++;
+            if (mem_reorder ? $urandom_range(ready_count - 1) == 0
+                            : (chosen < 0 || b_queue[id][0].order < oldest)) begin
+              chosen = id;
+              oldest = b_queue[id][0].order;
+            end
+          end
+        end
+        if (chosen >= 0 && chance(mem_b_valid_pct)) begin
+          b_shown = chosen;
+          bvalid <= 1'b1;
+          bid    <= 4'(chosen);
+          bresp  <= b_queue[chosen][0].error ? 2'b10 : 2'b00;
+        end
+        else begin
+          bvalid <= 1'b0;
+        end
+      end
+
+      // next read beat, a whole burst at a time unless interleaving
+      if (!rvalid || rready) begin
+        int     chosen = -1;
+        longint oldest = 0;
+        int     ready_count = 0;
+        if (!mem_interleave && r_current >= 0) begin
+          chosen = r_current;
+        end
+        else begin
+          for (int id = 0; id < 16; id++) begin
+            if (r_queue[id].size() > 0 && r_queue[id][0].due <= cycle) begin
+              ready_count++;
+              if (mem_reorder ? $urandom_range(ready_count - 1) == 0
+                              : (chosen < 0 || r_queue[id][0].order < oldest)) begin
+                chosen = id;
+                oldest = r_queue[id][0].order;
+              end
+            end
+          end
+        end
+        if (chosen >= 0 && chance(mem_r_valid_pct)) begin
+          read_burst_t burst = r_queue[chosen][0];
+          longint      low   = longint'((burst.address + 48'(32 * burst.beat)) >> 4);
+          bit          last  = burst.beat == burst.length;
+          r_shown = chosen;
+          rvalid <= 1'b1;
+          rid    <= 4'(chosen);
+          rdata  <= {slot_value(low + 1), slot_value(low)};
+          rresp  <= (last && burst.error) ? 2'b10 : 2'b00;
+          rlast  <= last;
+        end
+        else begin
+          rvalid <= 1'b0;
+        end
+      end
+
+      // address and data ready, with long stalls of AW and W
+      if (stall_left > 0) begin
+        stall_left--;
+      end
+      else if (mem_long_stall_pml != 0 && $urandom_range(999) < mem_long_stall_pml) begin
+        stall_left   = pick(40, 60);
+        stall_length = stall_left;
+        if (stall_length > int'(mem_longest_stall)) mem_longest_stall = stall_length;
+      end
+      awready <= stall_left == 0 && chance(mem_aw_ready_pct);
+      wready  <= stall_left == 0 && chance(mem_w_ready_pct) &&
+                 (!mem_w_after_aw || aw_queue.size() > 0 || (awvalid && awready));
+      arready <= chance(mem_ar_ready_pct);
+    end
+  endtask
+
+  always @(posedge clk) clock_edge();
+
+endmodule

@@ -1,0 +1,1652 @@
+// ============================================================================
+// hrr_tb.sv
+// Self-checking top-level testbench of the record router
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hrr_tb;
+  import hrr_ref_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  localparam real RING_PERIOD = 10.0;
+  localparam real RESET_NS    = 40.0;
+
+  logic         clk_core;
+  logic         clk_ring;
+  logic         rst_core_n;
+  logic         rst_ring_n;
+
+  logic [7:0]   ing_valid;
+  logic [7:0]   ing_ready;
+  logic [511:0] ing_key;
+  logic [511:0] ing_payload;
+
+  logic [7:0]   egr_valid;
+  logic [7:0]   egr_ready;
+  logic [511:0] egr_key;
+  logic [511:0] egr_payload;
+
+  logic [3:0]   axi_awid;
+  logic [47:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_arid;
+  logic [47:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  logic         ring_i_valid;
+  logic [49:0]  ring_i_flit;
+  logic         ring_o_valid;
+  logic [49:0]  ring_o_flit;
+  logic [3:0]   ring_node_id;
+
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  icicle_hrr dut (.*);
+
+  hrr_axi_mem u_mem (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  real core_period;
+  real core_high;
+
+  // The core half periods alternate between whole picoseconds so that the
+  // period stays exact at 1 ps resolution.
+  initial begin
+    core_period = 0.943;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    clk_core  = 1'b0;
+    forever begin
+      #(core_period - core_high) clk_core = 1'b1;
+      #(core_high)               clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    #3.217;
+    forever begin
+      #(RING_PERIOD / 2.0) clk_ring = 1'b1;
+      #(RING_PERIOD / 2.0) clk_ring = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  hrr_ring_model regs;
+  string         test_name;
+  bit            run_over = 1'b0;
+  int unsigned   run_seed;
+
+  longint        cycle;
+  longint        ring_cycle;
+  int            core_reset_edges;
+  int            core_release_edges;
+  int            ring_reset_edges;
+  int            ring_release_edges;
+  realtime       core_release_time;
+  realtime       ring_release_time;
+  bit            core_waits_for_ring;
+
+  // seed seen by the core: records accepted inside the window may use either
+  logic [63:0]   seed_old;
+  logic [63:0]   seed_new;
+  longint        window_start;
+  longint        window_end;
+
+  // lane generators
+  typedef enum int {
+    GEN_OFF,
+    GEN_ROWS,
+    GEN_RANDOM,
+    GEN_HOT,
+    GEN_DIRECTED
+  } gen_mode_t;
+
+  gen_mode_t     lane_mode   [LANES];
+  int unsigned   lane_seq    [LANES];
+  int            lane_label  [LANES];
+  int            lane_row    [LANES];
+  int            lane_quiet  [LANES];
+  int            lane_busy   [LANES];
+  longint        lane_last_accept [LANES];
+  logic [63:0]   directed_key   [LANES][$];
+  int            directed_label [LANES][$];
+  int            perm_table  [64][LANES];
+  logic [63:0]   key_pool    [ENGINES][32];
+  logic [63:0]   pool_seed;
+  int unsigned   offer_pct;
+  bit            bursty;
+  logic [7:0]    hot_engines;
+  int unsigned   hot_pct;
+  logic [7:0]    random_engines;
+  logic [63:0]   hot_key;
+  int            accepted_total;
+
+  // egress engines
+  int unsigned   egr_ready_pct [ENGINES];
+  logic [7:0]    egr_hold;
+  logic [7:0]    egr_waiting;
+  logic [127:0]  egr_held [ENGINES];
+
+  // measurements
+  longint        first_delivery;
+  longint        window_from;
+  longint        window_to;
+  int            window_count;
+  int            window_accepted;
+  int            measure_engine;
+  bit            measure_spilled;
+  int            latency_worst [4][2];
+  int            latency_count [4][2];
+
+  // counter history per ring cycle, for the age of a snapshot
+  int unsigned   hist_delivered [32][ENGINES];
+  int unsigned   hist_slots     [32][ENGINES];
+  int unsigned   hist_errors    [32][ENGINES];
+
+  // ring agent
+  logic [49:0]   ring_send_flit   [$];
+  int            ring_send_ticket [$];
+  int            ring_next_ticket;
+  int            ring_driven_ticket;
+  logic [49:0]   ring_result  [int];
+  bit            ring_background;
+  bit            ring_probe;
+  longint        last_commit_ring;
+  longint        prev_commit_ring;
+  int            commit_count;
+
+  // expectation for the flit sampled at the previous ring edge
+  bit            exp_valid;
+  bit            exp_optional;
+  logic [49:0]   exp_flit;
+  read_kind_t    exp_kind;
+  int            exp_bin;
+  int            exp_ticket;
+  longint        exp_ring_cycle;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic bit chance(int unsigned percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  function automatic logic [63:0] random_key();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  function automatic void build_key_pool(logic [63:0] seed);
+    int filled [ENGINES];
+    int left = ENGINES * 32;
+    foreach (filled[e]) filled[e] = 0;
+    while (left > 0) begin
+      logic [63:0] key  = random_key();
+      int          home = int'(home_of(key, seed));
+      if (filled[home] < 32) begin
+        key_pool[home][filled[home]] = key;
+        filled[home]++;
+        left--;
+      end
+    end
+    pool_seed = seed;
+  endfunction
+
+  // Each row is a random permutation, so a row names eight different engines.
+  function automatic void build_rows();
+    for (int row = 0; row < 64; row++) begin
+      for (int l = 0; l < LANES; l++) perm_table[row][l] = l;
+      for (int l = LANES - 1; l > 0; l--) begin
+        int j = int'($urandom_range(l));
+        int t = perm_table[row][l];
+        perm_table[row][l] = perm_table[row][j];
+        perm_table[row][j] = t;
+      end
+    end
+  endfunction
+
+  function automatic logic [63:0] key_for(int engine);
+    return key_pool[engine][$urandom_range(31)];
+  endfunction
+
+  function automatic logic [7:0] engines_for(logic [63:0] key, longint at);
+    logic [7:0] mask = 8'h01 << home_of(key, seed_new);
+    if (at < window_start) begin
+      mask = 8'h01 << home_of(key, seed_old);
+    end
+    else if (at <= window_end) begin
+      mask |= 8'h01 << home_of(key, seed_old);
+    end
+    return mask;
+  endfunction
+
+  function automatic int pick_engine(logic [7:0] allowed);
+    int engine;
+    do begin
+      engine = int'($urandom_range(ENGINES - 1));
+    end while (!allowed[engine]);
+    return engine;
+  endfunction
+
+  task automatic wait_core(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge clk_ring);
+  endtask
+
+  // ==========================================================================
+  // Ingress lanes and egress engines
+  // ==========================================================================
+
+  function automatic bit next_offer(int lane, output logic [63:0] key, output int label);
+    label = -1;
+    key   = '0;
+    case (lane_mode[lane])
+      GEN_ROWS: begin
+        key = key_for(perm_table[lane_row[lane] % 64][lane]);
+        lane_row[lane]++;
+        return 1'b1;
+      end
+      GEN_HOT: begin
+        key = hot_key;
+        return chance(offer_pct);
+      end
+      GEN_RANDOM: begin
+        if (bursty) begin
+          if (lane_quiet[lane] > 0) begin
+            lane_quiet[lane]--;
+            return 1'b0;
+          end
+          if (lane_busy[lane] == 0) begin
+            lane_busy[lane]  = int'($urandom_range(80, 10));
+            lane_quiet[lane] = chance(50) ? int'($urandom_range(40, 17)) : int'($urandom_range(6));
+            return 1'b0;
+          end
+          lane_busy[lane]--;
+        end
+        if (!chance(offer_pct)) return 1'b0;
+        if (hot_engines != 0 && chance(hot_pct)) key = key_for(pick_engine(hot_engines));
+        else if (random_engines != 8'hFF) key = key_for(pick_engine(random_engines));
+        else key = random_key();
+        return 1'b1;
+      end
+      GEN_DIRECTED: begin
+        if (directed_key[lane].size() == 0) return 1'b0;
+        key   = directed_key[lane].pop_front();
+        label = directed_label[lane].pop_front();
+        return 1'b1;
+      end
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic core_edge();
+    cycle++;
+
+    // reset edge counts
+    if (!rst_core_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+    end
+    else begin
+      if (core_reset_edges > 0) begin
+        scoreboard.clear();
+        foreach (hist_delivered[i, e]) begin
+          hist_delivered[i][e] = 0;
+          hist_slots[i][e]     = 0;
+          hist_errors[i][e]    = 0;
+        end
+        core_release_time   = $realtime;
+        core_waits_for_ring = !rst_ring_n;
+      end
+      core_reset_edges = 0;
+      core_release_edges++;
+    end
+
+    // closed ports
+    if (!rst_core_n && core_reset_edges >= 4) begin
+      if (ing_ready != 8'h00) begin
+        fail($sformatf("ing_ready %02h open %0d cycles into the core reset",
+                       ing_ready, core_reset_edges - 1));
+      end
+      if (egr_valid != 8'h00) begin
+        fail($sformatf("egr_valid %02h high %0d cycles into the core reset",
+                       egr_valid, core_reset_edges - 1));
+      end
+    end
+    // The set can reach the core in about 8 cycles when a transfer was
+    // under way at the reset, so only the synchronizer delay is a bound.
+    if (rst_core_n && core_release_edges <= 4 && ing_ready != 8'h00) begin
+      fail($sformatf("ing_ready %02h open %0d cycles after the core reset",
+                     ing_ready, core_release_edges));
+    end
+    if (core_waits_for_ring) begin
+      if (rst_ring_n && ring_release_edges >= 2) begin
+        core_waits_for_ring = 1'b0;
+      end
+      else if (ing_ready != 8'h00 && rst_core_n) begin
+        fail("ing_ready open while the ring node that holds the configuration is in reset");
+      end
+    end
+
+    // accepted records
+    for (int l = 0; l < LANES; l++) begin
+      if (ing_valid[l] && ing_ready[l] && !(core_reset_edges >= 4)) begin
+        record_t record;
+        record.key      = ing_key[64*l +: 64];
+        record.payload  = ing_payload[64*l +: 64];
+        record.lane     = l;
+        record.seq      = payload_seq(record.payload);
+        record.engines  = engines_for(record.key, cycle);
+        record.accepted = cycle;
+        record.spilled  = 1'b0;
+        record.label    = lane_label[l];
+        scoreboard.accept(record);
+        lane_last_accept[l] = cycle;
+        accepted_total++;
+        if (cycle >= window_from && cycle < window_to &&
+            (measure_engine < 0 || record.engines[measure_engine])) begin
+          window_accepted++;
+        end
+      end
+    end
+
+    // delivered records
+    for (int e = 0; e < ENGINES; e++) begin
+      logic [127:0] shown = {egr_payload[64*e +: 64], egr_key[64*e +: 64]};
+      if (egr_waiting[e] && core_reset_edges == 0 && (!egr_valid[e] || shown != egr_held[e])) begin
+        fail($sformatf("engine %0d record changed or withdrawn before egr_ready", e));
+      end
+      egr_waiting[e] = egr_valid[e] && !egr_ready[e] && rst_core_n;
+      egr_held[e]    = shown;
+
+      if (egr_valid[e] && egr_ready[e] && !(core_reset_edges >= 4)) begin
+        record_t record;
+        if (scoreboard.deliver(e, egr_key[64*e +: 64], egr_payload[64*e +: 64], record)) begin
+          if (first_delivery < 0) first_delivery = cycle;
+          if (cycle >= window_from && cycle < window_to &&
+              (measure_engine < 0 || measure_engine == e) &&
+              (!measure_spilled || record.spilled)) begin
+            window_count++;
+          end
+          if (record.label >= 1 && record.label <= 3) begin
+            int latency = int'(cycle - record.accepted) - 1;
+            int phase   = int'(record.accepted % 2);
+            latency_count[record.label][phase]++;
+            if (latency > latency_worst[record.label][phase]) begin
+              latency_worst[record.label][phase] = latency;
+            end
+          end
+        end
+      end
+    end
+
+    // next offers
+    for (int l = 0; l < LANES; l++) begin
+      if (!ing_valid[l] || ing_ready[l]) begin
+        logic [63:0] key;
+        int          label;
+        if (next_offer(l, key, label)) begin
+          ing_valid[l]             <= 1'b1;
+          ing_key[64*l +: 64]      <= key;
+          ing_payload[64*l +: 64]  <= make_payload(l, lane_seq[l], 28'($urandom()));
+          lane_label[l]             = label;
+          lane_seq[l]++;
+        end
+        else begin
+          ing_valid[l] <= 1'b0;
+        end
+      end
+    end
+
+    // next engine readiness
+    for (int e = 0; e < ENGINES; e++) begin
+      egr_ready[e] <= !egr_hold[e] && chance(egr_ready_pct[e]);
+    end
+  endtask
+
+  always @(posedge clk_core) core_edge();
+
+  // ==========================================================================
+  // Ring agent
+  // ==========================================================================
+
+  function automatic bit counters_settled();
+    return rst_core_n && rst_ring_n &&
+           ($realtime - core_release_time) > 12 * RING_PERIOD &&
+           ($realtime - ring_release_time) > 12 * RING_PERIOD;
+  endfunction
+
+  function automatic void check_read(logic [49:0] flit);
+    logic [31:0] data  = flit_data(flit);
+    int          aged  = int'((exp_ring_cycle - 8) % 32);
+    int          older = int'((exp_ring_cycle - 9) % 32);
+    int unsigned low;
+    int unsigned high;
+
+    case (exp_kind)
+      READ_COMMIT: begin
+        if (data[31:2] != '0) begin
+          fail($sformatf("COMMIT reads %08h, reserved bits set", data));
+        end
+        if (exp_ring_cycle == last_commit_ring + 1 && !data[0]) begin
+          fail("COMMIT busy bit low in the ring cycle after a commit");
+        end
+        if (exp_ring_cycle == last_commit_ring + 1 && prev_commit_ring == last_commit_ring - 1 &&
+            !data[1]) begin
+          fail("COMMIT pending bit low after a commit during a transfer");
+        end
+        if (exp_ring_cycle - last_commit_ring > 30 && counters_settled() &&
+            ($realtime - core_release_time) > 30 * RING_PERIOD && data[1:0] != 2'b00) begin
+          fail($sformatf("COMMIT reads %0b %0d ring cycles after the last commit",
+                         data[1:0], exp_ring_cycle - last_commit_ring));
+        end
+      end
+      READ_STATUS: begin
+        if (data[31:8] != '0) begin
+          fail($sformatf("STATUS reads %08h, reserved bits set", data));
+        end
+        if (counters_settled()) begin
+          for (int b = 0; b < ENGINES; b++) begin
+            if (hist_errors[older][b] > 0 && !data[b]) begin
+              fail($sformatf("STATUS bit %0d low after %0d error responses", b, hist_errors[older][b]));
+            end
+            if (mem_errors[b] == 0 && data[b]) begin
+              fail($sformatf("STATUS bit %0d set without an error response", b));
+            end
+          end
+        end
+      end
+      READ_GRANTED, READ_SPILLED, READ_AXIERR: begin
+        if (counters_settled()) begin
+          string name;
+          if (exp_kind == READ_GRANTED) begin
+            name = "GRANTED";
+            low  = hist_delivered[aged][exp_bin];
+            high = scoreboard.delivered[exp_bin] + scoreboard.outstanding_for(exp_bin);
+          end
+          else if (exp_kind == READ_SPILLED) begin
+            name = "SPILLED";
+            low  = hist_slots[aged][exp_bin];
+            high = mem_slots_written[exp_bin] + scoreboard.outstanding_for(exp_bin);
+          end
+          else begin
+            name = "AXIERR";
+            low  = hist_errors[older][exp_bin];
+            high = mem_errors[exp_bin];
+          end
+          if (data < low || data > high) begin
+            fail($sformatf("%s[%0d] reads %0d, expected %0d to %0d", name, exp_bin, data, low, high));
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  task automatic ring_edge();
+    ring_cycle++;
+
+    if (!rst_ring_n) begin
+      ring_reset_edges++;
+      ring_release_edges = 0;
+    end
+    else begin
+      if (ring_reset_edges > 0) ring_release_time = $realtime;
+      ring_reset_edges = 0;
+      ring_release_edges++;
+    end
+
+    for (int b = 0; b < ENGINES; b++) begin
+      hist_delivered[ring_cycle % 32][b] = scoreboard.delivered[b];
+      hist_slots[ring_cycle % 32][b]     = mem_slots_written[b];
+      hist_errors[ring_cycle % 32][b]    = mem_errors[b];
+    end
+
+    // returned flit
+    if (!rst_ring_n && ring_reset_edges < 4) begin
+      if (exp_valid && exp_ticket >= 0) begin
+        ring_result[exp_ticket] = ring_o_flit;
+      end
+    end
+    else if (exp_valid) begin
+      if (!ring_o_valid) begin
+        if (!exp_optional) begin
+          fail($sformatf("ring flit %013h lost in the node", exp_flit));
+        end
+      end
+      else if (flit_cmd(exp_flit) != flit_cmd(ring_o_flit) ||
+               exp_flit[49:32] != ring_o_flit[49:32] ||
+               (exp_kind == READ_EXACT && exp_flit[31:0] != ring_o_flit[31:0])) begin
+        fail($sformatf("ring returns %013h, expected %013h", ring_o_flit, exp_flit));
+      end
+      else begin
+        check_read(ring_o_flit);
+      end
+      if (exp_ticket >= 0) begin
+        ring_result[exp_ticket] = ring_o_flit;
+      end
+    end
+    else if (ring_o_valid) begin
+      if (!rst_ring_n) begin
+        fail($sformatf("ring_o_valid high %0d ring cycles into the ring reset", ring_reset_edges - 1));
+      end
+      else begin
+        fail($sformatf("ring_o_valid high without a flit (ring_o_flit %013h)", ring_o_flit));
+      end
+    end
+
+    // flit arriving now
+    exp_valid      = 1'b0;
+    exp_optional   = 1'b0;
+    exp_kind       = READ_EXACT;
+    exp_ticket     = ring_driven_ticket;
+    exp_ring_cycle = ring_cycle;
+    if (ring_i_valid) begin
+      if (!rst_ring_n && ring_reset_edges >= 3) begin
+        if (exp_ticket >= 0) begin
+          ring_result[exp_ticket] = 'x;
+        end
+      end
+      else begin
+        bit commit = 1'b0;
+        exp_valid    = 1'b1;
+        exp_optional = !rst_ring_n || ring_release_edges <= 4;
+        exp_flit     = ring_i_flit;
+        if (flit_node(ring_i_flit) == ring_node_id && !flit_done(ring_i_flit) &&
+            (flit_cmd(ring_i_flit) == CMD_READ || flit_cmd(ring_i_flit) == CMD_WRITE)) begin
+          regs.execute(ring_i_flit, exp_flit, exp_kind, exp_bin, commit);
+        end
+        if (commit) begin
+          prev_commit_ring = last_commit_ring;
+          last_commit_ring = ring_cycle;
+          commit_count++;
+        end
+      end
+    end
+
+    // next flit
+    ring_driven_ticket = -1;
+    if (ring_send_flit.size() > 0) begin
+      ring_i_valid      <= 1'b1;
+      ring_i_flit       <= ring_send_flit.pop_front();
+      ring_driven_ticket = ring_send_ticket.pop_front();
+    end
+    else if (ring_probe) begin
+      ring_i_valid <= 1'b1;
+      ring_i_flit  <= make_flit(ring_node_id, CMD_READ, ADDR_ID, 32'($urandom()));
+    end
+    else if (ring_background && chance(50)) begin
+      logic [49:0] flit = {$urandom(), $urandom()};
+      if (flit_node(flit) == ring_node_id) flit[49:46] = ring_node_id + 4'd1;
+      ring_i_valid <= 1'b1;
+      ring_i_flit  <= flit;
+    end
+    else begin
+      ring_i_valid <= 1'b0;
+      ring_i_flit  <= {$urandom(), $urandom()};
+    end
+  endtask
+
+  always @(posedge clk_ring) ring_edge();
+
+  task automatic ring_issue(logic [49:0] flit, output int ticket);
+    ticket = ring_next_ticket++;
+    ring_send_flit.push_back(flit);
+    ring_send_ticket.push_back(ticket);
+  endtask
+
+  task automatic ring_wait(int ticket, output logic [49:0] flit);
+    int guard = 0;
+    while (!ring_result.exists(ticket)) begin
+      @(posedge clk_ring);
+      guard++;
+      if (guard > 2000) begin
+        fail("ring access never returned");
+        return;
+      end
+    end
+    flit = ring_result[ticket];
+    ring_result.delete(ticket);
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] data);
+    int          ticket;
+    logic [49:0] flit;
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, address, data), ticket);
+    ring_wait(ticket, flit);
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] data);
+    int          ticket;
+    logic [49:0] flit;
+    ring_issue(make_flit(ring_node_id, CMD_READ, address, 32'($urandom())), ticket);
+    ring_wait(ticket, flit);
+    data = flit_data(flit);
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  task automatic write_config(logic [63:0] seed, logic [47:0] base [ENGINES],
+                              int unsigned units [ENGINES]);
+    int          ticket;
+    logic [49:0] flit;
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_LO, seed[31:0]), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_HI, seed[63:32]), ticket);
+    for (int b = 0; b < ENGINES; b++) begin
+      ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_BIN + 8'(4*b), {base[b][31:7], 7'b0}), ticket);
+      ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_BIN + 8'(4*b + 1), {16'h0, base[b][47:32]}), ticket);
+      ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_BIN + 8'(4*b + 2), units[b]), ticket);
+    end
+    ring_wait(ticket, flit);
+  endtask
+
+  // Commits the working registers and polls COMMIT until the set is loaded.
+  // Records accepted from a margin before the commit until the poll ends may
+  // be hashed with either seed.
+  task automatic commit_config(int margin);
+    logic [47:0] base  [ENGINES];
+    int unsigned units [ENGINES];
+    logic [31:0] status;
+    int          polls = 0;
+
+    for (int b = 0; b < ENGINES; b++) begin
+      base[b]  = regs.base(b);
+      units[b] = regs.size[b];
+    end
+    push_ring_set(base, units);
+    if (regs.seed() != seed_new) begin
+      seed_old     = seed_new;
+      seed_new     = regs.seed();
+      window_start = cycle - margin;
+      window_end   = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+
+    ring_write(ADDR_COMMIT, 32'h1);
+    do begin
+      ring_read(ADDR_COMMIT, status);
+      polls++;
+    end while (status[1:0] != 2'b00 && polls < 60);
+    if (status[1:0] != 2'b00) fail("COMMIT stays busy");
+    if (window_end > cycle) window_end = cycle;
+    if (seed_new != pool_seed) build_key_pool(seed_new);
+  endtask
+
+  task automatic configure(logic [63:0] seed, logic [47:0] base [ENGINES],
+                           int unsigned units [ENGINES], int margin);
+    write_config(seed, base, units);
+    commit_config(margin);
+  endtask
+
+  function automatic void default_rings(output logic [47:0] base [ENGINES],
+                                        output int unsigned units [ENGINES], input int unsigned size);
+    for (int b = 0; b < ENGINES; b++) begin
+      base[b]  = 48'h0100_0000_0000 + 48'(b) * 48'h0010_0000;
+      units[b] = size;
+    end
+  endfunction
+
+  // The core loads the default set after a reset of both domains.
+  function automatic void core_took_defaults();
+    logic [47:0] base  [ENGINES];
+    int unsigned units [ENGINES];
+    foreach (base[b]) begin
+      base[b]  = '0;
+      units[b] = 0;
+    end
+    push_ring_set(base, units);
+    seed_old     = '0;
+    seed_new     = '0;
+    window_start = 0;
+    window_end   = -1;
+  endfunction
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  function automatic void lanes(gen_mode_t mode);
+    foreach (lane_mode[l]) lane_mode[l] = mode;
+  endfunction
+
+  function automatic void engines_ready(int unsigned percent);
+    foreach (egr_ready_pct[e]) egr_ready_pct[e] = percent;
+    egr_hold = 8'h00;
+  endfunction
+
+  function automatic void memory_plain();
+    mem_aw_ready_pct     = 100;
+    mem_w_ready_pct      = 100;
+    mem_ar_ready_pct     = 100;
+    mem_b_valid_pct      = 100;
+    mem_r_valid_pct      = 100;
+    mem_long_stall_pml   = 0;
+    mem_read_latency     = '{20, 20};
+    mem_write_latency    = '{4, 4};
+    mem_b_error_pct      = 0;
+    mem_r_error_pct      = 0;
+    mem_reorder          = 1'b1;
+    mem_interleave       = 1'b0;
+    mem_w_after_aw       = 1'b0;
+  endfunction
+
+  function automatic void start_window(int engine, bit spilled_only, longint from, longint length);
+    measure_engine  = engine;
+    measure_spilled = spilled_only;
+    window_from     = from;
+    window_to       = from + length;
+    window_count    = 0;
+    window_accepted = 0;
+  endfunction
+
+  task automatic wait_lanes_open(int limit);
+    int waited = 0;
+    while (ing_ready != 8'hFF && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (ing_ready != 8'hFF) fail($sformatf("ing_ready %02h after %0d cycles", ing_ready, limit));
+  endtask
+
+  // Stops the lanes, frees every engine and waits until every accepted
+  // record has left.
+  task automatic drain(int limit);
+    int waited = 0;
+    lanes(GEN_OFF);
+    engines_ready(100);
+    while ((scoreboard.outstanding() != 0 || ing_valid != 8'h00) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (scoreboard.outstanding() != 0) begin
+      fail($sformatf("%0d records never left the router", scoreboard.outstanding()));
+      scoreboard.report_pending(8);
+    end
+  endtask
+
+  // After a drain every counter is exact, and every ring slot written has
+  // been read back.
+  task automatic check_counters();
+    logic [31:0] value;
+    wait_ring(12);
+    for (int b = 0; b < ENGINES; b++) begin
+      ring_read(ADDR_COUNT + 8'(4*b), value);
+      if (value != scoreboard.delivered[b]) begin
+        fail($sformatf("GRANTED[%0d] is %0d after the drain, %0d records were delivered",
+                       b, value, scoreboard.delivered[b]));
+      end
+      ring_read(ADDR_COUNT + 8'(4*b + 1), value);
+      if (value != mem_slots_written[b]) begin
+        fail($sformatf("SPILLED[%0d] is %0d after the drain, %0d ring slots were written",
+                       b, value, mem_slots_written[b]));
+      end
+      ring_read(ADDR_COUNT + 8'(4*b + 2), value);
+      if (value != mem_errors[b]) begin
+        fail($sformatf("AXIERR[%0d] is %0d after the drain, %0d error responses were given",
+                       b, value, mem_errors[b]));
+      end
+    end
+    ring_read(ADDR_STATUS, value);
+    for (int b = 0; b < ENGINES; b++) begin
+      if (value[b] != (mem_errors[b] != 0)) begin
+        fail($sformatf("STATUS bit %0d is %0b with %0d error responses", b, value[b], mem_errors[b]));
+      end
+    end
+    if (mem_slots_held != 0) begin
+      fail($sformatf("%0d ring slots written but never read back", mem_slots_held));
+    end
+  endtask
+
+  task automatic reset_both(real length);
+    #0.2;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+  endtask
+
+  task automatic startup(logic [63:0] seed, int unsigned ring_units);
+    logic [47:0] base  [ENGINES];
+    int unsigned units [ENGINES];
+    logic [31:0] value;
+
+    wait_core(2);
+    reset_both(60.0);
+    regs.reset();
+    core_took_defaults();
+    wait_ring(6);
+    ring_read(ADDR_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads %08h", value));
+    default_rings(base, units, ring_units);
+    configure(seed, base, units, 0);
+    wait_lanes_open(400);
+  endtask
+
+  task automatic finish_run();
+    if (run_over) return;
+    run_over = 1'b1;
+    $display("records accepted %0d, delivered %0d, AXI write bursts %0d, read bursts %0d, commits %0d",
+             accepted_total, scoreboard.total_delivered, mem_write_bursts, mem_read_bursts, commit_count);
+    if (error_count != 0) begin
+      $display("BENCH FAIL: %0d failed checks in test %s", error_count, test_name);
+    end
+    else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Eight lanes every cycle, each row of keys naming eight different
+  // engines, every engine ready. The window opens 64 cycles after the first
+  // delivery and counts every record delivered in the next 2048 cycles.
+  task automatic test_workload();
+    startup(64'h5EED_0000_C0FF_EE11, 16);
+    lanes(GEN_ROWS);
+    while (first_delivery < 0) @(posedge clk_core);
+    start_window(-1, 1'b0, first_delivery + 64, 2048);
+    while (cycle < window_to) @(posedge clk_core);
+    $display("FIGURE records_per_cycle %0.3f", real'(window_count) / 2048.0);
+    drain(2000);
+    check_counters();
+  endtask
+
+  // One key on every lane, its engine stalled until the bin is full and 300
+  // records are in the ring, then released while the lanes keep offering.
+  // In spill state every record accepted enters the ring and every record
+  // delivered leaves it. Both are counted over the 1000 cycles that start
+  // 400 cycles after the release, when the bin's own records are gone, and
+  // the figure is the smaller rate, since a backlog can hide a slow side.
+  task automatic test_hotkey();
+    logic [47:0] base  [ENGINES];
+    int unsigned units [ENGINES];
+    int          hot;
+    longint      released;
+    longint      stopped;
+    int          written;
+
+    startup(64'h0000_0000_0000_0000, 16);
+    default_rings(base, units, 16);
+    hot_key       = 64'h0123_4567_89AB_CDEF;
+    hot           = int'(home_of(hot_key, 64'h0));
+    units[hot]    = 512;
+    configure(64'h0, base, units, 0);
+    mem_read_latency = '{100, 100};
+
+    egr_hold[hot] = 1'b1;
+    offer_pct     = 100;
+    lanes(GEN_HOT);
+    while (mem_slots_written[hot] < 300) @(posedge clk_core);
+
+    egr_hold[hot] = 1'b0;
+    released = cycle;
+    start_window(hot, 1'b1, released + 400, 1000);
+    while (cycle < window_to) @(posedge clk_core);
+    $display("records entering the ring %0.3f per cycle, leaving it %0.3f per cycle",
+             real'(window_accepted) / 1000.0, real'(window_count) / 1000.0);
+    $display("FIGURE spill_records_per_cycle %0.3f",
+             real'(window_count < window_accepted ? window_count : window_accepted) / 1000.0);
+
+    lanes(GEN_OFF);
+    stopped = cycle;
+    drain(6000);
+    $display("ring of engine %0d drained %0d cycles after the lanes stopped", hot, cycle - stopped);
+
+    // the bin has left spill state, so a new record enters it directly
+    written = mem_slots_written[hot];
+    directed_key[0].push_back(hot_key);
+    directed_label[0].push_back(-1);
+    lane_mode[0] = GEN_DIRECTED;
+    wait_core(60);
+    drain(200);
+    if (mem_slots_written[hot] != written) begin
+      fail($sformatf("engine %0d still spills after its ring drained", hot));
+    end
+    check_counters();
+  endtask
+
+  // Isolated records and pairs of two records of one lane for one engine in
+  // consecutive cycles. Trials are 25 or 26 cycles apart, so both write-slot
+  // phases are met for every case. Labels: 1 alone, 2 first, 3 second.
+  task automatic test_latency();
+    int worst = 0;
+    string name [4] = '{"", "alone", "first of pair", "second of pair"};
+
+    startup(64'h1234_5678_9ABC_DEF0, 4);
+    lanes(GEN_DIRECTED);
+    for (int trial = 0; trial < 96; trial++) begin
+      int engine = trial % ENGINES;
+      int lane   = (trial / 3) % LANES;
+      if (trial % 3 == 0) begin
+        directed_key[lane].push_back(key_for(engine));
+        directed_label[lane].push_back(1);
+      end
+      else begin
+        directed_key[lane].push_back(key_for(engine));
+        directed_label[lane].push_back(2);
+        directed_key[lane].push_back(key_for(engine));
+        directed_label[lane].push_back(3);
+      end
+      wait_core(25 + trial % 2);
+    end
+    drain(200);
+
+    for (int label = 1; label <= 3; label++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        $display("latency %-15s phase %0d: worst %0d cycles over %0d records",
+                 name[label], phase, latency_worst[label][phase], latency_count[label][phase]);
+        if (latency_count[label][phase] == 0) begin
+          fail($sformatf("no %s record was measured at phase %0d", name[label], phase));
+        end
+        if (latency_worst[label][phase] > 10) begin
+          fail($sformatf("latency of %s record at phase %0d is %0d cycles, bound 10",
+                         name[label], phase, latency_worst[label][phase]));
+        end
+        if (latency_worst[label][phase] > worst) worst = latency_worst[label][phase];
+      end
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    check_counters();
+  endtask
+
+  // Random traffic with bursts and gaps, stalled engines, slow, reordered
+  // and failing memory, and rings small enough to fill.
+  task automatic test_random(int variant);
+    logic [47:0] base  [ENGINES];
+    int unsigned units [ENGINES];
+    logic [31:0] value;
+
+    startup({$urandom(), $urandom()}, 2);
+    default_rings(base, units, 2);
+    for (int b = 0; b < ENGINES; b++) units[b] = $urandom_range(4, 1);
+    if (variant == 2) units[5] = 0;
+    configure(seed_new, base, units, 0);
+
+    mem_aw_ready_pct   = 70;
+    mem_w_ready_pct    = 75;
+    mem_ar_ready_pct   = 70;
+    mem_b_valid_pct    = 80;
+    mem_r_valid_pct    = 85;
+    mem_long_stall_pml = 3;
+    mem_read_latency   = '{10, 120};
+    mem_write_latency  = '{2, 40};
+    mem_b_error_pct    = 6;
+    mem_r_error_pct    = 6;
+    mem_interleave     = variant == 2;
+    mem_w_after_aw     = variant == 1;
+
+    offer_pct   = 75;
+    bursty      = 1'b1;
+    hot_engines = variant == 1 ? 8'b0001_0010 : 8'b0100_1000;
+    hot_pct     = 40;
+    lanes(GEN_RANDOM);
+    engines_ready(85);
+    ring_background = 1'b1;
+
+    for (int step = 0; step < 24; step++) begin
+      int engine = int'($urandom_range(ENGINES - 1));
+      egr_hold = 8'h00;
+      if (step % 2 == 0) begin
+        egr_hold = hot_engines | (8'h01 << engine);
+      end
+      for (int k = 0; k < 8; k++) begin
+        ring_read(ADDR_COUNT + 8'($urandom_range(31)), value);
+        ring_read(ADDR_STATUS, value);
+      end
+      wait_core(int'($urandom_range(200, 60)));
+
+      // rings move while bins spill
+      if (variant == 2 && step == 10) begin
+        for (int b = 0; b < ENGINES; b++) begin
+          base[b]  = base[b] + 48'h0000_0800_0000;
+          units[b] = $urandom_range(3, 1);
+        end
+        configure(seed_new, base, units, 0);
+      end
+    end
+
+    ring_background = 1'b0;
+    memory_plain();
+    drain(20000);
+    check_counters();
+    $display("longest AXI write stall %0d cycles", mem_longest_stall);
+  endtask
+
+  // Register map, pass-through, commit rules, seed change under traffic and
+  // counters read while they count.
+  task automatic test_ring();
+    logic [47:0] base  [ENGINES];
+    int unsigned units [ENGINES];
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [49:0] flit;
+    int          ticket;
+    logic [63:0] seed_a = 64'hA5A5_0001_F00D_0001;
+    logic [63:0] seed_b = 64'h0BAD_CAFE_1357_9BDF;
+    logic [63:0] seed_c = 64'h7777_1111_2222_3333;
+
+    ring_node_id = 4'hA;
+    wait_core(2);
+    reset_both(60.0);
+    regs.reset();
+    core_took_defaults();
+    wait_ring(6);
+
+    // every address at reset
+    for (int address = 0; address < 256; address++) begin
+      ring_issue(make_flit(ring_node_id, CMD_READ, 8'(address), 32'($urandom())), ticket);
+    end
+    ring_wait(ticket, flit);
+
+    // read and write back, masks
+    for (int b = 0; b < ENGINES; b++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_BIN + 8'(4*b + offset), $urandom()), ticket);
+      end
+    end
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_LO, $urandom()), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_HI, $urandom()), ticket);
+    for (int address = 0; address < 256; address++) begin
+      if (address < 8'h40) begin
+        ring_issue(make_flit(ring_node_id, CMD_READ, 8'(address), 32'($urandom())), ticket);
+      end
+    end
+    ring_wait(ticket, flit);
+
+    // read-only and unmapped writes
+    foreach (regs.size[b]) begin
+      ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COUNT + 8'(4*b + ($urandom() % 4)), $urandom()), ticket);
+      ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_BIN + 8'(4*b + 3), $urandom()), ticket);
+    end
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_ID, $urandom()), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_STATUS, $urandom()), ticket);
+    for (int k = 0; k < 24; k++) begin
+      logic [7:0] address = 8'($urandom_range(255, 96));
+      ring_issue(make_flit(ring_node_id, CMD_WRITE, address, $urandom()), ticket);
+      ring_issue(make_flit(ring_node_id, CMD_READ, 8'($urandom_range(15, 5)), $urandom()), ticket);
+    end
+    for (int address = 0; address < 8'h30; address++) begin
+      ring_issue(make_flit(ring_node_id, CMD_READ, 8'(address), 32'($urandom())), ticket);
+    end
+    ring_wait(ticket, flit);
+
+    // pass-through mixed with own flits, back to back
+    for (int k = 0; k < 64; k++) begin
+      logic [49:0] other = {$urandom(), $urandom()};
+      case (k % 4)
+        0: if (flit_node(other) == ring_node_id) other[49:46] = ~ring_node_id;
+        1: begin
+          other[49:46] = ring_node_id;
+          other[43]    = 1'b1;
+        end
+        2: begin
+          other[49:46] = ring_node_id;
+          other[45:44] = k % 8 == 2 ? CMD_NONE : CMD_RESERVED;
+        end
+        default: other = make_flit(ring_node_id, CMD_READ, ADDR_SEED_LO + 8'(k % 2), $urandom());
+      endcase
+      ring_issue(other, ticket);
+    end
+    ring_wait(ticket, flit);
+
+    // a read and a write of one register in consecutive flits
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_LO, 32'h1111_2222), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_SEED_LO, 32'h0), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_LO, 32'h3333_4444), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_SEED_LO, 32'h0), ticket);
+    ring_wait(ticket, flit);
+    if (flit_data(flit) != 32'h3333_4444) fail("SEED_LO read after write returns old data");
+
+    // bring up, then traffic with counters read while counting
+    default_rings(base, units, 4);
+    configure(seed_a, base, units, 0);
+    wait_lanes_open(400);
+    offer_pct = 40;
+    lanes(GEN_RANDOM);
+    engines_ready(90);
+    for (int k = 0; k < 40; k++) begin
+      ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_COUNT + 8'($urandom_range(31)), 32'h0), ticket);
+    end
+    ring_wait(ticket, flit);
+
+    // a seed written but not committed does not apply
+    ring_write(ADDR_SEED_LO, seed_b[31:0]);
+    ring_write(ADDR_SEED_HI, seed_b[63:32]);
+    wait_core(300);
+
+    // two commits back to back: the second waits behind the first
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_COMMIT, 32'h0), ticket);
+    seed_old     = seed_new;
+    seed_new     = seed_b;
+    window_start = cycle - 200;
+    window_end   = 64'h7FFF_FFFF_FFFF_FFFF;
+    ring_wait(ticket, flit);
+    do begin
+      ring_read(ADDR_COMMIT, status);
+    end while (status[1:0] != 2'b00);
+    window_end = cycle;
+    build_key_pool(seed_b);
+    wait_core(400);
+
+    // a register written during a transfer leaves the bank alone
+    ring_write(ADDR_SEED_LO, seed_c[31:0]);
+    ring_write(ADDR_SEED_HI, seed_c[63:32]);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_LO, seed_a[31:0]), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_HI, seed_a[63:32]), ticket);
+    seed_old     = seed_new;
+    seed_new     = seed_c;
+    window_start = cycle - 200;
+    window_end   = 64'h7FFF_FFFF_FFFF_FFFF;
+    ring_wait(ticket, flit);
+    do begin
+      ring_read(ADDR_COMMIT, status);
+    end while (status[1:0] != 2'b00);
+    window_end = cycle;
+    build_key_pool(seed_c);
+    for (int k = 0; k < 40; k++) begin
+      ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_COUNT + 8'($urandom_range(31)), 32'h0), ticket);
+      ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_STATUS, 32'h0), ticket);
+    end
+    ring_wait(ticket, flit);
+
+    drain(2000);
+    check_counters();
+  endtask
+
+  // Fills bin A at one record per cycle with its engine stalled and a ring of
+  // one unit, then bin B with a ring of size 0. HELD_BELOW records of each
+  // leave the bin for the read word and the skid before it fills.
+  task automatic test_fill();
+    logic [47:0] base  [ENGINES];
+    int unsigned units [ENGINES];
+    logic [31:0] value;
+    int          engine_a = 5;
+    int          engine_b = 2;
+    int          first_spilled;
+    int          stalled;
+
+    startup(64'h0F11_0000_0000_0001, 4);
+    default_rings(base, units, 4);
+    units[engine_a] = 1;
+    units[engine_b] = 0;
+    configure(seed_new, base, units, 0);
+
+    // bin A and its ring fill, then the lane stops
+    egr_hold[engine_a] = 1'b1;
+    for (int k = 0; k < 200; k++) begin
+      directed_key[0].push_back(key_for(engine_a));
+      directed_label[0].push_back(-1);
+    end
+    lane_mode[0] = GEN_DIRECTED;
+    offer_pct      = 50;
+    random_engines = ~((8'h01 << engine_a) | (8'h01 << engine_b));
+    lane_mode[3]   = GEN_RANDOM;
+    stalled = 0;
+    while (stalled < 150) begin
+      @(posedge clk_core);
+      stalled = (ing_valid[0] && !ing_ready[0]) ? stalled + 1 : 0;
+      if (cycle > 20000) break;
+    end
+    if (stalled < 150) fail("lane 0 never stalled behind a full bin and a full ring");
+
+    first_spilled = -1;
+    foreach (scoreboard.pending[id]) begin
+      if (scoreboard.pending[id].lane == 0 && scoreboard.pending[id].spilled &&
+          (first_spilled < 0 || int'(scoreboard.pending[id].seq) < first_spilled)) begin
+        first_spilled = int'(scoreboard.pending[id].seq);
+      end
+    end
+    $display("engine %0d: first spilled record is number %0d, ring slots written %0d",
+             engine_a, first_spilled, mem_slots_written[engine_a]);
+    if (first_spilled != BIN_RECORDS + HELD_BELOW) begin
+      fail($sformatf("first spill of bin %0d after %0d records, expected %0d in the bin and %0d below it",
+                     engine_a, first_spilled, BIN_RECORDS, HELD_BELOW));
+    end
+    if (mem_slots_written[engine_a] != 8) begin
+      fail($sformatf("ring of one unit took %0d records", mem_slots_written[engine_a]));
+    end
+    wait_ring(12);
+    ring_read(ADDR_COUNT + 8'(4*engine_a + 1), value);
+    if (value != 8) fail($sformatf("SPILLED[%0d] reads %0d with its ring full", engine_a, value));
+    ring_read(ADDR_COUNT + 8'(4*engine_a), value);
+    if (value != BIN_RECORDS + HELD_BELOW + 8) begin
+      fail($sformatf("GRANTED[%0d] reads %0d with bin and ring full", engine_a, value));
+    end
+
+    egr_hold[engine_a] = 1'b0;
+    while (directed_key[0].size() != 0) @(posedge clk_core);
+    wait_core(300);
+
+    // bin B with a ring of size 0 holds its lane, then drains and resumes
+    egr_hold[engine_b] = 1'b1;
+    for (int k = 0; k < 180; k++) begin
+      directed_key[1].push_back(key_for(engine_b));
+      directed_label[1].push_back(-1);
+    end
+    lane_mode[1] = GEN_DIRECTED;
+    stalled = 0;
+    while (stalled < 150) begin
+      @(posedge clk_core);
+      stalled = (ing_valid[1] && !ing_ready[1]) ? stalled + 1 : 0;
+      if (cycle > 40000) break;
+    end
+    if (stalled < 150) fail("lane 1 never stalled behind a full bin with a ring of size 0");
+    if (mem_slots_written[engine_b] != 0) fail("a ring of size 0 was written");
+    wait_ring(12);
+    ring_read(ADDR_COUNT + 8'(4*engine_b), value);
+    if (value != BIN_RECORDS + HELD_BELOW) begin
+      fail($sformatf("GRANTED[%0d] reads %0d with the bin full and no ring", engine_b, value));
+    end
+    ring_read(ADDR_COUNT + 8'(4*engine_b + 1), value);
+    if (value != 0) fail($sformatf("SPILLED[%0d] reads %0d with a ring of size 0", engine_b, value));
+
+    egr_hold[engine_b] = 1'b0;
+    while (directed_key[1].size() != 0) @(posedge clk_core);
+    for (int k = 0; k < 40; k++) begin
+      directed_key[1].push_back(key_for(engine_b));
+      directed_label[1].push_back(-1);
+      directed_key[2].push_back(key_for(engine_b));
+      directed_label[2].push_back(-1);
+    end
+    lane_mode[2] = GEN_DIRECTED;
+    wait_core(200);
+    drain(3000);
+    if (mem_slots_written[engine_b] != 0) fail("a ring of size 0 was written");
+    check_counters();
+  endtask
+
+  // Every engine stalls until every bin has spilled, then all are released
+  // while the rows continue and the memory stalls AW and W for 40 to 60
+  // cycles at a time. Rates are taken over 256-cycle windows.
+  task automatic test_multispill();
+    logic [47:0] base  [ENGINES];
+    int unsigned units [ENGINES];
+    longint      released;
+    int          spilled_min;
+    real         rate;
+    int          engine_deep = 6;
+    int          engine_free = 1;
+
+    startup(64'h3C3C_5A5A_0000_1111, 32);
+    egr_hold = 8'hFF;
+    lanes(GEN_ROWS);
+    do begin
+      @(posedge clk_core);
+      spilled_min = mem_slots_written[0];
+      for (int b = 1; b < ENGINES; b++) begin
+        if (mem_slots_written[b] < spilled_min) spilled_min = mem_slots_written[b];
+      end
+    end while (spilled_min < 40 && cycle < 20000);
+    if (spilled_min < 40) fail("not every bin spilled with every engine stalled");
+
+    // A lone spilling bin may keep spilling while its arrivals match its
+    // refill, so the long write stalls are held to the first 1500 cycles
+    // and the rate is judged after them.
+    mem_long_stall_pml = 6;
+    engines_ready(100);
+    released = cycle;
+    wait_core(1500);
+    mem_long_stall_pml = 0;
+    rate = 0.0;
+    while (rate < 7.5 && cycle < released + 6000) begin
+      int unsigned written [ENGINES];
+      string       spilling = "";
+      written = mem_slots_written;
+      start_window(-1, 1'b0, cycle, 256);
+      while (cycle < window_to) @(posedge clk_core);
+      rate = real'(window_count) / 256.0;
+      foreach (written[b]) spilling = {spilling, $sformatf(" %0d", mem_slots_written[b] - written[b])};
+      $display("  %5d cycles after the release: %0.3f records per cycle, spilled per bin%s",
+               cycle - released, rate, spilling);
+    end
+    $display("rate %0.3f records per cycle %0d cycles after the release, longest AXI write stall %0d",
+             rate, cycle - released, mem_longest_stall);
+    if (rate < 7.5) fail($sformatf("throughput stays at %0.3f records per cycle after spill", rate));
+    drain(6000);
+
+    // a stalled engine with a deep ring and a spilling engine that is freed
+    default_rings(base, units, 4);
+    units[engine_deep] = 64;
+    units[engine_free] = 8;
+    configure(seed_new, base, units, 0);
+    egr_hold       = (8'h01 << engine_deep) | (8'h01 << engine_free);
+    random_engines = egr_hold;
+    hot_engines    = 8'h00;
+    offer_pct      = 100;
+    bursty         = 1'b0;
+    lanes(GEN_RANDOM);
+    while ((mem_slots_written[engine_deep] < 200 || mem_slots_written[engine_free] < 48) &&
+           cycle < released + 30000) begin
+      @(posedge clk_core);
+    end
+    lanes(GEN_OFF);
+    wait_core(20);
+    egr_hold[engine_free] = 1'b0;
+    released = cycle;
+    while (scoreboard.outstanding_for(engine_free) != 0 && cycle < released + 4000) begin
+      @(posedge clk_core);
+    end
+    if (scoreboard.outstanding_for(engine_free) != 0) begin
+      fail($sformatf("engine %0d still waits for %0d records while engine %0d is stalled",
+                     engine_free, scoreboard.outstanding_for(engine_free), engine_deep));
+    end
+    drain(8000);
+    check_counters();
+  endtask
+
+  // Resets in mid-traffic at the minimum length, placed at successive
+  // clk_core cycles after a commit, with an access on every port as each
+  // reset ends. Mode 0 resets the core alone, 1 the ring alone, 2 both.
+  task automatic test_reset(int mode);
+    logic [47:0] base  [ENGINES];
+    int unsigned units [ENGINES];
+    logic [31:0] value;
+    int          ticket;
+    logic [63:0] seed = 64'h2468_ACE0_1357_9BDF;
+    int          parity [2] = '{0, 0};
+    int          iterations;
+    int          commits;
+    longint      released;
+    bit          open;
+
+    if (!$value$plusargs("resets=%d", iterations)) iterations = 96;
+    startup(seed, 8);
+    default_rings(base, units, 8);
+    ring_background  = 1'b1;
+    mem_read_latency = '{20, 60};
+    mem_write_latency = '{4, 30};
+
+    for (int i = 0; i < iterations; i++) begin
+      real delay = 7.0 * (1 + i % 4);
+
+      // traffic with a stalled engine, so that the state is random
+      offer_pct   = 70;
+      bursty      = 1'b0;
+      hot_engines = 8'h01 << (i % ENGINES);
+      hot_pct     = 50;
+      lanes(GEN_RANDOM);
+      engines_ready(80);
+      egr_hold    = 8'h01 << (i % ENGINES);
+      wait_core(int'($urandom_range(260, 140)));
+
+      // the stalled engine resumes, so that its ring refills across the reset
+      egr_hold = 8'h00;
+
+      // commit the same set and count cycles from its execution
+      commits = commit_count;
+      ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
+      while (commit_count == commits) @(posedge clk_core);
+      wait_core(i % 96);
+      if (mode == 0) parity[commit_count % 2]++;
+
+      // reset, with every port busy until it ends
+      #0.2;
+      if (mode != 1) rst_core_n = 1'b0;
+      if (mode != 0) begin
+        rst_ring_n = 1'b0;
+        ring_probe = 1'b1;
+        regs.reset();
+      end
+      lanes(GEN_ROWS);
+      engines_ready(100);
+      #(RESET_NS);
+      if (mode == 2 && i % 3 == 2) #(delay);
+      rst_core_n = 1'b1;
+      if (mode == 2 && i % 3 == 1) #(delay);
+      rst_ring_n = 1'b1;
+      released = cycle;
+      if (mode == 2) core_took_defaults();
+      wait_ring(6);
+      ring_probe = 1'b0;
+
+      // software sets the ring node up again after its reset
+      if (mode != 0) begin
+        ring_read(ADDR_SEED_LO, value);
+        ring_read(ADDR_BIN + 8'd14, value);
+        configure(seed, base, units, 400);
+      end
+
+      // every lane takes records again
+      open = 1'b0;
+      while (!open && cycle < released + 1500) begin
+        @(posedge clk_core);
+        open = 1'b1;
+        foreach (lane_last_accept[l]) begin
+          if (lane_last_accept[l] <= released) open = 1'b0;
+        end
+      end
+      if (!open) fail($sformatf("a lane stays closed after reset %0d", i));
+
+      lanes(GEN_RANDOM);
+      hot_engines = 8'h00;
+      wait_core(100);
+      drain(6000);
+      if (i % 16 == 15) check_counters();
+    end
+
+    ring_background = 1'b0;
+    if (mode == 1) begin
+      $display("%0d ring resets, %0d AXI bursts in the run", iterations, mem_bursts_run);
+    end
+    else begin
+      $display("%0d core resets, %0d of them with AXI transfers under way, %0d AXI bursts in the run",
+               iterations, mem_resets_busy, mem_bursts_run);
+    end
+    if (mode == 0) begin
+      $display("core resets after an even number of commits %0d, after an odd number %0d",
+               parity[0], parity[1]);
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  logic [103:0] crc_vectors [8];
+
+  initial begin
+    // quiet inputs
+    rst_core_n   = 1'b0;
+    rst_ring_n   = 1'b0;
+    ing_valid    = '0;
+    ing_key      = '0;
+    ing_payload  = '0;
+    egr_ready    = '0;
+    ring_i_valid = 1'b0;
+    ring_i_flit  = '0;
+    ring_node_id = 4'h3;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+
+    // bench state
+    regs               = new();
+    cycle              = 0;
+    ring_cycle         = 0;
+    core_reset_edges   = 0;
+    core_release_edges = 0;
+    ring_reset_edges   = 0;
+    ring_release_edges = 0;
+    core_release_time  = 0;
+    ring_release_time  = 0;
+    core_waits_for_ring = 1'b0;
+    seed_old           = '0;
+    seed_new           = '0;
+    window_start       = 0;
+    window_end         = -1;
+    offer_pct          = 100;
+    bursty             = 1'b0;
+    hot_engines        = 8'h00;
+    hot_pct            = 0;
+    random_engines     = 8'hFF;
+    hot_key            = '0;
+    accepted_total     = 0;
+    egr_hold           = 8'h00;
+    egr_waiting        = 8'h00;
+    first_delivery     = -1;
+    window_from        = 0;
+    window_to          = 0;
+    window_count       = 0;
+    window_accepted    = 0;
+    measure_engine     = -1;
+    measure_spilled    = 1'b0;
+    ring_next_ticket   = 0;
+    ring_driven_ticket = -1;
+    ring_background    = 1'b0;
+    ring_probe         = 1'b0;
+    last_commit_ring   = -100;
+    prev_commit_ring   = -100;
+    commit_count       = 0;
+    exp_valid          = 1'b0;
+    exp_optional       = 1'b0;
+    exp_ticket         = -1;
+    exp_ring_cycle     = 0;
+    mem_longest_stall  = 0;
+    mem_bursts_run     = 0;
+    mem_resets_busy    = 0;
+    foreach (lane_mode[l]) begin
+      lane_mode[l]        = GEN_OFF;
+      lane_seq[l]         = 0;
+      lane_label[l]       = -1;
+      lane_row[l]         = 0;
+      lane_quiet[l]       = 0;
+      lane_busy[l]        = 0;
+      lane_last_accept[l] = 0;
+    end
+    foreach (egr_ready_pct[e]) egr_ready_pct[e] = 100;
+    foreach (latency_worst[label, phase]) begin
+      latency_worst[label][phase] = 0;
+      latency_count[label][phase] = 0;
+    end
+    foreach (ring_base[g, b]) begin
+      ring_base[g][b]  = '0;
+      ring_units[g][b] = 0;
+    end
+    memory_plain();
+
+    // run selection
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
+    void'($urandom(run_seed));
+
+    build_rows();
+    build_key_pool('0);
+
+    // hash vectors
+    foreach (crc_vectors[i]) crc_vectors[i] = '0;
+    $readmemh("tests/cases/crc32c_vectors.hex", crc_vectors);
+    if (crc_self_test(crc_vectors) != 4) fail("tests/cases/crc32c_vectors.hex did not give four vectors");
+
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, run_seed, core_period);
+    case (test_name)
+      "workload":   test_workload();
+      "hotkey":     test_hotkey();
+      "latency":    test_latency();
+      "random":     test_random(run_seed == 1 ? 1 : 2);
+      "ring":       test_ring();
+      "fill":       test_fill();
+      "multispill": test_multispill();
+      "reset_core": test_reset(0);
+      "reset_ring": test_reset(1);
+      "reset_both": test_reset(2);
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  // Stops a hung run, and ends a failing run soon after its first failure.
+  initial begin
+    realtime limit = 200_000.0;
+    realtime first = 0.0;
+    while ($realtime < limit) begin
+      #100;
+      if (error_count != 0) begin
+        if (first == 0.0) first = $realtime;
+        if ($realtime - first > 2000.0 && !run_over) begin
+          run_over = 1'b1;
+          $display("BENCH FAIL: %0d failed checks in test %s", error_count, test_name);
+          $finish;
+        end
+      end
+    end
+    if (!run_over) begin
+      run_over = 1'b1;
+      fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+      $display("BENCH FAIL: %0d failed checks in test %s", error_count, test_name);
+      $finish;
+    end
+  end
+
+endmodule
