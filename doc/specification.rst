@@ -151,7 +151,8 @@ read after a write on another channel. A read burst stays inside one ring
 unit and covers the acknowledged slots from the read position, so a beat
 whose second slot is acknowledged later is read a second time for that slot
 alone. Before a read burst is issued, the refill reader reserves one bin word
-for each of its beats and one block of four words in the refill staging
+for each of its beats (a reservation counts in the bin's occupancy, so it can
+make the bin full) and one block of four words in the refill staging
 SRAM. The 64 staging words form 16 blocks shared by all bins, so up to 16
 read bursts are outstanding, which sustains one record per cycle at a read
 latency of about 110 cycles. Because each beat already owns a bin word,
@@ -174,7 +175,8 @@ working registers, then writes the COMMIT register. A commit copies the
 whole working set into a transfer bank and starts a transfer to clk_core.
 The bank is held stable until the transfer completes. A commit that arrives
 during a transfer is held pending and starts the next transfer when the
-current one ends.
+current one ends. The bank is copied from the working registers when that
+transfer starts, so writes made after the pending commit go with it.
 
 The core loads the set into its shadow registers when a transfer completes.
 The new seed applies to every record hashed from the next cycle on. A record
@@ -182,7 +184,9 @@ accepted between the commit and the cycle in which ``COMMIT`` reads idle
 may be hashed with either seed. A new
 base and size apply to bin b at the first cycle in which ``spill_count[b]``
 is 0, and in that cycle the bin's write, acknowledged and read positions are
-set to 0. Until then the bin keeps its previous ring.
+set to 0. Until then the bin keeps its previous ring. No spill grant for the bin is
+given in the cycle in which the new ring applies, so the next spilled record
+lands at position 0 of the new ring.
 
 Per-bin counters (records granted to the bin or to spill, records granted to
 spill, AXI error responses) count in clk_core. They are copied as one
@@ -305,8 +309,10 @@ three-stage synchronizer in its own domain, and every flop uses synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. The port
 handshake flops (``ing_ready``, ``egr_valid``, ``axi_*valid``,
 ``axi_bready``, ``axi_rready``, ``ring_o_valid``) take their reset from the
-second stage and the logic behind them from the third. A port is therefore
-closed one cycle before, and opens one cycle after, the logic behind it.
+second stage and the logic behind them from the third. Each of them is also
+held closed while the logic behind it is in reset. A port therefore closes one
+cycle before the logic behind it enters reset and opens only after that
+logic has left it.
 
 The table gives what each reset does.
 
@@ -319,10 +325,11 @@ Reset                Effect
                      and ``axi_rready`` are low. After the release the core
                      requests the configuration, and ``ing_ready`` stays low
                      until it has been loaded. The ring node keeps its
-                     registers and answers with the last committed bank. If
-                     a transfer was under way at the reset, its request is
-                     answered at once, and ``ing_ready`` can rise about 8
-                     cycles after the release.
+                     registers and answers with the last committed bank. A
+                     request that is already high at the release is
+                     acknowledged without a load, and the core's own request
+                     fetches the bank again, so the first load comes at least
+                     three ``clk_ring`` cycles after the release.
 ``rst_ring_n`` only  The working registers, the bank and the counter mirrors
                      return to their defaults. Flits that arrive from the
                      third ``clk_ring`` edge after the assertion until the
@@ -332,8 +339,9 @@ Reset                Effect
                      correctly. The core
                      keeps running on its last configuration. A transfer in
                      progress is abandoned without a load.
-both                 Both of the above. After both are released the core loads
-                     the default set (seed 0, all ring sizes 0).
+both                 Both of the above. Whenever the two pulses overlap, the
+                     core ends on the default set (seed 0, all ring sizes 0).
+                     Pulses that do not overlap act one after the other.
 ===================  ==========================================================
 
 ``rst_core_n`` is also the AXI reset of the master port. The interconnect
