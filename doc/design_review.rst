@@ -119,7 +119,8 @@ it. Run names are the testbench's plusargs (``+test=NAME``) or a flow stage.
        sixteen staging slots and records are lost.
      - high
      - A spill grant takes a write credit, which returns when the record's
-       W beat is accepted.
+       beat leaves write staging for the W register. A stalled W channel
+       stops those reads, so staging never overflows.
      - ``multispill`` (write channels stalled 40 cycles), Murphi models
    * - 14
      - A stalled engine whose read bursts hold every refill staging block.

@@ -106,7 +106,8 @@ Port                Dir    Bits   Function
 ==================  =====  =====  ==========================================
 
 W beats follow the AW order, and the address of a burst may be issued
-before the W beats of earlier bursts have been sent. Up to 16 write bursts
+before the W beats of earlier bursts have been sent. No W beat is presented
+before the address of its burst. Up to 16 write bursts
 are outstanding over all IDs. Responses of
 one ID must return in order, as AXI4 requires. Responses of different IDs may
 return in any order, and the master accepts B and R beats of any ID in any
@@ -284,8 +285,9 @@ a flag that marks the second record of a pair.
 From the crossbar's spill output: ``spill_valid``, ``spill_bin[2:0]`` and
 ``spill_record[127:0]``. The writer never refuses a record, because every
 spill grant holds a write credit. It returns credits with
-``credit_valid``, ``credit_bin[2:0]`` and ``credit_count[1:0]`` (1 or 2) when
-a W beat is accepted. It exports each bin's acknowledged position
+``credit_valid``, ``credit_bin[2:0]`` and ``credit_count[1:0]`` (1 or 2) in
+the cycle after a beat is read from write staging for the W channel. The
+slot is free once read, and a stalled W channel stops the reads. It exports each bin's acknowledged position
 ``ack_pos[b]``, with a lap bit ``ack_lap[b]`` that toggles when the position
 wraps, to the refill reader, and ``ev_axi_err`` pulses for B errors. Without
 the lap bit a ring that is exactly full would look empty. ``apply[b]`` never

@@ -143,7 +143,9 @@ the bin. A released range is written by one INCR burst of one to four beats
 with AWID equal to the bin, and a beat whose other slot is not released is
 written with a 16-byte strobe. The remaining slots of a partly written unit
 are written later by a second burst. A write credit returns when the beat
-that holds the record is accepted on the W channel.
+that holds the record is read from write staging for the W channel, one
+slot freed for each record. The credit loop of a bin is 16 cycles long at
+most, so one bin spills at one record per cycle.
 
 A write response moves the bin's acknowledged position to the end of the
 burst. Refill reads only acknowledged slots, because AXI4 does not order a

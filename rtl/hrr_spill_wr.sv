@@ -59,21 +59,21 @@ module hrr_spill_wr (
   // Round-robin pick
   // ==========================================================================
 
-  function automatic logic [2:0] lowest(input logic [7:0] request);
-    lowest = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (request[i]) begin
-        lowest = 3'(i);
-      end
+  function automatic logic [7:0] lowest(input logic [7:0] request);
+    logic [7:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      below[i] = below[i-1] | request[i-1];
     end
+    return request & ~below;
   endfunction
 
-  // first request at or after the pointer
-  function automatic logic [2:0] pick_next(input logic [7:0] request,
+  // first request at or after the pointer, one-hot
+  function automatic logic [7:0] pick_next(input logic [7:0] request,
                                            input logic [2:0] pointer);
     logic [7:0] upper;
     upper = request & (8'hFF << pointer);
-    pick_next = |upper ? lowest(upper) : lowest(request);
+    return |upper ? lowest(upper) : lowest(request);
   endfunction
 
   // ==========================================================================
@@ -107,16 +107,9 @@ module hrr_spill_wr (
   logic        issue_valid;
   logic [2:0]  issue_bin;
   logic [3:0]  issue_entry;
-  logic [40:0] issue_address;
-  logic [1:0]  issue_first;
-  logic [1:0]  issue_last;
-  logic        issue_first_odd;
-  logic        issue_end_odd;
-  logic        issue_parity;
   logic [2:0]  issue_length;
   logic [14:0] issue_next_pos;
   logic        issue_next_lap;
-  logic        issue_fire;
   logic        issue_clk;
 
   // ==========================================================================
@@ -404,63 +397,83 @@ module hrr_spill_wr (
   // Burst selection
   // ==========================================================================
 
-  logic [7:0]  work;
-  logic [7:0]  eligible;
-  logic [2:0]  pick_pointer;
-  logic [2:0]  chosen;
-  logic        choose;
-  logic        pick_valid;
-  logic [2:0]  pick_bin;
-  logic        pick_advance;
-  logic [14:0] pick_sent;
-  logic        pick_sent_lap;
-  logic [14:0] pick_release;
-  logic [11:0] pick_size;
-  logic        same_unit;
-  logic [3:0]  end_slot;
-  logic [2:0]  last_slot;
-  logic [11:0] next_unit;
-  logic [15:0] spare_burst;
-  logic [3:0]  spare_entry;
+  logic [7:0]       unsent;
+  logic [7:0]       eligible;
+  logic [7:0]       same_unit;
+  logic [7:0][3:0]  end_slot;
+  logic [7:0][2:0]  last_slot;
+  logic [7:0][26:0] candidate;
+  logic [7:0]       sent_parity;
+  logic [7:0]       release_parity;
+  logic [7:0]       reaches;
+  logic [7:0]       pick_hot;
+  logic [2:0]       pick_pointer;
+  logic [2:0]       pick_bin;
+  logic             pick;
+  logic [26:0]      picked;
+  logic [15:0]      spare_burst;
+  logic [3:0]       spare_entry;
+  logic             queue_room;
 
-  // A bin in the compute or issue stage is not picked again until its sent
-  // position has moved.
-  always_comb begin
+  // next burst per bin: queue fields, then sent lap, end slot and length
+  for (genvar b = 0; b < 8; b++) begin : g_candidate
+    assign same_unit[b]      = release_pos[b][14:3] == sent_pos[b][14:3]
+                               && release_lap[b] == sent_lap[b];
+    assign end_slot[b]       = same_unit[b] ? {1'b0, release_pos[b][2:0]} : 4'd8;
+    assign last_slot[b]      = 3'(end_slot[b] - 4'd1);
+    assign sent_parity[b]    = sent_pos[b][3] ^ (sent_lap[b] & act_size[b][0]);
+    assign release_parity[b] = release_pos[b][3] ^ (release_lap[b] & act_size[b][0]);
+    assign candidate[b]      = {sent_parity[b], sent_pos[b][2:1], last_slot[b][2:1],
+                                sent_pos[b][0], !last_slot[b][0], sent_pos[b][14:3],
+                                sent_lap[b], end_slot[b],
+                                3'(end_slot[b] - {1'b0, sent_pos[b][2:0]} - 4'd1)};
+
+    // The burst takes every released slot when the release ends in its unit
+    // or starts the next one. Staging holds at most 16 slots, so the release
+    // lies at most two units on, and the parity tells the next unit apart.
+    assign reaches[b] = same_unit[b]
+                        || (release_pos[b][2:0] == 3'd0 && release_parity[b] != sent_parity[b]);
+  end
+
+  // release != sent, kept as a flag to shorten the pick
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      work[b]     = release_pos[b] != sent_pos[b] || release_lap[b] != sent_lap[b];
-      eligible[b] = work[b] && !apply[b]
-                    && !(pick_valid && pick_bin == 3'(b))
-                    && !(issue_valid && issue_bin == 3'(b));
+      if (rst_logic || apply[b]) begin
+        unsent[b] <= 1'b0;
+      end else if (release_now[b]) begin
+        unsent[b] <= 1'b1;
+      end else if (pick && pick_hot[b] && reaches[b]) begin
+        unsent[b] <= 1'b0;
+      end
     end
   end
 
-  assign chosen = pick_next(eligible, pick_pointer);
-  assign choose = |eligible && (!pick_valid || pick_advance);
+  // The bin in the issue stage is skipped until its sent position moves.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      eligible[b] = unsent[b] && !apply[b] && !(issue_valid && issue_bin == 3'(b));
+    end
+  end
+
+  assign pick_hot = pick_next(eligible, pick_pointer);
+  assign pick     = |eligible && queue_room && |spare_burst;
+
+  always_comb begin
+    pick_bin = '0;
+    picked   = '0;
+    for (int b = 0; b < 8; b++) begin
+      pick_bin = pick_bin | (3'(b) & {3{pick_hot[b]}});
+      picked   = picked | (candidate[b] & {27{pick_hot[b]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       pick_pointer <= '0;
-      pick_valid   <= 1'b0;
-      pick_bin     <= '0;
-    end else begin
-      if (choose) begin
-        pick_pointer <= chosen + 3'd1;
-        pick_bin     <= chosen;
-      end
-      pick_valid <= choose || (pick_valid && !pick_advance);
+    end else if (pick) begin
+      pick_pointer <= pick_bin + 3'd1;
     end
   end
-
-  // burst of the picked bin
-  assign pick_sent     = sent_pos[pick_bin];
-  assign pick_sent_lap = sent_lap[pick_bin];
-  assign pick_release  = release_pos[pick_bin];
-  assign pick_size     = act_size[pick_bin];
-  assign same_unit     = pick_release[14:3] == pick_sent[14:3]
-                         && release_lap[pick_bin] == pick_sent_lap;
-  assign end_slot      = same_unit ? {1'b0, pick_release[2:0]} : 4'd8;
-  assign last_slot     = 3'(end_slot - 4'd1);
-  assign next_unit     = pick_sent[14:3] + 12'd1;
 
   always_comb begin
     spare_burst = free_burst;
@@ -478,48 +491,125 @@ module hrr_spill_wr (
     end
   end
 
-  assign pick_advance = pick_valid && (!issue_valid || issue_fire) && |spare_burst;
+  // ==========================================================================
+  // Issue stage
+  // ==========================================================================
+
+  logic [11:0] issue_unit;
+  logic        issue_lap;
+  logic [3:0]  issue_end_slot;
+  logic [11:0] next_unit;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= pick_advance || (issue_valid && !issue_fire);
+      issue_valid <= pick;
     end
   end
 
   hrr_clock_gate u_issue_gate (
     .clk     (clk),
-    .en      (rst_logic || pick_advance),
+    .en      (rst_logic || pick),
     .test_en (scan_en),
     .gclk    (issue_clk)
   );
 
   always_ff @(posedge issue_clk) begin
     if (rst_logic) begin
-      issue_bin   <= '0;
-      issue_first <= '0;
-      issue_last  <= '0;
+      issue_bin <= '0;
     end else begin
-      issue_bin   <= pick_bin;
-      issue_first <= pick_sent[2:1];
-      issue_last  <= last_slot[2:1];
+      issue_bin <= pick_bin;
     end
-    issue_entry     <= spare_entry;
-    issue_address   <= act_base[pick_bin] + 41'(pick_sent[14:3]);
-    issue_first_odd <= pick_sent[0];
-    issue_end_odd   <= !last_slot[0];
-    issue_parity    <= pick_sent[3] ^ (pick_sent_lap & pick_size[0]);
-    issue_length    <= 3'(end_slot - {1'b0, pick_sent[2:0]} - 4'd1);
-    if (same_unit) begin
-      issue_next_pos <= pick_release;
-      issue_next_lap <= release_lap[pick_bin];
-    end else if (next_unit == pick_size) begin
-      issue_next_pos <= '0;
-      issue_next_lap <= ~pick_sent_lap;
+    issue_entry <= spare_entry;
+    {issue_unit, issue_lap, issue_end_slot, issue_length} <= picked[19:0];
+  end
+
+  // sent position after the burst
+  assign next_unit = issue_unit + 12'd1;
+
+  always_comb begin
+    if (!issue_end_slot[3]) begin
+      issue_next_pos = {issue_unit, issue_end_slot[2:0]};
+      issue_next_lap = issue_lap;
+    end else if (next_unit == act_size[issue_bin]) begin
+      issue_next_pos = '0;
+      issue_next_lap = ~issue_lap;
     end else begin
-      issue_next_pos <= {next_unit, 3'd0};
-      issue_next_lap <= pick_sent_lap;
+      issue_next_pos = {next_unit, 3'd0};
+      issue_next_lap = issue_lap;
+    end
+  end
+
+  always_comb begin
+    burst_push = '0;
+    burst_push[issue_bin] = issue_valid;
+  end
+
+  // ==========================================================================
+  // Burst queue
+  // ==========================================================================
+
+  // picked bursts, walked in order by AW and by W
+  logic [1:0][2:0]  command_bin;
+  logic [1:0][3:0]  command_beats;
+  logic [1:0][2:0]  command_flags;
+  logic [1:0][11:0] command_unit;
+  logic [1:0]       command_tail;
+  logic [1:0]       aw_pointer;
+  logic [1:0]       w_pointer;
+  logic [1:0]       command_clk;
+  logic             command_pop;
+  logic             aw_load;
+  logic             aw_fetch;
+  logic             head_ready;
+  logic [2:0]       head_bin;
+  logic             head_parity;
+  logic [1:0]       head_first;
+  logic [1:0]       head_last;
+  logic             head_first_odd;
+  logic             head_end_odd;
+  logic [1:0]       beat_index;
+  logic [1:0]       beat;
+
+  assign queue_room = command_tail != {~w_pointer[1], w_pointer[0]};
+
+  for (genvar k = 0; k < 2; k++) begin : g_command
+    logic [21:0] entry;
+
+    hrr_clock_gate u_command_gate (
+      .clk     (clk),
+      .en      (pick && command_tail[0] == 1'(k)),
+      .test_en (scan_en),
+      .gclk    (command_clk[k])
+    );
+
+    always_ff @(posedge command_clk[k]) begin
+      entry <= {pick_bin, picked[26:8]};
+    end
+
+    // bin, first and last beat, parity and odd ends, unit
+    assign command_bin[k]   = entry[21:19];
+    assign command_beats[k] = entry[17:14];
+    assign command_flags[k] = {entry[18], entry[13:12]};
+    assign command_unit[k]  = entry[11:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      command_tail <= '0;
+      aw_pointer   <= '0;
+      w_pointer    <= '0;
+    end else begin
+      if (pick) begin
+        command_tail <= command_tail + 2'd1;
+      end
+      if (aw_fetch) begin
+        aw_pointer <= aw_pointer + 2'd1;
+      end
+      if (command_pop) begin
+        w_pointer <= w_pointer + 2'd1;
+      end
     end
   end
 
@@ -527,100 +617,102 @@ module hrr_spill_wr (
   // AW channel
   // ==========================================================================
 
-  logic [1:0] command_count;
-  logic       aw_clk;
+  // The next AW waits in its own register to keep the queue read and the
+  // base addition in separate cycles. A pick goes there directly when no
+  // other AW waits.
+  logic        aw_next_valid;
+  logic [2:0]  aw_bin;
+  logic [1:0]  aw_first;
+  logic [1:0]  aw_last;
+  logic [11:0] aw_unit;
+  logic        aw_bypass;
+  logic [1:0]  aw_issued;
+  logic        aw_next_clk;
+  logic        aw_clk;
 
-  assign issue_fire    = issue_valid && !axi_awvalid && command_count != 2'd2;
+  assign aw_load   = aw_next_valid && (!axi_awvalid || axi_awready);
+  assign aw_bypass = aw_pointer == command_tail;
+  assign aw_fetch  = (!aw_bypass || pick) && (!aw_next_valid || aw_load);
 
-  always_comb begin
-    burst_push = '0;
-    burst_push[issue_bin] = issue_fire;
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      aw_next_valid <= 1'b0;
+      aw_issued     <= '0;
+    end else begin
+      aw_next_valid <= aw_fetch || (aw_next_valid && !aw_load);
+      if (aw_load) begin
+        aw_issued <= aw_issued + 2'd1;
+      end
+    end
+  end
+
+  hrr_clock_gate u_aw_next_gate (
+    .clk     (clk),
+    .en      (aw_fetch),
+    .test_en (scan_en),
+    .gclk    (aw_next_clk)
+  );
+
+  always_ff @(posedge aw_next_clk) begin
+    if (aw_bypass) begin
+      {aw_bin, aw_first, aw_last, aw_unit} <= {pick_bin, picked[25:22], picked[19:8]};
+    end else begin
+      {aw_bin, aw_first, aw_last, aw_unit} <= {command_bin[aw_pointer[0]],
+                                                command_beats[aw_pointer[0]],
+                                                command_unit[aw_pointer[0]]};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst_port) begin
       axi_awvalid <= 1'b0;
     end else begin
-      axi_awvalid <= issue_fire || (axi_awvalid && !axi_awready);
+      axi_awvalid <= aw_load || (axi_awvalid && !axi_awready);
     end
   end
 
   hrr_clock_gate u_aw_gate (
     .clk     (clk),
-    .en      (rst_logic || issue_fire),
+    .en      (rst_logic || aw_load),
     .test_en (scan_en),
     .gclk    (aw_clk)
   );
 
   always_ff @(posedge aw_clk) begin
-    axi_awaddr <= {issue_address, issue_first, 5'd0};
+    axi_awaddr <= {act_base[aw_bin] + 41'(aw_unit), aw_first, 5'd0};
     if (rst_logic) begin
       axi_awid  <= '0;
       axi_awlen <= '0;
     end else begin
-      axi_awid  <= {1'b0, issue_bin};
-      axi_awlen <= {6'd0, issue_last - issue_first};
+      axi_awid  <= {1'b0, aw_bin};
+      axi_awlen <= {6'd0, aw_last - aw_first};
     end
   end
 
   // ==========================================================================
-  // W command queue
+  // W beat reads
   // ==========================================================================
 
-  // bursts in AW order
-  logic [1:0][9:0] command;
-  logic            command_write;
-  logic            command_read;
-  logic            command_clk;
-  logic            command_pop;
-  logic [2:0]      head_bin;
-  logic            head_parity;
-  logic [1:0]      head_first;
-  logic [1:0]      head_last;
-  logic            head_first_odd;
-  logic            head_end_odd;
-  logic [1:0]      beat_index;
-  logic [1:0]      beat;
+  // A burst's beats are read once its AW is in the AW register or is loaded
+  // into it in this cycle. A waiting AW loads for sure while AW valid is low,
+  // which keeps AWREADY out of the staging SRAM controls.
+  assign head_bin                                    = command_bin[w_pointer[0]];
+  assign {head_first, head_last}                     = command_beats[w_pointer[0]];
+  assign {head_parity, head_first_odd, head_end_odd} = command_flags[w_pointer[0]];
 
-  hrr_clock_gate u_command_gate (
-    .clk     (clk),
-    .en      (issue_fire),
-    .test_en (scan_en),
-    .gclk    (command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
-    command[command_write] <= {issue_bin, issue_parity, issue_first, issue_last,
-                               issue_first_odd, issue_end_odd};
-  end
-
-  assign {head_bin, head_parity, head_first, head_last, head_first_odd,
-          head_end_odd} = command[command_read];
-
+  assign head_ready  = w_pointer != command_tail
+                       && (w_pointer != aw_issued || (aw_next_valid && !axi_awvalid));
   assign beat        = head_first + beat_index;
   assign read_addr   = {head_bin, head_parity, beat};
   assign command_pop = staging_read && beat == head_last;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      command_write <= 1'b0;
-      command_read  <= 1'b0;
-      command_count <= '0;
-      beat_index    <= '0;
-    end else begin
-      if (issue_fire) begin
-        command_write <= !command_write;
-      end
-      if (command_pop) begin
-        command_read <= !command_read;
-      end
-      command_count <= command_count + 2'(issue_fire) - 2'(command_pop);
-
-      if (command_pop) begin
-        beat_index <= '0;
-      end else if (staging_read) begin
-        beat_index <= beat_index + 2'd1;
-      end
+      beat_index <= '0;
+    end else if (command_pop) begin
+      beat_index <= '0;
+    end else if (staging_read) begin
+      beat_index <= beat_index + 2'd1;
     end
   end
 
@@ -634,7 +726,6 @@ module hrr_spill_wr (
   logic       staged_lower;
   logic       staged_upper;
   logic       staged_last;
-  logic [2:0] staged_bin;
   logic       w_load;
   logic       w_clk;
   logic       staged_clk;
@@ -642,10 +733,9 @@ module hrr_spill_wr (
   logic       read_upper;
   logic       w_lower;
   logic       w_upper;
-  logic [2:0] w_bin;
 
   assign w_load       = staged_valid && (!axi_wvalid || axi_wready);
-  assign staging_read = command_count != 2'd0 && !pair_write && !lone_write
+  assign staging_read = head_ready && !pair_write && !lone_write
                         && (!staged_valid || w_load);
 
   always_ff @(posedge clk) begin
@@ -670,7 +760,6 @@ module hrr_spill_wr (
     staged_lower <= read_lower;
     staged_upper <= read_upper;
     staged_last  <= beat == head_last;
-    staged_bin   <= head_bin;
   end
 
   // records of each bin not yet read out of staging
@@ -718,27 +807,29 @@ module hrr_spill_wr (
       w_lower   <= 1'b0;
       w_upper   <= 1'b0;
       axi_wlast <= 1'b0;
-      w_bin     <= '0;
     end else begin
       w_lower   <= staged_lower;
       w_upper   <= staged_upper;
       axi_wlast <= staged_last;
-      w_bin     <= staged_bin;
     end
   end
 
   assign axi_wstrb = {{16{w_upper}}, {16{w_lower}}};
 
-  // credits return one cycle after the beat is accepted
+  // A credit returns when its beat is read, not when W takes it. The slot is
+  // free once read, since the SRAM output and the W register hold the beat,
+  // and the two cycles saved keep a bin's credit loop inside its 16 slots.
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       credit_valid <= 1'b0;
       credit_bin   <= '0;
       credit_count <= '0;
     end else begin
-      credit_valid <= axi_wvalid && axi_wready;
-      credit_bin   <= w_bin;
-      credit_count <= 2'(w_lower) + 2'(w_upper);
+      credit_valid <= staging_read;
+      if (staging_read) begin
+        credit_bin   <= head_bin;
+        credit_count <= 2'(read_lower) + 2'(read_upper);
+      end
     end
   end
 
@@ -828,7 +919,7 @@ module hrr_spill_wr (
     for (int k = 0; k < 16; k++) begin
       if (rst_logic) begin
         free_burst[k] <= 1'b1;
-      end else if (issue_fire && issue_entry == 4'(k)) begin
+      end else if (issue_valid && issue_entry == 4'(k)) begin
         free_burst[k] <= 1'b0;
       end else if (response_hit && done_entry == 4'(k)) begin
         free_burst[k] <= 1'b1;
@@ -843,8 +934,8 @@ module hrr_spill_wr (
     logic [3:0] entry_next;
     logic [2:0] entry_length;
 
-    assign allocate = issue_fire && issue_entry == 4'(k);
-    assign link     = issue_fire && outstanding[issue_bin] && burst_tail[issue_bin] == 4'(k);
+    assign allocate = issue_valid && issue_entry == 4'(k);
+    assign link     = issue_valid && outstanding[issue_bin] && burst_tail[issue_bin] == 4'(k);
 
     hrr_clock_gate u_entry_gate (
       .clk     (clk),
