@@ -39,6 +39,7 @@
       "+test=ring",
       "+test=fill",
       "+test=multispill",
+      "+test=model_cases",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both"

@@ -144,8 +144,10 @@ with AWID equal to the bin, and a beat whose other slot is not released is
 written with a 16-byte strobe. The remaining slots of a partly written unit
 are written later by a second burst. A write credit returns when the beat
 that holds the record is read from write staging for the W channel, one
-slot freed for each record. The credit loop of a bin is 16 cycles long at
-most, so one bin spills at one record per cycle.
+slot freed for each record. Up to two beats can be held between write
+staging and the W port, so at most 20 records of a bin are granted to spill
+and not yet accepted on the W channel. The credit loop of a bin is 16 cycles
+long at most, so one bin spills at one record per cycle.
 
 A write response moves the bin's acknowledged position to the end of the
 burst. Refill reads only acknowledged slots, because AXI4 does not order a

@@ -80,7 +80,6 @@ module hrr_axi_mem
   typedef struct {
     longint      due;
     longint      order;
-    bit          error;
     logic [47:0] address;
     int          length;
     int          beat;
@@ -101,7 +100,19 @@ module hrr_axi_mem
   int              stall_length;
   int              b_shown;
   int              r_shown;
+  bit              r_shown_error;
   int              r_current;
+  int              writes_open;
+  int              reads_open;
+
+  // ring in effect per bin
+  int              ring_in_effect [8];
+  logic [47:0]     effect_base    [8];
+  int unsigned     effect_units   [8];
+
+  // A response with an ID that has no burst outstanding (8 to 15) is
+  // shown now and then, and the master must take and ignore it.
+  localparam int STRAY = -2;
 
   // previous samples for the hold rules
   logic            aw_waiting;
@@ -143,10 +154,18 @@ module hrr_axi_mem
     foreach (mem_slots_written[b]) begin
       mem_slots_written[b] = 0;
       mem_errors[b]        = 0;
+      mem_half_beats[b]    = 0;
+      mem_reread_beats[b]  = 0;
+      mem_ring_moves[b]    = 0;
+      ring_in_effect[b]    = -1;
+      mem_held_bin[b]      = 0;
     end
     mem_slots_held   = 0;
     mem_write_bursts = 0;
     mem_read_bursts  = 0;
+    mem_w_slots      = 0;
+    writes_open      = 0;
+    reads_open       = 0;
     r_current        = -1;
     aw_waiting       = 1'b0;
     w_waiting        = 1'b0;
@@ -170,10 +189,76 @@ module hrr_axi_mem
       fail($sformatf("%s burst at %012h of %0d beats crosses a 128-byte unit",
                      channel, address, length + 1));
     end
-    if (!in_ring(int'(id[2:0]), address, 32 * (int'(length) + 1))) begin
-      fail($sformatf("%s burst at %012h of %0d beats lies outside the ring of bin %0d",
-                     channel, address, length + 1, id[2:0]));
+    check_ring(channel == "AW", int'(id[2:0]), address, 32 * (int'(length) + 1));
+  endfunction
+
+  // The ring in effect for a bin is the one of its last write burst, or
+  // after a core reset the newest one. A write burst in a newer ring moves
+  // the bin there. A move is checked strictly when the two rings do not
+  // overlap, since only then is it seen at the port: the old ring must have
+  // been read back in full and the first burst must start at position 0.
+  function automatic void check_ring(bit write, int bin, logic [47:0] address, int bytes);
+    int     chosen = -1;
+    longint start;
+    longint limit;
+    bit     overlap;
+
+    for (int g = RING_SETS - 1; g >= 0; g--) begin
+      if (in_ring_set(g, bin, address, bytes)) begin
+        if (ring_in_effect[bin] < 0) begin
+          chosen = g;
+        end
+        else if (ring_serial[g][bin] == ring_in_effect[bin]) begin
+          if (write && ring_required[bin] > ring_in_effect[bin] &&
+              !in_ring_set(0, bin, address, bytes)) begin
+            fail($sformatf("bin %0d writes its old ring at %012h after it was empty with a new ring loaded",
+                           bin, address));
+          end
+          return;
+        end
+        else if (ring_serial[g][bin] > ring_in_effect[bin] && chosen < 0) begin
+          chosen = g;
+        end
+      end
     end
+
+    if (chosen < 0) begin
+      fail($sformatf("%s burst at %012h of %0d bytes lies outside the ring in effect for bin %0d",
+                     write ? "AW" : "AR", address, bytes, bin));
+      return;
+    end
+    if (!write) begin
+      fail($sformatf("AR burst at %012h reads a ring of bin %0d that no write has used yet",
+                     address, bin));
+      return;
+    end
+
+    start   = longint'(effect_base[bin]);
+    limit   = start + 128 * longint'(effect_units[bin]);
+    overlap = ring_in_effect[bin] >= 0 &&
+              longint'(ring_base[chosen][bin]) < limit &&
+              start < longint'(ring_base[chosen][bin]) + 128 * longint'(ring_units[chosen][bin]);
+    if (!overlap) begin
+      if (address != ring_base[chosen][bin]) begin
+        fail($sformatf("first write of bin %0d in its ring at %012h starts at %012h, not at position 0",
+                       bin, ring_base[chosen][bin], address));
+      end
+      if (ring_in_effect[bin] >= 0 && mem_held_bin[bin] != 0) begin
+        fail($sformatf("bin %0d moved to its ring at %012h with %0d slots of the old ring not read back",
+                       bin, ring_base[chosen][bin], mem_held_bin[bin]));
+      end
+      foreach (aw_queue[i]) begin
+        if (aw_queue[i].id == bin) begin
+          fail($sformatf("bin %0d moved to its ring at %012h before the W beats of its burst at %012h",
+                         bin, ring_base[chosen][bin], aw_queue[i].address));
+          break;
+        end
+      end
+    end
+    if (ring_in_effect[bin] >= 0) mem_ring_moves[bin]++;
+    ring_in_effect[bin] = ring_serial[chosen][bin];
+    effect_base[bin]    = ring_base[chosen][bin];
+    effect_units[bin]   = ring_units[chosen][bin];
   endfunction
 
   // ==========================================================================
@@ -192,6 +277,9 @@ module hrr_axi_mem
                        beat.last, burst.beat + 1, burst.length + 1, burst.address));
       end
 
+      if ((beat.strobe[15:0] == 16'hFFFF) != (beat.strobe[31:16] == 16'hFFFF)) begin
+        mem_half_beats[burst.id]++;
+      end
       for (int half = 0; half < 2; half++) begin
         logic [15:0] strobe = beat.strobe[16*half +: 16];
         longint      slot   = longint'(address >> 4) + half;
@@ -205,6 +293,7 @@ module hrr_axi_mem
           end
           slot_state[slot] = SLOT_WRITTEN;
           mem_slots_held++;
+          mem_held_bin[burst.id]++;
           slot_data[slot]  = beat.data[128*half +: 128];
           burst.slots[2*burst.beat + half] = 1'b1;
           mem_slots_written[burst.id]++;
@@ -259,24 +348,25 @@ module hrr_axi_mem
   // ==========================================================================
 
   initial begin
-    cycle        = 0;
-    issue_order  = 0;
-    reset_edges  = 0;
-    stall_left   = 0;
-    stall_length = 0;
-    b_shown      = -1;
-    r_shown      = -1;
-    awready      = 1'b0;
-    wready       = 1'b0;
-    arready      = 1'b0;
-    bvalid       = 1'b0;
-    rvalid       = 1'b0;
-    bid          = '0;
-    bresp        = '0;
-    rid          = '0;
-    rdata        = '0;
-    rresp        = '0;
-    rlast        = 1'b0;
+    cycle         = 0;
+    issue_order   = 0;
+    reset_edges   = 0;
+    stall_left    = 0;
+    stall_length  = 0;
+    b_shown       = -1;
+    r_shown       = -1;
+    r_shown_error = 1'b0;
+    awready       = 1'b0;
+    wready        = 1'b0;
+    arready       = 1'b0;
+    bvalid        = 1'b0;
+    rvalid        = 1'b0;
+    bid           = '0;
+    bresp         = '0;
+    rid           = '0;
+    rdata         = '0;
+    rresp         = '0;
+    rlast         = 1'b0;
     clear_all();
   end
 
@@ -337,11 +427,11 @@ module hrr_axi_mem
         check_read_slots(arid, araddr, int'(arlen));
         burst.due     = cycle + pick(mem_read_latency[0], mem_read_latency[1]);
         burst.order   = issue_order++;
-        burst.error   = chance(mem_r_error_pct);
         burst.address = araddr;
         burst.length  = int'(arlen);
         burst.beat    = 0;
         r_queue[arid].push_back(burst);
+        reads_open++;
         mem_read_bursts++;
         mem_bursts_run++;
       end
@@ -353,15 +443,13 @@ module hrr_axi_mem
         beat.strobe = wstrb;
         beat.last   = wlast;
         w_queue.push_back(beat);
+        mem_w_slots += (wstrb[15:0] == 16'hFFFF) + (wstrb[31:16] == 16'hFFFF);
       end
       take_write_beats();
       if (awvalid && awready) begin
         write_burst_t burst;
         check_burst("AW", awid, awaddr, awlen);
-        if (aw_queue.size() >= 16) begin
-          fail($sformatf("AW burst at %012h issued with 16 bursts still waiting for W beats",
-                         awaddr));
-        end
+        writes_open++;
         burst.id      = int'(awid[2:0]);
         burst.address = awaddr;
         burst.length  = int'(awlen);
@@ -371,8 +459,12 @@ module hrr_axi_mem
         take_write_beats();
       end
 
-      // write response taken
-      if (bvalid && bready) begin
+      // write response taken, a stray one ignored
+      if (bvalid && bready && b_shown == STRAY) begin
+        mem_strays++;
+        b_shown = -1;
+      end
+      else if (bvalid && bready) begin
         write_response_t response = b_queue[b_shown].pop_front();
         for (int s = 0; s < 8; s++) begin
           if (response.slots[s]) begin
@@ -380,21 +472,34 @@ module hrr_axi_mem
           end
         end
         if (response.error) mem_errors[b_shown]++;
+        writes_open--;
         b_shown = -1;
       end
 
-      // read beat taken
-      if (rvalid && rready) begin
+      // read beat taken, a stray one ignored
+      if (rvalid && rready && r_shown == STRAY) begin
+        mem_strays++;
+        r_shown = -1;
+      end
+      else if (rvalid && rready) begin
         read_burst_t burst = r_queue[r_shown][0];
         longint      low   = longint'((burst.address + 48'(32 * burst.beat)) >> 4);
+        for (longint slot = low; slot < low + 2; slot++) begin
+          if (slot_state.exists(slot) && slot_state[slot] == SLOT_READ) begin
+            mem_reread_beats[r_shown]++;
+            break;
+          end
+        end
         for (longint slot = low; slot < low + 2; slot++) begin
           if (slot_state.exists(slot) && slot_state[slot] == SLOT_ACKED) begin
             slot_state[slot] = SLOT_READ;
             mem_slots_held--;
+            mem_held_bin[r_shown]--;
           end
         end
+        if (r_shown_error) mem_errors[r_shown]++;
         if (burst.beat == burst.length) begin
-          if (burst.error) mem_errors[r_shown]++;
+          reads_open--;
           void'(r_queue[r_shown].pop_front());
           r_current = -1;
         end
@@ -427,6 +532,12 @@ module hrr_axi_mem
           bid    <= 4'(chosen);
           bresp  <= b_queue[chosen][0].error ? 2'b10 : 2'b00;
         end
+        else if (chance(mem_stray_pct)) begin
+          b_shown = STRAY;
+          bvalid <= 1'b1;
+          bid    <= 4'(pick(8, 15));
+          bresp  <= 2'b00;
+        end
         else begin
           bvalid <= 1'b0;
         end
@@ -456,12 +567,22 @@ module hrr_axi_mem
           read_burst_t burst = r_queue[chosen][0];
           longint      low   = longint'((burst.address + 48'(32 * burst.beat)) >> 4);
           bit          last  = burst.beat == burst.length;
-          r_shown = chosen;
+          r_shown       = chosen;
+          r_shown_error = chance(mem_r_error_pct);
           rvalid <= 1'b1;
           rid    <= 4'(chosen);
           rdata  <= {slot_value(low + 1), slot_value(low)};
-          rresp  <= (last && burst.error) ? 2'b10 : 2'b00;
+          rresp  <= r_shown_error ? 2'b10 : 2'b00;
           rlast  <= last;
+        end
+        else if (chosen < 0 && r_current < 0 && chance(mem_stray_pct)) begin
+          r_shown       = STRAY;
+          r_shown_error = 1'b0;
+          rvalid <= 1'b1;
+          rid    <= 4'(pick(8, 15));
+          rdata  <= {8{$urandom()}};
+          rresp  <= 2'b00;
+          rlast  <= 1'b1;
         end
         else begin
           rvalid <= 1'b0;
@@ -477,10 +598,20 @@ module hrr_axi_mem
         stall_length = stall_left;
         if (stall_length > int'(mem_longest_stall)) mem_longest_stall = stall_length;
       end
-      awready <= stall_left == 0 && chance(mem_aw_ready_pct);
-      wready  <= stall_left == 0 && chance(mem_w_ready_pct) &&
+      awready <= stall_left == 0 && !mem_write_hold && chance(mem_aw_ready_pct);
+      wready  <= stall_left == 0 && !mem_write_hold && chance(mem_w_ready_pct) &&
                  (!mem_w_after_aw || aw_queue.size() > 0 || (awvalid && awready));
       arready <= chance(mem_ar_ready_pct);
+
+      // bursts outstanding after this edge
+      if (writes_open > MAX_WRITES) begin
+        fail($sformatf("%0d write bursts outstanding, at most %0d allowed", writes_open, MAX_WRITES));
+      end
+      if (reads_open > MAX_READS) begin
+        fail($sformatf("%0d read bursts outstanding, at most %0d allowed", reads_open, MAX_READS));
+      end
+      if (writes_open > int'(mem_most_writes)) mem_most_writes = writes_open;
+      if (reads_open > int'(mem_most_reads)) mem_most_reads = reads_open;
     end
   endtask
 

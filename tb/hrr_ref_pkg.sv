@@ -446,44 +446,68 @@ package hrr_ref_pkg;
   bit          mem_reorder         = 1'b1;
   bit          mem_interleave      = 1'b0;
   bit          mem_w_after_aw      = 1'b0;
+  bit          mem_write_hold      = 1'b0;
+  int unsigned mem_stray_pct       = 0;
+
+  // master limits
+  localparam int MAX_WRITES = 16;
+  localparam int MAX_READS  = 16;
 
   // counts since the last core reset
   int unsigned mem_slots_written   [ENGINES];
   int unsigned mem_errors          [ENGINES];
   int unsigned mem_slots_held;
+  int          mem_held_bin        [ENGINES];
   int unsigned mem_write_bursts;
   int unsigned mem_read_bursts;
+  int unsigned mem_w_slots;
+  int unsigned mem_half_beats      [ENGINES];
+  int unsigned mem_reread_beats    [ENGINES];
+  int unsigned mem_ring_moves      [ENGINES];
   int unsigned mem_longest_stall;
 
   // counts over the whole run
   int unsigned mem_bursts_run;
   int unsigned mem_resets_busy;
+  int unsigned mem_most_writes;
+  int unsigned mem_most_reads;
+  int unsigned mem_strays;
 
   // Rings of the last four committed sets, newest first. A bin moves to a
-  // new ring only once its old one is empty, so older rings stay legal.
+  // new ring only once its old one is empty, so older rings stay legal until
+  // the bin's first burst in a newer one. A ring keeps its serial number
+  // while a commit leaves it unchanged.
   localparam int RING_SETS = 4;
-  logic [47:0] ring_base  [RING_SETS][ENGINES];
-  int unsigned ring_units [RING_SETS][ENGINES];
+  logic [47:0] ring_base    [RING_SETS][ENGINES];
+  int unsigned ring_units   [RING_SETS][ENGINES];
+  int          ring_serial  [RING_SETS][ENGINES];
+  int          ring_serials [ENGINES];
+
+  // Serial of the ring that a bin must write next: set by the bench once
+  // the newest set is loaded and the bin has held no record since, which
+  // means its spill_count has been 0.
+  bit          ring_set_loaded;
+  int          ring_required [ENGINES];
 
   function automatic void push_ring_set(logic [47:0] base [ENGINES], int unsigned units [ENGINES]);
     for (int g = RING_SETS - 1; g > 0; g--) begin
-      ring_base[g]  = ring_base[g-1];
-      ring_units[g] = ring_units[g-1];
+      ring_base[g]    = ring_base[g-1];
+      ring_units[g]   = ring_units[g-1];
+      ring_serial[g]  = ring_serial[g-1];
+    end
+    for (int b = 0; b < ENGINES; b++) begin
+      if (base[b] != ring_base[1][b] || units[b] != ring_units[1][b]) ring_serials[b]++;
+      ring_serial[0][b] = ring_serials[b];
     end
     ring_base[0]  = base;
     ring_units[0] = units;
   endfunction
 
-  function automatic bit in_ring(int bin, logic [47:0] address, int bytes);
-    for (int g = 0; g < RING_SETS; g++) begin
-      longint start = longint'(ring_base[g][bin]);
-      longint limit = start + 128 * longint'(ring_units[g][bin]);
-      if (ring_units[g][bin] != 0 && longint'(address) >= start &&
-          longint'(address) + bytes <= limit) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
+  function automatic bit in_ring_set(int set, int bin, logic [47:0] address, int bytes);
+    longint start = longint'(ring_base[set][bin]);
+    longint limit = start + 128 * longint'(ring_units[set][bin]);
+    return ring_units[set][bin] != 0 && longint'(address) >= start &&
+           longint'(address) + bytes <= limit;
   endfunction
 
   // ==========================================================================

@@ -141,12 +141,19 @@ module hrr_tb;
   realtime       core_release_time;
   realtime       ring_release_time;
   bit            core_waits_for_ring;
+  longint        core_release_ring;
+  int            ring_edges_after_core;
+  longint        first_open_after_reset;
+  int            closed_ring_edges_min;
 
-  // seed seen by the core: records accepted inside the window may use either
+  // Seed seen by the core: records accepted inside the window may use
+  // either. The window opens at the core cycle in which the commit flit is
+  // executed and closes at the one in which COMMIT is read idle.
   logic [63:0]   seed_old;
   logic [63:0]   seed_new;
   longint        window_start;
   longint        window_end;
+  bit            seed_armed;
 
   // lane generators
   typedef enum int {
@@ -177,9 +184,10 @@ module hrr_tb;
   logic [63:0]   hot_key;
   int            accepted_total;
 
-  // egress engines
+  // egress engines, a held engine still taking egr_allow records
   int unsigned   egr_ready_pct [ENGINES];
   logic [7:0]    egr_hold;
+  int            egr_allow [ENGINES];
   logic [7:0]    egr_waiting;
   logic [127:0]  egr_held [ENGINES];
 
@@ -192,7 +200,17 @@ module hrr_tb;
   int            measure_engine;
   bit            measure_spilled;
   int            latency_worst [4][2];
+  int            latency_best  [4][2];
   int            latency_count [4][2];
+  logic [7:0]    flow_engines;
+  longint        flow_from;
+  int            flow_count [ENGINES];
+
+  // AXI bursts per bin since the start of the run
+  int            aw_seen [ENGINES];
+  int            ar_seen [ENGINES];
+  longint        aw_last [ENGINES];
+  longint        ar_last [ENGINES];
 
   // counter history per ring cycle, for the age of a snapshot
   int unsigned   hist_delivered [32][ENGINES];
@@ -205,6 +223,7 @@ module hrr_tb;
   int            ring_next_ticket;
   int            ring_driven_ticket;
   logic [49:0]   ring_result  [int];
+  longint        ring_exec_cycle [int];
   bit            ring_background;
   bit            ring_probe;
   longint        last_commit_ring;
@@ -372,11 +391,35 @@ module hrr_tb;
                        egr_valid, core_reset_edges - 1));
       end
     end
-    // The set can reach the core in about 8 cycles when a transfer was
-    // under way at the reset, so only the synchronizer delay is a bound.
-    if (rst_core_n && core_release_edges <= 4 && ing_ready != 8'h00) begin
-      fail($sformatf("ing_ready %02h open %0d cycles after the core reset",
-                     ing_ready, core_release_edges));
+    // The first load after a core reset comes at least three clk_ring
+    // edges after the release, and ingress opens only after it.
+    if (rst_core_n && ring_edges_after_core < 3 && ing_ready != 8'h00) begin
+      fail($sformatf("ing_ready %02h open %0d clk_ring edges after the core reset",
+                     ing_ready, ring_edges_after_core));
+    end
+    if (rst_core_n && first_open_after_reset < 0 && ing_ready != 8'h00) begin
+      first_open_after_reset = cycle;
+      if (ring_edges_after_core < closed_ring_edges_min) closed_ring_edges_min = ring_edges_after_core;
+    end
+    if (rst_core_n && core_release_edges >= 5 && !axi_bready) begin
+      fail($sformatf("axi_bready low %0d cycles after the core reset", core_release_edges));
+    end
+
+    // a bin that holds no record takes the newest loaded ring
+    if (rst_core_n && ring_set_loaded) begin
+      for (int b = 0; b < ENGINES; b++) begin
+        if (scoreboard.outstanding_for(b) == 0) ring_required[b] = ring_serial[0][b];
+      end
+    end
+
+    // AXI bursts per bin
+    if (rst_core_n && axi_awvalid && axi_awready) begin
+      aw_seen[axi_awid[2:0]]++;
+      aw_last[axi_awid[2:0]] = cycle;
+    end
+    if (rst_core_n && axi_arvalid && axi_arready) begin
+      ar_seen[axi_arid[2:0]]++;
+      ar_last[axi_arid[2:0]] = cycle;
     end
     if (core_waits_for_ring) begin
       if (rst_ring_n && ring_release_edges >= 2) begin
@@ -434,8 +477,13 @@ module hrr_tb;
             if (latency > latency_worst[record.label][phase]) begin
               latency_worst[record.label][phase] = latency;
             end
+            if (latency < latency_best[record.label][phase]) begin
+              latency_best[record.label][phase] = latency;
+            end
           end
+          if (flow_engines[e] && record.accepted >= flow_from) flow_count[e]++;
         end
+        if (egr_hold[e] && egr_allow[e] > 0) egr_allow[e]--;
       end
     end
 
@@ -459,11 +507,17 @@ module hrr_tb;
 
     // next engine readiness
     for (int e = 0; e < ENGINES; e++) begin
-      egr_ready[e] <= !egr_hold[e] && chance(egr_ready_pct[e]);
+      egr_ready[e] <= (!egr_hold[e] || egr_allow[e] > 0) && chance(egr_ready_pct[e]);
     end
   endtask
 
   always @(posedge clk_core) core_edge();
+
+  always @(posedge rst_core_n) begin
+    core_release_ring      = ring_cycle;
+    ring_edges_after_core  = 0;
+    first_open_after_reset = -1;
+  end
 
   // ==========================================================================
   // Ring agent
@@ -494,8 +548,11 @@ module hrr_tb;
             !data[1]) begin
           fail("COMMIT pending bit low after a commit during a transfer");
         end
-        if (exp_ring_cycle - last_commit_ring > 30 && counters_settled() &&
-            ($realtime - core_release_time) > 30 * RING_PERIOD && data[1:0] != 2'b00) begin
+        // A core reset holds the transfer, so the bound then counts from
+        // the core's release.
+        if (rst_core_n && data[1:0] != 2'b00 &&
+            exp_ring_cycle - (last_commit_ring > core_release_ring ? last_commit_ring
+                                                                   : core_release_ring) > 30) begin
           fail($sformatf("COMMIT reads %0b %0d ring cycles after the last commit",
                          data[1:0], exp_ring_cycle - last_commit_ring));
         end
@@ -546,6 +603,7 @@ module hrr_tb;
   task automatic ring_edge();
     ring_cycle++;
 
+    ring_edges_after_core++;
     if (!rst_ring_n) begin
       ring_reset_edges++;
       ring_release_edges = 0;
@@ -563,12 +621,7 @@ module hrr_tb;
     end
 
     // returned flit
-    if (!rst_ring_n && ring_reset_edges < 4) begin
-      if (exp_valid && exp_ticket >= 0) begin
-        ring_result[exp_ticket] = ring_o_flit;
-      end
-    end
-    else if (exp_valid) begin
+    if (exp_valid) begin
       if (!ring_o_valid) begin
         if (!exp_optional) begin
           fail($sformatf("ring flit %013h lost in the node", exp_flit));
@@ -587,20 +640,24 @@ module hrr_tb;
       end
     end
     else if (ring_o_valid) begin
-      if (!rst_ring_n) begin
-        fail($sformatf("ring_o_valid high %0d ring cycles into the ring reset", ring_reset_edges - 1));
+      if (!rst_ring_n || ring_release_edges <= 3) begin
+        fail($sformatf("ring_o_valid high in the ring reset (edge %0d after the assertion, %0d after the release)",
+                       ring_reset_edges, ring_release_edges));
       end
       else begin
         fail($sformatf("ring_o_valid high without a flit (ring_o_flit %013h)", ring_o_flit));
       end
     end
 
-    // flit arriving now
+    // Flit arriving now. From the third edge after the assertion of the
+    // ring reset it is dropped, and within two edges of the assertion or
+    // three of the release it may be dropped or handled.
     exp_valid      = 1'b0;
     exp_optional   = 1'b0;
     exp_kind       = READ_EXACT;
     exp_ticket     = ring_driven_ticket;
     exp_ring_cycle = ring_cycle;
+    if (exp_ticket >= 0) ring_exec_cycle[exp_ticket] = cycle;
     if (ring_i_valid) begin
       if (!rst_ring_n && ring_reset_edges >= 3) begin
         if (exp_ticket >= 0) begin
@@ -610,7 +667,7 @@ module hrr_tb;
       else begin
         bit commit = 1'b0;
         exp_valid    = 1'b1;
-        exp_optional = !rst_ring_n || ring_release_edges <= 4;
+        exp_optional = !rst_ring_n || ring_release_edges <= 3;
         exp_flit     = ring_i_flit;
         if (flit_node(ring_i_flit) == ring_node_id && !flit_done(ring_i_flit) &&
             (flit_cmd(ring_i_flit) == CMD_READ || flit_cmd(ring_i_flit) == CMD_WRITE)) begin
@@ -620,6 +677,10 @@ module hrr_tb;
           prev_commit_ring = last_commit_ring;
           last_commit_ring = ring_cycle;
           commit_count++;
+          if (seed_armed) begin
+            window_start = cycle;
+            seed_armed   = 1'b0;
+          end
         end
       end
     end
@@ -669,19 +730,33 @@ module hrr_tb;
     ring_result.delete(ticket);
   endtask
 
+  // Core cycle at the ring edge at which the flit of a ticket arrived.
+  function automatic longint executed_at(int ticket);
+    longint at = ring_exec_cycle.exists(ticket) ? ring_exec_cycle[ticket] : cycle;
+    ring_exec_cycle.delete(ticket);
+    return at;
+  endfunction
+
   task automatic ring_write(logic [7:0] address, logic [31:0] data);
     int          ticket;
     logic [49:0] flit;
     ring_issue(make_flit(ring_node_id, CMD_WRITE, address, data), ticket);
     ring_wait(ticket, flit);
+    void'(executed_at(ticket));
   endtask
 
   task automatic ring_read(logic [7:0] address, output logic [31:0] data);
+    longint at;
+    ring_read_at(address, data, at);
+  endtask
+
+  task automatic ring_read_at(logic [7:0] address, output logic [31:0] data, output longint at);
     int          ticket;
     logic [49:0] flit;
     ring_issue(make_flit(ring_node_id, CMD_READ, address, 32'($urandom())), ticket);
     ring_wait(ticket, flit);
     data = flit_data(flit);
+    at   = executed_at(ticket);
   endtask
 
   // ==========================================================================
@@ -702,41 +777,50 @@ module hrr_tb;
     ring_wait(ticket, flit);
   endtask
 
+  // A seed change takes effect for the scoreboard with the next commit.
+  function automatic void expect_seed(logic [63:0] seed);
+    seed_old     = seed_new;
+    seed_new     = seed;
+    window_start = 64'h7FFF_FFFF_FFFF_FFFF;
+    window_end   = 64'h7FFF_FFFF_FFFF_FFFF;
+    seed_armed   = 1'b1;
+  endfunction
+
+  // Polls COMMIT until it reads idle and closes the seed window there.
+  task automatic wait_commit_idle();
+    logic [31:0] status;
+    longint      at;
+    int          polls = 0;
+    do begin
+      ring_read_at(ADDR_COMMIT, status, at);
+      polls++;
+    end while (status[1:0] != 2'b00 && polls < 60);
+    if (status[1:0] != 2'b00) fail("COMMIT stays busy");
+    ring_set_loaded = 1'b1;
+    if (window_end > at) window_end = at;
+    if (seed_new != pool_seed) build_key_pool(seed_new);
+  endtask
+
   // Commits the working registers and polls COMMIT until the set is loaded.
-  // Records accepted from a margin before the commit until the poll ends may
-  // be hashed with either seed.
-  task automatic commit_config(int margin);
+  task automatic commit_config();
     logic [47:0] base  [ENGINES];
     int unsigned units [ENGINES];
-    logic [31:0] status;
-    int          polls = 0;
 
     for (int b = 0; b < ENGINES; b++) begin
       base[b]  = regs.base(b);
       units[b] = regs.size[b];
     end
+    ring_set_loaded = 1'b0;
     push_ring_set(base, units);
-    if (regs.seed() != seed_new) begin
-      seed_old     = seed_new;
-      seed_new     = regs.seed();
-      window_start = cycle - margin;
-      window_end   = 64'h7FFF_FFFF_FFFF_FFFF;
-    end
-
+    if (regs.seed() != seed_new) expect_seed(regs.seed());
     ring_write(ADDR_COMMIT, 32'h1);
-    do begin
-      ring_read(ADDR_COMMIT, status);
-      polls++;
-    end while (status[1:0] != 2'b00 && polls < 60);
-    if (status[1:0] != 2'b00) fail("COMMIT stays busy");
-    if (window_end > cycle) window_end = cycle;
-    if (seed_new != pool_seed) build_key_pool(seed_new);
+    wait_commit_idle();
   endtask
 
   task automatic configure(logic [63:0] seed, logic [47:0] base [ENGINES],
-                           int unsigned units [ENGINES], int margin);
+                           int unsigned units [ENGINES]);
     write_config(seed, base, units);
-    commit_config(margin);
+    commit_config();
   endtask
 
   function automatic void default_rings(output logic [47:0] base [ENGINES],
@@ -756,10 +840,12 @@ module hrr_tb;
       units[b] = 0;
     end
     push_ring_set(base, units);
+    ring_set_loaded = 1'b1;
     seed_old     = '0;
     seed_new     = '0;
     window_start = 0;
     window_end   = -1;
+    seed_armed   = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -789,6 +875,8 @@ module hrr_tb;
     mem_reorder          = 1'b1;
     mem_interleave       = 1'b0;
     mem_w_after_aw       = 1'b0;
+    mem_write_hold       = 1'b0;
+    mem_stray_pct        = 0;
   endfunction
 
   function automatic void start_window(int engine, bit spilled_only, longint from, longint length);
@@ -880,7 +968,7 @@ module hrr_tb;
     ring_read(ADDR_ID, value);
     if (value != ID_VALUE) fail($sformatf("ID reads %08h", value));
     default_rings(base, units, ring_units);
-    configure(seed, base, units, 0);
+    configure(seed, base, units);
     wait_lanes_open(400);
   endtask
 
@@ -935,7 +1023,7 @@ module hrr_tb;
     hot_key       = 64'h0123_4567_89AB_CDEF;
     hot           = int'(home_of(hot_key, 64'h0));
     units[hot]    = 512;
-    configure(64'h0, base, units, 0);
+    configure(64'h0, base, units);
     mem_read_latency = '{100, 100};
 
     egr_hold[hot] = 1'b1;
@@ -972,10 +1060,15 @@ module hrr_tb;
 
   // Isolated records and pairs of two records of one lane for one engine in
   // consecutive cycles. Trials are 25 or 26 cycles apart, so both write-slot
-  // phases are met for every case. Labels: 1 alone, 2 first, 3 second.
+  // phases are met for every case. Labels: 1 alone, 2 first, 3 second. The
+  // bench does not see the bin's phase, so the table must hold for one of
+  // the two mappings of acceptance parity to phase.
   task automatic test_latency();
-    int worst = 0;
+    int    worst = 0;
     string name [4] = '{"", "alone", "first of pair", "second of pair"};
+    int    table_write [4] = '{0, 8, 8, 9};
+    int    table_read  [4] = '{0, 9, 9, 8};
+    int    write_parity = -1;
 
     startup(64'h1234_5678_9ABC_DEF0, 4);
     lanes(GEN_DIRECTED);
@@ -1003,12 +1096,29 @@ module hrr_tb;
         if (latency_count[label][phase] == 0) begin
           fail($sformatf("no %s record was measured at phase %0d", name[label], phase));
         end
-        if (latency_worst[label][phase] > 10) begin
-          fail($sformatf("latency of %s record at phase %0d is %0d cycles, bound 10",
-                         name[label], phase, latency_worst[label][phase]));
+        if (latency_best[label][phase] != latency_worst[label][phase]) begin
+          fail($sformatf("latency of %s record at phase %0d varies from %0d to %0d cycles",
+                         name[label], phase, latency_best[label][phase], latency_worst[label][phase]));
         end
         if (latency_worst[label][phase] > worst) worst = latency_worst[label][phase];
       end
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      bit match = 1'b1;
+      for (int label = 1; label <= 3; label++) begin
+        if (latency_worst[label][parity] != table_write[label] ||
+            latency_worst[label][1 - parity] != table_read[label]) begin
+          match = 1'b0;
+        end
+      end
+      if (match) write_parity = parity;
+    end
+    if (write_parity < 0) begin
+      fail("latencies do not match the table of the specification for either write-slot phase");
+    end
+    else begin
+      $display("latencies match the table with the write slot at edge 5 for acceptance parity %0d",
+               write_parity);
     end
     $display("FIGURE latency_cycles %0d", worst);
     check_counters();
@@ -1025,7 +1135,7 @@ module hrr_tb;
     default_rings(base, units, 2);
     for (int b = 0; b < ENGINES; b++) units[b] = $urandom_range(4, 1);
     if (variant == 2) units[5] = 0;
-    configure(seed_new, base, units, 0);
+    configure(seed_new, base, units);
 
     mem_aw_ready_pct   = 70;
     mem_w_ready_pct    = 75;
@@ -1039,6 +1149,7 @@ module hrr_tb;
     mem_r_error_pct    = 6;
     mem_interleave     = variant == 2;
     mem_w_after_aw     = variant == 1;
+    mem_stray_pct      = 2;
 
     offer_pct   = 75;
     bursty      = 1'b1;
@@ -1066,7 +1177,15 @@ module hrr_tb;
           base[b]  = base[b] + 48'h0000_0800_0000;
           units[b] = $urandom_range(3, 1);
         end
-        configure(seed_new, base, units, 0);
+        configure(seed_new, base, units);
+      end
+
+      // a quiet spell empties the bins, so that they take their new rings
+      if (variant == 2 && step == 14) begin
+        lanes(GEN_OFF);
+        egr_hold = 8'h00;
+        wait_core(600);
+        lanes(GEN_RANDOM);
       end
     end
 
@@ -1074,7 +1193,8 @@ module hrr_tb;
     memory_plain();
     drain(20000);
     check_counters();
-    $display("longest AXI write stall %0d cycles", mem_longest_stall);
+    $display("longest AXI write stall %0d cycles, %0d stray responses, ring moves per bin %p",
+             mem_longest_stall, mem_strays, mem_ring_moves);
   endtask
 
   // Register map, pass-through, commit rules, seed change under traffic and
@@ -1089,6 +1209,7 @@ module hrr_tb;
     logic [63:0] seed_a = 64'hA5A5_0001_F00D_0001;
     logic [63:0] seed_b = 64'h0BAD_CAFE_1357_9BDF;
     logic [63:0] seed_c = 64'h7777_1111_2222_3333;
+    logic [63:0] seed_d = 64'h0F0F_9999_4321_8765;
 
     ring_node_id = 4'hA;
     wait_core(2);
@@ -1164,7 +1285,7 @@ module hrr_tb;
 
     // bring up, then traffic with counters read while counting
     default_rings(base, units, 4);
-    configure(seed_a, base, units, 0);
+    configure(seed_a, base, units);
     wait_lanes_open(400);
     offer_pct = 40;
     lanes(GEN_RANDOM);
@@ -1183,16 +1304,9 @@ module hrr_tb;
     ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
     ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
     ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_COMMIT, 32'h0), ticket);
-    seed_old     = seed_new;
-    seed_new     = seed_b;
-    window_start = cycle - 200;
-    window_end   = 64'h7FFF_FFFF_FFFF_FFFF;
+    expect_seed(seed_b);
     ring_wait(ticket, flit);
-    do begin
-      ring_read(ADDR_COMMIT, status);
-    end while (status[1:0] != 2'b00);
-    window_end = cycle;
-    build_key_pool(seed_b);
+    wait_commit_idle();
     wait_core(400);
 
     // a register written during a transfer leaves the bank alone
@@ -1201,21 +1315,37 @@ module hrr_tb;
     ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
     ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_LO, seed_a[31:0]), ticket);
     ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_HI, seed_a[63:32]), ticket);
-    seed_old     = seed_new;
-    seed_new     = seed_c;
-    window_start = cycle - 200;
-    window_end   = 64'h7FFF_FFFF_FFFF_FFFF;
+    expect_seed(seed_c);
     ring_wait(ticket, flit);
-    do begin
-      ring_read(ADDR_COMMIT, status);
-    end while (status[1:0] != 2'b00);
-    window_end = cycle;
-    build_key_pool(seed_c);
+    wait_commit_idle();
     for (int k = 0; k < 40; k++) begin
       ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_COUNT + 8'($urandom_range(31)), 32'h0), ticket);
       ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_STATUS, 32'h0), ticket);
     end
     ring_wait(ticket, flit);
+
+    // Writes made behind a pending commit go with it. The lanes are quiet,
+    // because the first transfer carries a third seed (seed_a, written
+    // after the last commit).
+    lanes(GEN_OFF);
+    wait_core(40);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_LO, seed_d[31:0]), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_SEED_HI, seed_d[63:32]), ticket);
+    ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_COMMIT, 32'h0), ticket);
+    ring_wait(ticket, flit);
+    if (!flit_data(flit)[1]) begin
+      fail("seed writes behind a pending commit not exercised: COMMIT no longer pending after them");
+    end
+    wait_commit_idle();
+    seed_old     = seed_d;
+    seed_new     = seed_d;
+    window_start = 0;
+    window_end   = -1;
+    build_key_pool(seed_d);
+    lanes(GEN_RANDOM);
+    wait_core(300);
 
     drain(2000);
     check_counters();
@@ -1237,7 +1367,7 @@ module hrr_tb;
     default_rings(base, units, 4);
     units[engine_a] = 1;
     units[engine_b] = 0;
-    configure(seed_new, base, units, 0);
+    configure(seed_new, base, units);
 
     // bin A and its ring fill, then the lane stops
     egr_hold[engine_a] = 1'b1;
@@ -1355,6 +1485,19 @@ module hrr_tb;
     released = cycle;
     wait_core(1500);
     mem_long_stall_pml = 0;
+
+    // The drain leaves the lanes on different rows, and rows that differ no
+    // longer name eight engines per cycle. Stop offering until every lane is
+    // idle, then restart all lanes on one row before the rate is taken.
+    lanes(GEN_OFF);
+    while (ing_valid != 8'h00) @(posedge clk_core);
+    wait_core(40);
+    begin
+      int row = 0;
+      foreach (lane_row[l]) if (lane_row[l] > row) row = lane_row[l];
+      foreach (lane_row[l]) lane_row[l] = row;
+    end
+    lanes(GEN_ROWS);
     rate = 0.0;
     while (rate < 7.5 && cycle < released + 6000) begin
       int unsigned written [ENGINES];
@@ -1376,7 +1519,7 @@ module hrr_tb;
     default_rings(base, units, 4);
     units[engine_deep] = 64;
     units[engine_free] = 8;
-    configure(seed_new, base, units, 0);
+    configure(seed_new, base, units);
     egr_hold       = (8'h01 << engine_deep) | (8'h01 << engine_free);
     random_engines = egr_hold;
     hot_engines    = 8'h00;
@@ -1399,6 +1542,472 @@ module hrr_tb;
                      engine_free, scoreboard.outstanding_for(engine_free), engine_deep));
     end
     drain(8000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Cases of the spill protocol models
+  // ==========================================================================
+
+  // Each case plays one counterexample of the Murphi models at full size, on
+  // lanes and engines of its own, and ends with every record delivered.
+  logic [47:0]   case_base  [ENGINES];
+  int unsigned   case_units [ENGINES];
+
+  function automatic void feed(int lane, int engine, int count);
+    for (int k = 0; k < count; k++) begin
+      directed_key[lane].push_back(key_for(engine));
+      directed_label[lane].push_back(-1);
+    end
+    lane_mode[lane] = GEN_DIRECTED;
+  endfunction
+
+  function automatic void stop_feed(int lane);
+    directed_key[lane].delete();
+    directed_label[lane].delete();
+  endfunction
+
+  task automatic set_ring(int bin, int unsigned units, logic [47:0] base);
+    case_units[bin] = units;
+    case_base[bin]  = base;
+    configure(seed_new, case_base, case_units);
+  endtask
+
+  task automatic wait_spilled(int engine, int unsigned count, int limit, string what);
+    longint deadline = cycle + limit;
+    while (mem_slots_written[engine] < count && cycle < deadline) @(posedge clk_core);
+    if (mem_slots_written[engine] < count) begin
+      fail($sformatf("%s: ring of bin %0d took %0d records in %0d cycles, %0d expected",
+                     what, engine, mem_slots_written[engine], limit, count));
+    end
+  endtask
+
+  task automatic wait_stalled(int lane, int length, int limit, string what);
+    longint deadline = cycle + limit;
+    int     stalled = 0;
+    while (stalled < length && cycle < deadline) begin
+      @(posedge clk_core);
+      stalled = (ing_valid[lane] && !ing_ready[lane]) ? stalled + 1 : 0;
+    end
+    if (stalled < length) fail($sformatf("%s: lane %0d never stalled", what, lane));
+  endtask
+
+  // Returns the cycles that the engine took to receive every record.
+  task automatic wait_delivered(int engine, int limit, string what, output int taken);
+    longint start = cycle;
+    while ((scoreboard.outstanding_for(engine) != 0 || directed_key[engine].size() != 0) &&
+           cycle < start + limit) begin
+      @(posedge clk_core);
+    end
+    taken = int'(cycle - start);
+    if (scoreboard.outstanding_for(engine) != 0) begin
+      fail($sformatf("%s: engine %0d still waits for %0d records after %0d cycles",
+                     what, engine, scoreboard.outstanding_for(engine), limit));
+    end
+  endtask
+
+  // Counters are read once the snapshot is younger than the last change.
+  task automatic read_counts(int bin, output int unsigned granted, output int unsigned spilled);
+    logic [31:0] value;
+    wait_ring(10);
+    ring_read(ADDR_COUNT + 8'(4*bin), value);
+    granted = value;
+    ring_read(ADDR_COUNT + 8'(4*bin + 1), value);
+    spilled = value;
+  endtask
+
+  function automatic int spilled_waiting(int engine);
+    int count = 0;
+    foreach (scoreboard.pending[id]) begin
+      if (scoreboard.pending[id].engines == (8'h01 << engine) && scoreboard.pending[id].spilled) count++;
+    end
+    return count;
+  endfunction
+
+  // Case 1, spill gating. Three bins spill, their engines are freed with the
+  // lanes quiet, and after 100 cycles each bin has lost at least 50 words
+  // to its engine and gained at most its 32 ring words, so none is full.
+  // The lanes then offer a record per cycle to each bin. The records wait
+  // in H and refill empties the rings at one word (at least one record)
+  // every second cycle over all bins, so within 2 Q + Lr + 64 cycles for Q
+  // records in the rings, read latency Lr and 64 cycles of AR, R and refill
+  // steps, two of the bins have left spill state. The last one may spill
+  // again as the only spilling bin while its records keep coming, and it
+  // leaves once they stop, within 2 N + 16 + Lw + Lr + 64 cycles for its N
+  // records (with the 16-cycle flush and write latency Lw).
+  task automatic case_spill_gating();
+    int          group     [3] = '{1, 2, 7};
+    logic [7:0]  mask      = 8'b1000_0110;
+    int unsigned start     [3];
+    int unsigned spilled_a [3];
+    int unsigned spilled_b [3];
+    int unsigned granted;
+    int          queued;
+    int          waiting   = 0;
+    int          bound;
+    int          active;
+    int          last_bin;
+    longint      t0;
+    longint      latest;
+    int          taken;
+
+    foreach (group[i]) begin
+      case_units[group[i]] = 16;
+      start[i] = mem_slots_written[group[i]];
+    end
+    configure(seed_new, case_base, case_units);
+
+    egr_hold |= mask;
+    foreach (group[i]) feed(group[i], group[i], BIN_RECORDS + HELD_BELOW + 64);
+    foreach (group[i]) wait_spilled(group[i], start[i] + 64, 4000, "case 1");
+    do begin
+      @(posedge clk_core);
+      queued = 0;
+      foreach (group[i]) queued += directed_key[group[i]].size() + ing_valid[group[i]];
+    end while (queued != 0);
+    wait_core(60);
+
+    egr_hold &= ~mask;
+    wait_core(100);
+    foreach (group[i]) waiting += spilled_waiting(group[i]);
+    bound = 2 * waiting + int'(mem_read_latency[1]) + 64;
+    t0    = cycle;
+    foreach (group[i]) feed(group[i], group[i], 2000);
+    while (cycle < t0 + bound) @(posedge clk_core);
+
+    // at most one bin still spills after the bound
+    watch_bins(group, spilled_a, spilled_b, 400, active, last_bin, latest);
+    $display("case 1: %0d records in three rings, %0d bins still spilling %0d cycles after the gate",
+             waiting, active, bound);
+    if (active > 1) begin
+      fail($sformatf("case 1: %0d of the bins that spilled together still spill %0d cycles after the gate",
+                     active, bound));
+    end
+    foreach (group[i]) begin
+      if (group[i] != last_bin && flow_count[group[i]] == 0) begin
+        fail($sformatf("case 1: engine %0d receives no record after its bin left spill state", group[i]));
+      end
+    end
+
+    // the last one leaves once its records stop
+    foreach (group[i]) stop_feed(group[i]);
+    wait_core(4);
+    t0    = cycle;
+    bound = 16 + int'(mem_write_latency[1]) + int'(mem_read_latency[1]) + 64;
+    foreach (group[i]) bound += 2 * scoreboard.outstanding_for(group[i]);
+    while (cycle < t0 + bound) @(posedge clk_core);
+    watch_bins(group, spilled_a, spilled_b, 200, active, last_bin, latest);
+    $display("case 1: lanes stopped, last burst %0d cycles later, bound %0d", latest - t0, bound);
+    if (active != 0) begin
+      fail($sformatf("case 1: bin %0d still spills %0d cycles after its records stopped", last_bin, bound));
+    end
+    foreach (group[i]) wait_delivered(group[i], 2000, "case 1", taken);
+  endtask
+
+  // Watches a group of bins for a window: bursts, SPILLED and records that
+  // reach their engines. Returns the number of bins that still spill.
+  task automatic watch_bins(int group [3], output int unsigned spilled_a [3],
+                            output int unsigned spilled_b [3], input int length,
+                            output int active, output int last_bin, output longint latest);
+    int          aw_mark [3];
+    int          ar_mark [3];
+    int unsigned granted;
+
+    foreach (group[i]) begin
+      aw_mark[i] = aw_seen[group[i]];
+      ar_mark[i] = ar_seen[group[i]];
+      flow_count[group[i]] = 0;
+      flow_engines[group[i]] = 1'b1;
+    end
+    flow_from = cycle;
+    foreach (group[i]) read_counts(group[i], granted, spilled_a[i]);
+    wait_core(length);
+    foreach (group[i]) read_counts(group[i], granted, spilled_b[i]);
+    flow_engines = 8'h00;
+
+    active   = 0;
+    last_bin = -1;
+    latest   = 0;
+    foreach (group[i]) begin
+      int b = group[i];
+      if (aw_last[b] > latest) latest = aw_last[b];
+      if (ar_last[b] > latest) latest = ar_last[b];
+      if (aw_seen[b] != aw_mark[i] || ar_seen[b] != ar_mark[i] || spilled_b[i] != spilled_a[i]) begin
+        active++;
+        last_bin = b;
+        $display("  bin %0d: %0d write and %0d read bursts, SPILLED %0d to %0d, %0d records delivered",
+                 b, aw_seen[b] - aw_mark[i], ar_seen[b] - ar_mark[i], spilled_a[i], spilled_b[i],
+                 flow_count[b]);
+      end
+    end
+  endtask
+
+  // Case 2, write credit. Bin 2 is full and spilling when the memory holds
+  // AWREADY and WREADY low for 60 cycles while its lane offers a record in
+  // every cycle. A second, longer stall shows the credit limit: records
+  // granted to spill and not yet accepted on W are exactly the 16 slots of
+  // write staging.
+  task automatic case_write_credit();
+    int          engine = 2;
+    int unsigned written_before;
+    int unsigned w_slots_before;
+    int unsigned granted;
+    int unsigned spilled;
+    int unsigned accepted;
+    int          offered;
+    int          held;
+    int          taken;
+
+    case_units[engine] = 32;
+    configure(seed_new, case_base, case_units);
+    written_before = mem_slots_written[engine];
+    w_slots_before = mem_w_slots;
+
+    egr_hold[engine] = 1'b1;
+    feed(engine, engine, BIN_RECORDS + HELD_BELOW + 8);
+    wait_spilled(engine, written_before + 8, 2000, "case 2");
+    feed(engine, engine, 120);
+    wait_core(4);
+
+    mem_write_hold = 1'b1;
+    accepted = scoreboard.outstanding_for(engine) + scoreboard.delivered[engine];
+    offered  = 0;
+    repeat (60) begin
+      @(posedge clk_core);
+      if (ing_valid[engine]) offered++;
+    end
+    mem_write_hold = 1'b0;
+    accepted = scoreboard.outstanding_for(engine) + scoreboard.delivered[engine] - accepted;
+    $display("case 2: write channels stalled 60 cycles, lane offered in %0d of them, %0d records accepted",
+             offered, accepted);
+    if (offered != 60) fail($sformatf("case 2: lane offered in only %0d of the 60 stalled cycles", offered));
+    wait_core(100);
+
+    feed(engine, engine, 80);
+    mem_write_hold = 1'b1;
+    wait_core(200);
+    read_counts(engine, granted, spilled);
+    held = int'(spilled) - int'(written_before + (mem_w_slots - w_slots_before));
+    mem_write_hold = 1'b0;
+    $display("case 2: %0d records granted to spill and not accepted on W during a long stall", held);
+    // 16 staging slots, plus two beats read out of staging towards W
+    if (held < 16 || held > 20) begin
+      fail($sformatf("case 2: %0d records granted to spill for bin %0d ahead of the W channel, expected 16 to 20",
+                     held, engine));
+    end
+
+    stop_feed(engine);
+    egr_hold[engine] = 1'b0;
+    wait_delivered(engine, 3000, "case 2", taken);
+  endtask
+
+  // Case 3, reserve before reading. Bins 0 and 3 spill, ring 0 holds more
+  // acknowledged records than the 16 refill staging blocks can carry, and
+  // engine 0 stays stopped. Bin 0 has no free word, so it is never read,
+  // and bin 3 refills and drains within 2 N + Lr + 200 cycles for its N
+  // records (one record per two cycles at worst, the read latency, and the
+  // write flush, write response and refill steps).
+  task automatic case_reserve();
+    int          deep  = 0;
+    int          other = 3;
+    int unsigned start_deep;
+    int unsigned start_other;
+    int          reads_deep;
+    int          records;
+    int          taken;
+
+    case_units[deep]  = 64;
+    case_units[other] = 8;
+    configure(seed_new, case_base, case_units);
+    start_deep  = mem_slots_written[deep];
+    start_other = mem_slots_written[other];
+    reads_deep  = ar_seen[deep];
+
+    egr_hold[deep]  = 1'b1;
+    egr_hold[other] = 1'b1;
+    feed(deep, deep, BIN_RECORDS + HELD_BELOW + 240);
+    feed(other, other, BIN_RECORDS + HELD_BELOW + 48);
+    wait_spilled(deep, start_deep + 240, 4000, "case 3");
+    wait_spilled(other, start_other + 48, 4000, "case 3");
+    wait_core(60);
+    $display("case 3: ring of bin %0d holds %0d records, ring of bin %0d holds %0d",
+             deep, mem_held_bin[deep], other, mem_held_bin[other]);
+    if (mem_held_bin[deep] < 128) begin
+      fail($sformatf("case 3: ring of bin %0d holds only %0d records", deep, mem_held_bin[deep]));
+    end
+
+    egr_hold[other] = 1'b0;
+    feed(other, other, 100);
+    records = scoreboard.outstanding_for(other) + 100;
+    wait_delivered(other, 2 * records + int'(mem_read_latency[1]) + 200, "case 3", taken);
+    $display("case 3: engine %0d received %0d records in %0d cycles with engine %0d stopped",
+             other, records, taken, deep);
+    if (ar_seen[deep] != reads_deep) begin
+      fail($sformatf("case 3: %0d read bursts for bin %0d while it had no free word",
+                     ar_seen[deep] - reads_deep, deep));
+    end
+
+    egr_hold[deep] = 1'b0;
+    wait_delivered(deep, 3000, "case 3", taken);
+  endtask
+
+  // Case 4, slot positions. Bin 4 spills, then records arrive 21 to 23
+  // cycles apart, so the 16-cycle timer writes each alone in half a beat,
+  // and the other half of the beat comes in a later burst. Freed during
+  // the slow arrivals, the engine refills from half-acknowledged beats,
+  // which are read again for their second slot.
+  task automatic case_slot_positions();
+    int          engine = 4;
+    int unsigned written;
+    int unsigned halves;
+    int unsigned rereads;
+    int          taken;
+
+    case_units[engine] = 4;
+    configure(seed_new, case_base, case_units);
+    written = mem_slots_written[engine];
+
+    egr_hold[engine] = 1'b1;
+    feed(engine, engine, BIN_RECORDS + HELD_BELOW + 12);
+    wait_spilled(engine, written + 12, 2000, "case 4");
+    wait_core(40);
+    written = mem_slots_written[engine];
+    halves  = mem_half_beats[engine];
+    rereads = mem_reread_beats[engine];
+
+    for (int k = 0; k < 30; k++) begin
+      if (k == 6) egr_hold[engine] = 1'b0;
+      feed(engine, engine, 1);
+      wait_core(21 + k % 3);
+    end
+    wait_delivered(engine, 2000, "case 4", taken);
+
+    written = mem_slots_written[engine] - written;
+    halves  = mem_half_beats[engine] - halves;
+    rereads = mem_reread_beats[engine] - rereads;
+    $display("case 4: %0d lone records spilled, %0d half beats written, %0d beats read again",
+             written, halves, rereads);
+    if (halves != written) begin
+      fail($sformatf("case 4: %0d lone records were written in %0d half beats", written, halves));
+    end
+    if (written < 2 || rereads == 0) begin
+      fail("case 4: no half-written beat was read again for its second slot");
+    end
+  endtask
+
+  // Case 5, bin entry only at spill_count 0. Bin 5 fills, its ring of one
+  // unit fills, and the next record waits in H. The engine then takes two
+  // records, which frees a bin word, and later eight more. The records
+  // granted directly to the bin (GRANTED - SPILLED) must stay at 132 while
+  // the ring holds records.
+  task automatic case_bin_entry();
+    int          engine = 5;
+    int unsigned written;
+    int unsigned granted_base;
+    int unsigned spilled_base;
+    int unsigned granted;
+    int unsigned spilled;
+    int          taken;
+
+    case_units[engine] = 1;
+    configure(seed_new, case_base, case_units);
+    written = mem_slots_written[engine];
+    read_counts(engine, granted_base, spilled_base);
+
+    egr_hold[engine] = 1'b1;
+    feed(engine, engine, BIN_RECORDS + HELD_BELOW + 8 + 6);
+    wait_spilled(engine, written + 8, 2000, "case 5");
+    wait_stalled(engine, 100, 2000, "case 5");
+    read_counts(engine, granted, spilled);
+    if (granted - spilled - (granted_base - spilled_base) != BIN_RECORDS + HELD_BELOW ||
+        spilled - spilled_base != 8) begin
+      fail($sformatf("case 5: bin %0d and its ring took %0d and %0d records, expected %0d and 8",
+                     engine, granted - spilled - (granted_base - spilled_base),
+                     spilled - spilled_base, BIN_RECORDS + HELD_BELOW));
+    end
+
+    egr_allow[engine] = 2;
+    while (egr_allow[engine] != 0) @(posedge clk_core);
+    wait_core(300);
+    read_counts(engine, granted, spilled);
+    $display("case 5: after a word was freed, %0d records went to the bin and %0d to the ring",
+             granted - spilled - (granted_base - spilled_base), spilled - spilled_base);
+    if (granted - spilled - (granted_base - spilled_base) != BIN_RECORDS + HELD_BELOW) begin
+      fail($sformatf("case 5: a waiting record entered bin %0d while its ring held records", engine));
+    end
+
+    // four more words let refill read the ring, and the waiting records spill
+    egr_allow[engine] = 8;
+    while (egr_allow[engine] != 0) @(posedge clk_core);
+    wait_core(300);
+    read_counts(engine, granted, spilled);
+    $display("case 5: after four more words, %0d records went to the bin and %0d to the ring",
+             granted - spilled - (granted_base - spilled_base), spilled - spilled_base);
+    if (granted - spilled - (granted_base - spilled_base) != BIN_RECORDS + HELD_BELOW) begin
+      fail($sformatf("case 5: a waiting record entered bin %0d while its ring held records", engine));
+    end
+
+    stop_feed(engine);
+    egr_hold[engine] = 1'b0;
+    wait_delivered(engine, 2000, "case 5", taken);
+  endtask
+
+  // Case 6, ring change only at spill_count 0. Bin 6 holds 40 records in a
+  // ring of eight units when a commit moves it to two units elsewhere, so
+  // its write position lies beyond the new ring's end. Later spills go to
+  // the old ring until it is empty, and the next spill starts the new ring
+  // at position 0. The memory model checks every burst against the ring in
+  // effect.
+  task automatic case_ring_change();
+    int          engine = 6;
+    int unsigned written;
+    int unsigned moves;
+    int          taken;
+
+    case_units[engine] = 8;
+    configure(seed_new, case_base, case_units);
+    written = mem_slots_written[engine];
+
+    egr_hold[engine] = 1'b1;
+    feed(engine, engine, BIN_RECORDS + HELD_BELOW + 40);
+    wait_spilled(engine, written + 40, 2000, "case 6");
+    wait_core(40);
+
+    moves = mem_ring_moves[engine];
+    set_ring(engine, 2, 48'h0100_8000_0000);
+    feed(engine, engine, 8);
+    wait_spilled(engine, written + 48, 2000, "case 6");
+    wait_core(40);
+    if (mem_ring_moves[engine] != moves) begin
+      fail($sformatf("case 6: bin %0d moved to its new ring while spilling", engine));
+    end
+    egr_hold[engine] = 1'b0;
+    wait_delivered(engine, 2000, "case 6", taken);
+
+    egr_hold[engine] = 1'b1;
+    feed(engine, engine, BIN_RECORDS + HELD_BELOW + 24);
+    wait_spilled(engine, written + 48 + 16, 2000, "case 6");
+    wait_stalled(engine, 60, 2000, "case 6");
+    $display("case 6: bin %0d moved rings %0d times, %0d records in the new ring",
+             engine, mem_ring_moves[engine] - moves, mem_slots_written[engine] - written - 48);
+    if (mem_ring_moves[engine] != moves + 1) begin
+      fail($sformatf("case 6: bin %0d never wrote its new ring", engine));
+    end
+    stop_feed(engine);
+    egr_hold[engine] = 1'b0;
+    wait_delivered(engine, 2000, "case 6", taken);
+  endtask
+
+  task automatic test_model_cases();
+    startup(64'h6D0D_E1CA_5E5E_0001, 4);
+    default_rings(case_base, case_units, 4);
+    case_spill_gating();
+    case_reserve();
+    case_slot_positions();
+    case_bin_entry();
+    case_ring_change();
+    case_write_credit();
+    drain(2000);
     check_counters();
   endtask
 
@@ -1471,7 +2080,7 @@ module hrr_tb;
       if (mode != 0) begin
         ring_read(ADDR_SEED_LO, value);
         ring_read(ADDR_BIN + 8'd14, value);
-        configure(seed, base, units, 400);
+        configure(seed, base, units);
       end
 
       // every lane takes records again
@@ -1504,6 +2113,11 @@ module hrr_tb;
       $display("core resets after an even number of commits %0d, after an odd number %0d",
                parity[0], parity[1]);
     end
+    if (mode != 1) begin
+      $display("ingress opened at the earliest %0d clk_ring edges after a core reset",
+               closed_ring_edges_min);
+    end
+    $display("most AXI bursts outstanding: %0d writes, %0d reads", mem_most_writes, mem_most_reads);
     check_counters();
   endtask
 
@@ -1538,6 +2152,11 @@ module hrr_tb;
     core_release_time  = 0;
     ring_release_time  = 0;
     core_waits_for_ring = 1'b0;
+    core_release_ring  = 0;
+    ring_edges_after_core = 0;
+    first_open_after_reset = -1;
+    closed_ring_edges_min  = 1000;
+    seed_armed         = 1'b0;
     seed_old           = '0;
     seed_new           = '0;
     window_start       = 0;
@@ -1584,11 +2203,25 @@ module hrr_tb;
     foreach (egr_ready_pct[e]) egr_ready_pct[e] = 100;
     foreach (latency_worst[label, phase]) begin
       latency_worst[label][phase] = 0;
+      latency_best[label][phase]  = 1000;
       latency_count[label][phase] = 0;
     end
+    flow_engines       = 8'h00;
+    flow_from          = 0;
     foreach (ring_base[g, b]) begin
-      ring_base[g][b]  = '0;
-      ring_units[g][b] = 0;
+      ring_base[g][b]   = '0;
+      ring_units[g][b]  = 0;
+      ring_serial[g][b] = 0;
+    end
+    foreach (aw_seen[b]) begin
+      aw_seen[b]      = 0;
+      ar_seen[b]      = 0;
+      aw_last[b]      = -1;
+      ar_last[b]      = -1;
+      egr_allow[b]    = 0;
+      flow_count[b]   = 0;
+      ring_serials[b] = 0;
+      ring_required[b] = 0;
     end
     memory_plain();
 
@@ -1614,6 +2247,7 @@ module hrr_tb;
       "ring":       test_ring();
       "fill":       test_fill();
       "multispill": test_multispill();
+      "model_cases": test_model_cases();
       "reset_core": test_reset(0);
       "reset_ring": test_reset(1);
       "reset_both": test_reset(2);
