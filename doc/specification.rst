@@ -364,8 +364,22 @@ resets may be asserted and released in any order and at any phase.
 
 The core is sized from the cell area of the scan netlist (after the scan flop
 swap, before any buffering) plus the ten macros (33.25 x 46.8 um each), at
-44% utilization for revision A, with a width 1.4 times the height.
-Revision B keeps the width and origin and is 44/48 of revision A's height.
+44% utilization for revision A, with a width 1.4 times the height. The
+height is rounded to whole pairs of rows (0.54 um) and the die has a margin
+of 2.16 um on every side. Revision B keeps the width and origin and is 44/48
+of revision A's core height, in whole pairs of rows (47.9% utilization).
+
+The table gives the outline that the first synthesis sets (13,518 um2 of
+scan cells and 15,561 um2 of macros, run a02).
+
+==========  ============  ============  ============  ============
+Revision    Die width     Die height    Core width    Core height
+==========  ============  ============  ============  ============
+A0          308.988 um    221.400 um    304.668 um    217.080 um
+B0          308.988 um    203.580 um    304.668 um    199.260 um
+==========  ============  ============  ============  ============
+
+The outline joins the locked limits at RTL freeze.
 
 The regions follow the data flow from west to east.
 
@@ -384,6 +398,13 @@ A thermal and process monitor sits at the crossbar's expected hot spot. It
 takes a 15 x 15 um placement blockage with routing blockages on M1 to M5,
 centred at one third of the die width and at half of revision A's height, in
 chip coordinates, in both revisions.
+
+The bin SRAMs stand in two rows between 0.37 and 0.94 of the width, bins 0
+to 3 south and 4 to 7 north. Each pair is placed MY and R0 so that both
+macros' M4 pins face one channel of about 20 um, and the pairs stand back to
+back. The north row ends below revision B's core, so the band between the
+rows is the same in both revisions. The two staging SRAMs are a facing pair
+south of the crossbar.
 
 Ingress pins are on the west edge, egress on the east, AXI4 on the south, and
 the ring, clocks, resets and scan on the north. West, east and south pins
