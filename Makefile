@@ -42,6 +42,11 @@ INPUTS_floorplan := $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl
 INPUTS_pdn       := $(STAGE_SCRIPTS) flow/scripts/pdn.tcl
 INPUTS_place     := $(STAGE_SCRIPTS) flow/scripts/place.tcl constraints/func.sdc
 
+INPUTS_stitch    := $(STAGE_SCRIPTS) flow/scripts/scan_stitch.tcl constraints/func.sdc
+INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/cts.tcl constraints/func.sdc
+INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl constraints/func.sdc
+INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/finish.tcl constraints/func.sdc
+
 $(BUILD)/stamps/%: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(INPUTS_$*) > $@.new
@@ -78,6 +83,29 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/pdn
 
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/place
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+# ----------------------------------------------------------------------------
+# Scan stitching, clock tree, routing and streaming
+# ----------------------------------------------------------------------------
+
+.PHONY: stitch cts route finish
+
+stitch: $(BUILD)/5_scan.odb
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+finish: $(BUILD)/final/final.gds
+
+$(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/stitch
+	$(OPENROAD) flow/scripts/scan_stitch.tcl 2>&1 | tee $(LOGS)/5_scan.log
+
+$(BUILD)/6_cts.odb: $(BUILD)/5_scan.odb $(BUILD)/stamps/cts
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/route
+	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+
+$(BUILD)/final/final.gds: $(BUILD)/7_route.odb $(BUILD)/stamps/finish
+	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
 
 # Cells by unit come from a separate hierarchical synthesis, since the flow's
 # own netlist is flat.

@@ -367,16 +367,16 @@ swap, before any buffering) plus the ten macros (33.25 x 46.8 um each), at
 44% utilization for revision A, with a width 1.4 times the height. The
 height is rounded to whole pairs of rows (0.54 um) and the die has a margin
 of 2.16 um on every side. Revision B keeps the width and origin and is 44/48
-of revision A's core height, in whole pairs of rows (47.9% utilization).
+of revision A's core height, in whole pairs of rows.
 
-The table gives the outline that the first synthesis sets (13,518 um2 of
-scan cells and 15,561 um2 of macros, run a02).
+The table gives the outline that the current netlist sets (14,686 um2 of
+scan cells and 15,561 um2 of macros, run a04).
 
 ==========  ============  ============  ============  ============
 Revision    Die width     Die height    Core width    Core height
 ==========  ============  ============  ============  ============
-A0          308.988 um    221.400 um    304.668 um    217.080 um
-B0          308.988 um    203.580 um    304.668 um    199.260 um
+A0          314.820 um    225.720 um    310.500 um    221.400 um
+B0          314.820 um    207.360 um    310.500 um    203.040 um
 ==========  ============  ============  ============  ============
 
 The outline joins the locked limits at RTL freeze.

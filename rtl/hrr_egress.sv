@@ -29,13 +29,15 @@ module hrr_egress
   // Skid entries
   // ==========================================================================
 
-  // Entry 0 drives the port. egr_ready only enables the entry clock gates and
-  // the valid flops, because a record handed over at an edge must leave the
-  // port flops at that same edge. Credits go back through the registered
-  // handshake.
+  // Entry 0 drives the port, and a record handed over at an edge must leave
+  // the port flops at that same edge. egr_ready is too late for a clock gate,
+  // so each entry's gate opens whenever the entry could load, and egr_ready
+  // selects between load and hold in the D input. Credits go back through
+  // the registered handshake.
   logic [SKID_DEPTH:0]                      valid;
   logic [SKID_DEPTH-1:0]                    valid_next;
   logic [SKID_DEPTH-1:0]                    load;
+  logic [SKID_DEPTH-1:0]                    open;
   logic [SKID_DEPTH-1:0]                    entry_clk;
   logic [SKID_DEPTH-1:0][RECORD_BITS-1:0]   entry;
   logic                                     pop;
@@ -53,6 +55,7 @@ module hrr_egress
         valid_next[i] = valid[i] | (push & valid[i-1]);
       end
       load[i] = valid_next[i] & (pop | ~valid[i]);
+      open[i] = valid[i+1] | push;
     end
   end
 
@@ -93,18 +96,22 @@ module hrr_egress
 
     hrr_clock_gate u_gate (
       .clk     (clk),
-      .en      (load[i]),
+      .en      (open[i]),
       .test_en (scan_en),
       .gclk    (entry_clk[i])
     );
 
     if (i == SKID_DEPTH - 1) begin : g_last
       always_ff @(posedge entry_clk[i]) begin
-        record <= push_record;
+        if (load[i]) begin
+          record <= push_record;
+        end
       end
     end else begin : g_inner
       always_ff @(posedge entry_clk[i]) begin
-        record <= valid[i+1] ? entry[i+1] : push_record;
+        if (load[i]) begin
+          record <= valid[i+1] ? entry[i+1] : push_record;
+        end
       end
     end
 

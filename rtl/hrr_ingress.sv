@@ -77,15 +77,20 @@ module hrr_ingress
   // Input skid
   // ==========================================================================
 
+  // The clock gates of the skid, H and A take early, registered enables that
+  // cover every possible load. The exact loads depend on ing_valid and the
+  // grant, which arrive too late for a gate at the root of the clock tree, so
+  // they select the hold path in the D input instead.
   logic [1:0]                    skid_valid;
   logic [1:0]                    skid_valid_next;
-  logic [1:0]                    skid_load;
+  logic [1:0]                    skid_open;
   logic [1:0]                    skid_clk;
   logic [RECORD_BITS-1:0]        skid_head;
   logic [RECORD_BITS-1:0]        skid_tail;
   logic [RECORD_BITS-1:0]        port_record;
   logic                          push;
   logic                          pop;
+  logic                          head_hold;
 
   assign port_record = {ing_payload, ing_key};
   assign push        = ing_valid & ing_ready;
@@ -119,20 +124,25 @@ module hrr_ingress
     end
   end
 
-  // skid entries
-  for (genvar i = 0; i < 2; i++) begin : g_skid
-    assign skid_load[i] = skid_valid_next[i] & (pop | ~skid_valid[i]);
+  // The tail is written only while the head holds and the port is open, and
+  // an empty head may always take the port.
+  assign skid_open[0] = ing_ready | skid_valid[1];
+  assign skid_open[1] = ing_ready & skid_valid[0];
+  assign head_hold    = skid_valid[0] & ~pop;
 
+  for (genvar i = 0; i < 2; i++) begin : g_skid
     hrr_clock_gate u_gate (
       .clk     (clk),
-      .en      (skid_load[i]),
+      .en      (skid_open[i]),
       .test_en (scan_en),
       .gclk    (skid_clk[i])
     );
   end
 
   always_ff @(posedge skid_clk[0]) begin
-    skid_head <= skid_valid[1] ? skid_tail : port_record;
+    if (!head_hold) begin
+      skid_head <= skid_valid[1] ? skid_tail : port_record;
+    end
   end
 
   always_ff @(posedge skid_clk[1]) begin
@@ -151,7 +161,7 @@ module hrr_ingress
 
   hrr_clock_gate u_h_gate (
     .clk     (clk),
-    .en      (pop),
+    .en      (skid_valid[0]),
     .test_en (scan_en),
     .gclk    (h_clk)
   );
@@ -165,19 +175,23 @@ module hrr_ingress
   end
 
   always_ff @(posedge h_clk) begin
-    h_home   <= skid_home;
-    h_record <= skid_head;
+    if (pop) begin
+      h_home   <= skid_home;
+      h_record <= skid_head;
+    end
   end
 
   // ==========================================================================
   // A register
   // ==========================================================================
 
+  // A follows H whenever H holds a record. The crossbar reads A only in the
+  // cycle after a grant, so a copy taken without a grant is never used.
   logic                          a_clk;
 
   hrr_clock_gate u_a_gate (
     .clk     (clk),
-    .en      (grant),
+    .en      (h_valid),
     .test_en (scan_en),
     .gclk    (a_clk)
   );

@@ -110,6 +110,7 @@ module hrr_spill_rd (
   logic        issue_fire;
   logic        issue_clk;
   logic [7:0]  issue_hit;
+  logic [7:0]  issue_hot;
 
   // ==========================================================================
   // Burst selection
@@ -134,19 +135,19 @@ module hrr_spill_rd (
   logic [3:0]  spare_index;
   logic        issue_cancel;
 
-  // A bin in the compute or issue stage is not picked again until its read
-  // position has moved.
+  // A bin in the issue stage is not picked again until its read position
+  // has moved. The pick stage refills only when empty, which keeps the issue
+  // stage out of the pick and still matches AR, which takes at most one
+  // address every second cycle.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       eligible[b] = (ack_pos[b] != read_pos[b] || ack_lap[b] != read_lap[b])
-                    && free4[b] && !apply[b]
-                    && !(pick_valid && pick_bin == 3'(b))
-                    && !(issue_valid && issue_bin == 3'(b));
+                    && free4[b] && !apply[b] && !issue_hot[b];
     end
   end
 
   assign chosen = pick_next(eligible, pick_pointer);
-  assign choose = |eligible && (!pick_valid || pick_advance);
+  assign choose = |eligible && !pick_valid;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
@@ -199,8 +200,14 @@ module hrr_spill_rd (
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       issue_valid <= 1'b0;
+      issue_hot   <= '0;
     end else begin
       issue_valid <= pick_advance || (issue_valid && !issue_fire && !issue_cancel);
+      if (pick_advance) begin
+        issue_hot <= 8'(1) << pick_bin;
+      end else if (issue_fire || issue_cancel) begin
+        issue_hot <= '0;
+      end
     end
   end
 
@@ -319,9 +326,11 @@ module hrr_spill_rd (
     end
   end
 
+  // RVALID comes too late for a clock gate. The data register takes every
+  // beat slot instead, and response_valid tells a beat from an idle slot.
   hrr_clock_gate u_response_gate (
     .clk     (clk),
-    .en      (axi_rvalid && axi_rready),
+    .en      (axi_rready),
     .test_en (scan_en),
     .gclk    (response_clk)
   );

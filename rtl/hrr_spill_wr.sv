@@ -116,6 +116,52 @@ module hrr_spill_wr (
   // Record intake
   // ==========================================================================
 
+  // A spill record waits one cycle in the intake register before it meets
+  // staging. In that cycle its slot parity and its even-slot partner are
+  // looked up, so the staging write data come from registers alone.
+  logic         intake_valid;
+  logic [2:0]   intake_bin;
+  logic [7:0]   intake_hit;
+  logic         intake_odd;
+  logic [127:0] intake_record;
+  logic [127:0] intake_partner;
+  logic         intake_clk;
+  logic         arrival_same;
+  logic         arrival_odd;
+  logic         arrival_partner;
+
+  // Every record moves its bin's position by one slot, and a ring holds a
+  // whole number of units, so the parity of the next slot always flips.
+  assign arrival_same    = intake_valid && intake_bin == spill_bin;
+  assign arrival_odd     = write_odd[spill_bin] ^ arrival_same;
+  assign arrival_partner = arrival_same && !intake_odd;
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      intake_valid <= 1'b0;
+      intake_bin   <= '0;
+      intake_hit   <= '0;
+      intake_odd   <= 1'b0;
+    end else begin
+      intake_valid <= spill_valid;
+      intake_bin   <= spill_bin;
+      intake_hit   <= spill_valid ? 8'(1) << spill_bin : '0;
+      intake_odd   <= arrival_odd;
+    end
+  end
+
+  hrr_clock_gate u_intake_gate (
+    .clk     (clk),
+    .en      (spill_valid),
+    .test_en (scan_en),
+    .gclk    (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    intake_record  <= spill_record;
+    intake_partner <= arrival_partner ? intake_record : pair_record[spill_bin];
+  end
+
   logic [7:0]  record_hit;
   logic [14:0] record_pos;
   logic        record_lap;
@@ -125,15 +171,12 @@ module hrr_spill_wr (
   logic [14:0] next_write_pos;
   logic        next_write_lap;
 
-  always_comb begin
-    record_hit  = '0;
-    record_hit[spill_bin] = spill_valid;
-    record_pos  = write_pos[spill_bin];
-    record_lap  = write_lap[spill_bin];
-    record_size = act_size[spill_bin];
-  end
+  assign record_hit  = intake_hit;
+  assign record_pos  = write_pos[intake_bin];
+  assign record_lap  = write_lap[intake_bin];
+  assign record_size = act_size[intake_bin];
 
-  assign record_odd      = record_pos[0];
+  assign record_odd      = intake_odd;
   assign record_unit_end = record_pos[2:0] == 3'd7;
 
   always_comb begin
@@ -165,7 +208,7 @@ module hrr_spill_wr (
   end
 
   // staging write priority
-  assign pair_write = spill_valid && record_odd;
+  assign pair_write = intake_valid && record_odd;
 
   // A lone write rewrites the whole word. It waits while that word still
   // holds an unread upper slot from 16 positions back, which the 16 credits
@@ -335,7 +378,7 @@ module hrr_spill_wr (
     );
 
     always_ff @(posedge pair_clk[b]) begin
-      bin_pair_record <= spill_record;
+      bin_pair_record <= intake_record;
     end
 
     // staging word of the write position
@@ -364,19 +407,19 @@ module hrr_spill_wr (
   logic [5:0]   staging_addr;
   logic [255:0] staging_wdata;
   logic [255:0] staging_rdata;
-  logic [2:0]   staging_bin;
+  logic [127:0] staging_lower;
   logic         staging_read;
   logic [5:0]   read_addr;
 
-  assign staging_bin = pair_write ? spill_bin : lone_bin;
+  assign staging_lower = pair_write ? intake_partner : pair_record[lone_bin];
 
   assign staging_ce    = pair_write || lone_write || staging_read;
   assign staging_we    = pair_write || lone_write;
-  assign staging_wdata = {spill_record, pair_record[staging_bin]};
+  assign staging_wdata = {intake_record, staging_lower};
 
   always_comb begin
     if (pair_write) begin
-      staging_addr = {spill_bin, write_word[spill_bin]};
+      staging_addr = {intake_bin, write_word[intake_bin]};
     end else if (lone_write) begin
       staging_addr = {lone_bin, write_word[lone_bin]};
     end else begin
@@ -619,7 +662,8 @@ module hrr_spill_wr (
 
   // The next AW waits in its own register to keep the queue read and the
   // base addition in separate cycles. A pick goes there directly when no
-  // other AW waits.
+  // other AW waits. AWREADY comes too late for a clock gate, so the AW
+  // gates open on any waiting burst and the loads select in the D input.
   logic        aw_next_valid;
   logic [2:0]  aw_bin;
   logic [1:0]  aw_first;
@@ -648,18 +692,20 @@ module hrr_spill_wr (
 
   hrr_clock_gate u_aw_next_gate (
     .clk     (clk),
-    .en      (aw_fetch),
+    .en      (!aw_bypass || pick),
     .test_en (scan_en),
     .gclk    (aw_next_clk)
   );
 
   always_ff @(posedge aw_next_clk) begin
-    if (aw_bypass) begin
-      {aw_bin, aw_first, aw_last, aw_unit} <= {pick_bin, picked[25:22], picked[19:8]};
-    end else begin
-      {aw_bin, aw_first, aw_last, aw_unit} <= {command_bin[aw_pointer[0]],
-                                                command_beats[aw_pointer[0]],
-                                                command_unit[aw_pointer[0]]};
+    if (aw_fetch) begin
+      if (aw_bypass) begin
+        {aw_bin, aw_first, aw_last, aw_unit} <= {pick_bin, picked[25:22], picked[19:8]};
+      end else begin
+        {aw_bin, aw_first, aw_last, aw_unit} <= {command_bin[aw_pointer[0]],
+                                                  command_beats[aw_pointer[0]],
+                                                  command_unit[aw_pointer[0]]};
+      end
     end
   end
 
@@ -673,17 +719,19 @@ module hrr_spill_wr (
 
   hrr_clock_gate u_aw_gate (
     .clk     (clk),
-    .en      (rst_logic || aw_load),
+    .en      (rst_logic || aw_next_valid),
     .test_en (scan_en),
     .gclk    (aw_clk)
   );
 
   always_ff @(posedge aw_clk) begin
-    axi_awaddr <= {act_base[aw_bin] + 41'(aw_unit), aw_first, 5'd0};
+    if (aw_load) begin
+      axi_awaddr <= {act_base[aw_bin] + 41'(aw_unit), aw_first, 5'd0};
+    end
     if (rst_logic) begin
       axi_awid  <= '0;
       axi_awlen <= '0;
-    end else begin
+    end else if (aw_load) begin
       axi_awid  <= {1'b0, aw_bin};
       axi_awlen <= {6'd0, aw_last - aw_first};
     end
@@ -749,17 +797,20 @@ module hrr_spill_wr (
   assign read_lower = !(beat_index == 2'd0 && head_first_odd);
   assign read_upper = !(beat == head_last && head_end_odd);
 
+  // The staged and W gates open ahead of WREADY, which selects the load.
   hrr_clock_gate u_staged_gate (
     .clk     (clk),
-    .en      (staging_read),
+    .en      (head_ready),
     .test_en (scan_en),
     .gclk    (staged_clk)
   );
 
   always_ff @(posedge staged_clk) begin
-    staged_lower <= read_lower;
-    staged_upper <= read_upper;
-    staged_last  <= beat == head_last;
+    if (staging_read) begin
+      staged_lower <= read_lower;
+      staged_upper <= read_upper;
+      staged_last  <= beat == head_last;
+    end
   end
 
   // records of each bin not yet read out of staging
@@ -796,18 +847,20 @@ module hrr_spill_wr (
 
   hrr_clock_gate u_w_gate (
     .clk     (clk),
-    .en      (rst_logic || w_load),
+    .en      (rst_logic || staged_valid),
     .test_en (scan_en),
     .gclk    (w_clk)
   );
 
   always_ff @(posedge w_clk) begin
-    axi_wdata <= staging_rdata;
+    if (w_load) begin
+      axi_wdata <= staging_rdata;
+    end
     if (rst_logic) begin
       w_lower   <= 1'b0;
       w_upper   <= 1'b0;
       axi_wlast <= 1'b0;
-    end else begin
+    end else if (w_load) begin
       w_lower   <= staged_lower;
       w_upper   <= staged_upper;
       axi_wlast <= staged_last;

@@ -15,9 +15,13 @@ Run    Source                   Stage       WNS (ps)  TNS (ps)     Hold    Overf
 a01    working tree, RTL v1     synthesis   \-        \-           \-      \-         \-     11,562 um2
 a02a   working tree, flow v1    placement   -187.4    -43,783.7    \-      \-         \-     14,553 um2
 a02    commit 4d34763           placement   -3.5      -4.3         \-      none       \-     14,553 um2
+a03    copy of a02              gl. route   -49.9     \-           -65.2   none       \-     \-
+a04    commit of this record    placement   -42.2     -20,933.7    \-      none       \-     16,075 um2
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
 figures are at SS with 5% derates and 30 ps uncertainty, on ideal clocks.
 Run a02a is the first placement, without timing repair, and is described in
-the record of a02.
+the record of a02. Run a03 reached global routing on a copy of the placed
+database of a02. Its setup and hold figures are at SS after global routing,
+with a propagated clock.

@@ -98,12 +98,15 @@ module hrr_axi_mem
   int              reset_edges;
   int              stall_left;
   int              stall_length;
+  int              stall_kind;
   int              b_shown;
   int              r_shown;
   bit              r_shown_error;
   int              r_current;
   int              writes_open;
   int              reads_open;
+  int              aw_taken;
+  int              w_bursts_taken;
 
   // ring in effect per bin
   int              ring_in_effect [8];
@@ -159,6 +162,7 @@ module hrr_axi_mem
       mem_ring_moves[b]    = 0;
       ring_in_effect[b]    = -1;
       mem_held_bin[b]      = 0;
+      mem_next_odd[b]      = 1'b0;
     end
     mem_slots_held   = 0;
     mem_write_bursts = 0;
@@ -166,6 +170,8 @@ module hrr_axi_mem
     mem_w_slots      = 0;
     writes_open      = 0;
     reads_open       = 0;
+    aw_taken         = 0;
+    w_bursts_taken   = 0;
     r_current        = -1;
     aw_waiting       = 1'b0;
     w_waiting        = 1'b0;
@@ -295,6 +301,7 @@ module hrr_axi_mem
           mem_slots_held++;
           mem_held_bin[burst.id]++;
           slot_data[slot]  = beat.data[128*half +: 128];
+          mem_next_odd[burst.id] = !slot[0];
           burst.slots[2*burst.beat + half] = 1'b1;
           mem_slots_written[burst.id]++;
           scoreboard.mark_spilled(burst.id, beat.data[128*half +: 64], beat.data[128*half + 64 +: 64]);
@@ -353,6 +360,7 @@ module hrr_axi_mem
     reset_edges   = 0;
     stall_left    = 0;
     stall_length  = 0;
+    stall_kind    = 0;
     b_shown       = -1;
     r_shown       = -1;
     r_shown_error = 1'b0;
@@ -420,6 +428,12 @@ module hrr_axi_mem
       ar_waiting = arvalid && !arready;
       ar_held    = {arid, araddr, arlen};
 
+      // no W beat ahead of the address of its burst
+      if (wvalid && w_bursts_taken >= aw_taken + int'(awvalid)) begin
+        fail($sformatf("W beat presented before the address of its burst (%0d addresses seen, %0d bursts written)",
+                       aw_taken + int'(awvalid), w_bursts_taken));
+      end
+
       // read address, checked before this edge's write responses count
       if (arvalid && arready) begin
         read_burst_t burst;
@@ -443,6 +457,7 @@ module hrr_axi_mem
         beat.strobe = wstrb;
         beat.last   = wlast;
         w_queue.push_back(beat);
+        if (wlast) w_bursts_taken++;
         mem_w_slots += (wstrb[15:0] == 16'hFFFF) + (wstrb[31:16] == 16'hFFFF);
       end
       take_write_beats();
@@ -450,6 +465,7 @@ module hrr_axi_mem
         write_burst_t burst;
         check_burst("AW", awid, awaddr, awlen);
         writes_open++;
+        aw_taken++;
         burst.id      = int'(awid[2:0]);
         burst.address = awaddr;
         burst.length  = int'(awlen);
@@ -589,17 +605,19 @@ module hrr_axi_mem
         end
       end
 
-      // address and data ready, with long stalls of AW and W
+      // address and data ready, with long stalls of AW and W together or alone
       if (stall_left > 0) begin
         stall_left--;
       end
       else if (mem_long_stall_pml != 0 && $urandom_range(999) < mem_long_stall_pml) begin
         stall_left   = pick(40, 60);
         stall_length = stall_left;
+        stall_kind   = pick(0, 2);
         if (stall_length > int'(mem_longest_stall)) mem_longest_stall = stall_length;
       end
-      awready <= stall_left == 0 && !mem_write_hold && chance(mem_aw_ready_pct);
-      wready  <= stall_left == 0 && !mem_write_hold && chance(mem_w_ready_pct) &&
+      awready <= !(stall_left > 0 && stall_kind != 2) && !mem_write_hold && !mem_aw_hold &&
+                 chance(mem_aw_ready_pct);
+      wready  <= !(stall_left > 0 && stall_kind != 1) && !mem_write_hold && chance(mem_w_ready_pct) &&
                  (!mem_w_after_aw || aw_queue.size() > 0 || (awvalid && awready));
       arready <= chance(mem_ar_ready_pct);
 

@@ -123,7 +123,8 @@ package hrr_ref_pkg;
   // ==========================================================================
 
   // The payload carries the lane and a per-lane sequence number, so every
-  // record on egress or in a ring slot can be traced to its acceptance.
+  // record on egress or in a ring slot can be traced to its acceptance. Its
+  // upper 28 bits are random and checked like the key.
   function automatic logic [63:0] make_payload(int lane, int unsigned seq, logic [27:0] salt);
     return {salt, 4'(lane), seq};
   endfunction
@@ -238,6 +239,10 @@ package hrr_ref_pkg;
         fail($sformatf("engine %0d delivered lane %0d seq %0d with key %016h, expected %016h",
                        engine, lane, seq, key, record.key));
       end
+      if (record.payload != payload) begin
+        fail($sformatf("engine %0d delivered lane %0d seq %0d with payload %016h, expected %016h",
+                       engine, lane, seq, payload, record.payload));
+      end
       if (!record.engines[engine]) begin
         fail($sformatf("engine %0d delivered lane %0d seq %0d, whose home is engine mask %08b",
                        engine, lane, seq, record.engines));
@@ -297,6 +302,10 @@ package hrr_ref_pkg;
       if (pending[id].key != key) begin
         fail($sformatf("ring of bin %0d holds lane %0d seq %0d with key %016h, expected %016h",
                        bin, lane, seq, key, pending[id].key));
+      end
+      if (pending[id].payload != payload) begin
+        fail($sformatf("ring of bin %0d holds lane %0d seq %0d with payload %016h, expected %016h",
+                       bin, lane, seq, payload, pending[id].payload));
       end
       if (!pending[id].engines[bin]) begin
         fail($sformatf("ring of bin %0d holds lane %0d seq %0d of engine mask %08b",
@@ -447,6 +456,7 @@ package hrr_ref_pkg;
   bit          mem_interleave      = 1'b0;
   bit          mem_w_after_aw      = 1'b0;
   bit          mem_write_hold      = 1'b0;
+  bit          mem_aw_hold         = 1'b0;
   int unsigned mem_stray_pct       = 0;
 
   // master limits
@@ -464,6 +474,7 @@ package hrr_ref_pkg;
   int unsigned mem_half_beats      [ENGINES];
   int unsigned mem_reread_beats    [ENGINES];
   int unsigned mem_ring_moves      [ENGINES];
+  bit          mem_next_odd        [ENGINES];
   int unsigned mem_longest_stall;
 
   // counts over the whole run

@@ -205,6 +205,7 @@ module hrr_tb;
   logic [7:0]    flow_engines;
   longint        flow_from;
   int            flow_count [ENGINES];
+  longint        label_left [int];
 
   // AXI bursts per bin since the start of the run
   int            aw_seen [ENGINES];
@@ -482,6 +483,7 @@ module hrr_tb;
             end
           end
           if (flow_engines[e] && record.accepted >= flow_from) flow_count[e]++;
+          if (record.label >= 10) label_left[record.label] = cycle;
         end
         if (egr_hold[e] && egr_allow[e] > 0) egr_allow[e]--;
       end
@@ -876,6 +878,7 @@ module hrr_tb;
     mem_interleave       = 1'b0;
     mem_w_after_aw       = 1'b0;
     mem_write_hold       = 1'b0;
+    mem_aw_hold          = 1'b0;
     mem_stray_pct        = 0;
   endfunction
 
@@ -1017,6 +1020,7 @@ module hrr_tb;
     longint      released;
     longint      stopped;
     int          written;
+    int          slow;
 
     startup(64'h0000_0000_0000_0000, 16);
     default_rings(base, units, 16);
@@ -1055,6 +1059,38 @@ module hrr_tb;
     if (mem_slots_written[hot] != written) begin
       fail($sformatf("engine %0d still spills after its ring drained", hot));
     end
+    check_counters();
+
+    // Write responses come 400 cycles late while the hot bin spills at one
+    // record per cycle and a second full bin takes one record every 24
+    // cycles, which the timer writes alone. The master then keeps its 16
+    // write bursts outstanding, of eight slots and of one mixed.
+    slow        = (hot + 4) % ENGINES;
+    units[slow] = 16;
+    configure(64'h0, base, units);
+    mem_write_latency = '{400, 400};
+    egr_hold[hot]  = 1'b1;
+    egr_hold[slow] = 1'b1;
+    lanes(GEN_HOT);
+    lane_mode[7] = GEN_DIRECTED;
+    for (int k = 0; k < BIN_RECORDS + HELD_BELOW; k++) begin
+      directed_key[7].push_back(key_for(slow));
+      directed_label[7].push_back(-1);
+    end
+    while (directed_key[7].size() != 0) @(posedge clk_core);
+    for (int k = 0; k < 40; k++) begin
+      directed_key[7].push_back(key_for(slow));
+      directed_label[7].push_back(-1);
+      wait_core(24);
+    end
+    lanes(GEN_OFF);
+    $display("most write bursts outstanding with late responses: %0d", mem_most_writes);
+    if (mem_most_writes != MAX_WRITES) begin
+      fail($sformatf("at most %0d write bursts outstanding with responses 400 cycles late, %0d expected",
+                     mem_most_writes, MAX_WRITES));
+    end
+    mem_write_latency = '{4, 4};
+    drain(8000);
     check_counters();
   endtask
 
@@ -1368,6 +1404,7 @@ module hrr_tb;
     units[engine_a] = 1;
     units[engine_b] = 0;
     configure(seed_new, base, units);
+    spill_order();
 
     // bin A and its ring fill, then the lane stops
     egr_hold[engine_a] = 1'b1;
@@ -1451,6 +1488,56 @@ module hrr_tb;
     drain(3000);
     if (mem_slots_written[engine_b] != 0) fail("a ring of size 0 was written");
     check_counters();
+  endtask
+
+  // Bins 6 and 3 are filled with their engines stalled, and no record has
+  // been spilled since the reset, so the spill output's pointer is at lane 0.
+  // Records on lanes 1 and 4 for bin 6 and on lanes 3 and 6 for bin 3 then
+  // reach H together. Lane 1 is granted first and starts bin 6's spill. Bin
+  // 3 is full, so its records request spill in the next cycle as well, and
+  // the grants follow lanes 3, 4 and 6. Engine 3 must receive lane 3's
+  // record ahead of lane 6's.
+  task automatic spill_order();
+    int lane   [4] = '{1, 3, 4, 6};
+    int engine [4] = '{6, 3, 6, 3};
+    int taken;
+
+    egr_hold[3] = 1'b1;
+    egr_hold[6] = 1'b1;
+    for (int k = 0; k < BIN_RECORDS + HELD_BELOW; k++) begin
+      directed_key[1].push_back(key_for(6));
+      directed_label[1].push_back(-1);
+      directed_key[3].push_back(key_for(3));
+      directed_label[3].push_back(-1);
+    end
+    foreach (lane[i]) lane_mode[lane[i]] = GEN_DIRECTED;
+    while (directed_key[1].size() != 0 || directed_key[3].size() != 0 || ing_valid != 8'h00) begin
+      @(posedge clk_core);
+    end
+    wait_core(40);
+    if (mem_slots_written[3] != 0 || mem_slots_written[6] != 0) begin
+      fail("bins 3 and 6 spilled before they held their full count");
+    end
+
+    foreach (lane[i]) begin
+      directed_key[lane[i]].push_back(key_for(engine[i]));
+      directed_label[lane[i]].push_back(10 + i);
+    end
+    wait_core(100);
+    if (mem_slots_written[3] != 2 || mem_slots_written[6] != 2) begin
+      fail($sformatf("spill order: rings of bins 3 and 6 took %0d and %0d records, expected 2 each",
+                     mem_slots_written[3], mem_slots_written[6]));
+    end
+
+    egr_hold[3] = 1'b0;
+    egr_hold[6] = 1'b0;
+    wait_delivered(3, 1000, "spill order", taken);
+    wait_delivered(6, 1000, "spill order", taken);
+    if (!label_left.exists(11) || !label_left.exists(13) || label_left[11] > label_left[13]) begin
+      fail("spill order: engine 3 received lane 6's record ahead of lane 3's");
+    end
+    foreach (lane[i]) lane_mode[lane[i]] = GEN_OFF;
+    wait_core(100);
   endtask
 
   // Every engine stalls until every bin has spilled, then all are released
@@ -1793,6 +1880,33 @@ module hrr_tb;
     // 16 staging slots, plus two beats read out of staging towards W
     if (held < 16 || held > 20) begin
       fail($sformatf("case 2: %0d records granted to spill for bin %0d ahead of the W channel, expected 16 to 20",
+                     held, engine));
+    end
+
+    // AWREADY alone held low. A lone record at an even slot leaves on W
+    // behind its waiting address, and the next 16 records fill write
+    // staging. The last of them is at an even slot again, and its lone
+    // write shares a staging word with the first, which is still unread.
+    stop_feed(engine);
+    while (ing_valid[engine]) @(posedge clk_core);
+    wait_core(200);
+    if (mem_next_odd[engine]) begin
+      feed(engine, engine, 1);
+      wait_core(200);
+    end
+    written_before = mem_slots_written[engine];
+    w_slots_before = mem_w_slots;
+    mem_aw_hold = 1'b1;
+    feed(engine, engine, 1);
+    wait_core(60);
+    feed(engine, engine, 17);
+    wait_core(100);
+    read_counts(engine, granted, spilled);
+    held = int'(spilled) - int'(written_before + (mem_w_slots - w_slots_before));
+    mem_aw_hold = 1'b0;
+    $display("case 2: %0d records granted to spill and not accepted on W with AWREADY held low", held);
+    if (held < 16 || held > 20) begin
+      fail($sformatf("case 2: %0d records granted to spill for bin %0d ahead of the W channel with AW stalled, expected 16 to 20",
                      held, engine));
     end
 

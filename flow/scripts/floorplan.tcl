@@ -115,10 +115,14 @@ proc place_sram {inst x y orientation} {
 set array_left   [expr {$margin + 0.37 * $core_width}]
 set array_right  [expr {$margin + 0.94 * $core_width}]
 set channel      [expr {($array_right - $array_left - 4 * $macro_width) / 2}]
+# Columns 1 and 2 stand back to back, so column 2 is set from column 1 on
+# the site grid to avoid an overlap from rounding each one alone.
+set macro_span   [expr {ceil($macro_width / $site_width) * $site_width}]
+set column_1     [expr {$margin + [snap [expr {$array_left + $macro_width + $channel - $margin}] $site_width]}]
 set column_x     [list \
   $array_left \
-  [expr {$array_left + $macro_width + $channel}] \
-  [expr {$array_left + 2 * $macro_width + $channel}] \
+  $column_1 \
+  [expr {$column_1 + $macro_span}] \
   [expr {$array_left + 3 * $macro_width + 2 * $channel}]]
 set column_orientation {MY R0 MY R0}
 

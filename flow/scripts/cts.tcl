@@ -1,0 +1,369 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, SRAM clock taps and timing repair
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Setup is closed at SS and hold at SS and FF. The SRAM has one view, which
+# serves both corners.
+define_corners slow fast
+suppress_message STA 1212
+foreach file $lib_files {
+  read_liberty -corner slow $file
+  read_liberty -corner fast [string map {_SS_ _FF_} $file]
+}
+
+read_db $build/5_scan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The platform's clock wire estimate (51 ohm/um) is far above M5's, where
+# the trunks run.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# SRAM clocks off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would balance the SRAMs on a macro tree of their own. Their
+# clock pins are taken off now and joined to an early branch of the
+# register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Root buffer
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a net alone that already has a clock buffer, so
+# the root buffer below the north pin is added once the tree stands. It
+# drives the trunk to the top of the tree.
+set clock_pin [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+set root_x    [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
+set root_y    [expr {[$clock_pin yMin] / double($dbu) - 4.0}]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk_core -location [list $root_x $root_y] \
+  -buffer_name clk_core_root -net_name clk_core_root
+
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Latency balancing
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the clock gates' subtrees against each other
+# only roughly (group means 460 to 610 ps at SS, each group within 10 ps).
+# Every group is delayed to the latest one by buffers ahead of its clock
+# gate, or ahead of the leaf buffer for ungated registers. Aligning to the
+# 90th percentile instead left 50 ps of hold misses from the late groups.
+proc driver_of {net} {
+  set pins [$net pin_iterator]
+  set driver ""
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver]} {
+      set driver $pin
+    }
+  }
+  $pins finish
+  return $driver
+}
+
+proc delay_point {clock_pin} {
+  set leaf [driver_of [$clock_pin net]]
+  set pin  $leaf
+  while {$pin ne "" && ![$pin is_top_level_port]} {
+    set inst [$pin instance]
+    if {[string match ICG* [[$inst liberty_cell] name]]} {
+      return [$inst find_pin CLK]
+    }
+    set input [$inst find_pin A]
+    if {$input eq "NULL" || $input eq ""} {
+      break
+    }
+    set pin [driver_of [$input net]]
+  }
+  return [[$leaf instance] find_pin A]
+}
+
+proc register_clock_pins {clock} {
+  return [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"]
+}
+
+set delay_cell  BUFx2_ASAP7_75t_L
+set delay_step  22.0
+set delay_count 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  set groups {}
+  foreach pin [register_clock_pins clk_core] {
+    set latency [get_property $pin arrival_max_rise]
+    set point   [delay_point $pin]
+    dict set points [get_full_name $point] $point
+    dict lappend groups [get_full_name $point] $latency
+  }
+  set means {}
+  dict for {name values} $groups {
+    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+
+  dict for {name mean} $means {
+    set count [expr {int(round(($target - $mean) / $delay_step))}]
+    set point [dict get $points $name]
+    for {set step 0} {$step < $count} {incr step} {
+      lassign [[sta::sta_to_db_pin $point] getAvgXY] found x y
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $point] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clk_delay -net_name clk_delay
+      incr delay_count
+    }
+  }
+  puts [format "cts: balancing pass %d, target %.1f ps, %d delay buffers in all" $pass $target $delay_count]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock is taken from a nearby early net of the ungated clk_core
+# tree through a short chain of buffers, and set 60 ps ahead of the
+# registers' mean at SS. The SRAM's 50 ps hold on its inputs then comes
+# from skew instead of delay cells on every input.
+set sram_lead  60.0
+set sram_cell  BUFx4_ASAP7_75t_L
+
+proc mean_latency {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latencies {}
+  foreach pin [register_clock_pins clk_core] {
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+proc sram_clock_pin {sram} {
+  return [[sta::find_instance [string map {\\ {}} [$sram getName]]] find_pin clk]
+}
+
+# Buffers are added at the SRAM pin, each new one ahead of the last, so the
+# chain is spread from the pin back towards the tap.
+proc delay_sram {sram count from_x from_y} {
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {double($step) / ($count + 1)}]
+    set x     [expr {($pin_x + $share * ($from_x - $pin_x)) / $::dbu}]
+    set y     [expr {($pin_y + $share * ($from_y - $pin_y)) / $::dbu}]
+    insert_buffer -buffer_cell $::sram_cell -load_pins [list [sram_clock_pin $sram]] \
+      -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
+  }
+}
+
+set mean   [mean_latency]
+set target [expr {$mean - $sram_lead}]
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|delaybuf)_.*clk_core} [$inst getName]]} {
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    if {$arrival <= $target - 30} {
+      lappend taps [list $inst $arrival]
+    }
+  }
+}
+
+# A tap is scored by its distance plus 10 um for each buffer that the chain
+# will need, so a close net wins unless it is far too early.
+foreach sram $srams {
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+  set best ""
+  foreach tap $taps {
+    lassign $tap inst arrival
+    lassign [[$inst findITerm Y] getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set score    [expr {$distance + 10.0 * ($target - $arrival) / $delay_step}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $inst $x $y]
+    }
+  }
+  lassign $best score inst x y
+  [$sram findITerm clk] connect [[$inst findITerm Y] getNet]
+  dict set sram_tap [$sram getName] [list $x $y]
+}
+
+# The chains grow in passes from below the target, because a buffer with
+# its wire runs longer than the step.
+for {set pass 0} {$pass < 6} {incr pass} {
+  set mean   [mean_latency]
+  set target [expr {$mean - $sram_lead}]
+  foreach sram $srams {
+    set gap [expr {$target - [get_property [sram_clock_pin $sram] arrival_max_rise]}]
+    if {$gap < 0.5 * $delay_step} {
+      continue
+    }
+    set count [expr {max(1, int(0.8 * $gap / $delay_step))}]
+    lassign [dict get $sram_tap [$sram getName]] x y
+    delay_sram $sram $count $x $y
+  }
+}
+
+set mean [mean_latency]
+foreach sram $srams {
+  set lead [expr {$mean - [get_property [sram_clock_pin $sram] arrival_max_rise]}]
+  puts [format "cts: %s clocked %.1f ps ahead of the registers' mean" [$sram getName] $lead]
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair at SS and FF
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean arrival once the tree is
+# built, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+file mkdir $build/reports
+report_checks -path_delay max -group_path_count 5 -format end > $build/reports/6_cts_before_repair.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $build/reports/6_cts_before_repair.rpt
+
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db $build/6_cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_clock_skew > $build/reports/6_cts_clock.rpt
+report_clock_latency >> $build/reports/6_cts_clock.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/6_cts_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/6_cts_hold_$corner.rpt
+}
+
+# Registers on port paths, found by walking the netlist from the ports
+# through the logic to the first flops. Clocks, resets and scan_en are left
+# out, since they reach every flop.
+proc port_registers {} {
+  set found {}
+  foreach direction {input output} {
+    set nets {}
+    foreach bterm [$::block getBTerms] {
+      if {[regexp {^(clk_|rst_|scan_en)} [$bterm getName]]} {
+        continue
+      }
+      if {[string tolower [$bterm getIoType]] eq $direction && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+    set seen {}
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$direction eq "input" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+          dict set found [string map {\\ {}} [$inst getName]] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set wanted [expr {$direction eq "input" ? [$other isOutputSignal] : [$other isInputSignal]}]
+          if {$wanted && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc worst_slack {report} {
+  set worst ""
+  foreach line [split [exec cat $report] \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+set port_registers [port_registers]
+set summary [open $build/reports/6_cts_summary.rpt w]
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+  foreach clock {clk_core clk_ring} {
+    set latencies {}
+    set latency   {}
+    foreach pin [register_clock_pins $clock] {
+      regsub {/[^/]+$} [get_full_name $pin] {} name
+      dict set latency $name [get_property $pin $property]
+      lappend latencies [get_property $pin $property]
+    }
+    set mean  [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set worst 0.0
+    set count 0
+    dict for {name time} $latency {
+      if {[dict exists $port_registers $name]} {
+        set worst [expr {max($worst, abs($time - $mean))}]
+        incr count
+      }
+    }
+    puts $summary [format "%-5s %-9s latency min %6.1f mean %6.1f max %6.1f ps, %d port registers within %5.1f ps" \
+      $corner $clock [tcl::mathfunc::min {*}$latencies] $mean [tcl::mathfunc::max {*}$latencies] $count $worst]
+  }
+}
+foreach corner {slow fast} {
+  puts $summary [format "%-5s setup wns %7.1f ps, hold wns %7.1f ps" $corner \
+    [worst_slack $build/reports/6_cts_setup_$corner.rpt] [worst_slack $build/reports/6_cts_hold_$corner.rpt]]
+}
+puts $summary [format "setup tns %.1f ps, hold tns %.1f ps" \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+close $summary
+puts [exec cat $build/reports/6_cts_summary.rpt]

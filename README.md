@@ -20,10 +20,12 @@ SRAMs south-west) and the monitor blockage left of centre.
 ## Status
 
 Revision A is synthesized, scan-swapped, floorplanned, powered and placed
-at SS with a placed worst setup slack of -3.5 ps. It is **not signed off**:
-no clock tree, routing, GDS or whole `signoff run` exists yet, and revision
-B has not been built. The figures below come from commit 4d34763 (RTL,
-testbench and flow as committed there) unless a row says otherwise.
+at SS with a placed worst setup slack of -42.2 ps. It is **not signed off**:
+a trial of scan stitching, the clock tree and global routing ran on an
+earlier netlist (run a03), but no routed database, GDS or whole `signoff
+run` exists yet, and revision B has not been built. The figures below come
+from the commit that adds run record a04 (RTL, testbench and flow as
+committed there) unless a row names another run.
 
 The table gives the targets of the specification against what has been
 measured.
@@ -34,13 +36,13 @@ measured.
 | Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | bench `hotkey` |
 | Latency, no contention or spill | at most 11 cycles | 9 | bench `latency` |
 | Testbench, 12 runs | BENCH PASS | 12 of 12 pass | `signoff run --only design,bench` |
-| Mutants | 26 of 30, 14 of 20 control | pass, 7 survivors | `signoff run --only mutants` |
-| Core clock at SS, placed | 943 ps, WNS at least -47 ps at placement | WNS -3.5 ps, TNS -4.3 ps | a02 |
-| Utilization, revision A | 44% of the scan netlist | 44.00% | a02 |
+| Mutants | 26 of 30, 14 of 20 control | pass, 7 survivors at commit 4d34763 | `signoff run --only mutants` |
+| Core clock at SS, placed | 943 ps, WNS at least -47 ps at placement | WNS -42.2 ps, TNS -20.9 ns | a04 |
+| Utilization, revision A | 44% of the scan netlist | 44.00% | a04 |
 | Utilization, revision B | 48% | not built | none |
-| SLVT share of cells | at most 32% | 11.79% | a02 |
-| Cells | plan 50,000, ceiling 100,000 | 84,162 after synthesis | a01, a02 |
-| Hold at SS and FF | no violation | not run (no clock tree) | none |
+| SLVT share of cells | at most 32% | 11.98% | a04 |
+| Cells | plan 50,000, ceiling 100,000 | 94,008 after synthesis, 99,394 placed | a04 |
+| Hold at SS and FF | no violation | -40.8 ps at SS, -38.7 ps at FF after the clock tree, earlier netlist | a03 |
 | Static IR drop | at most 3% per rail | not run | none |
 | Sign-off | SIGNOFF PASS at each level | early run PARTIAL (lock, placement, exceptions, constrained, sdc pass) | a02 |
 
@@ -57,15 +59,20 @@ measured.
 
 ## Open
 
-- Clock tree, scan stitching, routing, GDS and the whole `signoff run` of
-  revision A, and everything of revision B.
-- Cell count: the design has 84,162 cells against the planned 50,000, with
-  `SKID_DEPTH` at 3 because depth 2 gives only 5.33 records per cycle (run
-  a01). The planned size is to be corrected.
-- Placed timing relies on one `repair_timing` pass at placement. Before it,
-  the spill bin select into the staging SRAM's write data (-110.8 ps), the
-  allocation loop into the lanes' clock gate enables (-90.3 ps) and the
-  refill reader's bin pick (-58.7 ps) miss (run a02).
+- Routing, GDS and the whole `signoff run` of revision A, and everything of
+  revision B. The stage scripts for scan stitching, the clock tree, routing
+  and streaming exist (`make stitch cts route finish`, outside CI). Their
+  trial on the netlist of run a02 left hold at -40.8 ps, port registers 51 ps
+  from the mean clock arrival (limit 30 ps) and detailed routing stopped at
+  33.5 GB of memory (run a03). The chain order file is written by the stitch
+  stage and is committed only once the netlist is frozen.
+- Cell count: the design has 94,008 cells after synthesis against the
+  planned 50,000, with `SKID_DEPTH` at 3 because depth 2 gives only 5.33
+  records per cycle (run a01), and 99,394 after placement, close to the
+  ceiling of 100,000. The planned size is to be corrected.
+- Placed timing relies on one `repair_timing` pass at placement (-335.4 ps
+  before it). The grant now drives the hold choice of every lane's H and
+  skid registers, which is the worst path (run a04).
 - After a spill of every bin, one bin can stay in spill state under
   continued traffic and the router then runs at 7.51 records per cycle
   rather than 8 (bench `multispill`, threshold 7.5).
