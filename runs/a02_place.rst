@@ -5,26 +5,26 @@ Run a02: floorplan, power grid and global placement, revision A
 1. Result
 =========
 
-The synthesized netlist of 84,000 cells was swapped to scan flops, given the
+The synthesized netlist of 84,162 cells (commit 4d34763) was swapped to scan flops, given the
 floorplan of the specification and placed at 44.00% utilization on a core
 of 304.668 x 217.080 um (``make ci``). After global placement, design
 repair and one timing repair the worst setup slack at SS is -3.5 ps, within
 the stage target of -47 ps. The figures below are taken from
 ``4_place_summary.rpt`` and the flow log.
 
-=====================================  ===========
-Figure                                 Value
-=====================================  ===========
-Scan flops (SDFH)                      21,524
-Cells after placement                  89,260
-Utilization of the scan netlist        44.00%
-Utilization with port and repair cells 45.29%
-SLVT share of cells                    11.79%
-Worst slack before timing repair       -110.8 ps
-Worst slack after timing repair        -3.5 ps
-Total negative slack                   -4.3 ps
-Global route overflow                  none (16% of tracks used)
-=====================================  ===========
+======================================  ===========
+Figure                                  Value
+======================================  ===========
+Scan flops (SDFH)                       21,524
+Cells after placement                   89,260
+Utilization of the scan netlist         44.00%
+Utilization with port and repair cells  45.29%
+SLVT share of cells                     11.79%
+Worst slack before timing repair        -110.8 ps
+Worst slack after timing repair         -3.5 ps
+Total negative slack                    -4.3 ps
+Global route overflow                   none (16% of tracks used)
+======================================  ===========
 
 The stages took the times below on 8 threads.
 
@@ -87,7 +87,7 @@ Figure                          First        Last
 Timing-driven passes            2, kept      1, undone
 Timing repair                   none         setup
 Worst slack                     -187.4 ps    -3.5 ps
-Total negative slack            -43,784 ps   -4.3 ps
+Total negative slack                    -43,784 ps   -4.3 ps
 Placement stage time            35 min       17 min
 ==============================  ===========  ===========
 
