@@ -87,7 +87,7 @@ Figure                          First        Last
 Timing-driven passes            2, kept      1, undone
 Timing repair                   none         setup
 Worst slack                     -187.4 ps    -3.5 ps
-Total negative slack                    -43,784 ps   -4.3 ps
+Total negative slack            -43,784 ps   -4.3 ps
 Placement stage time            35 min       17 min
 ==============================  ===========  ===========
 
