@@ -99,6 +99,8 @@ module hrr_axi_mem
   int              stall_left;
   int              stall_length;
   int              stall_kind;
+  bit              aw_stalled;
+  bit              w_stalled;
   int              b_shown;
   int              r_shown;
   bit              r_shown_error;
@@ -605,7 +607,8 @@ module hrr_axi_mem
         end
       end
 
-      // address and data ready, with long stalls of AW and W together or alone
+      // address and data ready, with long stalls of AW and W together (kind
+      // 0), of AW alone (1) or of W alone (2)
       if (stall_left > 0) begin
         stall_left--;
       end
@@ -615,9 +618,10 @@ module hrr_axi_mem
         stall_kind   = pick(0, 2);
         if (stall_length > int'(mem_longest_stall)) mem_longest_stall = stall_length;
       end
-      awready <= !(stall_left > 0 && stall_kind != 2) && !mem_write_hold && !mem_aw_hold &&
-                 chance(mem_aw_ready_pct);
-      wready  <= !(stall_left > 0 && stall_kind != 1) && !mem_write_hold && chance(mem_w_ready_pct) &&
+      aw_stalled = stall_left > 0 && stall_kind != 2;
+      w_stalled  = stall_left > 0 && stall_kind != 1;
+      awready <= !aw_stalled && !mem_write_hold && !mem_aw_hold && chance(mem_aw_ready_pct);
+      wready  <= !w_stalled && !mem_write_hold && chance(mem_w_ready_pct) &&
                  (!mem_w_after_aw || aw_queue.size() > 0 || (awvalid && awready));
       arready <= chance(mem_ar_ready_pct);
 

@@ -474,8 +474,10 @@ package hrr_ref_pkg;
   int unsigned mem_half_beats      [ENGINES];
   int unsigned mem_reread_beats    [ENGINES];
   int unsigned mem_ring_moves      [ENGINES];
-  bit          mem_next_odd        [ENGINES];
   int unsigned mem_longest_stall;
+
+  // next ring slot odd, per bin
+  bit          mem_next_odd        [ENGINES];
 
   // counts over the whole run
   int unsigned mem_bursts_run;

@@ -1013,6 +1013,7 @@ module hrr_tb;
   // delivered leaves it. Both are counted over the 1000 cycles that start
   // 400 cycles after the release, when the bin's own records are gone, and
   // the figure is the smaller rate, since a backlog can hide a slow side.
+  // The run ends with late write responses.
   task automatic test_hotkey();
     logic [47:0] base  [ENGINES];
     int unsigned units [ENGINES];
@@ -1061,14 +1062,15 @@ module hrr_tb;
     end
     check_counters();
 
-    // Write responses come 400 cycles late while the hot bin spills at one
-    // record per cycle and a second full bin takes one record every 24
-    // cycles, which the timer writes alone. The master then keeps its 16
-    // write bursts outstanding, of eight slots and of one mixed.
+    // Write responses come 150 to 300 cycles late while the hot bin spills
+    // at one record per cycle and a second full bin takes a record every 10
+    // to 40 cycles. The master then keeps its 16 write bursts outstanding,
+    // with lengths from one to eight slots. AWREADY is held low now and then
+    // for about 150 cycles, so that bursts of both bins queue behind it.
     slow        = (hot + 4) % ENGINES;
-    units[slow] = 16;
+    units[slow] = 32;
     configure(64'h0, base, units);
-    mem_write_latency = '{400, 400};
+    mem_write_latency = '{150, 300};
     egr_hold[hot]  = 1'b1;
     egr_hold[slow] = 1'b1;
     lanes(GEN_HOT);
@@ -1078,15 +1080,17 @@ module hrr_tb;
       directed_label[7].push_back(-1);
     end
     while (directed_key[7].size() != 0) @(posedge clk_core);
-    for (int k = 0; k < 40; k++) begin
+    for (int k = 0; k < 120; k++) begin
+      mem_aw_hold = k % 40 >= 34;
       directed_key[7].push_back(key_for(slow));
       directed_label[7].push_back(-1);
-      wait_core(24);
+      wait_core(int'($urandom_range(40, 10)));
     end
+    mem_aw_hold = 1'b0;
     lanes(GEN_OFF);
     $display("most write bursts outstanding with late responses: %0d", mem_most_writes);
     if (mem_most_writes != MAX_WRITES) begin
-      fail($sformatf("at most %0d write bursts outstanding with responses 400 cycles late, %0d expected",
+      fail($sformatf("at most %0d write bursts outstanding with responses 150 to 300 cycles late, %0d expected",
                      mem_most_writes, MAX_WRITES));
     end
     mem_write_latency = '{4, 4};
@@ -1387,9 +1391,10 @@ module hrr_tb;
     check_counters();
   endtask
 
-  // Fills bin A at one record per cycle with its engine stalled and a ring of
-  // one unit, then bin B with a ring of size 0. HELD_BELOW records of each
-  // leave the bin for the read word and the skid before it fills.
+  // Checks the spill grant order of two full bins first. Then fills bin A at
+  // one record per cycle with its engine stalled and a ring of one unit, and
+  // bin B with a ring of size 0. HELD_BELOW records of each leave the bin for
+  // the read word and the skid before it fills.
   task automatic test_fill();
     logic [47:0] base  [ENGINES];
     int unsigned units [ENGINES];
@@ -1536,33 +1541,115 @@ module hrr_tb;
     if (!label_left.exists(11) || !label_left.exists(13) || label_left[11] > label_left[13]) begin
       fail("spill order: engine 3 received lane 6's record ahead of lane 3's");
     end
+    else begin
+      $display("spill order: engine 3 received lane 3's record %0d cycles ahead of lane 6's",
+               label_left[13] - label_left[11]);
+    end
     foreach (lane[i]) lane_mode[lane[i]] = GEN_OFF;
     wait_core(100);
   endtask
 
-  // Every engine stalls until every bin has spilled, then all are released
-  // while the rows continue and the memory stalls AW and W for 40 to 60
-  // cycles at a time. Rates are taken over 256-cycle windows.
+  task automatic wait_spilled_all(int unsigned count);
+    int unsigned least;
+    do begin
+      @(posedge clk_core);
+      least = mem_slots_written[0];
+      for (int b = 1; b < ENGINES; b++) begin
+        if (mem_slots_written[b] < least) least = mem_slots_written[b];
+      end
+    end while (least < count && cycle < 20000);
+    if (least < count) begin
+      fail($sformatf("not every bin spilled %0d records with every engine stalled", count));
+    end
+  endtask
+
+  // Every engine stalls until every bin has spilled. While every bin spills,
+  // the write channels stop, GRANTED and SPILLED are read together and each
+  // bin's write credit is counted. Then all engines are released while the
+  // rows continue and the memory stalls AW, W or both for 40 to 60 cycles at
+  // a time. Rates are taken over 256-cycle windows.
   task automatic test_multispill();
     logic [47:0] base  [ENGINES];
     int unsigned units [ENGINES];
     longint      released;
-    int          spilled_min;
     real         rate;
     int          engine_deep = 6;
     int          engine_free = 1;
 
-    startup(64'h3C3C_5A5A_0000_1111, 32);
+    startup(64'h3C3C_5A5A_0000_1111, 64);
     egr_hold = 8'hFF;
     lanes(GEN_ROWS);
-    do begin
-      @(posedge clk_core);
-      spilled_min = mem_slots_written[0];
-      for (int b = 1; b < ENGINES; b++) begin
-        if (mem_slots_written[b] < spilled_min) spilled_min = mem_slots_written[b];
+    wait_spilled_all(8);
+
+    // Both write channels and then AWREADY alone stop for 200 cycles while
+    // every bin spills, so that every bin's write staging fills and the
+    // bins restart in the order of their queued bursts.
+    mem_write_hold = 1'b1;
+    wait_core(200);
+    mem_write_hold = 1'b0;
+    wait_core(100);
+    mem_aw_hold = 1'b1;
+    wait_core(200);
+    mem_aw_hold = 1'b0;
+    wait_core(100);
+
+    // Every bin now takes its records through spill alone, and each grant
+    // counts in GRANTED and SPILLED in one cycle. With every lane offering
+    // one bin's key, GRANTED read one flit ahead of SPILLED exceeds it by
+    // at most the records that the bin took directly.
+    for (int e = 0; e < ENGINES; e++) begin
+      int          ticket [8];
+      logic [49:0] flit;
+      logic [31:0] granted;
+      hot_key   = key_for(e);
+      offer_pct = 100;
+      lanes(GEN_HOT);
+      wait_core(20);
+      foreach (ticket[k]) begin
+        ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_COUNT + 8'(4*e + k % 2), 32'h0), ticket[k]);
       end
-    end while (spilled_min < 40 && cycle < 20000);
-    if (spilled_min < 40) fail("not every bin spilled with every engine stalled");
+      foreach (ticket[k]) begin
+        ring_wait(ticket[k], flit);
+        void'(executed_at(ticket[k]));
+        if (k % 2 == 0) begin
+          granted = flit_data(flit);
+        end
+        else if (int'(granted) - int'(flit_data(flit)) > BIN_RECORDS + HELD_BELOW) begin
+          fail($sformatf("GRANTED[%0d] %0d and SPILLED[%0d] %0d read in consecutive flits differ by more than the %0d records in the bin",
+                         e, granted, e, flit_data(flit), BIN_RECORDS + HELD_BELOW));
+        end
+      end
+    end
+
+    // Write credit of every bin, twice over. With both write channels held
+    // and every lane offering the bin's key, the bin takes the 16 slots of
+    // its write staging and at most two beats more, read towards W.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        int unsigned granted;
+        int unsigned spilled;
+        int unsigned written;
+        int          held;
+        hot_key = key_for(e);
+        lanes(GEN_HOT);
+        wait_core(20);
+        mem_write_hold = 1'b1;
+        wait_core(60);
+        read_counts(e, granted, spilled);
+        written = mem_slots_written[e] + mem_w_slots;
+        foreach (mem_slots_written[b]) written -= mem_slots_written[b];
+        held = int'(spilled) - int'(written);
+        if (held < 16 || held > 20) begin
+          fail($sformatf("%0d records granted to spill for bin %0d ahead of the W channel, expected 16 to 20",
+                         held, e));
+        end
+        lanes(GEN_OFF);
+        mem_write_hold = 1'b0;
+        wait_core(60);
+      end
+    end
+    lanes(GEN_ROWS);
+    wait_spilled_all(40);
 
     // A lone spilling bin may keep spilling while its arrivals match its
     // refill, so the long write stalls are held to the first 1500 cycles
@@ -1613,9 +1700,13 @@ module hrr_tb;
     offer_pct      = 100;
     bursty         = 1'b0;
     lanes(GEN_RANDOM);
-    while ((mem_slots_written[engine_deep] < 200 || mem_slots_written[engine_free] < 48) &&
-           cycle < released + 30000) begin
-      @(posedge clk_core);
+    begin
+      int unsigned deep_start = mem_slots_written[engine_deep];
+      int unsigned free_start = mem_slots_written[engine_free];
+      while ((mem_slots_written[engine_deep] < deep_start + 200 ||
+              mem_slots_written[engine_free] < free_start + 48) && cycle < released + 30000) begin
+        @(posedge clk_core);
+      end
     end
     lanes(GEN_OFF);
     wait_core(20);
@@ -1833,7 +1924,7 @@ module hrr_tb;
   // AWREADY and WREADY low for 60 cycles while its lane offers a record in
   // every cycle. A second, longer stall shows the credit limit: records
   // granted to spill and not yet accepted on W are exactly the 16 slots of
-  // write staging.
+  // write staging. A third stall holds AWREADY alone.
   task automatic case_write_credit();
     int          engine = 2;
     int unsigned written_before;

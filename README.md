@@ -36,7 +36,7 @@ measured.
 | Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | bench `hotkey` |
 | Latency, no contention or spill | at most 11 cycles | 9 | bench `latency` |
 | Testbench, 12 runs | BENCH PASS | 12 of 12 pass | `signoff run --only design,bench` |
-| Mutants | 26 of 30, 14 of 20 control | pass, 4 survivors | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 control | pass, 28 of 30 and 20 of 20, 2 survivors | `signoff run --only mutants` |
 | Core clock at SS, placed | 943 ps, WNS at least -47 ps at placement | WNS -42.2 ps, TNS -20.9 ns | a04 |
 | Utilization, revision A | 44% of the scan netlist | 44.00% | a04 |
 | Utilization, revision B | 48% | not built | none |
@@ -79,7 +79,7 @@ measured.
 - The power grid pitches are not yet derived from the 3% drop budget, and no
   drop has been computed.
 - Coverage is not yet in CI. It joins at RTL freeze.
-- 4 mutants survive the bench (spill reader issue cancel and head block, spill writer AW bin choice and burst entry allocation).
+- 2 mutants survive the bench, both in the refill reader. One changes only a register that is never read afterwards. The other changes `issue_cancel`, which the unmutated design never takes, and moves a read address by up to two cycles, which the specification does not constrain. Removing `issue_cancel` would remove it.
 
 ## Use
 
