@@ -35,8 +35,10 @@ OPENROAD    := /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(NU
 
 # A stage reruns when the content of its committed inputs changes, not their
 # dates, so a fresh checkout rebuilds once and an edit back and forth does too.
-STAGE_SCRIPTS    := flow/scripts/setup.tcl Makefile
-INPUTS_synth     := $(RTL_FILES) constraints/func.sdc flow/config.mk Makefile
+# The Makefile itself is left out, and only the settings that reach the tools
+# are written into each stamp, so that a new target reruns nothing.
+STAGE_SCRIPTS    := flow/scripts/setup.tcl
+INPUTS_synth     := $(RTL_FILES) constraints/func.sdc flow/config.mk
 INPUTS_scan      := $(STAGE_SCRIPTS) flow/scripts/scan_swap.tcl
 INPUTS_floorplan := $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl
 INPUTS_pdn       := $(STAGE_SCRIPTS) flow/scripts/pdn.tcl
@@ -44,12 +46,15 @@ INPUTS_place     := $(STAGE_SCRIPTS) flow/scripts/place.tcl constraints/func.sdc
 
 INPUTS_stitch    := $(STAGE_SCRIPTS) flow/scripts/scan_stitch.tcl constraints/func.sdc
 INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/cts.tcl constraints/func.sdc
-INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl constraints/func.sdc
+INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/groute.tcl constraints/func.sdc
+INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl
 INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/finish.tcl constraints/func.sdc
+SETTINGS         := threads $(NUM_CORES), dont_use $(DONT_USE)
+SETTINGS_route    = route threads $(ROUTE_THREADS)
 
 $(BUILD)/stamps/%: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS)'$(if $(SETTINGS_$*), '$(SETTINGS_$*)'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
@@ -88,11 +93,12 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/place
 # Scan stitching, clock tree, routing and streaming
 # ----------------------------------------------------------------------------
 
-.PHONY: stitch cts route finish
+.PHONY: stitch cts groute route finish
 
 stitch: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
-route: $(BUILD)/7_route.odb
+groute: $(BUILD)/7_groute.odb
+route: $(BUILD)/8_route.odb
 finish: $(BUILD)/final/final.gds
 
 $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/stitch
@@ -101,11 +107,19 @@ $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/stitch
 $(BUILD)/6_cts.odb: $(BUILD)/5_scan.odb $(BUILD)/stamps/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/route
-	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/groute
+	$(OPENROAD) flow/scripts/groute.tcl 2>&1 | tee $(LOGS)/7_groute.log
 
-$(BUILD)/final/final.gds: $(BUILD)/7_route.odb $(BUILD)/stamps/finish
-	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
+# Detailed routing runs alone, so it takes 12 threads. Its result depends on
+# the thread count, which is therefore fixed here and in the stamp.
+ROUTE_THREADS := 12
+
+$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route
+	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	  flow/scripts/route.tcl 2>&1 | tee $(LOGS)/8_route.log
+
+$(BUILD)/final/final.gds: $(BUILD)/8_route.odb $(BUILD)/stamps/finish
+	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
 
 # Cells by unit come from a separate hierarchical synthesis, since the flow's
 # own netlist is flat.
@@ -140,6 +154,51 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 	echo "check_floorplan rejected the rotated macro as expected"
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+FINAL   := $(BUILD)/final
+CORNERS := SS TT FF
+
+.PHONY: signoff signoff-scripts check-final check-clock check-clock-selftest
+
+# The command and the project's own scripts all run, and any failure fails
+# the target.
+signoff: $(FINAL)/final.gds
+	status=0; \
+	signoff run signoff/$(REVISION).toml --out build/signoff/$(REVISION) -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
+	exit $$status
+
+signoff-scripts: check-final check-clock check-clock-selftest scan-sim scan-sim-selftest \
+                 reset-sim reset-sim-selftest
+
+check-final: $(FINAL)/final.gds
+	DATABASE=$(FINAL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-clock: $(FINAL)/final.gds
+	status=0; \
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner DATABASE=$(FINAL)/final.odb SPEF=$(FINAL)/final.spef \
+	    $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	done; \
+	exit $$status
+
+# A copy of the final database with one register clocked late must fail.
+check-clock-selftest: $(FINAL)/final.gds
+	DATABASE=$(FINAL)/final.odb COPY=$(BUILD)/selftest_clock.odb $(OPENROAD) scripts/delay_register_clock.tcl
+	CORNER=SS DATABASE=$(BUILD)/selftest_clock.odb SPEF=$(FINAL)/final.spef \
+	  $(OPENROAD) scripts/check_clock.tcl > $(LOGS)/check_clock_selftest.log 2>&1; \
+	status=$$?; \
+	grep '^FAIL .*clk_core skew' $(LOGS)/check_clock_selftest.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL .*clk_core skew' $(LOGS)/check_clock_selftest.log; then \
+	  echo "check_clock did not reject the late register"; exit 1; \
+	fi; \
+	echo "check_clock rejected the late register as expected"
+
+-include mk/own_sim.mk
+
+# ----------------------------------------------------------------------------
 # Models, bench and CI
 # ----------------------------------------------------------------------------
 
@@ -150,7 +209,7 @@ model:
 
 # Sign-off checks that need only the sources, each with its own out folder.
 bench:
-	signoff run signoff/icicle_hrr_a.toml --only lock,design,bench,mutants \
+	signoff run signoff/icicle_hrr_a.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff_bench -j $(NUM_CORES)
 
 ci:

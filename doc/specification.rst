@@ -432,7 +432,37 @@ H to A (allocation)        943 - 30 - setup                    one cycle
 ring pin to register       10000 - 4000 - 30                   about 6 ns
 =========================  =================================  ===========
 
-6.2 Power grid
+6.2 Clock tree
+--------------
+
+The clk_core tree starts at a root buffer below the north pin. Every clock
+gate's subtree is delayed to the latest one, then every leaf to the 98th
+percentile of the leaves, so that registers of different gates and leaves
+arrive together. Each SRAM clock pin hangs on an early branch through a
+short chain of buffers and runs ahead of the registers, so that the SRAMs'
+50 ps input hold comes from skew rather than from delay cells. The clk_ring
+tree is left as the tree builder makes it.
+
+The table gives the limits that ``scripts/check_clock.tcl`` applies to the
+final layout. Skew is the spread of arrival over all registers of one
+clock, insertion delay is their mean arrival, and the SRAM lead is measured
+against the clk_core mean. The port registers must also lie within 30 ps
+of the mean at every corner, which sign-off checks.
+
+========  ============  ==============  ============  ==============  =============
+Corner    clk_core      clk_core        clk_ring      clk_ring        SRAM lead
+          skew          insertion       skew          insertion
+========  ============  ==============  ============  ==============  =============
+SS        80 ps         700 ps          60 ps         450 ps          30 to 90 ps
+TT        60 ps         500 ps          45 ps         350 ps          20 to 70 ps
+FF        45 ps         400 ps          35 ps         250 ps          15 to 60 ps
+========  ============  ==============  ============  ==============  =============
+
+The skew limits bound the hold delay that a short path between any two
+registers can need, and the insertion limit at SS keeps the 5% derate on
+the clock path within 35 ps.
+
+6.3 Power grid
 --------------
 
 Rails on M1 and M2 follow the rows. Straps on M5 (vertical) and M6

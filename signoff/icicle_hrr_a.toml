@@ -43,6 +43,37 @@ stage  = "layout"
 reason = "flops become scan flops after synthesis and are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+          "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "bursts start on 32-byte beats, so the low five address bits are always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]",
+          "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "bursts are one to four beats, so the length's upper six bits are always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid[3]", "axi_arid[3]"]
+reason = "the ID carries the bin number, 0 to 7, in its lower three bits"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "OKAY and EXOKAY are both success, so only bit 1 of a response is read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast"]
+reason = "the refill reader counts the beats of each burst that it issued"
+
+# ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 

@@ -71,7 +71,7 @@ set clock_pin [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxe
 set root_x    [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
 set root_y    [expr {[$clock_pin yMin] / double($dbu) - 4.0}]
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk_core -location [list $root_x $root_y] \
-  -buffer_name clk_core_root -net_name clk_core_root
+  -buffer_name clk_core_root -net_name clk_core_root_net
 
 set_propagated_clock [all_clocks]
 
@@ -118,39 +118,72 @@ proc register_clock_pins {clock} {
   return [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"]
 }
 
-set delay_cell  BUFx2_ASAP7_75t_L
-set delay_step  22.0
-set delay_count 0
-for {set pass 0} {$pass < 2} {incr pass} {
+# The leaf point of a register is the input of the cell that drives its
+# clock pin: a leaf buffer's A or a clock gate's CLK.
+proc leaf_point {clock_pin} {
+  set leaf [[driver_of [$clock_pin net]] instance]
+  if {[string match ICG* [[$leaf liberty_cell] name]]} {
+    return [$leaf find_pin CLK]
+  }
+  return [$leaf find_pin A]
+}
+
+# One pass delays each group of registers, by gate or by leaf, towards the
+# target with whole delay buffers. A group later than the target is left.
+# The target is a quantile of the group means, unless one is given.
+proc balance_pass {level quantile {fixed ""}} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 
   set groups {}
+  set points {}
   foreach pin [register_clock_pins clk_core] {
-    set latency [get_property $pin arrival_max_rise]
-    set point   [delay_point $pin]
-    dict set points [get_full_name $point] $point
-    dict lappend groups [get_full_name $point] $latency
+    set point [expr {$level eq "gate" ? [delay_point $pin] : [leaf_point $pin]}]
+    set name  [get_full_name $point]
+    dict set points $name $point
+    dict lappend groups $name [get_property $pin arrival_max_rise]
   }
   set means {}
   dict for {name values} $groups {
     dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+  if {$fixed ne ""} {
+    set target $fixed
+  }
 
+  set added 0
   dict for {name mean} $means {
-    set count [expr {int(round(($target - $mean) / $delay_step))}]
+    set count [expr {int(round(($target - $mean) / $::delay_step))}]
     set point [dict get $points $name]
     for {set step 0} {$step < $count} {incr step} {
       lassign [[sta::sta_to_db_pin $point] getAvgXY] found x y
-      insert_buffer -buffer_cell $delay_cell -load_pins [list $point] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clk_delay -net_name clk_delay
-      incr delay_count
+      insert_buffer -buffer_cell $::delay_cell -load_pins [list $point] \
+        -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+        -buffer_name clk_delay -net_name clk_delay_net
+      incr added
     }
   }
-  puts [format "cts: balancing pass %d, target %.1f ps, %d delay buffers in all" $pass $target $delay_count]
+  incr ::delay_count $added
+  puts [format "cts: %s balancing, %d groups from %.1f to %.1f ps, target %.1f ps, %d delay buffers added, %d in all" \
+    $level [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target $added $::delay_count]
+  return $target
 }
+
+# Gates first, each to the latest gate, then leaves to the 98th percentile
+# of leaves, so that a few slow leaves do not set the insertion delay. The
+# second leaf pass keeps the first one's target, because a new percentile
+# drifted 12 ps later and cost 1,508 more buffers (run a05 trial). Leaves are
+# balanced because run a03 left 535 to 654 ps at SS after the gates alone,
+# which gave 10,964 hold endpoints and port registers 51 ps from the mean.
+set delay_cell  BUFx2_ASAP7_75t_L
+set delay_step  22.0
+set delay_count 0
+balance_pass gate 1.0
+balance_pass gate 1.0
+set leaf_target [balance_pass leaf 0.98]
+balance_pass leaf 0.98 $leaf_target
 
 # ----------------------------------------------------------------------------
 # SRAM clocks
@@ -186,7 +219,7 @@ proc delay_sram {sram count from_x from_y} {
     set x     [expr {($pin_x + $share * ($from_x - $pin_x)) / $::dbu}]
     set y     [expr {($pin_y + $share * ($from_y - $pin_y)) / $::dbu}]
     insert_buffer -buffer_cell $::sram_cell -load_pins [list [sram_clock_pin $sram]] \
-      -location [list $x $y] -buffer_name sram_clock -net_name sram_clock
+      -location [list $x $y] -buffer_name sram_clock -net_name sram_clock_net
   }
 }
 
@@ -197,14 +230,16 @@ set taps {}
 foreach inst [$block getInsts] {
   if {[regexp {^(clkbuf|delaybuf)_.*clk_core} [$inst getName]]} {
     set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    if {$arrival <= $target - 30} {
+    if {$arrival <= $target - 50} {
       lappend taps [list $inst $arrival]
     }
   }
 }
 
 # A tap is scored by its distance plus 10 um for each buffer that the chain
-# will need, so a close net wins unless it is far too early.
+# will need, so a close net wins unless it is far too early. Taps must be at
+# least 50 ps ahead of the target, because with 30 ps the wire from one tap
+# left a bin SRAM only 12 ps ahead of the registers (run a05 trial).
 foreach sram $srams {
   lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
   set best ""
@@ -244,6 +279,9 @@ foreach sram $srams {
   puts [format "cts: %s clocked %.1f ps ahead of the registers' mean" [$sram getName] $lead]
 }
 
+# The tree before repair is kept, so that repair can be judged on its own.
+write_db $build/6_cts_tree.odb
+
 # ----------------------------------------------------------------------------
 # Timing repair at SS and FF
 # ----------------------------------------------------------------------------
@@ -275,8 +313,6 @@ write_db $build/6_cts.odb
 # Reports
 # ----------------------------------------------------------------------------
 
-report_clock_skew > $build/reports/6_cts_clock.rpt
-report_clock_latency >> $build/reports/6_cts_clock.rpt
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/6_cts_setup_$corner.rpt
   report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/6_cts_hold_$corner.rpt
@@ -367,3 +403,8 @@ puts $summary [format "setup tns %.1f ps, hold tns %.1f ps" \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 close $summary
 puts [exec cat $build/reports/6_cts_summary.rpt]
+
+# The skew report comes last. In run a03 one of the reports after write_db
+# stopped OpenROAD with signal 11 (in PathExpanded); report_clock_latency,
+# one of the two candidates, is no longer run.
+report_clock_skew > $build/reports/6_cts_clock.rpt

@@ -15,7 +15,7 @@ foreach file $lib_files {
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
 
-read_db $build/7_route.odb
+read_db $build/8_route.odb
 
 set block [ord::get_db_block]
 
@@ -41,7 +41,7 @@ global_connect
 # router's patches.
 set final $build/final
 file mkdir $final
-write_db      $build/8_final.odb
+write_db      $build/9_final.odb
 write_db      $final/final.odb
 write_def     $final/final.def
 write_verilog $final/final.v
@@ -105,10 +105,10 @@ foreach corner {slow fast} {
 }
 
 file mkdir $build/reports
-set summary [open $build/reports/8_final_summary.rpt w]
+set summary [open $build/reports/9_final_summary.rpt w]
 foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/8_final_setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/8_final_hold_$corner.rpt
+  report_checks -path_delay max -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/9_final_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/9_final_hold_$corner.rpt
   set setup [get_property [find_timing_paths -path_delay max -corner $corner] slack]
   set hold  [get_property [find_timing_paths -path_delay min -corner $corner] slack]
   puts $summary [format "%-5s setup wns %7.1f ps, hold wns %7.1f ps" $corner $setup $hold]
@@ -116,5 +116,5 @@ foreach corner {slow fast} {
 puts $summary [format "setup tns %.1f ps, hold tns %.1f ps" \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 close $summary
-report_clock_skew > $build/reports/8_final_clock.rpt
-puts [exec cat $build/reports/8_final_summary.rpt]
+report_clock_skew > $build/reports/9_final_clock.rpt
+puts [exec cat $build/reports/9_final_summary.rpt]

@@ -1,0 +1,101 @@
+# ============================================================================
+# groute.tcl
+# Global route, timing repair on its parasitics, and antenna check
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+set_thread_count $threads
+
+define_corners slow fast
+suppress_message STA 1212
+foreach file $lib_files {
+  read_liberty -corner slow $file
+  read_liberty -corner fast [string map {_SS_ _FF_} $file]
+}
+
+read_db $build/6_cts.odb
+
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+
+# M8 and M9 carry the grid only.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+file mkdir $build/reports
+set congestion $build/reports/7_groute_congestion.rpt
+
+# global_route stops on overflow by itself. The report is written only
+# where some remains, so its presence is checked as well.
+proc route_globally {args} {
+  file delete $::congestion
+  global_route -congestion_report_file $::congestion {*}$args
+  if {[file exists $::congestion] && [file size $::congestion] > 0} {
+    fail "global route left overflow, see $::congestion"
+  }
+}
+
+pin_access
+route_globally -verbose
+estimate_parasitics -global_routing
+
+proc report_stage {tag} {
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -format end -group_path_count 10 > $::build/reports/7_groute_${tag}_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -format end -group_path_count 10 > $::build/reports/7_groute_${tag}_hold_$corner.rpt
+  }
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+set before [report_stage before_repair]
+
+# ----------------------------------------------------------------------------
+# Repair on global route parasitics
+# ----------------------------------------------------------------------------
+
+# Setup at SS reads worse here than after the tree (run a03: -1.2 ps after
+# the tree, -49.9 ps after global route), so it is repaired again, and hold
+# after it. Moved and new cells are legalized and their nets routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+route_globally -end_incremental
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+route_globally -end_incremental
+estimate_parasitics -global_routing
+check_placement
+
+set after [report_stage after_repair]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules and the library no diode,
+# so the check is run to prove it finds nothing.
+set antennas [check_antennas -report_file $build/reports/7_groute_antenna.rpt]
+
+write_db $build/7_groute.odb
+
+set summary [open $build/reports/7_groute_summary.rpt w]
+foreach {tag values} [list before_repair $before after_repair $after] {
+  lassign $values setup hold setup_tns hold_tns
+  puts $summary [format "%-13s setup wns %7.1f ps, hold wns %7.1f ps, setup tns %9.1f ps, hold tns %9.1f ps" \
+    $tag $setup $hold $setup_tns $hold_tns]
+}
+puts $summary [format "antenna_violations %s" $antennas]
+puts $summary [format "instances %d" [llength [$block getInsts]]]
+close $summary
+puts [exec cat $build/reports/7_groute_summary.rpt]
