@@ -162,16 +162,20 @@ CORNERS := SS TT FF
 
 .PHONY: signoff signoff-scripts check-final check-clock check-clock-selftest
 
-# The command and the project's own scripts all run, and any failure fails
-# the target.
+# The command and the project's own scripts run side by side, and any
+# failure fails the target.
 signoff: $(FINAL)/final.gds
 	status=0; \
-	signoff run signoff/$(REVISION).toml --out build/signoff/$(REVISION) -j $(NUM_CORES) || status=1; \
-	$(MAKE) -k signoff-scripts || status=1; \
+	signoff run signoff/$(REVISION).toml --out build/signoff/$(REVISION) -j $(NUM_CORES) \
+	  > $(LOGS)/signoff.log 2>&1 & \
+	command=$$!; \
+	$(MAKE) -k signoff-scripts 2>&1 | tee $(LOGS)/signoff_scripts.log || status=1; \
+	wait $$command || status=1; \
+	cat $(LOGS)/signoff.log; \
 	exit $$status
 
 signoff-scripts: check-final check-clock check-clock-selftest scan-sim scan-sim-selftest \
-                 reset-sim reset-sim-selftest
+                 reset-sim reset-sim-selftest reset-sim-netlist
 
 check-final: $(FINAL)/final.gds
 	DATABASE=$(FINAL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -180,23 +184,31 @@ check-clock: $(FINAL)/final.gds
 	status=0; \
 	for corner in $(CORNERS); do \
 	  CORNER=$$corner DATABASE=$(FINAL)/final.odb SPEF=$(FINAL)/final.spef \
-	    $(OPENROAD) scripts/check_clock.tcl || status=1; \
+	    $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
-# A copy of the final database with one register clocked late must fail.
+# A copy of the final database with one register clocked late must fail on
+# clk_core skew, with a skew at least 100 ps above the unchanged database's.
+SKEW_FIGURE := sed -n 's/^.*SS clk_core skew \([0-9.]*\) ps.*$$/\1/p'
+
 check-clock-selftest: $(FINAL)/final.gds
 	DATABASE=$(FINAL)/final.odb COPY=$(BUILD)/selftest_clock.odb $(OPENROAD) scripts/delay_register_clock.tcl
+	CORNER=SS DATABASE=$(FINAL)/final.odb SPEF=$(FINAL)/final.spef \
+	  $(OPENROAD) scripts/check_clock.tcl > $(LOGS)/check_clock_selftest_good.log 2>&1; \
 	CORNER=SS DATABASE=$(BUILD)/selftest_clock.odb SPEF=$(FINAL)/final.spef \
 	  $(OPENROAD) scripts/check_clock.tcl > $(LOGS)/check_clock_selftest.log 2>&1; \
 	status=$$?; \
+	good=$$($(SKEW_FIGURE) $(LOGS)/check_clock_selftest_good.log); \
+	bad=$$($(SKEW_FIGURE) $(LOGS)/check_clock_selftest.log); \
 	grep '^FAIL .*clk_core skew' $(LOGS)/check_clock_selftest.log; \
-	if [ $$status -eq 0 ] || ! grep -q '^FAIL .*clk_core skew' $(LOGS)/check_clock_selftest.log; then \
-	  echo "check_clock did not reject the late register"; exit 1; \
+	if [ $$status -eq 0 ] || [ -z "$$good" ] || [ -z "$$bad" ] || \
+	   ! awk -v good=$$good -v bad=$$bad 'BEGIN { exit !(bad >= good + 100) }'; then \
+	  echo "check_clock did not reject the late register (skew $$good ps, then $$bad ps)"; exit 1; \
 	fi; \
-	echo "check_clock rejected the late register as expected"
+	echo "check_clock rejected the late register as expected (skew $$good ps, then $$bad ps)"
 
--include mk/own_sim.mk
+include mk/own_sim.mk
 
 # ----------------------------------------------------------------------------
 # Models, bench and CI
@@ -214,6 +226,8 @@ bench:
 
 ci:
 	$(MAKE) bench
+	$(MAKE) reset-sim
+	$(MAKE) reset-sim-selftest
 	$(MAKE) synth
 	$(MAKE) scan
 	$(MAKE) floorplan

@@ -19,7 +19,9 @@ need no relation at the chip level. Both are taken on the north edge and
 each drives its own tree inside the block.
 
 ``rst_core_n`` and ``rst_ring_n`` are synchronized inside the block and may
-be driven from any domain. Each must be held low for at least 40 ns.
+be driven from any domain. Each must be held low for at least 40 ns. At
+power-up ``rst_ring_n`` must be low for at least 30 ns before ``rst_core_n``
+is released, so that the core loads a known configuration.
 ``rst_core_n`` is also the reset of the AXI4 master. The interconnect must
 be reset with it, because the block forgets every outstanding burst. The AXI
 valid outputs fall within three ``clk_core`` cycles after ``rst_core_n``

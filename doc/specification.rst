@@ -356,8 +356,19 @@ Each reset must be held low for at least 40 ns. That covers the three
 synchronizer stages of its own domain (3 x 10 ns for ``rst_ring_n``) and
 the two-stage synchronizer in the other domain that must see the handshake
 flops at their reset value (2 x 943 ps for ``rst_core_n`` seen from the
-core, 2 x 10 ns seen from the ring), with one cycle of margin. The two
+core, 2 x 10 ns seen from the ring), with one cycle of margin. Once both domains have been reset, the two
 resets may be asserted and released in any order and at any phase.
+
+At power-up the ring node holds no known bank, so ``rst_ring_n`` must be
+low for at least 30 ns (three ``clk_ring`` cycles) before ``rst_core_n`` is
+released. Otherwise the core can load an unknown configuration. In the
+four-state reset simulation a core release 20 ns after the ring reset left
+``ing_ready`` unknown, and 30 ns passed at every tested phase.
+
+The port handshake outputs are defined from the third edge of their clock
+after their reset is asserted, and ``axi_wlast`` from the fourth, because it
+is reset from the third synchronizer stage. Data outputs are undefined until
+their first transfer.
 
 5. Floorplan
 ============

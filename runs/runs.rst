@@ -16,7 +16,8 @@ a01    working tree, RTL v1     synthesis   \-        \-           \-      \-   
 a02a   working tree, flow v1    placement   -187.4    -43,783.7    \-      \-         \-     14,553 um2
 a02    commit 4d34763           placement   -3.5      -4.3         \-      none       \-     14,553 um2
 a03    copy of a02              gl. route   -49.9     \-           -65.2   none       \-     \-
-a04    commit of this record    placement   -42.2     -20,933.7    \-      none       \-     16,075 um2
+a04    commit 5e15793           placement   -42.2     -20,933.7    \-      none       \-     16,075 um2
+a05    copy of a04              clock tree  -52.6     -29,521.9    -114.4  \-         \-     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup

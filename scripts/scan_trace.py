@@ -9,7 +9,6 @@ import re
 import sys
 from pathlib import Path
 
-CORE_CHAINS = 16
 RING_CHAIN  = 16
 SCAN_PORTS  = 17
 
@@ -17,7 +16,7 @@ BUFFER      = re.compile(r"^(BUFx|HB\d|CKBUF)")
 INVERTER    = re.compile(r"^(INVx|CKINV)")
 SCAN_FLOP   = re.compile(r"^SDF[HL]x")
 CLOCK_GATE  = re.compile(r"^ICGx")
-SEQUENTIAL  = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
+SEQUENTIAL  = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 NO_FUNCTION = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 
@@ -191,7 +190,6 @@ class Design:
         self.netlist = netlist
         self.outputs = outputs
         self.drivers = {}
-        self.loads   = {}
         missing = set()
         for name, (cell, pins) in netlist.instances.items():
             base = CELL_SUFFIX.sub("", cell)
@@ -201,13 +199,11 @@ class Design:
                 missing.add(cell)
                 continue
             for pin, nets in pins.items():
+                if pin not in outputs[base]:
+                    continue
                 for net in nets:
-                    if is_constant(net):
-                        continue
-                    if pin in outputs[base]:
+                    if not is_constant(net):
                         self.add_driver(net, ("cell", name, pin))
-                    else:
-                        self.loads.setdefault(net, []).append((name, pin))
         if missing:
             raise NetlistError(f"no model for cells {' '.join(sorted(missing))}")
         for port, direction in netlist.ports.items():
@@ -230,28 +226,25 @@ class Design:
         return nets[0] if len(nets) == 1 else None
 
     def trace(self, net, through_gates=False):
-        """Walks back from a net through buffers and inverters.
-
-        Returns (kind, name, pin, inversions, path). With through_gates the
-        walk also passes clock gates by their CLK pin."""
+        """Walks back from a net through buffers and inverters, and with
+        through_gates also through clock gates from GCLK to CLK. Returns
+        (kind, name, pin, inversions) of the source."""
         inversions = 0
-        path = []
         for _ in range(10000):
             if net is None:
-                return ("open", None, None, inversions, path)
+                return ("open", None, None, inversions)
             if is_constant(net):
-                return ("constant", net, None, inversions, path)
+                return ("constant", net, None, inversions)
             driver = self.drivers.get(net)
             if driver is None:
-                return ("undriven", net, None, inversions, path)
+                return ("undriven", net, None, inversions)
             kind, name, pin = driver
             if kind == "port":
-                return ("port", name, None, inversions, path)
+                return ("port", name, None, inversions)
             if kind == "assign":
                 net = name
                 continue
             cell = self.cell(name)
-            path.append(name)
             if BUFFER.match(cell):
                 net = self.pin_net(name, "A")
             elif INVERTER.match(cell):
@@ -260,7 +253,7 @@ class Design:
             elif through_gates and CLOCK_GATE.match(cell):
                 net = self.pin_net(name, "CLK")
             else:
-                return ("cell", name, pin, inversions, path)
+                return ("cell", name, pin, inversions)
         raise NetlistError(f"buffer loop behind net {net}")
 
 
@@ -268,21 +261,14 @@ class Design:
 # Shift cone
 # ----------------------------------------------------------------------------
 
-def write_shift_netlist(design, path, top):
-    """Writes the cells that can reach a scan input, scan enable, clock pin or
-    scan output. D of every flop and ENA of every clock gate stay open, so
-    they read X in the shift simulation."""
+def shift_cone(design, scan_outputs):
+    """Cells that can reach the given scan outputs through scan inputs, scan
+    enables and clock pins, and the assigns on the way."""
     netlist = design.netlist
     keep    = set()
     assigns = []
     seen    = set()
-    nets    = [port for port, direction in netlist.ports.items()
-               if direction == "output" and port.startswith("scan_out")]
-    for name, (cell, pins) in netlist.instances.items():
-        if SEQUENTIAL.match(cell):
-            keep.add(name)
-            for pin in ("SI", "SE", "CLK"):
-                nets.extend(pins.get(pin, []))
+    nets    = list(scan_outputs)
 
     while nets:
         net = nets.pop()
@@ -301,15 +287,40 @@ def write_shift_netlist(design, path, top):
             continue
         keep.add(name)
         cell, pins = netlist.instances[name]
-        outputs = design.outputs[CELL_SUFFIX.sub("", cell)]
-        for pin, connected in pins.items():
-            if pin not in outputs:
-                nets.extend(connected)
+        if CLOCK_GATE.match(cell):
+            inputs = ("SE", "CLK")
+        elif SEQUENTIAL.match(cell):
+            inputs = ("SI", "SE", "CLK")
+        else:
+            outputs = design.outputs[CELL_SUFFIX.sub("", cell)]
+            inputs  = [pin for pin in pins if pin not in outputs]
+        for pin in inputs:
+            nets.extend(pins.get(pin, []))
+    return keep, assigns
+
+
+def shift_open(cell, pin):
+    """D of every flop and ENA of every clock gate stay open in the shift
+    simulation, so they read X there."""
+    if CLOCK_GATE.match(cell):
+        return pin == "ENA"
+    return SEQUENTIAL.match(cell) is not None and pin == "D"
+
+
+def write_netlist(design, path, top, keep, assigns, open_pin=lambda cell, pin: False):
+    """Writes the kept cells as a flat module. An instance that shares its
+    name with a net, which OpenROAD allows and Icarus does not, is renamed."""
+    netlist = design.netlist
 
     def reference(net):
         if is_constant(net) or net in netlist.ports or SIMPLE_NAME.match(net):
             return net
         return "\\" + net.lstrip("\\") + " "
+
+    def connection(nets):
+        if len(nets) == 1:
+            return reference(nets[0])
+        return "{" + ", ".join(reference(net) for net in nets) + "}"
 
     wires = set()
     lines = []
@@ -317,18 +328,13 @@ def write_shift_netlist(design, path, top):
         cell, pins = netlist.instances[name]
         connections = []
         for pin, connected in sorted(pins.items()):
-            if (SEQUENTIAL.match(cell) and not CLOCK_GATE.match(cell) and pin == "D") \
-               or (CLOCK_GATE.match(cell) and pin == "ENA"):
+            if open_pin(cell, pin) or not connected:
                 continue
-            if len(connected) != 1:
-                continue
-            connections.append(f".{pin}({reference(connected[0])})")
-            if not is_constant(connected[0]) and connected[0] not in netlist.ports:
-                wires.add(connected[0])
-        lines.append(f" {cell} {reference(name)} ({', '.join(connections)});")
+            connections.append(f".{pin}({connection(connected)})")
+            wires.update(net for net in connected if not is_constant(net) and net not in netlist.ports)
+        lines.append((cell, name, ", ".join(connections)))
     for left, right in assigns:
-        lines.append(f" assign {reference(left)} = {reference(right)};")
-        wires.update(net for net in (left, right) if net not in netlist.ports)
+        wires.update(net for net in (left, right) if not is_constant(net) and net not in netlist.ports)
 
     with open(path, "w") as file:
         names = []
@@ -341,7 +347,12 @@ def write_shift_netlist(design, path, top):
             file.write(f" {direction}{bits} {name};\n")
         for net in sorted(wires):
             file.write(f" wire {reference(net)};\n")
-        file.write("\n".join(lines) + "\nendmodule\n")
+        for cell, name, connections in lines:
+            instance = name + "_instance" if name in wires else name
+            file.write(f" {cell} {reference(instance)} ({connections});\n")
+        for left, right in assigns:
+            file.write(f" assign {reference(left)} = {reference(right)};\n")
+        file.write("endmodule\n")
     return len(keep)
 
 
@@ -388,7 +399,7 @@ def trace_chain(design, chain):
     if design.netlist.ports.get(net) != "output":
         return None, 0, f"port {net} is not an output of the netlist"
     while True:
-        kind, name, pin, count, _ = design.trace(net)
+        kind, name, pin, count = design.trace(net)
         inversions += count
         if kind == "port":
             if name != chain["scan_in"]:
@@ -452,6 +463,11 @@ def check(args):
               f"length {len(order):5d}  inversions {inversions:5d}  "
               f"{'inverting' if inversions % 2 else 'true'}")
 
+    # Core chains equal within one flop
+    core_lengths = [chain["length"] for chain in chains if chain["index"] != RING_CHAIN]
+    if max(core_lengths) - min(core_lengths) > 1:
+        fail(f"clk_core chains differ by more than one flop: {min(core_lengths)} to {max(core_lengths)}")
+
     # Every flop on one chain
     unknown = sorted(name for name in on_chain if name not in netlist.instances)
     for name in unknown[:10]:
@@ -468,7 +484,7 @@ def check(args):
     # Shift enables
     wrong_enable = []
     for name in sorted(flops | gates):
-        kind, source, _, inversions, _ = design.trace(design.pin_net(name, "SE"))
+        kind, source, _, inversions = design.trace(design.pin_net(name, "SE"))
         if kind != "port" or source != "scan_en" or inversions % 2:
             wrong_enable.append(f"{name}/SE comes from {kind} {source}"
                                 f"{' inverted' if inversions % 2 else ''}")
@@ -483,7 +499,7 @@ def check(args):
     domain_of = {}
     wrong_clock = []
     for name in sorted(flops):
-        kind, source, _, inversions, _ = design.trace(design.pin_net(name, "CLK"), through_gates=True)
+        kind, source, _, inversions = design.trace(design.pin_net(name, "CLK"), through_gates=True)
         if kind != "port" or source not in ("clk_core", "clk_ring") or inversions % 2:
             wrong_clock.append(f"{name}/CLK comes from {kind} {source}"
                                f"{' inverted' if inversions % 2 else ''}")
@@ -501,30 +517,32 @@ def check(args):
     core = sum(1 for source in domain_of.values() if source == "clk_core")
     print(f"clocks: {core} flops on clk_core, {len(domain_of) - core} on clk_ring")
 
-    # Lengths and polarity for the bench
-    if args.bench_data:
-        with open(args.bench_data, "w") as file:
-            for chain in chains:
-                file.write(f"{chain['length']:x}\n")
-            for inversion in expected_inversion:
-                file.write(f"{inversion:x}\n")
-
-    # Shift cone for the simulation
-    if args.shift_netlist:
-        kept = write_shift_netlist(design, args.shift_netlist, args.top)
-        print(f"shift cone: {kept} of {len(netlist.instances)} cells")
+    # Shift cone and chain data of each simulation group
+    if args.sim_dir:
+        for group, text in enumerate(args.groups):
+            first, _, last = text.partition("-")
+            members = range(int(first), int(last or first) + 1)
+            outputs = [chains[index]["scan_out"] for index in members]
+            keep, assigns = shift_cone(design, outputs)
+            kept = write_netlist(design, f"{args.sim_dir}/group_{group}.v", args.top, keep, assigns, shift_open)
+            with open(f"{args.sim_dir}/group_{group}.mem", "w") as file:
+                for chain in chains:
+                    file.write(f"{chain['length'] if chain['index'] in members else 0:x}\n")
+                for inversion in expected_inversion:
+                    file.write(f"{inversion:x}\n")
+            print(f"group {group}: chains {text}, shift cone of {kept} cells")
 
     return failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--top", default="icicle_hrr")
     parser.add_argument("--models", nargs="+", required=True)
-    parser.add_argument("--bench-data")
-    parser.add_argument("--shift-netlist")
+    parser.add_argument("--sim-dir")
+    parser.add_argument("--groups", nargs="+", default=["0-16"])
     args = parser.parse_args()
 
     for path in [args.netlist, args.chains] + args.models:

@@ -46,6 +46,12 @@ write_db      $final/final.odb
 write_def     $final/final.def
 write_verilog $final/final.v
 
+# The picture shows the signal routing over the macros, without the grid.
+save_image -width 800 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $build/9_final.png
+
 # ----------------------------------------------------------------------------
 # GDS stream
 # ----------------------------------------------------------------------------

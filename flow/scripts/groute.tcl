@@ -42,7 +42,6 @@ proc route_globally {args} {
   }
 }
 
-pin_access
 route_globally -verbose
 estimate_parasitics -global_routing
 
@@ -70,8 +69,13 @@ route_globally -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+
+# Hold is repaired on placement parasitics inside the incremental route.
+# On global route parasitics every hold buffer ran the global router again,
+# and the repair had not ended its first pass after 30 minutes (run a06).
 global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
 detailed_placement
 route_globally -end_incremental
 estimate_parasitics -global_routing

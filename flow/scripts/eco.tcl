@@ -1,0 +1,119 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed and filled database
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Design with sign-off parasitics
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+suppress_message STA 1212
+foreach file $lib_files {
+  read_liberty -corner slow $file
+  read_liberty -corner fast [string map {_SS_ _FF_} $file]
+}
+
+read_db $build/9_final.odb
+
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The repair reads the parasitics that sign-off extracted from this layout,
+# one file for each corner.
+set parasitics $::env(PARASITICS)
+read_spef -corner slow $parasitics/slow.spef
+read_spef -corner fast $parasitics/fast.spef
+
+file mkdir $build/reports
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 10 > $build/reports/8_eco_before_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -format end -group_path_count 10 > $build/reports/8_eco_before_hold_$corner.rpt
+}
+set before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+
+# Every cell is locked through the repair and legalization, so that only new
+# and resized cells move.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 2
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# The wires of every net on a new or resized cell are removed, so that the
+# router draws them again to the new pins.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: [dict size $nets] nets routed again"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set drc_report $build/reports/8_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1 \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+
+write_db $build/8_eco.odb
+
+estimate_parasitics -global_routing
+set summary [open $build/reports/8_eco_summary.rpt w]
+puts $summary [format "before  setup wns %7.1f ps, hold wns %7.1f ps (sign-off parasitics)" {*}$before]
+puts $summary [format "changed cells %d, nets routed again %d" [llength $changed] [dict size $nets]]
+close $summary
+puts [exec cat $build/reports/8_eco_summary.rpt]
