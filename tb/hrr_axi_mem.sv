@@ -96,6 +96,7 @@ module hrr_axi_mem
   longint          cycle;
   longint          issue_order;
   int              reset_edges;
+  bit              ports_defined;
   int              stall_left;
   int              stall_length;
   int              stall_kind;
@@ -360,6 +361,7 @@ module hrr_axi_mem
     cycle         = 0;
     issue_order   = 0;
     reset_edges   = 0;
+    ports_defined = 1'b0;
     stall_left    = 0;
     stall_length  = 0;
     stall_kind    = 0;
@@ -377,6 +379,15 @@ module hrr_axi_mem
     rdata         = '0;
     rresp         = '0;
     rlast         = 1'b0;
+    aw_stalled    = 1'b0;
+    w_stalled     = 1'b0;
+    aw_held       = '0;
+    w_held        = '0;
+    ar_held       = '0;
+    foreach (effect_base[b]) begin
+      effect_base[b]  = '0;
+      effect_units[b] = 0;
+    end
     clear_all();
   end
 
@@ -384,9 +395,11 @@ module hrr_axi_mem
     cycle++;
 
     // interconnect reset
+    // A reset that finds a transfer under way is counted only once the
+    // master's outputs are defined, from the fourth edge of its first reset.
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges == 1 && (awvalid || wvalid || arvalid || aw_queue.size() != 0 ||
+      if (reset_edges == 1 && ports_defined && (awvalid || wvalid || arvalid || aw_queue.size() != 0 ||
                                w_queue.size() != 0 || b_shown >= 0 || r_shown >= 0)) begin
         mem_resets_busy++;
       end
@@ -399,6 +412,7 @@ module hrr_axi_mem
           fail($sformatf("axi_bready or axi_rready high %0d cycles into the core reset",
                          reset_edges - 1));
         end
+        ports_defined = 1'b1;
       end
       clear_all();
       b_shown    = -1;
@@ -410,7 +424,7 @@ module hrr_axi_mem
       bvalid  <= 1'b0;
       rvalid  <= 1'b0;
     end
-    else begin
+    else if (ports_defined) begin
       reset_edges = 0;
 
       // hold rules of the master

@@ -180,6 +180,7 @@ package hrr_ref_pkg;
     longint  total_delivered;
 
     function new();
+      total_delivered = 0;
       clear();
     endfunction
 

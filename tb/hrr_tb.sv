@@ -146,6 +146,12 @@ module hrr_tb;
   longint        first_open_after_reset;
   int            closed_ring_edges_min;
 
+  // Port outputs are undefined at power-up. They are judged from the fourth
+  // edge after the first assertion of their domain's reset, which samples
+  // the value loaded at the third edge.
+  bit            core_ports_defined;
+  bit            ring_ports_defined;
+
   // Seed seen by the core: records accepted inside the window may use
   // either. The window opens at the core cycle in which the commit flit is
   // executed and closes at the one in which COMMIT is read idle.
@@ -380,7 +386,44 @@ module hrr_tb;
       core_reset_edges = 0;
       core_release_edges++;
     end
+    if (core_reset_edges >= 4) core_ports_defined = 1'b1;
 
+    if (core_ports_defined) core_monitor();
+
+    // a bin that holds no record takes the newest loaded ring
+    if (rst_core_n && ring_set_loaded) begin
+      for (int b = 0; b < ENGINES; b++) begin
+        if (scoreboard.outstanding_for(b) == 0) ring_required[b] = ring_serial[0][b];
+      end
+    end
+
+    // next offers
+    for (int l = 0; l < LANES; l++) begin
+      if (!ing_valid[l] || ing_ready[l]) begin
+        logic [63:0] key;
+        int          label;
+        if (next_offer(l, key, label)) begin
+          ing_valid[l]             <= 1'b1;
+          ing_key[64*l +: 64]      <= key;
+          ing_payload[64*l +: 64]  <= make_payload(l, lane_seq[l], 28'($urandom()));
+          lane_label[l]             = label;
+          lane_seq[l]++;
+        end
+        else begin
+          ing_valid[l] <= 1'b0;
+        end
+      end
+    end
+
+    // next engine readiness
+    for (int e = 0; e < ENGINES; e++) begin
+      egr_ready[e] <= (!egr_hold[e] || egr_allow[e] > 0) && chance(egr_ready_pct[e]);
+    end
+  endtask
+
+  // Checks of the clk_core outputs at one edge, from the edge at which
+  // they are defined.
+  function automatic void core_monitor();
     // closed ports
     if (!rst_core_n && core_reset_edges >= 4) begin
       if (ing_ready != 8'h00) begin
@@ -404,13 +447,6 @@ module hrr_tb;
     end
     if (rst_core_n && core_release_edges >= 5 && !axi_bready) begin
       fail($sformatf("axi_bready low %0d cycles after the core reset", core_release_edges));
-    end
-
-    // a bin that holds no record takes the newest loaded ring
-    if (rst_core_n && ring_set_loaded) begin
-      for (int b = 0; b < ENGINES; b++) begin
-        if (scoreboard.outstanding_for(b) == 0) ring_required[b] = ring_serial[0][b];
-      end
     end
 
     // AXI bursts per bin
@@ -488,30 +524,7 @@ module hrr_tb;
         if (egr_hold[e] && egr_allow[e] > 0) egr_allow[e]--;
       end
     end
-
-    // next offers
-    for (int l = 0; l < LANES; l++) begin
-      if (!ing_valid[l] || ing_ready[l]) begin
-        logic [63:0] key;
-        int          label;
-        if (next_offer(l, key, label)) begin
-          ing_valid[l]             <= 1'b1;
-          ing_key[64*l +: 64]      <= key;
-          ing_payload[64*l +: 64]  <= make_payload(l, lane_seq[l], 28'($urandom()));
-          lane_label[l]             = label;
-          lane_seq[l]++;
-        end
-        else begin
-          ing_valid[l] <= 1'b0;
-        end
-      end
-    end
-
-    // next engine readiness
-    for (int e = 0; e < ENGINES; e++) begin
-      egr_ready[e] <= (!egr_hold[e] || egr_allow[e] > 0) && chance(egr_ready_pct[e]);
-    end
-  endtask
+  endfunction
 
   always @(posedge clk_core) core_edge();
 
@@ -622,8 +635,10 @@ module hrr_tb;
       hist_errors[ring_cycle % 32][b]    = mem_errors[b];
     end
 
+    if (ring_reset_edges >= 4) ring_ports_defined = 1'b1;
+
     // returned flit
-    if (exp_valid) begin
+    if (ring_ports_defined && exp_valid) begin
       if (!ring_o_valid) begin
         if (!exp_optional) begin
           fail($sformatf("ring flit %013h lost in the node", exp_flit));
@@ -641,8 +656,10 @@ module hrr_tb;
         ring_result[exp_ticket] = ring_o_flit;
       end
     end
-    else if (ring_o_valid) begin
-      if (!rst_ring_n || ring_release_edges <= 3) begin
+    else if (ring_ports_defined && ring_o_valid) begin
+      // Low in the reset from the value of its third edge. Before that, a
+      // high valid with no flit due is a spurious flit.
+      if (!rst_ring_n ? ring_reset_edges >= 4 : ring_release_edges <= 3) begin
         fail($sformatf("ring_o_valid high in the ring reset (edge %0d after the assertion, %0d after the release)",
                        ring_reset_edges, ring_release_edges));
       end
@@ -2361,6 +2378,8 @@ module hrr_tb;
     ring_edges_after_core = 0;
     first_open_after_reset = -1;
     closed_ring_edges_min  = 1000;
+    core_ports_defined = 1'b0;
+    ring_ports_defined = 1'b0;
     seed_armed         = 1'b0;
     seed_old           = '0;
     seed_new           = '0;
@@ -2391,11 +2410,18 @@ module hrr_tb;
     commit_count       = 0;
     exp_valid          = 1'b0;
     exp_optional       = 1'b0;
+    exp_flit           = '0;
+    exp_kind           = READ_EXACT;
+    exp_bin            = 0;
     exp_ticket         = -1;
     exp_ring_cycle     = 0;
     mem_longest_stall  = 0;
     mem_bursts_run     = 0;
     mem_resets_busy    = 0;
+    mem_most_writes    = 0;
+    mem_most_reads     = 0;
+    mem_strays         = 0;
+    ring_set_loaded    = 1'b0;
     foreach (lane_mode[l]) begin
       lane_mode[l]        = GEN_OFF;
       lane_seq[l]         = 0;
@@ -2405,7 +2431,15 @@ module hrr_tb;
       lane_busy[l]        = 0;
       lane_last_accept[l] = 0;
     end
-    foreach (egr_ready_pct[e]) egr_ready_pct[e] = 100;
+    foreach (egr_ready_pct[e]) begin
+      egr_ready_pct[e] = 100;
+      egr_held[e]      = '0;
+    end
+    foreach (hist_delivered[i, e]) begin
+      hist_delivered[i][e] = 0;
+      hist_slots[i][e]     = 0;
+      hist_errors[i][e]    = 0;
+    end
     foreach (latency_worst[label, phase]) begin
       latency_worst[label][phase] = 0;
       latency_best[label][phase]  = 1000;
