@@ -367,8 +367,11 @@ four-state reset simulation a core release 20 ns after the ring reset left
 
 The port handshake outputs are defined from the third edge of their clock
 after their reset is asserted, and ``axi_wlast`` from the fourth, because it
-is reset from the third synchronizer stage. Data outputs are undefined until
-their first transfer.
+is reset from the third synchronizer stage. The value loaded at the third
+edge is the first that can be judged, at the fourth edge. At power-up the
+outputs are undefined until then. After an assertion in mid-run they keep
+working until the reset lands, so a valid in the first three edges is a real
+transfer. Data outputs are undefined until their first transfer.
 
 5. Floorplan
 ============

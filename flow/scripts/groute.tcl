@@ -61,24 +61,26 @@ set before [report_stage before_repair]
 
 # Setup at SS reads worse here than after the tree (run a03: -1.2 ps after
 # the tree, -49.9 ps after global route), so it is repaired again, and hold
-# after it. Moved and new cells are legalized and their nets routed again.
-repair_design
-global_route -start_incremental
-detailed_placement
-route_globally -end_incremental
-estimate_parasitics -global_routing
+# after it. Moved and new cells are legalized and every net is routed again.
+# The incremental route took over 30 minutes for the 5,197 hold buffers of
+# run a06, while a whole new route takes under three.
+proc route_again {} {
+  detailed_placement
+  grt::clear_route_guides
+  route_globally
+  estimate_parasitics -global_routing
+}
 
+repair_design
+route_again
 repair_timing -setup -setup_margin 5
 
-# Hold is repaired on placement parasitics inside the incremental route.
-# On global route parasitics every hold buffer ran the global router again,
-# and the repair had not ended its first pass after 30 minutes (run a06).
-global_route -start_incremental
+# Hold is repaired on placement parasitics. On global route parasitics every
+# hold buffer ran the global router again, and the repair had not ended its
+# first pass after 30 minutes (run a06).
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
-detailed_placement
-route_globally -end_incremental
-estimate_parasitics -global_routing
+route_again
 check_placement
 
 set after [report_stage after_repair]
