@@ -106,8 +106,7 @@ puts "eco: [dict size $nets] nets routed again"
 # ----------------------------------------------------------------------------
 
 set drc_report $build/reports/8_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+detailed_route -output_drc $drc_report -verbose 1
 
 write_db $build/8_eco.odb
 

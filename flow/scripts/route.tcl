@@ -20,11 +20,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router is held to the signal layers; M8 and M9 carry the grid only.
+# set_routing_layers above holds the router to M2 to M7, and M8 and M9
+# carry the grid only.
 file mkdir $build/reports
 set drc_report $build/reports/8_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+detailed_route -output_drc $drc_report -verbose 1
 
 write_db $build/8_route.odb
 
