@@ -13,95 +13,144 @@ fakeram7_64x256 macros, in revision A0 (44% utilization) and revision B0
 
 ![Revision A placed](doc/images/icicle_hrr_a_placed.png)
 
-The picture shows revision A after global placement (run a02): cell
-density, the ten SRAMs (bins 0 to 3 south, 4 to 7 north, the two staging
-SRAMs south-west) and the monitor blockage left of centre.
+The picture shows revision A after placement (run a02): cell density, the
+ten SRAMs (bins 0 to 3 south, 4 to 7 north, the two staging SRAMs
+south-west) and the monitor blockage left of centre. The routed picture of
+run a06 replaces it once that run has streamed its GDS.
 
 ## Status
 
-Revision A is synthesized, scan-swapped, floorplanned, powered and placed
-at SS with a placed worst setup slack of -42.2 ps. It is **not signed off**:
-a trial of scan stitching, the clock tree and global routing ran on an
-earlier netlist (run a03), but no routed database, GDS or whole `signoff
-run` exists yet, and revision B has not been built. The figures below come
-from the commit that adds run record a04 (RTL, testbench and flow as
-committed there) unless a row names another run.
+Revision A has been taken through the clock tree and global routing of run
+a06, and is in detailed routing. It is **not signed off**: no GDS, no
+whole `signoff run` and no revision B exist yet, and setup at SS missed by
+558 ps after global routing. The RTL is frozen (see below).
 
 The table gives the targets of the specification against what has been
-measured.
+measured. Figures come from the commit that adds this README text unless the run
+column names an earlier one. Runs a05 and a06 are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | bench `workload` |
 | Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | bench `hotkey` |
 | Latency, no contention or spill | at most 11 cycles | 9 | bench `latency` |
-| Testbench, 12 runs | BENCH PASS | 12 of 12 pass | `signoff run --only design,bench` |
-| Mutants | 26 of 30, 14 of 20 control | pass, 28 of 30 and 20 of 20, 2 survivors | `signoff run --only mutants` |
-| Core clock at SS, placed | 943 ps, WNS at least -47 ps at placement | WNS -42.2 ps, TNS -20.9 ns | a04 |
-| Utilization, revision A | 44% of the scan netlist | 44.00% | a04 |
+| Testbench, 12 runs | BENCH PASS | 12 of 12 pass | `make bench` |
+| Gate-level runs, 3 random starts and all ones | BENCH PASS | 24 of 24 items pass, synthesized and clock-tree netlists | `signoff run --only gatesim` on the tree of run a05 |
+| Coverage | 90% of lines and branches | 100% of 959 lines and 366 branches | `make bench` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, 2 survivors | `make bench` |
+| Equivalence, RTL to layout netlist | proved | pass (24 of 69,582 points by 20,000 random cycles) | `signoff run --only equiv` on the tree of run a05 |
+| Clock-domain crossings | pass | pass | `signoff run --only crossings` on the tree of run a05 |
+| Four-state reset simulation | no control output unknown | pass, 5 cases | `make reset-sim` |
+| Scan shift, every chain | patterns in order, chains invert | pass on a clock-tree netlist, 16 x 1,250 and 1 x 1,801 flops | `make scan-sim` on a05 trial |
+| Core clock at SS | 943 ps, no violation | WNS -558.3 ps, TNS -141.6 ns after global routing | a06 |
+| Hold at SS and FF | no violation | WNS -56.1 ps after global routing | a06 |
+| Port registers from the mean clock arrival | within 30 ps | 39.9 ps at SS, 34.6 ps at FF after the tree | a06 |
+| Clock skew at SS | at most 80 ps (specification) | 188 ps after the tree | a06 |
+| Utilization, revision A | 44% of the scan netlist | 44.00% | a04, a06 |
 | Utilization, revision B | 48% | not built | none |
-| SLVT share of cells | at most 32% | 11.98% | a04 |
-| Cells | plan 50,000, ceiling 100,000 | 94,008 after synthesis, 99,394 placed | a04 |
-| Hold at SS and FF | no violation | -40.8 ps at SS, -38.7 ps at FF after the clock tree, earlier netlist | a03 |
+| SLVT share of cells | at most 32% | 11.98% at placement | a04, a06 |
+| Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 94,008 after synthesis, 144,484 instances after global routing | a04, a06 |
+| Routing | M1 to M7, no overflow | 26% of tracks, no overflow (global) | a06 |
 | Static IR drop | at most 3% per rail | not run | none |
-| Sign-off | SIGNOFF PASS at each level | early run PARTIAL (lock, placement, exceptions, constrained, sdc pass) | a02 |
+| Sign-off | SIGNOFF PASS at each level | early run PARTIAL (lock, placement, exceptions, constrained, sdc pass) | CI |
+
+## RTL freeze
+
+The RTL is frozen at the commit that declares it here (RTL of commit
+5e15793, unchanged since). The netlist that it gives sets both outlines,
+from 14,686 um2 of scan cells and 15,561 um2 of macros (run a04, rebuilt
+bit for bit in run a06). Later RTL changes need a reason from a report, a
+review or a failing test.
+
+| Revision | Utilization | Die width | Die height | Core width | Core height |
+|---|---|---|---|---|---|
+| A0 | 44% | 314.820 um | 225.720 um | 310.500 um | 221.400 um |
+| B0 | 48% | 314.820 um | 207.360 um | 310.500 um | 203.040 um |
+
+The scan chain order of revision A is committed in `flow/scan_chains.txt`
+(16 clk_core chains of 1,250 flops and one clk_ring chain of 1,801), and
+revision B reads it unchanged.
 
 ## Closed
 
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`),
-  integration notes and the design review table with 17 findings.
-- Full-size RTL of every unit, a reference model and a self-checking
-  testbench whose 12 runs pass, including six directed cases found by the
-  Murphi models (`make model`, outside CI).
-- Constraints for `func` and `shift`, synthesis, the scan flop swap, the
-  floorplan, the power grid and placement as scripts of the project's own,
-  with a floorplan check that is seen to fail on a rotated macro.
+- Specification, interface, integration notes and the design review table.
+- Full-size RTL of every unit, frozen, with a reference model and a
+  self-checking testbench whose 12 runs pass on RTL and on gate-level
+  netlists from random starts. Coverage (100%) and mutants run in CI.
+- The flow to GDS as scripts of the project's own: synthesis, scan swap,
+  floorplan, power grid, placement, scan stitching (chain order committed),
+  clock tree with gate and leaf balancing and SRAM clock taps, global route
+  with repair, detailed route, fill and GDS stream, and an ECO script.
+- Own checks, each seen to fail on a bad input: the floorplan check (CI),
+  the four-state reset simulation (CI), the scan shift simulation through
+  every chain, and the clock skew and insertion check at SS, TT and FF.
+- The structure check's questions on 24 constant AXI4 outputs and 3 unread
+  AXI4 inputs, each answered with a reason in `signoff/icicle_hrr_a.toml`.
 
 ## Open
 
-- Routing, GDS and the whole `signoff run` of revision A, and everything of
-  revision B. The stage scripts for scan stitching, the clock tree, routing
-  and streaming exist (`make stitch cts route finish`, outside CI). Their
-  trial on the netlist of run a02 left hold at -40.8 ps, port registers 51 ps
-  from the mean clock arrival (limit 30 ps) and detailed routing stopped at
-  33.5 GB of memory (run a03). The chain order file is written by the stitch
-  stage and is committed only once the netlist is frozen.
-- Cell count: the design has 94,008 cells after synthesis against the
-  planned 50,000, with `SKID_DEPTH` at 3 because depth 2 gives only 5.33
-  records per cycle (run a01), and 99,394 after placement, close to the
-  ceiling of 100,000. The planned size is to be corrected.
-- Placed timing relies on one `repair_timing` pass at placement (-335.4 ps
-  before it). The grant now drives the hold choice of every lane's H and
-  skid registers, which is the worst path (run a04).
+- Routing, GDS and the whole `signoff run` of revision A (run a06 is in
+  detailed routing), and everything of revision B.
+- Timing after global routing is far from closed (WNS -558.3 ps). The worst
+  paths end on SRAM write data, where hold repair on placement parasitics
+  put buffer chains that the routed wires made slow. Hold should be
+  repaired on routed parasitics in the ECO stage instead, and the ECO script
+  (`flow/scripts/eco.tcl`) has not run yet.
+- The clock tree inserts 646 ps at SS with 188 ps of skew, above the
+  specification's 80 ps. Clock gates sit on a deep tree of their own, and
+  the refill gate (an ICGx1) drives its subtree with a 182 ps slew. Upsizing
+  the gates alone moved the latest gate by only 16 ps (trial). Scan hops
+  between leaves are half of all hold endpoints, and the chains are not yet
+  reordered by leaf after the tree.
+- `egr_ready` arrives 420 ps after the clock and reaches 393 registers per
+  bin through their hold choice, which misses setup after the tree.
+- Port registers lie up to 39.9 ps from the mean clock arrival (limit 30).
+- At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
+  released, or the core loads an unknown configuration (four-state reset
+  simulation). The specification and integration notes say so.
 - After a spill of every bin, one bin can stay in spill state under
   continued traffic and the router then runs at 7.51 records per cycle
   rather than 8 (bench `multispill`, threshold 7.5).
-- The power grid pitches are not yet derived from the 3% drop budget, and no
+- The cell count (94,008 after synthesis) is far above the planned 50,000,
+  with `SKID_DEPTH` at 3 because depth 2 gives only 5.33 records per cycle
+  (run a01). It stands in `signoff/pending` as `planned_cells`.
+- The power grid pitches are not derived from the 3% drop budget, and no
   drop has been computed.
-- Coverage is not yet in CI. It joins at RTL freeze.
-- 2 mutants survive the bench, both in the refill reader. One changes only a register that is never read afterwards. The other changes `issue_cancel`, which the unmutated design never takes, and moves a read address by up to two cycles, which the specification does not constrain. Removing `issue_cancel` would remove it.
+- 2 mutants survive the bench, both in the refill reader. One changes only
+  a register that is never read afterwards. The other changes
+  `issue_cancel`, which the unmutated design never takes.
+- The gate-level starts replay the same stimulus, because the bench seeds
+  its own random numbers. The power-up edges before the outputs are defined
+  are not judged, as the specification allows.
 
 ## Use
 
 `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run
---only lock,design,bench,mutants`, synthesis, the scan swap, floorplan,
-power grid and placement, `signoff run --early` on the placed database and
-the floorplan check with its self-test (about 30 minutes on 8 threads).
-`make model` runs the Murphi models with Rumur.
+--only lock,design,bench,mutants,coverage`, synthesis, the scan swap,
+floorplan, power grid and placement, `signoff run --early` on the placed
+database and the floorplan check with its self-test (about 35 minutes on 8
+threads). `make signoff` builds the rest of the flow (scan stitching, clock
+tree, global route with repair, detailed route on 12 threads, fill and GDS)
+and then runs the whole `signoff run` beside the project's own scripts:
+the floorplan check on the final database, the clock check at SS, TT and
+FF, the scan shift simulation through every chain and the four-state reset
+simulation, each with a self-test on a bad input. It takes about four
+hours, and detailed routing needs about 40 GB of memory. `make model` runs
+the Murphi models with Rumur.
 
 The project needs the installed `signoff` command (the sign-off of this
 block, configured in `signoff/`), OpenROAD-flow-scripts with the ASAP7
-platform, OpenROAD, Yosys with `read_slang`, Verilator, KLayout and, for
-`make model`, Debian's `rumur`.
+platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout and, for `make model`, Debian's `rumur`.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file |
-| `tb/`, `sim/`, `tests/cases/` | testbench, SRAM simulation model, test inputs |
+| `tb/`, `sim/`, `tests/cases/` | testbench, scan and reset benches, SRAM simulation model, test inputs |
 | `model/` | Murphi models of the spill protocol |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | synthesis settings and the stage scripts |
-| `scripts/` | checks of the project's own |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | synthesis settings, the stage scripts and the scan chain order |
+| `scripts/`, `mk/` | checks of the project's own |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
