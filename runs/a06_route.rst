@@ -54,10 +54,11 @@ After repair    -558.3 ps  -56.1 ps   -141.6 ns    -5.4 ns
 Setup repair alone reached -39.8 ps (676 endpoints). Hold repair on
 placement parasitics then added 14,894 buffers and reported -0.96 ps, but
 on the new route the SRAM write data inputs read up to 558 ps late. Bit 2
-of the write data is the worst in every bin, which points at buffer chains
-in front of the SRAM pins rather than at the logic. Hold at the SRAM pins
-should come from the SRAM clock lead and from repair on routed parasitics,
-not from placement estimates. The database went on to detailed routing
+of the write data is the worst in every bin. That suggests hold buffer
+chains in front of the SRAM pins rather than the logic, but the paths were
+not traced before detailed routing. Hold at the SRAM pins should come from
+the SRAM clock lead and from repair on routed parasitics, not from
+placement estimates. The database went on to detailed routing
 unchanged, so that the full pass could finish. Excerpts are in
 ``a06_reports.txt``.
 
