@@ -5,13 +5,13 @@ Run a06: revision A from placement to GDS
 1. Run
 ======
 
-Run a06 takes revision A from the committed sources through every stage
-with ``make``: synthesis to placement (bit for bit the databases of run
-a04), scan stitching, the clock tree, global route with repair, detailed
-route on 12 threads, fill and the GDS stream, then ``make signoff`` for
-the whole ``signoff run`` beside the project's own scripts. The stages up
-to global routing ran at commit 7c0feff, and detailed routing at commit
-80f234b, whose only change was the router's layer options (DRT-0509).
+Run a06 took revision A from the committed sources through the stages with
+``make``: synthesis to placement (bit for bit the databases of run a04),
+scan stitching, the clock tree and global route with repair at commit
+7c0feff, then detailed route on 12 threads at commit 80f234b, whose only
+change was the router's layer options (DRT-0509). Detailed routing was
+stopped in its second iteration, so the run has no routed database, GDS or
+sign-off.
 
 2. Clock tree
 =============
@@ -65,14 +65,33 @@ unchanged, so that the full pass could finish. Excerpts are in
 4. Detailed route and GDS
 =========================
 
-@ROUTE@
+The first iteration took 42 minutes and left 67,155 violations, most of
+them end-of-line keep-outs, shorts and spacing on M2 to M4. Memory rose to
+a peak of 46.3 GB, close to the machine's 47 GB, and a 16 GB swap file was
+added outside the project to keep the run alive. The second iteration then
+needed 8 minutes for each tenth, so the route would not have ended within
+the working session, and it was stopped at 10% of that iteration::
+
+    [INFO DRT-0199]   Number of violations = 67155.
+    [INFO DRT-0267] cpu time = 07:55:01, elapsed time = 00:42:05, memory = 43587.91 (MB), peak = 46285.50 (MB)
+
+The database had the setup miss above in any case. Global routing was
+changed to repair setup only, and leaves hold to the ECO stage on routed
+parasitics (run a07). A router thread count below 12 should be weighed
+against memory before the next detailed route.
 
 5. Sign-off
 ===========
 
-@SIGNOFF@
+Not run on this database. The checks that need only the sources or a
+netlist were run earlier: ``make bench`` (bench, coverage 100%, mutants)
+passes, and on the clock tree database of run a05 equivalence, crossings
+and the gate-level runs pass (the last after the testbench stopped judging
+outputs before their reset had acted).
 
 6. Not run or not met
 =====================
 
-@OPEN@
+Detailed routing, fill, the GDS, extraction, the ECO stage, the whole
+``signoff run``, the clock check and the scan shift simulation on the final
+netlist, and the static IR drop.

@@ -60,10 +60,10 @@ set before [report_stage before_repair]
 # ----------------------------------------------------------------------------
 
 # Setup at SS reads worse here than after the tree (run a03: -1.2 ps after
-# the tree, -49.9 ps after global route), so it is repaired again, and hold
-# after it. Moved and new cells are legalized and every net is routed again.
-# The incremental route took over 30 minutes for the 5,197 hold buffers of
-# run a06, while a whole new route takes under three.
+# the tree, -49.9 ps after global route), so it is repaired again. Moved and
+# new cells are legalized and every net is routed again, because the
+# incremental route ran over 30 minutes after a large repair (run a06),
+# while a whole new route takes under three.
 proc route_again {} {
   detailed_placement
   grt::clear_route_guides
@@ -74,14 +74,13 @@ proc route_again {} {
 repair_design
 route_again
 repair_timing -setup -setup_margin 5
-
-# Hold is repaired on placement parasitics. On global route parasitics every
-# hold buffer ran the global router again, and the repair had not ended its
-# first pass after 30 minutes (run a06).
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
 route_again
 check_placement
+
+# Hold is not repaired here. On placement parasitics the repair put 14,894
+# buffers in, and the new route then read setup at -558 ps on the SRAM
+# write data (run a06). On global route parasitics every buffer ran the
+# router again. The ECO stage repairs hold on routed parasitics instead.
 
 set after [report_stage after_repair]
 
