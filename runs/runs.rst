@@ -19,6 +19,7 @@ a03    copy of a02              gl. route   -49.9     \-           -65.2   none 
 a04    commit 5e15793           placement   -42.2     -20,933.7    \-      none       \-     16,075 um2
 a05    copy of a04              clock tree  -52.6     -29,521.9    -114.4  \-         \-     \-
 a06    commit 7c0feff           gl. route   -558.3    -141,603.3   -56.1   none       \-     \-
+a07    commit 40ac5ae           gl. route   -51.1     -3,022.4     -150.8  none       \-     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -27,5 +28,6 @@ Run a02a is the first placement, without timing repair, and is described in
 the record of a02. Run a03 reached global routing on a copy of the placed
 database of a02. Its setup and hold figures are at SS after global routing,
 with a propagated clock. Run a05 gives the figures after the clock tree and
-its repair, and run a06 those after global routing and its repair, at SS
-for setup and at SS and FF for hold.
+its repair, and runs a06 and a07 those after global routing and its
+repair, at SS for setup and at SS and FF for hold. Detailed routing of run
+a06 was stopped in its second iteration, so no run has a DRC count yet.

@@ -15,19 +15,21 @@ fakeram7_64x256 macros, in revision A0 (44% utilization) and revision B0
 
 The picture shows revision A after placement (run a02): cell density, the
 ten SRAMs (bins 0 to 3 south, 4 to 7 north, the two staging SRAMs
-south-west) and the monitor blockage left of centre. The routed picture of
-run a06 replaces it once that run has streamed its GDS.
+south-west) and the monitor blockage left of centre. A routed picture
+follows once a run has streamed its GDS.
 
 ## Status
 
-Revision A has been taken through the clock tree and global routing of run
-a06, and is in detailed routing. It is **not signed off**: no GDS, no
-whole `signoff run` and no revision B exist yet, and setup at SS missed by
-558 ps after global routing. The RTL is frozen (see below).
+Revision A has been taken through the clock tree and global routing (runs
+a06 and a07). It is **not signed off**: detailed routing of run a06 was
+stopped in its second iteration (67,155 violations after the first, 46.3 GB
+of memory), so no routed database, GDS or whole `signoff run` exists yet,
+and revision B has not been built. The RTL is frozen (see below).
 
 The table gives the targets of the specification against what has been
-measured. Figures come from the commit that adds this README text unless the run
-column names an earlier one. Runs a05 and a06 are described in `runs/`.
+measured. The bench, coverage and mutant figures come from `make bench` on
+the testbench of commit f0eb94b, and the run column names the run behind
+each of the others. Runs a05 to a07 are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,19 +40,19 @@ column names an earlier one. Runs a05 and a06 are described in `runs/`.
 | Gate-level runs, 3 random starts and all ones | BENCH PASS | 24 of 24 items pass, synthesized and clock-tree netlists | `signoff run --only gatesim` on the tree of run a05 |
 | Coverage | 90% of lines and branches | 100% of 959 lines and 366 branches | `make bench` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, 2 survivors | `make bench` |
-| Equivalence, RTL to layout netlist | proved | pass (24 of 69,582 points by 20,000 random cycles) | `signoff run --only equiv` on the tree of run a05 |
+| Equivalence, RTL to layout netlist | proved | pass, with 24 of 69,582 points resting on 20,000 random cycles | `signoff run --only equiv` on the tree of run a05 |
 | Clock-domain crossings | pass | pass | `signoff run --only crossings` on the tree of run a05 |
 | Four-state reset simulation | no control output unknown | pass, 5 cases | `make reset-sim` |
 | Scan shift, every chain | patterns in order, chains invert | pass on a clock-tree netlist, 16 x 1,250 and 1 x 1,801 flops | `make scan-sim` on a05 trial |
-| Core clock at SS | 943 ps, no violation | WNS -558.3 ps, TNS -141.6 ns after global routing | a06 |
-| Hold at SS and FF | no violation | WNS -56.1 ps after global routing | a06 |
+| Core clock at SS | 943 ps, no violation | WNS -51.1 ps, TNS -3.0 ns after global routing, before hold repair | a07 |
+| Hold at SS and FF | no violation | WNS -150.8 ps after global routing, hold left to the ECO stage | a07 |
 | Port registers from the mean clock arrival | within 30 ps | 39.9 ps at SS, 34.6 ps at FF after the tree | a06 |
 | Clock skew at SS | at most 80 ps (specification) | 188 ps after the tree | a06 |
 | Utilization, revision A | 44% of the scan netlist | 44.00% | a04, a06 |
 | Utilization, revision B | 48% | not built | none |
 | SLVT share of cells | at most 32% | 11.98% at placement | a04, a06 |
-| Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 94,008 after synthesis, 144,484 instances after global routing | a04, a06 |
-| Routing | M1 to M7, no overflow | 26% of tracks, no overflow (global) | a06 |
+| Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 94,008 after synthesis, 129,590 instances after global routing | a04, a07 |
+| Routing | M1 to M7, no overflow | global route without overflow, 26% of tracks; detailed route stopped with 67,155 violations after its first iteration | a06, a07 |
 | Static IR drop | at most 3% per rail | not run | none |
 | Sign-off | SIGNOFF PASS at each level | early run PARTIAL (lock, placement, exceptions, constrained, sdc pass) | CI |
 
@@ -89,13 +91,16 @@ revision B reads it unchanged.
 
 ## Open
 
-- Routing, GDS and the whole `signoff run` of revision A (run a06 is in
-  detailed routing), and everything of revision B.
-- Timing after global routing is far from closed (WNS -558.3 ps). The worst
-  paths end on SRAM write data, where hold repair on placement parasitics
-  put buffer chains that the routed wires made slow. Hold should be
-  repaired on routed parasitics in the ECO stage instead, and the ECO script
-  (`flow/scripts/eco.tcl`) has not run yet.
+- Detailed routing, GDS and the whole `signoff run` of revision A, and
+  everything of revision B. The first detailed route (run a06) took 42
+  minutes for its first iteration on 12 threads and peaked at 46.3 GB, on a
+  machine of 47 GB. `make signoff` is written but has not been run to the
+  end.
+- Timing after global routing is not closed. With hold repaired there on
+  placement parasitics, setup read -558.3 ps on the SRAM write data (run
+  a06), so that stage now repairs setup only (run a07). Hold is to be
+  repaired on routed parasitics by the ECO script (`flow/scripts/eco.tcl`),
+  which has not run and is not yet part of `make signoff`.
 - The clock tree inserts 646 ps at SS with 188 ps of skew, above the
   specification's 80 ps. Clock gates sit on a deep tree of their own, and
   the refill gate (an ICGx1) drives its subtree with a 182 ps slew. Upsizing
