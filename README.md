@@ -131,16 +131,19 @@ revision B reads it unchanged.
 ## Use
 
 `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run
---only lock,design,bench,mutants,coverage`, synthesis, the scan swap,
+--only lock,design,bench,mutants,coverage`, the four-state reset simulation
+with its self-test, synthesis, the scan swap,
 floorplan, power grid and placement, `signoff run --early` on the placed
 database and the floorplan check with its self-test (about 35 minutes on 8
 threads). `make signoff` builds the rest of the flow (scan stitching, clock
-tree, global route with repair, detailed route on 12 threads, fill and GDS)
+tree, global route with setup repair, detailed route on 12 threads, fill
+and GDS)
 and then runs the whole `signoff run` beside the project's own scripts:
 the floorplan check on the final database, the clock check at SS, TT and
 FF, the scan shift simulation through every chain and the four-state reset
-simulation, each with a self-test on a bad input. It takes about four
-hours, and detailed routing needs about 40 GB of memory. `make model` runs
+simulation, each with a self-test on a bad input. It has not yet run to the
+end. The first detailed route alone took 42 minutes for its first iteration
+on 12 threads and peaked at 46.3 GB of memory (run a06). `make model` runs
 the Murphi models with Rumur.
 
 The project needs the installed `signoff` command (the sign-off of this
