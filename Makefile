@@ -48,9 +48,11 @@ INPUTS_stitch    := $(STAGE_SCRIPTS) flow/scripts/scan_stitch.tcl constraints/fu
 INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/cts.tcl constraints/func.sdc
 INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/groute.tcl constraints/func.sdc
 INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl
+INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/extract.tcl flow/scripts/eco.tcl constraints/func.sdc
 INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/finish.tcl constraints/func.sdc
 SETTINGS         := threads $(NUM_CORES), dont_use $(DONT_USE)
 SETTINGS_route    = route threads $(ROUTE_THREADS)
+SETTINGS_eco      = route threads $(ROUTE_THREADS)
 
 $(BUILD)/stamps/%: FORCE
 	@mkdir -p $(@D)
@@ -93,12 +95,13 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/place
 # Scan stitching, clock tree, routing and streaming
 # ----------------------------------------------------------------------------
 
-.PHONY: stitch cts groute route finish
+.PHONY: stitch cts groute route eco finish
 
 stitch: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_eco.odb
 finish: $(BUILD)/final/final.gds
 
 $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/stitch
@@ -118,7 +121,15 @@ $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route
 	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
-$(BUILD)/final/final.gds: $(BUILD)/8_route.odb $(BUILD)/stamps/finish
+# The ECO stage extracts the routed layout in a session of its own, then
+# repairs timing on those parasitics and routes the changed nets.
+$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
+	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef \
+	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
+	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	  flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+
+$(BUILD)/final/final.gds: $(BUILD)/8_eco.odb $(BUILD)/stamps/finish
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
 
 # Cells by unit come from a separate hierarchical synthesis, since the flow's

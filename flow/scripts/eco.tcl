@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO on the routed and filled database
+# Timing ECO on the routed database
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -19,7 +19,7 @@ foreach file $lib_files {
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
 
-read_db $build/9_final.odb
+read_db $build/8_route.odb
 
 set block [ord::get_db_block]
 
@@ -30,11 +30,21 @@ set_dont_use $dont_use_cells
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# The repair reads the parasitics that sign-off extracted from this layout,
-# one file for each corner.
-set parasitics $::env(PARASITICS)
-read_spef -corner slow $parasitics/slow.spef
-read_spef -corner fast $parasitics/fast.spef
+# The repair reads the parasitics that extract.tcl took from this layout in
+# a session of its own. ASAP7 has one set of rules, so both corners read the
+# same file.
+#
+# The repair reads global routes where it rebuilds a net, and the routes
+# that the global router takes from a routed database are incomplete
+# (RSZ-0074, run a08). They are cleared, so that the repair estimates from
+# placement. The incremental global route then starts, so that it sees
+# every change, and the SPEF replaces the estimate on every routed net.
+grt::clear_route_guides
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/8_route.spef
+}
 
 file mkdir $build/reports
 foreach corner {slow fast} {
@@ -47,8 +57,6 @@ set before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui
 # Repair
 # ----------------------------------------------------------------------------
 
-remove_fillers
-
 # Every cell is locked through the repair and legalization, so that only new
 # and resized cells move.
 set masters {}
@@ -59,9 +67,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
-repair_timing -setup -setup_margin 0
+# Setup is repaired by sizing and pin swaps only, so that few nets change.
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# repair_design is not run: on this database it stops with RSZ-0074 as
+# well (run a08), so the slew misses of the extracted wires stay open.
 repair_timing -hold -hold_margin 2
+set after [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -110,9 +121,27 @@ detailed_route -output_drc $drc_report -verbose 1
 
 write_db $build/8_eco.odb
 
-estimate_parasitics -global_routing
 set summary [open $build/reports/8_eco_summary.rpt w]
-puts $summary [format "before  setup wns %7.1f ps, hold wns %7.1f ps (sign-off parasitics)" {*}$before]
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $file
+}
+
+# The figure after repair reads extracted parasitics on unchanged nets and
+# none on new ones; finish.tcl extracts the whole layout again.
+puts $summary [format "before repair setup wns %7.1f ps, hold wns %7.1f ps (extracted parasitics)" {*}$before]
+puts $summary [format "after repair  setup wns %7.1f ps, hold wns %7.1f ps (before routing)" {*}$after]
 puts $summary [format "changed cells %d, nets routed again %d" [llength $changed] [dict size $nets]]
+puts $summary [format "drc_markers %d" $markers]
 close $summary
 puts [exec cat $build/reports/8_eco_summary.rpt]
+
+if {$markers > 0} {
+  fail "ECO route left $markers DRC markers, see $drc_report"
+}

@@ -15,7 +15,11 @@ foreach file $lib_files {
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
 
-read_db $build/8_route.odb
+# The ECO stage's database is the input. FINISH_INPUT names another routed
+# database, so that a run can stream the detailed route before its ECO.
+set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$build/8_eco.odb"}]
+puts "finish: reading $input"
+read_db $input
 
 set block [ord::get_db_block]
 
@@ -47,7 +51,7 @@ write_def     $final/final.def
 write_verilog $final/final.v
 
 # The picture shows the signal routing over the macros, without the grid.
-save_image -width 800 \
+save_image -width 600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $build/9_final.png
@@ -115,8 +119,8 @@ set summary [open $build/reports/9_final_summary.rpt w]
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/9_final_setup_$corner.rpt
   report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/9_final_hold_$corner.rpt
-  set setup [get_property [find_timing_paths -path_delay max -corner $corner] slack]
-  set hold  [get_property [find_timing_paths -path_delay min -corner $corner] slack]
+  set setup [sta::time_sta_ui [[find_timing_paths -path_delay max -corner $corner] slack]]
+  set hold  [sta::time_sta_ui [[find_timing_paths -path_delay min -corner $corner] slack]]
   puts $summary [format "%-5s setup wns %7.1f ps, hold wns %7.1f ps" $corner $setup $hold]
 }
 puts $summary [format "setup tns %.1f ps, hold tns %.1f ps" \

@@ -43,23 +43,10 @@ if {[file exists $drc_report]} {
   close $file
 }
 
-set length 0
-set vias   0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr length [$wire getLength]
-    incr vias   [llength [$wire getVias]]
-  }
-}
-
+# Wire length and vias by layer are in the router's log and in sign-off's
+# routing figures.
 set summary [open $build/reports/8_route_summary.rpt w]
 puts $summary [format "drc_markers    %d" $markers]
-puts $summary [format "wire_length_um %.0f" [expr {double($length) / $dbu}]]
-puts $summary [format "vias           %d" $vias]
 close $summary
 puts [exec cat $build/reports/8_route_summary.rpt]
 
