@@ -301,7 +301,9 @@ set cells 0
 set slvt  0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  # Macros, taps and fill are not logic cells, and fill would dilute the
+  # share on a finished layout.
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   incr cells
@@ -333,15 +335,19 @@ check {$plain_flops == 0 && [llength $scan_flops] > 0} \
   "every flop is a scan flop ([llength $scan_flops] SDFH, $plain_flops others)"
 
 # Each chain is traced from its scan_in port through SI and QN, across any
-# buffers or inverters that the stitching or repair put between flops.
-set lengths {}
-for {set chain 0} {$chain <= 16} {incr chain} {
-  set net    [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set seen   {}
-  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+# buffers or inverters that the stitching or repair put between flops. A
+# flop's QN net also drives its functional logic, which may start with a
+# buffer, so the search follows every buffer and inverter from the net, by
+# breadth, until it reaches a scan input.
+proc next_scan_flop {net} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]] || [dict size $seen] > 64} {
+      continue
+    }
     dict set seen [$net getName] 1
-    set next "NULL"
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -349,19 +355,33 @@ for {set chain 0} {$chain <= 16} {incr chain} {
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
       if {[string match SDFH* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
-        incr length
-        set next [[$inst findITerm QN] getNet]
-        break
+        return $inst
       }
-      if {[regexp {^(BUF|INV)} $cell]} {
+      if {[regexp {^(BUF|INV|HB)} $cell]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
-            set next [$output getNet]
+            lappend nets [$output getNet]
           }
         }
       }
     }
-    set net $next
+  }
+  return "NULL"
+}
+
+set lengths {}
+for {set chain 0} {$chain <= 16} {incr chain} {
+  set net    [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set seen   {}
+  while {$net ne "NULL"} {
+    set flop [next_scan_flop $net]
+    if {$flop eq "NULL" || [dict exists $seen [$flop getName]]} {
+      break
+    }
+    dict set seen [$flop getName] 1
+    incr length
+    set net [[$flop findITerm QN] getNet]
   }
   lappend lengths $length
 }

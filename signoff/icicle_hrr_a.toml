@@ -43,6 +43,30 @@ stage  = "layout"
 reason = "flops become scan flops after synthesis and are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Scan port budgets in the functional mode
+# ----------------------------------------------------------------------------
+
+# The specification budgets the scan ports only in the shift mode. In the
+# functional mode they carry no data, but the chain ends are live flops, so
+# the SDC gives them half of their chain's clock period; these entries state
+# that budget. Chain 16 runs on clk_ring.
+[[timing.port]]
+name      = "scan_in[16]"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out[16]"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# ----------------------------------------------------------------------------
 # Constant outputs and unread inputs
 # ----------------------------------------------------------------------------
 

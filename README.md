@@ -11,50 +11,62 @@ block is built flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C) with ten
 fakeram7_64x256 macros, in revision A0 (44% utilization) and revision B0
 (a shorter outline, same netlist).
 
-![Revision A placed](doc/images/icicle_hrr_a_placed.png)
+![Revision A routed](doc/images/icicle_hrr_a_routed.png)
 
-The picture shows revision A after placement (run a02): cell density, the
+The picture shows revision A routed (run a08), without the power grid: the
 ten SRAMs (bins 0 to 3 south, 4 to 7 north, the two staging SRAMs
-south-west) and the monitor blockage left of centre. A routed picture
-follows once a run has streamed its GDS.
+south-west), the lanes on the west edge and the egress on the east edge.
+`flow/scripts/finish.tcl` draws it.
 
 ## Status
 
-Revision A has been taken through the clock tree and global routing (runs
-a06 and a07). It is **not signed off**: detailed routing of run a06 was
-stopped in its second iteration (67,155 violations after the first, 46.3 GB
-of memory), so no routed database, GDS or whole `signoff run` exists yet,
-and revision B has not been built. The RTL is frozen (see below).
+Revision A has been routed without a router violation, streamed to GDS and
+taken through a whole `signoff run` (run a08, flow commit 51a059f, finish
+stage run from the routed database). It is **not signed off**: the run
+ends in SIGNOFF FAIL: 24 checks pass, and slack, clocks, electrical, sdc
+and record fail. Each miss stands in `signoff/pending` with its figure and
+cause, except the sdc items, which the configuration now answers. The ECO stage repaired most of the timing on extracted
+parasitics, but its detailed route did not finish in the time left, so no
+ECO database has been streamed. Revision B has not been built. The RTL is
+frozen (see below).
 
 The table gives the targets of the specification against what has been
-measured. The bench, coverage and mutant figures come from `make bench` on
-the testbench of commit f0eb94b, and the run column names the run behind
-each of the others. Runs a05 to a07 are described in `runs/`.
+measured. The bench, coverage, mutant, gate-level, equivalence and layout
+figures come from the whole `signoff run` of run a08 (RTL and testbench of
+commit f0eb94b, unchanged since), and the run column names the run behind
+each of the others. Runs a05 to a08 are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | bench `workload` |
-| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | bench `hotkey` |
-| Latency, no contention or spill | at most 11 cycles | 9 | bench `latency` |
-| Testbench, 12 runs | BENCH PASS | 12 of 12 pass | `make bench` |
-| Gate-level runs, 3 random starts and all ones | BENCH PASS | 24 of 24 items pass, synthesized and clock-tree netlists | `signoff run --only gatesim` on the tree of run a05 |
-| Coverage | 90% of lines and branches | 100% of 959 lines and 366 branches | `make bench` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, 2 survivors | `make bench` |
-| Equivalence, RTL to layout netlist | proved | pass, with 24 of 69,582 points resting on 20,000 random cycles | `signoff run --only equiv` on the tree of run a05 |
-| Clock-domain crossings | pass | pass | `signoff run --only crossings` on the tree of run a05 |
-| Four-state reset simulation | no control output unknown | pass, 5 cases | `make reset-sim` |
-| Scan shift, every chain | patterns in order, chains invert | pass on a clock-tree netlist, 16 x 1,250 and 1 x 1,801 flops | `make scan-sim` on a05 trial |
-| Core clock at SS | 943 ps, no violation | WNS -51.1 ps, TNS -3.0 ns after global routing, before hold repair | a07 |
-| Hold at SS and FF | no violation | WNS -150.8 ps after global routing, hold left to the ECO stage | a07 |
-| Port registers from the mean clock arrival | within 30 ps | 39.9 ps at SS, 34.6 ps at FF after the tree | a06 |
-| Clock skew at SS | at most 80 ps (specification) | 188 ps after the tree | a06 |
-| Utilization, revision A | 44% of the scan netlist | 44.00% | a04, a06 |
+| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | a08, bench `workload` |
+| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | a08, bench `hotkey` |
+| Latency, no contention or spill | at most 11 cycles | 9 | a08, bench `latency` |
+| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass | a08 |
+| Gate-level runs, 3 random starts and all ones | pass | 24 of 24 items pass, synthesized and routed netlists | a08 |
+| Coverage | 90% of lines and branches | 100% of 959 lines and 366 branches | a08 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, 2 survivors | a08 |
+| Equivalence, synthesized to routed netlist | proved | pass | a08 |
+| RTL to routed netlist | proved | pass, 24 of 69,582 points rest on 20,000 random cycles | a08 |
+| Clock-domain crossings | pass | pass | a08 |
+| Four-state reset simulation | no control output unknown | pass, 5 cases, on RTL and on the routed netlist | a08, `make reset-sim`, `make reset-sim-netlist` |
+| Scan shift, every chain | patterns in order, chains invert | pass on the routed netlist, 16 x 1,250 and 1 x 1,801 flops | a08, `make scan-sim` |
+| Core clock at SS | 943 ps, no violation | WNS -56.9 ps, 1,320 of 46,494 endpoints, 19.2 ns in all | a08 |
+| Hold at SS, TT and FF | no violation | WNS -132.2 ps at SS, -115.8 at TT, -105.0 at FF; 815, 1,436 and 2,314 endpoints | a08 |
+| Slew, Liberty's 320 ps | no pin over | 1,904 pins at SS, 323 at TT, 212 at FF, worst 548 ps | a08 |
+| Port registers from the mean clock arrival | within 30 ps (clock plan) | 40.4 ps at SS; sign-off's bar for ASAP7 (47 ps) passes | a08 |
+| Clock pin slew at TT | at most 60 ps | 81.5 ps at 9 of 21,801 clock pins | a08 |
+| Clock skew, SS, TT, FF | at most 80, 60, 45 ps (specification) | 216.9, 160.9, 130.6 ps; insertion 633.7 ps at SS | a08, `make check-clock` |
+| SRAM clock lead at FF | 15 to 60 ps | 10.3 and 12.5 ps at bins 0 and 7, the others within | a08, `make check-clock` |
+| Utilization, revision A | 44% of the scan netlist | 44.00% | a08, `make check-final` |
 | Utilization, revision B | 48% | not built | none |
-| SLVT share of cells | at most 32% | 11.98% at placement | a04, a06 |
-| Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 94,008 after synthesis, 129,590 instances after global routing | a04, a07 |
-| Routing | M1 to M7, no overflow | global route without overflow, 26% of tracks; detailed route stopped with 67,155 violations after its first iteration | a06, a07 |
-| Static IR drop | at most 3% per rail | not run | none |
-| Sign-off | SIGNOFF PASS at each level | early run PARTIAL (lock, placement, exceptions, constrained, sdc pass) | CI |
+| SLVT share of cells | at most 32% | 11.23% of 122,076 cells, fill and taps left out | a08, `make check-final` |
+| Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 93,998 after synthesis, 122,076 placed cells routed, 18,025 um2 | a08 |
+| Routing | M1 to M7, no violation | pass: no marker, open or short; 1,323,912 um of wire on M2 to M7, 1,453,199 vias | a08 |
+| DRC | no class beyond a stock block's | pass | a08 |
+| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | a08 |
+| Static IR drop | at most 3% per rail | 2.35% (16.4 mV), each rail fed over its 45 M9 pin shapes | a08 |
+| Power, workload at 943 ps, TT | none | 139.5 mW, 90.1 mW of it in the SRAMs | a08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, sdc and record fail, 24 checks pass | a08 |
 
 ## RTL freeze
 
@@ -77,39 +89,55 @@ revision B reads it unchanged.
 
 - Specification, interface, integration notes and the design review table.
 - Full-size RTL of every unit, frozen, with a reference model and a
-  self-checking testbench whose 12 runs pass on RTL and on gate-level
-  netlists from random starts. Coverage (100%) and mutants run in CI.
+  self-checking testbench whose 12 runs pass on RTL and on the synthesized
+  and routed netlists from random starts. Coverage (100%) and mutants run
+  in CI.
 - The flow to GDS as scripts of the project's own: synthesis, scan swap,
   floorplan, power grid, placement, scan stitching (chain order committed),
   clock tree with gate and leaf balancing and SRAM clock taps, global route
-  with repair, detailed route, fill and GDS stream, and an ECO script.
-- Own checks, each seen to fail on a bad input: the floorplan check (CI),
-  the four-state reset simulation (CI), the scan shift simulation through
-  every chain, and the clock skew and insertion check at SS, TT and FF.
+  with setup repair, detailed route, the ECO stage, fill and GDS stream.
+- Revision A routed with no router violation and streamed to GDS (run
+  a08), and a whole `signoff run` on it. Equivalence, RTL match,
+  crossings, structure, placement, macros, grid, DRC, LVS, power and IR
+  drop pass there.
+- Own checks in `make signoff`, each seen to fail on a bad input: the
+  floorplan check (also utilization, SLVT share and the scan chains on the
+  final layout), the clock skew and insertion check at SS, TT and FF, the
+  scan shift simulation through every chain, and the four-state reset
+  simulation on RTL and on the routed netlist. The floorplan check and the
+  reset simulation also run in CI.
 - The structure check's questions on 24 constant AXI4 outputs and 3 unread
   AXI4 inputs, each answered with a reason in `signoff/icicle_hrr_a.toml`.
 
 ## Open
 
-- Detailed routing, GDS and the whole `signoff run` of revision A, and
-  everything of revision B. The first detailed route (run a06) took 42
-  minutes for its first iteration on 12 threads and peaked at 46.3 GB, on a
-  machine of 47 GB. `make signoff` is written but has not been run to the
-  end.
-- Timing after global routing is not closed. With hold repaired there on
-  placement parasitics, setup read -558.3 ps on the SRAM write data (run
-  a06), so that stage now repairs setup only (run a07). Hold is to be
-  repaired on routed parasitics by the ECO script (`flow/scripts/eco.tcl`),
-  which has not run and is not yet part of `make signoff`.
-- The clock tree inserts 646 ps at SS with 188 ps of skew, above the
-  specification's 80 ps. Clock gates sit on a deep tree of their own, and
-  the refill gate (an ICGx1) drives its subtree with a 182 ps slew. Upsizing
-  the gates alone moved the latest gate by only 16 ps (trial). Scan hops
-  between leaves are half of all hold endpoints, and the chains are not yet
-  reordered by leaf after the tree.
+Each miss of run a08 stands in `signoff/pending` with its figure and cause.
+
+- Timing of revision A is not closed (run a08): setup -56.9 ps at SS, hold
+  -132.2 ps at SS and -105.0 ps at FF, and 1,904 pins over the 320 ps slew
+  limit at SS. The root cause is the clock tree: 634 ps of insertion and
+  217 ps of skew at SS against the specification's 80 ps. The clock gates
+  drive deep subtrees of their own, the ungated registers are delayed by
+  chains of up to 11 buffers to match them, and the gates then sit about
+  200 ps ahead of their registers, which sets the worst setup path (the
+  reset into the spill write gate). The refill gate's subtree is 150 ps
+  late, which sets the worst hold path (its scan hops).
+- The ECO stage repaired setup to -30.3 ps and hold to -35.6 ps on
+  extracted parasitics (run a08), but changed 4,822 cells, and the detailed
+  route of the 9,263 changed nets left 16,194 violations after its first
+  iteration of 31 minutes; it was stopped. `repair_design` and buffer
+  removal stop with RSZ-0074 on a routed database, so slew cannot be
+  repaired there. Hold and slew are to be repaired before detailed routing
+  instead, after the clock tree is rebuilt.
+- `make signoff` runs the stages in order (route, ECO, finish). Run a08
+  streamed the routed database without the ECO (`FINISH_INPUT`), so a
+  clean `make signoff` has not yet run to the end.
+- At FF, the SRAM clocks of bins 0 and 7 lead the registers by 10.3 and
+  12.5 ps, against the specification's 15 to 60 ps.
+- Detailed routing takes 2 h 30 min on 12 threads and 47.8 GB of memory
+  (run a08), so a swap file is needed on this 47 GB machine.
 - `egr_ready` arrives 420 ps after the clock and reaches 393 registers per
-  bin through their hold choice, which misses setup after the tree.
-- Port registers lie up to 39.9 ps from the mean clock arrival (limit 30).
+  bin through their hold choice.
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
   released, or the core loads an unknown configuration (four-state reset
   simulation). The specification and integration notes say so.
@@ -119,32 +147,37 @@ revision B reads it unchanged.
 - The cell count (94,008 after synthesis) is far above the planned 50,000,
   with `SKID_DEPTH` at 3 because depth 2 gives only 5.33 records per cycle
   (run a01). It stands in `signoff/pending` as `planned_cells`.
-- The power grid pitches are not derived from the 3% drop budget, and no
-  drop has been computed.
+- The power grid pitches are not derived from the 3% drop budget; sign-off
+  fed the grid over its 45 M9 pin shapes for each rail.
+- Revision B, the pin comparison script and the A-to-B equivalence are not
+  started.
 - 2 mutants survive the bench, both in the refill reader. One changes only
   a register that is never read afterwards. The other changes
   `issue_cancel`, which the unmutated design never takes.
 - The gate-level starts replay the same stimulus, because the bench seeds
   its own random numbers. The power-up edges before the outputs are defined
   are not judged, as the specification allows.
+- The floorplan check's scan chain trace now searches through buffers by
+  breadth; no self-test breaks a chain on purpose.
 
 ## Use
 
 `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run
 --only lock,design,bench,mutants,coverage`, the four-state reset simulation
-with its self-test, synthesis, the scan swap,
-floorplan, power grid and placement, `signoff run --early` on the placed
-database and the floorplan check with its self-test (about 35 minutes on 8
-threads). `make signoff` builds the rest of the flow (scan stitching, clock
-tree, global route with setup repair, detailed route on 12 threads, fill
-and GDS)
-and then runs the whole `signoff run` beside the project's own scripts:
-the floorplan check on the final database, the clock check at SS, TT and
-FF, the scan shift simulation through every chain and the four-state reset
-simulation, each with a self-test on a bad input. It has not yet run to the
-end. The first detailed route alone took 42 minutes for its first iteration
-on 12 threads and peaked at 46.3 GB of memory (run a06). `make model` runs
-the Murphi models with Rumur.
+with its self-test, synthesis, the scan swap, floorplan, power grid and
+placement, `signoff run --early` on the placed database and the floorplan
+check with its self-test (about 35 minutes on 8 threads).
+
+`make signoff` builds the rest of the flow: scan stitching, clock tree,
+global route with setup repair, detailed route on 12 threads, the ECO stage
+(extraction, repair on extracted parasitics, route of the changed nets),
+fill and GDS. It then runs the whole `signoff run` beside the project's
+own scripts: the floorplan check on the final database, the clock check at
+SS, TT and FF, the scan shift simulation through every chain and the
+four-state reset simulation, each with a self-test on a bad input. Detailed
+routing alone took 2 h 30 min and 47.8 GB of memory, with a swap file
+beside the machine's 47 GB (run a08), and the whole `signoff run` 2 h 25 min
+on 8 threads. `make model` runs the Murphi models with Rumur.
 
 The project needs the installed `signoff` command (the sign-off of this
 block, configured in `signoff/`), OpenROAD-flow-scripts with the ASAP7
