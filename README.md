@@ -25,10 +25,11 @@ taken through a whole `signoff run` (run a08, flow commit 51a059f, finish
 stage run from the routed database). It is **not signed off**: the run
 ends in SIGNOFF FAIL: 24 checks pass, and slack, clocks, electrical, sdc
 and record fail. Each miss stands in `signoff/pending` with its figure and
-cause, except the sdc items, which the configuration now answers. The ECO stage repaired most of the timing on extracted
-parasitics, but its detailed route did not finish in the time left, so no
-ECO database has been streamed. Revision B has not been built. The RTL is
-frozen (see below).
+cause, except the sdc items, which the configuration now answers. The ECO
+stage repaired most of the timing on extracted parasitics, but its detailed
+route was stopped after a first iteration that left 16,194 violations, so
+no ECO database has been streamed. Revision B has not been built. The RTL
+is frozen (see below).
 
 The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
