@@ -45,8 +45,8 @@ INPUTS_pdn       := $(STAGE_SCRIPTS) flow/scripts/pdn.tcl
 INPUTS_place     := $(STAGE_SCRIPTS) flow/scripts/place.tcl constraints/func.sdc
 
 INPUTS_stitch    := $(STAGE_SCRIPTS) flow/scripts/scan_stitch.tcl constraints/func.sdc
-INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/cts.tcl constraints/func.sdc
-INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/groute.tcl constraints/func.sdc
+INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/cts.tcl constraints/func.sdc
+INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/groute.tcl constraints/func.sdc
 INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl
 INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/extract.tcl flow/scripts/eco.tcl constraints/func.sdc
 INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/finish.tcl constraints/func.sdc
@@ -171,13 +171,13 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 FINAL   := $(BUILD)/final
 CORNERS := SS TT FF
 
-.PHONY: signoff signoff-scripts check-final check-clock check-clock-selftest
+.PHONY: signoff signoff-scripts check-final check-final-selftest check-clock check-clock-selftest
 
 # The command and the project's own scripts run side by side, and any
-# failure fails the target.
+# failure fails the target. The command's figures go to runs/signoff.csv.
 signoff: $(FINAL)/final.gds
 	status=0; \
-	signoff run signoff/$(REVISION).toml --out build/signoff/$(REVISION) -j $(NUM_CORES) \
+	signoff run signoff/$(REVISION).toml --out build/signoff/$(REVISION) -j $(NUM_CORES) --record \
 	  > $(LOGS)/signoff.log 2>&1 & \
 	command=$$!; \
 	$(MAKE) -k signoff-scripts 2>&1 | tee $(LOGS)/signoff_scripts.log || status=1; \
@@ -185,11 +185,24 @@ signoff: $(FINAL)/final.gds
 	cat $(LOGS)/signoff.log; \
 	exit $$status
 
-signoff-scripts: check-final check-clock check-clock-selftest scan-sim scan-sim-selftest \
+signoff-scripts: check-final check-final-selftest check-clock check-clock-selftest scan-sim scan-sim-selftest \
                  reset-sim reset-sim-selftest reset-sim-netlist
 
 check-final: $(FINAL)/final.gds
 	DATABASE=$(FINAL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# A copy of the final database with one scan input cut must fail the chain
+# trace.
+check-final-selftest: $(FINAL)/final.gds
+	DATABASE=$(FINAL)/final.odb COPY=$(BUILD)/selftest_chain.odb $(OPENROAD) scripts/break_chain.tcl
+	DATABASE=$(BUILD)/selftest_chain.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_final_selftest.log 2>&1; \
+	status=$$?; \
+	grep '^FAIL .*chains hold every scan flop' $(LOGS)/check_final_selftest.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL .*chains hold every scan flop' $(LOGS)/check_final_selftest.log; then \
+	  echo "check_floorplan did not reject the cut scan chain"; exit 1; \
+	fi; \
+	echo "check_floorplan rejected the cut scan chain as expected"
 
 check-clock: $(FINAL)/final.gds
 	status=0; \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_cells.tcl
 
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
@@ -49,6 +50,23 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Every gate is an ICGx4. The ICGx1 that synthesis gives drove its subtree's
+# first buffer at up to 173 ps of slew at SS (run a08).
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+detailed_placement
+puts "cts: $gates clock gates sized to ICGx4"
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -130,8 +148,12 @@ proc leaf_point {clock_pin} {
 
 # One pass delays each group of registers, by gate or by leaf, towards the
 # target with whole delay buffers. A group later than the target is left.
-# The target is a quantile of the group means, unless one is given.
+# The target is a quantile of the group means, unless one is given. Each
+# pass starts from legal places, because the delay buffers of one point are
+# inserted on top of each other, and their legalization after the last pass
+# put the refill registers 80 ps behind the target (run a09 trial).
 proc balance_pass {level quantile {fixed ""}} {
+  detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 
@@ -278,6 +300,15 @@ foreach sram $srams {
   set lead [expr {$mean - [get_property [sram_clock_pin $sram] arrival_max_rise]}]
   puts [format "cts: %s clocked %.1f ps ahead of the registers' mean" [$sram getName] $lead]
 }
+
+# The clock cells are legalized while the rows are still open, and held in
+# place from here to detailed routing. The legalization after hold repair
+# in run a08 moved delay buffers and gates apart, which put the refill
+# registers 104 ps behind the rest.
+detailed_placement
+set clock_cells [clock_cells]
+set_placement_status $clock_cells FIRM
+puts "cts: [llength $clock_cells] clock cells held in place"
 
 # The tree before repair is kept, so that repair can be judged on its own.
 write_db $build/6_cts_tree.odb

@@ -67,22 +67,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Setup is repaired by sizing and pin swaps only, so that few nets change.
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Setup is repaired by threshold voltage swaps only. The flavors share
+# their layout, so no wire changes. Sizing in run a08 changed 4,822 cells,
+# and the route of their 9,263 nets cost as much as a whole route.
+repair_timing -setup -setup_margin 0 -sequence vt_swap
 # repair_design is not run: on this database it stops with RSZ-0074 as
 # well (run a08), so the slew misses of the extracted wires stay open.
 repair_timing -hold -hold_margin 2
 set after [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# A cell whose master differs only in its flavor keeps its place and pins.
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-    lappend changed $inst
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq $master} {
+    continue
   }
+  if {[dict exists $masters $name] &&
+      [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
+    incr swapped
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  lappend changed $inst
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -90,7 +101,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: $swapped flavor swaps, [llength $changed] new or resized cells"
 
 # The wires of every net on a new or resized cell are removed, so that the
 # router draws them again to the new pins.
@@ -117,7 +128,10 @@ puts "eco: [dict size $nets] nets routed again"
 # ----------------------------------------------------------------------------
 
 set drc_report $build/reports/8_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+file delete $drc_report
+if {[dict size $nets] > 0} {
+  detailed_route -output_drc $drc_report -verbose 1
+}
 
 write_db $build/8_eco.odb
 
@@ -137,7 +151,7 @@ if {[file exists $drc_report]} {
 # none on new ones; finish.tcl extracts the whole layout again.
 puts $summary [format "before repair setup wns %7.1f ps, hold wns %7.1f ps (extracted parasitics)" {*}$before]
 puts $summary [format "after repair  setup wns %7.1f ps, hold wns %7.1f ps (before routing)" {*}$after]
-puts $summary [format "changed cells %d, nets routed again %d" [llength $changed] [dict size $nets]]
+puts $summary [format "flavor swaps %d, other changed cells %d, nets routed again %d" $swapped [llength $changed] [dict size $nets]]
 puts $summary [format "drc_markers %d" $markers]
 close $summary
 puts [exec cat $build/reports/8_eco_summary.rpt]

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_cells.tcl
 
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
@@ -71,16 +72,21 @@ proc route_again {} {
   estimate_parasitics -global_routing
 }
 
-repair_design
+# Slew and capacitance get a margin, because the extracted wires of run a08
+# were heavier than these estimates and left 1,904 pins over the slew limit.
+repair_design -slew_margin 20 -cap_margin 20
 route_again
 repair_timing -setup -setup_margin 5
 route_again
-check_placement
 
-# Hold is not repaired here. On placement parasitics the repair put 14,894
-# buffers in, and the new route then read setup at -558 ps on the SRAM
-# write data (run a06). On global route parasitics every buffer ran the
-# router again. The ECO stage repairs hold on routed parasitics instead.
+# Hold is repaired on placement parasitics, because on global route
+# parasitics every buffer ran the router again (run a07). Hold paths are
+# short, so the estimate serves them. The setup check of each buffer then
+# reads the same estimate.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
+route_again
+check_placement
 
 set after [report_stage after_repair]
 
@@ -92,6 +98,8 @@ set after [report_stage after_repair]
 # so the check is run to prove it finds nothing.
 set antennas [check_antennas -report_file $build/reports/7_groute_antenna.rpt]
 
+# The clock cells, held since the tree, may move again in the ECO.
+set_placement_status [clock_cells] PLACED
 write_db $build/7_groute.odb
 
 set summary [open $build/reports/7_groute_summary.rpt w]
