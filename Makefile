@@ -151,18 +151,23 @@ early: $(BUILD)/4_place.odb
 check-floorplan: $(BUILD)/4_place.odb
 	DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
 
+# The floorplan check on a bad copy must fail, on the expected line:
+# $(1) database, $(2) log, $(3) line.
+define floorplan_check_fails
+	DATABASE=$(1) $(OPENROAD) scripts/check_floorplan.tcl > $(2) 2>&1; \
+	status=$$?; \
+	grep '$(3)' $(2); \
+	if [ $$status -eq 0 ] || ! grep -q '$(3)' $(2); then \
+	  echo "check_floorplan did not reject $(1)"; exit 1; \
+	fi; \
+	echo "check_floorplan rejected $(1) as expected"
+endef
+
 # A copy of the placed database with one macro turned R180 must fail the
 # check, and on that macro's orientation.
 check-floorplan-selftest: $(BUILD)/4_place.odb
 	DATABASE=$< COPY=$(BUILD)/selftest.odb $(OPENROAD) scripts/rotate_macro.tcl
-	DATABASE=$(BUILD)/selftest.odb $(OPENROAD) scripts/check_floorplan.tcl \
-	  > $(LOGS)/check_floorplan_selftest.log 2>&1; \
-	status=$$?; \
-	grep '^FAIL .*orientation R180' $(LOGS)/check_floorplan_selftest.log; \
-	if [ $$status -eq 0 ] || ! grep -q '^FAIL .*orientation R180' $(LOGS)/check_floorplan_selftest.log; then \
-	  echo "check_floorplan did not reject the rotated macro"; exit 1; \
-	fi; \
-	echo "check_floorplan rejected the rotated macro as expected"
+	$(call floorplan_check_fails,$(BUILD)/selftest.odb,$(LOGS)/check_floorplan_selftest.log,^FAIL .*orientation R180)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -195,14 +200,7 @@ check-final: $(FINAL)/final.gds
 # trace.
 check-final-selftest: $(FINAL)/final.gds
 	DATABASE=$(FINAL)/final.odb COPY=$(BUILD)/selftest_chain.odb $(OPENROAD) scripts/break_chain.tcl
-	DATABASE=$(BUILD)/selftest_chain.odb $(OPENROAD) scripts/check_floorplan.tcl \
-	  > $(LOGS)/check_final_selftest.log 2>&1; \
-	status=$$?; \
-	grep '^FAIL .*chains hold every scan flop' $(LOGS)/check_final_selftest.log; \
-	if [ $$status -eq 0 ] || ! grep -q '^FAIL .*chains hold every scan flop' $(LOGS)/check_final_selftest.log; then \
-	  echo "check_floorplan did not reject the cut scan chain"; exit 1; \
-	fi; \
-	echo "check_floorplan rejected the cut scan chain as expected"
+	$(call floorplan_check_fails,$(BUILD)/selftest_chain.odb,$(LOGS)/check_final_selftest.log,^FAIL .*chains hold every scan flop)
 
 check-clock: $(FINAL)/final.gds
 	status=0; \
