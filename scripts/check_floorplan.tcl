@@ -338,13 +338,15 @@ check {$plain_flops == 0 && [llength $scan_flops] > 0} \
 # buffers or inverters that the stitching or repair put between flops. A
 # flop's QN net also drives its functional logic, which may start with a
 # buffer, so the search follows every buffer and inverter from the net, by
-# breadth, until it reaches a scan input.
+# breadth, until it reaches a scan input. It stops after 1,024 nets, because
+# the hold buffers of run a09 made some hops longer than the 64 first
+# allowed.
 proc next_scan_flop {net} {
   set nets [list $net]
   set seen {}
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]] || [dict size $seen] > 64} {
+    if {$net eq "NULL" || [dict exists $seen [$net getName]] || [dict size $seen] > 1024} {
       continue
     }
     dict set seen [$net getName] 1

@@ -119,8 +119,8 @@ set summary [open $build/reports/9_final_summary.rpt w]
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/9_final_setup_$corner.rpt
   report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 1 > $build/reports/9_final_hold_$corner.rpt
-  set setup [sta::time_sta_ui [[find_timing_paths -path_delay max -corner $corner] slack]]
-  set hold  [sta::time_sta_ui [[find_timing_paths -path_delay min -corner $corner] slack]]
+  set setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -corner $corner] {sta::time_sta_ui [$path slack]}]]
+  set hold  [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -corner $corner] {sta::time_sta_ui [$path slack]}]]
   puts $summary [format "%-5s setup wns %7.1f ps, hold wns %7.1f ps" $corner $setup $hold]
 }
 puts $summary [format "setup tns %.1f ps, hold tns %.1f ps" \
