@@ -13,7 +13,7 @@ fakeram7_64x256 macros, in revision A0 (44% utilization) and revision B0
 
 ![Revision A routed](doc/images/icicle_hrr_a_routed.png)
 
-The picture shows revision A routed (run a08), without the power grid: the
+The picture shows revision A routed (run a09), without the power grid: the
 ten SRAMs (bins 0 to 3 south, 4 to 7 north, the two staging SRAMs
 south-west), the lanes on the west edge and the egress on the east edge.
 `flow/scripts/finish.tcl` draws it.
@@ -30,6 +30,15 @@ stage repaired most of the timing on extracted parasitics, but its detailed
 route was stopped after a first iteration that left 16,194 violations, so
 no ECO database has been streamed. Revision B has not been built. The RTL
 is frozen (see below).
+
+Run a09 (flow commit e030e02) rebuilt the clock tree, legalized while it
+is balanced, and repaired hold and slew before detailed routing. It was
+routed with no router violation and streamed to GDS without the ECO stage.
+On its extracted layout, clock skew at SS fell from 216.9 to 125.6 ps and
+hold from -132.2 to -44.3 ps, while setup fell from -56.9 to -85.9 ps,
+because hold buffers placed on placement parasitics lengthened the AXI4
+error counters' paths. No `signoff run` has read run a09's views, so the
+table below keeps the figures of run a08 where it names a08.
 
 The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
@@ -56,8 +65,8 @@ each of the others. Runs a05 to a08 are described in `runs/`.
 | Slew, Liberty's 320 ps | no pin over | 1,904 pins at SS, 323 at TT, 212 at FF, worst 548 ps | a08 |
 | Port registers from the mean clock arrival | within 30 ps (clock plan) | 40.4 ps at SS; sign-off's bar for ASAP7 (47 ps) passes | a08 |
 | Clock pin slew at TT | at most 60 ps | 81.5 ps at 9 of 21,801 clock pins | a08 |
-| Clock skew, SS, TT, FF | at most 80, 60, 45 ps (specification) | 216.9, 160.9, 130.6 ps; insertion 633.7 ps at SS | a08, `make check-clock` |
-| SRAM clock lead at FF | 15 to 60 ps | 10.3 and 12.5 ps at bins 0 and 7, the others within | a08, `make check-clock` |
+| Clock skew, SS, TT, FF | at most 80, 60, 45 ps (specification) | 125.6, 104.6, 90.9 ps; insertion 600.3 ps at SS | a09, `make check-clock` |
+| SRAM clock lead at FF | 15 to 60 ps | 7.1 and 10.6 ps at bins 4 and 7, the others within; bin 1 25.0 ps at SS against 30 | a09, `make check-clock` |
 | Utilization, revision A | 44% of the scan netlist | 44.00% | a08, `make check-final` |
 | Utilization, revision B | 48% | not built | none |
 | SLVT share of cells | at most 32% | 11.23% of 122,076 cells, fill and taps left out | a08, `make check-final` |
@@ -95,15 +104,16 @@ revision B reads it unchanged.
   in CI.
 - The flow to GDS as scripts of the project's own: synthesis, scan swap,
   floorplan, power grid, placement, scan stitching (chain order committed),
-  clock tree with gate and leaf balancing and SRAM clock taps, global route
-  with setup repair, detailed route, the ECO stage, fill and GDS stream.
+  clock tree with gate and leaf balancing on legal places and SRAM clock
+  taps, global route with slew, setup and hold repair, detailed route, the
+  ECO stage, fill and GDS stream.
 - Revision A routed with no router violation and streamed to GDS (run
   a08), and a whole `signoff run` on it. Equivalence, RTL match,
   crossings, structure, placement, macros, grid, DRC, LVS, power and IR
   drop pass there.
 - Own checks in `make signoff`, each seen to fail on a bad input: the
   floorplan check (also utilization, SLVT share and the scan chains on the
-  final layout), the clock skew and insertion check at SS, TT and FF, the
+  final layout, with a second self-test that cuts a chain), the clock skew and insertion check at SS, TT and FF, the
   scan shift simulation through every chain, and the four-state reset
   simulation on RTL and on the routed netlist. The floorplan check and the
   reset simulation also run in CI.
@@ -112,31 +122,39 @@ revision B reads it unchanged.
 
 ## Open
 
-Each miss of run a08 stands in `signoff/pending` with its figure and cause.
+Each miss of run a08's whole `signoff run` stands in `signoff/pending` with
+its figure and cause, and the rows of the project's own clock check carry
+run a09's figures.
 
-- Timing of revision A is not closed (run a08): setup -56.9 ps at SS, hold
-  -132.2 ps at SS and -105.0 ps at FF, and 1,904 pins over the 320 ps slew
-  limit at SS. The root cause is the clock tree: 634 ps of insertion and
-  217 ps of skew at SS against the specification's 80 ps. The clock gates
-  drive deep subtrees of their own, the ungated registers are delayed by
-  chains of up to 11 buffers to match them, and the gates then sit about
-  200 ps ahead of their registers, which sets the worst setup path (the
-  reset into the spill write gate). The refill gate's subtree is 150 ps
-  late, which sets the worst hold path (its scan hops).
-- The ECO stage repaired setup to -30.3 ps and hold to -35.6 ps on
-  extracted parasitics (run a08), but changed 4,822 cells, and the detailed
-  route of the 9,263 changed nets left 16,194 violations after its first
-  iteration of 31 minutes; it was stopped. `repair_design` and buffer
-  removal stop with RSZ-0074 on a routed database, so slew cannot be
-  repaired there. Hold and slew are to be repaired before detailed routing
-  instead, after the clock tree is rebuilt.
-- `make signoff` runs the stages in order (route, ECO, finish). Run a08
-  streamed the routed database without the ECO (`FINISH_INPUT`), so a
-  clean `make signoff` has not yet run to the end.
-- At FF, the SRAM clocks of bins 0 and 7 lead the registers by 10.3 and
-  12.5 ps, against the specification's 15 to 60 ps.
-- Detailed routing takes 2 h 30 min on 12 threads and 47.8 GB of memory
-  (run a08), so a swap file is needed on this 47 GB machine.
+- Timing of revision A is not closed. Run a08 (sign-off) ended at setup
+  -56.9 ps at SS, hold -132.2 ps at SS and -105.0 ps at FF, and 1,904 pins
+  over the 320 ps slew limit at SS. Run a09 (own figures on its extracted
+  layout) ends at setup -85.9 ps and hold -44.3 ps at SS, with clock skew
+  of 125.6, 104.6 and 90.9 ps at SS, TT and FF against 80, 60 and 45.
+- The clock tree is still too deep. About 600 ps of insertion at SS, with
+  5% derates, costs a pair of registers whose clock paths part near the
+  root up to 60 ps of hold margin, so hold repair put 13,620 buffers in
+  after the tree and 10,209 after global routing (run a09), most of them on
+  scan hops and port inputs. The hold repair on placement parasitics also
+  cost setup 80 ps on the AXI4 error counters, whose increment now passes
+  eight hold buffers. The next run needs a shallower tree and a setup
+  margin on that repair.
+- The ECO stage now repairs setup by flavor swaps only, which change no
+  wire, and routes only the nets of new cells. It has not run on a routed
+  database in that form, and no ECO database has been streamed. Run a08
+  showed that `repair_design` stops with RSZ-0074 on a routed database, so
+  slew is repaired before routing (20% margin, run a09).
+- `make signoff` runs the stages in order (route, ECO, finish) and records
+  the command's figures. Runs a08 and a09 streamed the routed database
+  without the ECO (`FINISH_INPUT`), so a clean `make signoff` has not yet
+  run to the end, and `runs/signoff.csv` has no row.
+- The SRAM clock taps miss their lead (run a09): bin 1 leads the registers
+  by 25.0 ps at SS against 30, and bins 4 and 7 by 7.1 and 10.6 ps at FF
+  against 15. The chain buffer that each tap places half way to its SRAM
+  drives a long wire.
+- Detailed routing takes about 2 h 25 min on 12 threads and 47.8 GB of
+  memory (runs a08 and a09), so a swap file is needed on this 47 GB
+  machine.
 - `egr_ready` arrives 420 ps after the clock and reaches 393 registers per
   bin through their hold choice.
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
@@ -158,8 +176,6 @@ Each miss of run a08 stands in `signoff/pending` with its figure and cause.
 - The gate-level starts replay the same stimulus, because the bench seeds
   its own random numbers. The power-up edges before the outputs are defined
   are not judged, as the specification allows.
-- The floorplan check's scan chain trace now searches through buffers by
-  breadth; no self-test breaks a chain on purpose.
 
 ## Use
 
@@ -170,10 +186,11 @@ placement, `signoff run --early` on the placed database and the floorplan
 check with its self-test (about 35 minutes on 8 threads).
 
 `make signoff` builds the rest of the flow: scan stitching, clock tree,
-global route with setup repair, detailed route on 12 threads, the ECO stage
-(extraction, repair on extracted parasitics, route of the changed nets),
-fill and GDS. It then runs the whole `signoff run` beside the project's
-own scripts: the floorplan check on the final database, the clock check at
+global route with slew, setup and hold repair, detailed route on 12
+threads, the ECO stage (extraction, setup repair by flavor swaps and hold
+repair on extracted parasitics, route of the changed nets), fill and GDS.
+It then runs the whole `signoff run` with `--record`, which writes its
+figures to `runs/signoff.csv`, beside the project's own scripts: the floorplan check on the final database, the clock check at
 SS, TT and FF, the scan shift simulation through every chain and the
 four-state reset simulation, each with a self-test on a bad input. Detailed
 routing alone took 2 h 30 min and 47.8 GB of memory, with a swap file
