@@ -44,7 +44,7 @@ The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
 figures come from the whole `signoff run` of run a08 (RTL and testbench of
 commit f0eb94b, unchanged since), and the run column names the run behind
-each of the others. Runs a05 to a08 are described in `runs/`.
+each of the others. Runs a05 to a09 are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
