@@ -58,6 +58,12 @@ foreach clock {clk_core clk_ring} {
   set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"]
   set arrivals {}
   foreach pin $pins {
+    # The SRAMs run ahead by design and are judged by their lead below.
+    # Skew and insertion delay count registers only (specification, Clock
+    # tree); run a09's skew of 125.6 ps at SS was taken down to an SRAM.
+    if {[[[$pin instance] liberty_cell] name] eq "fakeram7_64x256"} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} {
       fail "no clock arrival at [get_full_name $pin]"
