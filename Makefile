@@ -47,8 +47,9 @@ INPUTS_place     := $(STAGE_SCRIPTS) flow/scripts/place.tcl constraints/func.sdc
 INPUTS_stitch    := $(STAGE_SCRIPTS) flow/scripts/scan_stitch.tcl constraints/func.sdc
 INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/cts.tcl constraints/func.sdc
 INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/groute.tcl constraints/func.sdc
-INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl
-INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/extract.tcl flow/scripts/eco.tcl constraints/func.sdc
+INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/drc_markers.tcl
+INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
+                    flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl constraints/func.sdc
 INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/finish.tcl constraints/func.sdc
 SETTINGS         := threads $(NUM_CORES), dont_use $(DONT_USE)
 SETTINGS_route    = route threads $(ROUTE_THREADS)
@@ -122,12 +123,25 @@ $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route
 	  flow/scripts/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
 # The ECO stage extracts the routed layout in a session of its own, then
-# repairs timing on those parasitics and routes the changed nets.
+# balances the clock and repairs timing on those parasitics, and routes the
+# changed nets. A route that stops with DRT-1231 (a pin without access
+# point) starts again with that pin's net torn up as well, at most four
+# times; eco_route.tcl says why.
 $(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
 	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+	rm -f $@; tear=""; \
+	for attempt in 1 2 3 4 5; do \
+	  ECO_TEAR="$$tear" NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	    flow/scripts/eco_route.tcl > $(LOGS)/8_eco_route_$$attempt.log 2>&1 && break; \
+	  pin=$$(sed -n 's/^.*DRT-1231\] Pin \([^ ]*\) does not have access point.*$$/\1/p' $(LOGS)/8_eco_route_$$attempt.log | head -n 1); \
+	  if [ -z "$$pin" ]; then tail -n 20 $(LOGS)/8_eco_route_$$attempt.log; exit 1; fi; \
+	  echo "ECO route attempt $$attempt stopped with DRT-1231 on $$pin"; \
+	  tear="$$tear $$pin"; \
+	done; \
+	test -f $@ && tail -n 8 $(LOGS)/8_eco_route_$$attempt.log
 
 $(BUILD)/final/final.gds: $(BUILD)/8_eco.odb $(BUILD)/stamps/finish
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log

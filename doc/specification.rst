@@ -449,18 +449,23 @@ ring pin to register       10000 - 4000 - 30                   about 6 ns
 6.2 Clock tree
 --------------
 
-The clk_core tree starts at a root buffer below the north pin. Every clock
-gate's subtree is delayed to the latest one, then every leaf to the 98th
-percentile of the leaves, so that registers of different gates and leaves
-arrive together. Each SRAM clock pin hangs on an early branch through a
-short chain of buffers and runs ahead of the registers, so that the SRAMs'
-50 ps input hold comes from skew rather than from delay cells. The clk_ring
-tree is left as the tree builder makes it.
+The clk_core tree starts at a root buffer below the north pin, with SLVT
+tree buffers and clock gates. Every clock gate's subtree is delayed towards
+the latest one, as far as its 98th percentile stays below the latest
+group's, then every leaf to the 98th percentile of the leaves, so that
+registers of different gates and leaves arrive together. Each SRAM clock
+pin hangs on an early branch through a strong buffer beside the tap and a
+short chain of buffers there, and runs ahead of the registers, so that
+the SRAMs' 50 ps input hold comes from skew rather than from delay cells.
+The ECO stage balances the clock again on the extracted layout: a gate
+whose registers are late loses buffers from its delay chain, and early
+leaf groups gain delay buffers. The clk_ring tree is left as the tree
+builder makes it.
 
 The table gives the limits that ``scripts/check_clock.tcl`` applies to the
 final layout. Skew is the spread of arrival over all registers of one
-clock, insertion delay is their mean arrival, and the SRAM lead is measured
-against the clk_core mean. The port registers must also lie within 30 ps
+clock, SRAMs left out, insertion delay is their mean arrival, and the SRAM
+lead is measured against the clk_core mean. The port registers must also lie within 30 ps
 of the mean at every corner, which sign-off checks.
 
 ========  ============  ==============  ============  ==============  =============

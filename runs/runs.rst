@@ -21,7 +21,8 @@ a05    copy of a04              clock tree  -52.6     -29,521.9    -114.4  \-   
 a06    commit 7c0feff           gl. route   -558.3    -141,603.3   -56.1   none       \-     \-
 a07    commit 40ac5ae           gl. route   -51.1     -3,022.4     -150.8  none       \-     \-
 a08    commit 51a059f           GDS         -56.9     -19,200      -132.2  none       0      18,025 um2
-a09    commit e030e02           GDS         -85.9     -28,555.0    -44.3   none       0      \-
+a09    commit e030e02           GDS         -85.9     -25,880      -48.6   none       0      18,902 um2
+a10    copy of a09              ECO repair  -14.3     \-           +2.0    \-         \-     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -34,7 +35,8 @@ its repair, and runs a06 and a07 those after global routing and its
 repair, at SS for setup and at SS and FF for hold. Detailed routing of run
 a06 was stopped in its second iteration. Run a08 gives sign-off's figures
 on the routed and extracted layout, with hold the worst of SS, TT and FF,
-and its DRC column counts the router's markers. Run a09 gives the finish
-stage's figures on the routed and extracted layout, at SS for setup and
-the worst of SS and FF for hold, and no sign-off figure. Its clock tree is
-legalized while it is balanced.
+and its DRC column counts the router's markers; run a09 gives its whole
+sign-off run's figures in the same way. Its clock tree is legalized while
+it is balanced. Run a10 gives the ECO
+stage's figures after its repair on run a09's extracted layout, before
+routing, which did not finish; its tree trials are in its record.

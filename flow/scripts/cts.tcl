@@ -56,8 +56,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Every gate is an ICGx4. The ICGx1 that synthesis gives drove its subtree's
-# first buffer at up to 173 ps of slew at SS (run a08).
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+# first buffer at up to 173 ps of slew at SS (run a08). Gates and tree
+# buffers are SLVT: with them the balanced tree's median insertion at SS
+# fell from 616 to 536 ps on run a09's placement (run a10, trial t1), and
+# the 5% derates act on that much less delay.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set gates 0
 foreach inst [$block getInsts] {
   if {[string match ICGx1_* [[$inst getMaster] getName]]} {
@@ -73,8 +76,8 @@ puts "cts: $gates clock gates sized to ICGx4"
 # ----------------------------------------------------------------------------
 
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -repair_clock_nets
 
@@ -88,7 +91,7 @@ clock_tree_synthesis \
 set clock_pin [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
 set root_x    [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
 set root_y    [expr {[$clock_pin yMin] / double($dbu) - 4.0}]
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk_core -location [list $root_x $root_y] \
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net clk_core -location [list $root_x $root_y] \
   -buffer_name clk_core_root -net_name clk_core_root_net
 
 set_propagated_clock [all_clocks]
@@ -166,9 +169,13 @@ proc balance_pass {level quantile {fixed ""}} {
     dict lappend groups $name [get_property $pin arrival_max_rise]
   }
   set means {}
+  set highs {}
   dict for {name values} $groups {
     dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set sorted_values [lsort -real $values]
+    dict set highs $name [lindex $sorted_values [expr {int(0.98 * ([llength $sorted_values] - 1))}]]
   }
+  set ceiling [tcl::mathfunc::max {*}[dict values $highs]]
   set sorted [lsort -real [dict values $means]]
   set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
   if {$fixed ne ""} {
@@ -178,6 +185,14 @@ proc balance_pass {level quantile {fixed ""}} {
   set added 0
   dict for {name mean} $means {
     set count [expr {int(round(($target - $mean) / $::delay_step))}]
+    # A gate whose own subtree spreads widely is delayed only as far as its
+    # 98th percentile stays below the latest group's: in run a09 the refill
+    # gate got six buffers to bring its mean up, and its late leaves then
+    # stood 46 ps above the registers' mean once routed. The leaf passes
+    # lift its early leaves instead.
+    if {$level eq "gate"} {
+      set count [expr {min($count, int(floor(($ceiling - [dict get $highs $name]) / $::delay_step)))}]
+    }
     set point [dict get $points $name]
     for {set step 0} {$step < $count} {incr step} {
       lassign [[sta::sta_to_db_pin $point] getAvgXY] found x y
@@ -232,16 +247,26 @@ proc sram_clock_pin {sram} {
   return [[sta::find_instance [string map {\\ {}} [$sram getName]]] find_pin clk]
 }
 
-# Buffers are added at the SRAM pin, each new one ahead of the last, so the
-# chain is spread from the pin back towards the tap.
+# The chain grows at its tap: each new buffer goes ahead of the chain's first
+# one, beside the tap. Run a09 spread the chain from the SRAM pin back
+# towards the tap, with each new buffer placed further from the pin but
+# wired closer to it, so the wire ran back and forth.
+proc chain_head {sram} {
+  set pin [sram_clock_pin $sram]
+  while {1} {
+    set inst [[driver_of [$pin net]] instance]
+    if {![string match sram_clock* [get_name $inst]]} {
+      return $pin
+    }
+    set pin [$inst find_pin A]
+  }
+}
+
 proc delay_sram {sram count from_x from_y} {
-  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
   for {set step 1} {$step <= $count} {incr step} {
-    set share [expr {double($step) / ($count + 1)}]
-    set x     [expr {($pin_x + $share * ($from_x - $pin_x)) / $::dbu}]
-    set y     [expr {($pin_y + $share * ($from_y - $pin_y)) / $::dbu}]
-    insert_buffer -buffer_cell $::sram_cell -load_pins [list [sram_clock_pin $sram]] \
-      -location [list $x $y] -buffer_name sram_clock -net_name sram_clock_net
+    insert_buffer -buffer_cell $::sram_cell -load_pins [list [chain_head $sram]] \
+      -location [list [expr {$from_x / $::dbu}] [expr {$from_y / $::dbu}]] \
+      -buffer_name sram_clock -net_name sram_clock_net
   }
 }
 
@@ -277,6 +302,20 @@ foreach sram $srams {
   lassign $best score inst x y
   [$sram findITerm clk] connect [[$inst findITerm Y] getNet]
   dict set sram_tap [$sram getName] [list $x $y]
+}
+
+# Every SRAM gets a strong buffer beside its tap at once, so that the tap's
+# net carries one small input rather than the SRAM's wire and clock pin. On
+# run a09's placement, bin 4's SRAM hung on a leaf net without one, and the
+# gate on that net ran 50 ps behind the other registers (run a10, trials t2
+# and t3); with a BUFx4 there, bins 4 and 5 fell to 5 and -3 ps of lead
+# (run a10, trial t6).
+estimate_parasitics -placement
+foreach sram $srams {
+  lassign [dict get $sram_tap [$sram getName]] x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list [sram_clock_pin $sram]] \
+    -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock_net
 }
 
 # The chains grow in passes from below the target, because a buffer with
@@ -327,8 +366,10 @@ file mkdir $build/reports
 report_checks -path_delay max -group_path_count 5 -format end > $build/reports/6_cts_before_repair.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $build/reports/6_cts_before_repair.rpt
 
+# Hold buffers must leave 60 ps of setup slack on the placement estimate,
+# as in groute.tcl (run a09).
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 60
 
 # ----------------------------------------------------------------------------
 # Detailed placement

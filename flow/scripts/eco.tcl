@@ -22,24 +22,29 @@ foreach file $lib_files {
 read_db $build/8_route.odb
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 source $platform/setRC.tcl
+# Clock nets that the repair changes are estimated as the tree stage
+# estimated them, on M5, rather than at the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # The repair reads the parasitics that extract.tcl took from this layout in
 # a session of its own. ASAP7 has one set of rules, so both corners read the
 # same file.
 #
-# The repair reads global routes where it rebuilds a net, and the routes
-# that the global router takes from a routed database are incomplete
-# (RSZ-0074, run a08). They are cleared, so that the repair estimates from
-# placement. The incremental global route then starts, so that it sees
-# every change, and the SPEF replaces the estimate on every routed net.
-grt::clear_route_guides
+# The incremental global route starts from the routed database's guides,
+# so that it sees every change and routes only the nets that change. The
+# repair estimates new nets from placement, and the SPEF replaces the
+# estimate on every routed net. Run a09's first ECOs cleared the guides
+# first, because a08's repair stopped with RSZ-0074 on incomplete global
+# routes; the router then worked on the whole die (46 GB, over 10,000
+# violations in its first pass) and stopped with DRT-1231.
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -59,35 +64,59 @@ set before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui
 
 # Every cell is locked through the repair and legalization, so that only new
 # and resized cells move.
+proc connections {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    dict set pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
 set masters {}
+set wiring  {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set wiring  [$inst getName] [connections $inst]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock balance on extracted parasitics
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/eco_clock.tcl
+
 # Setup is repaired by threshold voltage swaps only. The flavors share
 # their layout, so no wire changes. Sizing in run a08 changed 4,822 cells,
-# and the route of their 9,263 nets cost as much as a whole route.
-repair_timing -setup -setup_margin 0 -sequence vt_swap
+# and the route of their 9,263 nets cost as much as a whole route. Pin
+# swaps are left out: in run a09's first ECO they moved nets between the
+# inputs of 9 cells whose wires stayed as they were.
+repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap
 # repair_design is not run: on this database it stops with RSZ-0074 as
 # well (run a08), so the slew misses of the extracted wires stay open.
 repair_timing -hold -hold_margin 2
 set after [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # A cell whose master differs only in its flavor keeps its place and pins.
+# A new or resized cell may move. A cell whose pins now meet other nets,
+# such as the load of a new buffer, keeps its place, and its nets are
+# routed again.
 set changed {}
+set rewired {}
 set swapped 0
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq $master} {
-    continue
-  }
-  if {[dict exists $masters $name] &&
-      [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
-    incr swapped
+  set known  [dict exists $masters $name]
+  if {$known && [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
+    if {[dict get $masters $name] ne $master} {
+      incr swapped
+    }
+    if {[dict get $wiring $name] ne [connections $inst]} {
+      lappend rewired $inst
+    }
     continue
   }
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -101,16 +130,35 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: $swapped flavor swaps, [llength $changed] new or resized cells"
+puts "eco: $swapped flavor swaps, [llength $changed] new or resized cells, [llength $rewired] cells on new nets"
 
 # The wires of every net on a new or resized cell are removed, so that the
-# router draws them again to the new pins.
+# router draws them again to the new pins. On a rewired cell, only the nets
+# that a pin left or joined are, so that the clock nets of the loads of new
+# hold buffers keep their wires.
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
+    }
+  }
+}
+foreach inst $rewired {
+  set old [dict get $wiring [$inst getName]]
+  dict for {pin name} [connections $inst] {
+    if {[dict get $old $pin] eq $name} {
+      continue
+    }
+    foreach net_name [list $name [dict get $old $pin]] {
+      if {$net_name eq ""} {
+        continue
+      }
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
 }
@@ -124,38 +172,20 @@ global_route -end_incremental
 puts "eco: [dict size $nets] nets routed again"
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Repaired database
 # ----------------------------------------------------------------------------
 
-set drc_report $build/reports/8_eco_drc.rpt
-file delete $drc_report
-if {[dict size $nets] > 0} {
-  detailed_route -output_drc $drc_report -verbose 1
-}
+# The repaired placement, with the changed nets' wires removed and their
+# global routes in place, is routed by eco_route.tcl in a session of its
+# own, so that a route that stops can start again from here.
+write_db $build/8_eco_placed.odb
 
-write_db $build/8_eco.odb
-
-set summary [open $build/reports/8_eco_summary.rpt w]
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $file
-}
-
+set summary [open $build/reports/8_eco_repair.rpt w]
 # The figure after repair reads extracted parasitics on unchanged nets and
-# none on new ones; finish.tcl extracts the whole layout again.
+# estimates on new ones; finish.tcl extracts the whole layout again.
 puts $summary [format "before repair setup wns %7.1f ps, hold wns %7.1f ps (extracted parasitics)" {*}$before]
 puts $summary [format "after repair  setup wns %7.1f ps, hold wns %7.1f ps (before routing)" {*}$after]
-puts $summary [format "flavor swaps %d, other changed cells %d, nets routed again %d" $swapped [llength $changed] [dict size $nets]]
-puts $summary [format "drc_markers %d" $markers]
+puts $summary $eco_clock_summary
+puts $summary [format "flavor swaps %d, other changed cells %d, rewired cells %d, nets to route again %d" $swapped [llength $changed] [llength $rewired] [dict size $nets]]
 close $summary
-puts [exec cat $build/reports/8_eco_summary.rpt]
-
-if {$markers > 0} {
-  fail "ECO route left $markers DRC markers, see $drc_report"
-}
+puts [exec cat $build/reports/8_eco_repair.rpt]

@@ -82,9 +82,11 @@ route_again
 # Hold is repaired on placement parasitics, because on global route
 # parasitics every buffer ran the router again (run a07). Hold paths are
 # short, so the estimate serves them. The setup check of each buffer then
-# reads the same estimate.
+# reads the same estimate, which in run a09 let eight hold buffers onto the
+# AXI4 error counters' increment and took setup from -27.7 to -110.1 ps, so
+# a buffer must leave 60 ps of setup slack on that estimate.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 60
 route_again
 check_placement
 

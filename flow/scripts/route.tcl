@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/drc_markers.tcl
 
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
@@ -32,16 +33,7 @@ write_db $build/8_route.odb
 # Reports
 # ----------------------------------------------------------------------------
 
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $file
-}
+set markers [drc_markers $drc_report]
 
 # Wire length and vias by layer are in the router's log and in sign-off's
 # routing figures.

@@ -1,0 +1,256 @@
+# ============================================================================
+# eco_clock.tcl
+# Clock balance of the ECO stage, on extracted parasitics
+# ============================================================================
+
+# Sourced by eco.tcl once the routed layout's parasitics are read at the
+# slow and the fast corner, with every existing cell locked.
+#
+# The tree was balanced on placement estimates, which read some long clock
+# wires up to 56 ps slower than they are once routed. Run a09's routed
+# registers therefore spread from 552.6 to 646.6 ps at SS (94.0 ps against
+# 80) and from 348.6 to 431.1 ps at FF (82.4 against 45). The late end is
+# the refill registers, whose own subtree spreads by 55 ps and reads 51 ps
+# above the mean at FF, since its long wires do not speed up with the cells.
+#
+# Two steps bring the registers together at both corners:
+#   1. a clock gate whose latest registers lie more than half a delay
+#      buffer beyond the 99th percentile of all registers loses delay
+#      buffers from the chain that the tree stage put ahead of it;
+#   2. every group of registers that shares a leaf buffer or clock gate and
+#      arrives early gets whole delay buffers ahead of that leaf, towards a
+#      target a window below the latest group, at whichever corner needs
+#      more, but never past the latest group at the other corner.
+# Arrivals at SS are the late ones of the slow corner. At FF the early
+# arrivals of the fast corner are read and scaled by 1.05 / 0.95, which
+# gives the late ones that the clock check reads.
+
+set eco_clock_cell    BUFx2_ASAP7_75t_L
+set eco_clock_window  {slow 45.0 fast 28.0}
+set eco_clock_scale   [list slow 1.0 fast [expr {1.05 / 0.95}]]
+
+proc eco_driver_of {net} {
+  set pins [$net pin_iterator]
+  set driver ""
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver]} {
+      set driver $pin
+    }
+  }
+  $pins finish
+  return $driver
+}
+
+# Late arrival at SS and at FF, in the units of the clock check.
+proc eco_arrivals {pin} {
+  return [list slow [get_property $pin arrival_max_rise] \
+               fast [expr {[get_property $pin arrival_min_rise] * [dict get $::eco_clock_scale fast]}]]
+}
+
+proc eco_register_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock == 1"] {
+    if {[[[$pin instance] liberty_cell] name] ne "fakeram7_64x256"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc eco_quantile {values quantile} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+}
+
+# The clock gate above a register, or "" for an ungated one.
+proc eco_gate_of {clock_pin} {
+  set pin [eco_driver_of [$clock_pin net]]
+  while {$pin ne "" && ![$pin is_top_level_port]} {
+    set inst [$pin instance]
+    if {[string match ICG* [[$inst liberty_cell] name]]} {
+      return $inst
+    }
+    set input [$inst find_pin A]
+    if {$input eq "NULL" || $input eq ""} {
+      return ""
+    }
+    set pin [eco_driver_of [$input net]]
+  }
+  return ""
+}
+
+# The input of the cell that drives a register's clock pin.
+proc eco_leaf_point {clock_pin} {
+  set leaf [[eco_driver_of [$clock_pin net]] instance]
+  if {[string match ICG* [[$leaf liberty_cell] name]]} {
+    return [$leaf find_pin CLK]
+  }
+  return [$leaf find_pin A]
+}
+
+proc eco_clock_spread {} {
+  set values {slow {} fast {}}
+  foreach pin [eco_register_pins] {
+    dict for {corner time} [eco_arrivals $pin] {
+      dict lappend values $corner $time
+    }
+  }
+  set spread {}
+  foreach corner {slow fast} {
+    set list [dict get $values $corner]
+    dict set spread $corner [list [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+  }
+  return $spread
+}
+
+set eco_clock_before [eco_clock_spread]
+
+# ----------------------------------------------------------------------------
+# 1. Late gates lose delay buffers
+# ----------------------------------------------------------------------------
+
+set all   {slow {} fast {}}
+set gated {}
+foreach pin [eco_register_pins] {
+  set arrivals [eco_arrivals $pin]
+  dict for {corner time} $arrivals {
+    dict lappend all $corner $time
+  }
+  set gate [eco_gate_of $pin]
+  if {$gate ne ""} {
+    set name [get_full_name $gate]
+    dict set gate_insts $name $gate
+    foreach corner {slow fast} {
+      set key [list $name $corner]
+      set time [dict get $arrivals $corner]
+      if {![dict exists $gated $key] || $time > [dict get $gated $key]} {
+        dict set gated $key $time
+      }
+    }
+  }
+}
+set p99 [dict create slow [eco_quantile [dict get $all slow] 0.99] fast [eco_quantile [dict get $all fast] 0.99]]
+
+set removed 0
+set block [ord::get_db_block]
+foreach name [lsort -unique [lmap key [dict keys $gated] {lindex $key 0}]] {
+  set gate  [dict get $gate_insts $name]
+  set saved {slow 0.0 fast 0.0}
+  while {1} {
+    set clock_pin [$gate find_pin CLK]
+    set driver    [eco_driver_of [$clock_pin net]]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      break
+    }
+    set buffer [$driver instance]
+    if {![string match clk_delay* [get_name $buffer]]} {
+      break
+    }
+    # Only a chain buffer that drives this gate alone can go.
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    set out_net   [[$db_buffer findITerm Y] getNet]
+    if {[llength [$out_net getITerms]] != 2} {
+      break
+    }
+    set input  [$buffer find_pin A]
+    set delays {}
+    set late   0
+    foreach corner {slow fast} {
+      set delay [expr {[dict get [eco_arrivals [$buffer find_pin Y]] $corner] - [dict get [eco_arrivals $input] $corner]}]
+      dict set delays $corner $delay
+      set over [expr {[dict get $gated [list $name $corner]] - [dict get $saved $corner] - [dict get $p99 $corner]}]
+      if {$over > 0.5 * $delay} {
+        set late 1
+      }
+    }
+    if {!$late} {
+      break
+    }
+    # The resizer takes the buffer out and joins its input net to the gate.
+    set buffer_name [get_full_name $buffer]
+    remove_buffers [list $buffer_name]
+    if {[get_cells -quiet $buffer_name] ne ""} {
+      fail "eco_clock: remove_buffers left $buffer_name in place"
+    }
+    foreach corner {slow fast} {
+      dict set saved $corner [expr {[dict get $saved $corner] + [dict get $delays $corner]}]
+    }
+    incr removed
+  }
+}
+
+# ----------------------------------------------------------------------------
+# 2. Early leaves gain delay buffers
+# ----------------------------------------------------------------------------
+
+# One delay buffer's delay at each corner: the median over the chain
+# buffers that the tree stage placed.
+set samples {slow {} fast {}}
+foreach inst [get_cells clk_delay*] {
+  set in  [eco_arrivals [$inst find_pin A]]
+  set out [eco_arrivals [$inst find_pin Y]]
+  foreach corner {slow fast} {
+    dict lappend samples $corner [expr {[dict get $out $corner] - [dict get $in $corner]}]
+  }
+}
+if {[llength [dict get $samples slow]] == 0} {
+  fail "eco_clock: no clock delay buffer found to measure"
+}
+set step [dict create slow [eco_quantile [dict get $samples slow] 0.5] fast [eco_quantile [dict get $samples fast] 0.5]]
+
+set groups {}
+set points {}
+foreach pin [eco_register_pins] {
+  set point [eco_leaf_point $pin]
+  set name  [get_full_name $point]
+  dict set points $name $point
+  dict for {corner time} [eco_arrivals $pin] {
+    dict lappend groups [list $name $corner] $time
+  }
+}
+set means  {}
+set highs  {}
+set latest {slow 0.0 fast 0.0}
+dict for {key values} $groups {
+  lassign $key name corner
+  dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set highs $key [tcl::mathfunc::max {*}$values]
+  dict set latest $corner [expr {max([dict get $latest $corner], [dict get $highs $key])}]
+}
+
+# A group is delayed by whole buffers towards the target of the corner that
+# needs more, as long as its latest register stays below the latest of all
+# at both corners.
+set eco_clock_delays 0
+set eco_clock_groups 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+dict for {name point} $points {
+  set count 0
+  set limit 1000
+  foreach corner {slow fast} {
+    set key    [list $name $corner]
+    set target [expr {[dict get $latest $corner] - [dict get $eco_clock_window $corner]}]
+    set count  [expr {max($count, int(round(($target - [dict get $means $key]) / [dict get $step $corner])))}]
+    set limit  [expr {min($limit, int(floor(([dict get $latest $corner] - [dict get $highs $key]) / [dict get $step $corner])))}]
+  }
+  set count [expr {min($count, $limit)}]
+  if {$count <= 0} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $point] getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $eco_clock_cell -load_pins [list $point] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+    incr eco_clock_delays
+  }
+  incr eco_clock_groups
+}
+
+set eco_clock_after [eco_clock_spread]
+set eco_clock_summary [format "clock: %d gate delay buffers removed, %d of %d leaf groups delayed by %d buffers (step %.1f ps at SS, %.1f at FF); registers %.1f to %.1f ps at SS and %.1f to %.1f at FF before, %.1f to %.1f and %.1f to %.1f after, on placement estimates for the new nets" \
+  $removed $eco_clock_groups [dict size $points] $eco_clock_delays [dict get $step slow] [dict get $step fast] \
+  {*}[dict get $eco_clock_before slow] {*}[dict get $eco_clock_before fast] \
+  {*}[dict get $eco_clock_after slow] {*}[dict get $eco_clock_after fast]]
+puts "eco: $eco_clock_summary"

@@ -1,0 +1,122 @@
+=================================================
+Run a10: ECO stage on run a09's route, tree trials
+=================================================
+
+Run a10 has two parts. The ECO stage was run on run a09's routed database
+five times, and none of its routes finished. Seven trials of the clock
+tree stage were built on run a09's scanned placement, and the last of them
+is now the tree of ``cts.tcl``.
+
+1. ECO stage on run a09's route
+===============================
+
+Every attempt read run a09's ``8_route.odb`` and the SPEF that
+``extract.tcl`` took from it (70 s), repaired timing on those parasitics
+and routed the changed nets with 12 threads.
+
+==========  ===================================  ======================================
+Attempt     Stage script                         End
+==========  ===================================  ======================================
+1           script of commit e030e02: guides     DRT-1231 at 40% of the first pass,
+            cleared, setup by flavor swaps,      on ``u_spill_rd.response_data[86]``'s
+            hold repair, 1,695 nets routed       scan input; 46 GB
+            again
+2           also the wires of every net on a     same pin, same point; 9,172 nets
+            cell within 2 um of a changed one    routed again, 10,176 markers at 30%
+            (4,961 cells)
+3           clock balance added (SS only)        stopped by a Tcl error: the script
+                                                 changed while the session read it
+4           guides kept, pin swaps left out,     DRT-1231 on the same pin; the retry
+            only the changed pins' nets of a     inside the session read an empty log
+            rewired cell, clock balance of
+            ``eco_clock.tcl``
+5           as 4, the route in a session of its  three routes, each stopped by
+            own (``eco_route.tcl``), restarted   DRT-1231 on a new scan pin
+            by the Makefile with the stopped     (``response_data[86]/SI``,
+            pin's net torn up                    ``g_lane[7]...a_record[17]/SE``,
+                                                 ``g_lane[5]...a_record[110]/SE``)
+                                                 after 21 to 27 min each; stopped
+==========  ===================================  ======================================
+
+What the attempts showed:
+
+- The setup repair's pin swaps (9 cells in attempt 1) moved nets between
+  the inputs of cells whose wires stayed as they were. They are now left
+  out (``-skip_pin_swap``), and a cell whose pins meet other nets after
+  the repair has those nets routed again.
+- The router works on the whole die in every attempt (30 to 46 GB, 4,477
+  to 10,176 markers in its first pass), whether the guides are cleared or
+  kept, and whatever number of nets has lost its wires.
+- The pin that DRT-1231 names has an access point when ``pin_access``
+  runs alone on the repaired database (every signal pin has one), and no
+  changed cell stands beside the first one. The stop is therefore not a
+  pin that the ECO blocked. Tearing up the named net lets the route pass
+  that pin, but it then stops on another scan pin further on.
+- The route did not finish, so no ECO database exists, and the ECO stage
+  stays open. A route with every wire removed and the guides kept, which
+  the sign-off command's closing notes report as a cure, would take about
+  as long as a whole route (2 h 25 min).
+
+The clock balance of ``eco_clock.tcl`` was measured on attempt 5's
+repaired database before routing, on extracted parasitics for unchanged
+nets and placement estimates for new ones: 2 delay buffers came out of
+the refill gate's chain, and 309 of 2,119 leaf groups got 329 delay
+buffers. The registers then spread from 576.1 to 637.4 ps at SS (61.3 ps,
+from 94.0) and from 349.3 to 390.5 ps at FF on the early arrivals scaled
+to late ones (41.2 ps, from 76.0 on the same measure). The repair then
+found 1,802 setup and 844 hold endpoints, resized 430 cells (416 flavor
+swaps) and inserted 1,005 hold buffers, which took setup from -85.9 to
+-14.3 ps and hold from -44.3 to +2.0 ps on those parasitics. None of it
+was routed.
+
+2. Tree trials
+==============
+
+Each trial ran the tree part of ``cts.tcl`` (up to ``6_cts_tree.odb``) on
+run a09's ``5_scan.odb`` with 3 threads, in a folder of its own. Figures
+are clk_core register arrivals at SS on placement estimates, with the
+clock wires estimated on M5 as in the stage; the SRAMs are left out.
+
+=====  ==========================================  ======  ======  ======  ======  ===========
+Trial  Change, on top of the trial before          Min     1st     Median  99th    Max
+=====  ==========================================  ======  ======  ======  ======  ===========
+a09    tree of run a09                             601.4   608.7   615.9   633.8   653.1
+t1     SLVT gates and tree buffers                 521.0   525.5   535.7   552.6   586.6
+t2     gate's delay capped by its 98th percentile  496.5   506.8   515.5   538.3   569.4
+t3     SRAM chain grown at its tap                 496.5   506.8   515.4   538.2   569.4
+t4     leaf delay behind a shared leaf, BUFx4      not kept: leaf groups up to 571.0
+t5     as t4 with a BUFx12f                        491.4   506.8   515.1   537.5   569.4
+t6     t3 and a BUFx4 at every SRAM tap            496.5   506.8   515.3   531.1   536.2
+t7     t6 with a BUFx12f at every SRAM tap         496.5   506.8   515.4   531.2   537.3
+=====  ==========================================  ======  ======  ======  ======  ===========
+
+- t1: the tree builder's buffers, the root buffer and the gates in SLVT
+  take about 80 ps off every arrival. The tree's own spread stays.
+- t2: the gate pass raised each gate's mean to the latest gate's, so a
+  gate whose subtree spreads widely, the refill gate in run a09, pushed its
+  late leaves past every other register. Capping each gate's delay so that
+  its 98th percentile stays below the highest group's 98th percentile
+  takes 20 ps more off the median.
+- t2 and t3 left bin 4's second-record registers 50 ps late. The trace
+  showed bin 4's SRAM hung straight on the leaf net that also feeds that
+  gate, so the SRAM's wire and pin slowed the gate after it had been
+  balanced. t4 and t5 put the leaf passes' delay behind shared leaves
+  instead, which did not move that group and were dropped.
+- t6 puts a buffer beside every SRAM tap at once, so the tap's net sees
+  one small input: the late group is gone, and the registers span 39.7 ps.
+  Its BUFx4 drives the long wire to the SRAM too slowly: bins 4 and 5 led
+  the registers by only 5.1 and -2.7 ps.
+- t7 uses a BUFx12f there. Every SRAM leads by 33.8 to 70.9 ps at SS,
+  within 30 to 90, and the registers span 40.8 ps, against 103.2 in run
+  a09's tree (SRAMs left out: 51.7).
+
+``cts.tcl`` now builds t7's tree. Its timing repair after the tree, and
+``groute.tcl``'s, now give every hold buffer 60 ps of setup margin on the
+placement estimate, because run a09's hold repair at global route took
+setup from -27.7 to -110.1 ps. The stage then ran with 8 threads in the
+project's build folder; section 3 gives its figures once it ends.
+
+3. Tree and global route of the new tree
+========================================
+
+Not finished when this record was written.

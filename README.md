@@ -21,62 +21,65 @@ south-west), the lanes on the west edge and the egress on the east edge.
 ## Status
 
 Revision A has been routed without a router violation, streamed to GDS and
-taken through a whole `signoff run` (run a08, flow commit 51a059f, finish
-stage run from the routed database). It is **not signed off**: the run
-ends in SIGNOFF FAIL: 24 checks pass, and slack, clocks, electrical, sdc
-and record fail. Each miss stands in `signoff/pending` with its figure and
-cause, except the sdc items, which the configuration now answers. The ECO
-stage repaired most of the timing on extracted parasitics, but its detailed
-route was stopped after a first iteration that left 16,194 violations, so
-no ECO database has been streamed. Revision B has not been built. The RTL
-is frozen (see below).
+taken through a whole `signoff run` with `--record` (run a09, flow commit
+e030e02, finish stage run from the routed database without the ECO stage;
+figures in `runs/signoff.csv`). It is **not signed off**: the run ends in
+SIGNOFF FAIL with 25 checks passing, slack and record failing, and clocks
+and electrical open. Each miss stands in `signoff/pending` with its figure
+and cause; the record check failed only because the pending row for the
+missing record had nothing left to cover, and that row is removed. The
+worst misses are setup (-85.9 ps at SS), hold (-48.6 ps at SS, -39.2 at
+FF) and clock skew over registers (94.0, 86.5 and 82.4 ps at SS, TT and
+FF). Revision B has not been built. The RTL is frozen (see below).
 
-Run a09 (flow commit e030e02) rebuilt the clock tree, legalized while it
-is balanced, and repaired hold and slew before detailed routing. It was
-routed with no router violation and streamed to GDS without the ECO stage.
-On its extracted layout, clock skew at SS fell from 216.9 to 125.6 ps and
-hold from -132.2 to -44.3 ps, while setup fell from -56.9 to -85.9 ps,
-because hold buffers placed on placement parasitics lengthened the AXI4
-error counters' paths. No `signoff run` has read run a09's views, so the
-table below keeps the figures of run a08 where it names a08.
+The ECO stage was run five times on run a09's route (run a10). Its repair
+reached setup -14.3 ps and hold +2.0 ps on extracted parasitics, with a
+clock balance that took the estimated register spread at SS from 94.0 to
+61.3 ps, but every detailed route of the changed nets stopped with
+DRT-1231 on a scan pin, a different one each time. No ECO database
+exists. The clock tree stage has since been changed after seven trials on
+run a09's placement (SLVT tree, gate delays capped, SRAM taps buffered):
+the balanced tree's registers span 40.8 ps at SS there against 51.7 ps,
+with about 100 ps less insertion delay. That tree has not been routed;
+see `runs/a10_eco_and_tree.rst`.
 
 The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
-figures come from the whole `signoff run` of run a08 (RTL and testbench of
+figures come from the whole `signoff run` of run a09 (RTL and testbench of
 commit f0eb94b, unchanged since), and the run column names the run behind
-each of the others. Runs a05 to a09 are described in `runs/`.
+each of the others. Runs a05 to a10 are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | a08, bench `workload` |
-| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | a08, bench `hotkey` |
-| Latency, no contention or spill | at most 11 cycles | 9 | a08, bench `latency` |
-| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass | a08 |
-| Gate-level runs, 3 random starts and all ones | pass | 24 of 24 items pass, synthesized and routed netlists | a08 |
-| Coverage | 90% of lines and branches | 100% of 959 lines and 366 branches | a08 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, 2 survivors | a08 |
-| Equivalence, synthesized to routed netlist | proved | pass | a08 |
-| RTL to routed netlist | proved | pass, 24 of 69,582 points rest on 20,000 random cycles | a08 |
-| Clock-domain crossings | pass | pass | a08 |
-| Four-state reset simulation | no control output unknown | pass, 5 cases, on RTL and on the routed netlist | a08, `make reset-sim`, `make reset-sim-netlist` |
-| Scan shift, every chain | patterns in order, chains invert | pass on the routed netlist, 16 x 1,250 and 1 x 1,801 flops | a08, `make scan-sim` |
-| Core clock at SS | 943 ps, no violation | WNS -56.9 ps, 1,320 of 46,494 endpoints, 19.2 ns in all | a08 |
-| Hold at SS, TT and FF | no violation | WNS -132.2 ps at SS, -115.8 at TT, -105.0 at FF; 815, 1,436 and 2,314 endpoints | a08 |
-| Slew, Liberty's 320 ps | no pin over | 1,904 pins at SS, 323 at TT, 212 at FF, worst 548 ps | a08 |
-| Port registers from the mean clock arrival | within 30 ps (clock plan) | 40.4 ps at SS; sign-off's bar for ASAP7 (47 ps) passes | a08 |
-| Clock pin slew at TT | at most 60 ps | 81.5 ps at 9 of 21,801 clock pins | a08 |
-| Clock skew, SS, TT, FF | at most 80, 60, 45 ps (specification) | 125.6, 104.6, 90.9 ps; insertion 600.3 ps at SS | a09, `make check-clock` |
+| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | a09, bench `workload` |
+| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | a09, bench `hotkey` |
+| Latency, no contention or spill | at most 11 cycles | 9 | a09, bench `latency` |
+| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass | a09 |
+| Gate-level runs, 3 random starts and all ones | pass | 24 of 24 items pass, synthesized and routed netlists | a09 |
+| Coverage | 90% of lines and branches | 100% of 959 lines and 366 branches | a09 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, 2 survivors | a09 |
+| Equivalence, synthesized to routed netlist | proved | pass | a09 |
+| RTL to routed netlist | proved | pass, 24 of 69,582 points rest on 20,000 random cycles | a09 |
+| Clock-domain crossings | pass | pass | a09 |
+| Four-state reset simulation | no control output unknown | pass, 5 cases, on RTL and on the routed netlist | a09, `make reset-sim`, `make reset-sim-netlist` |
+| Scan shift, every chain | patterns in order, chains invert | pass on the routed netlist, 16 x 1,250 and 1 x 1,801 flops | a09, `make scan-sim` |
+| Core clock at SS | 943 ps, no violation | WNS -85.9 ps, 1,471 of 46,494 endpoints, 25.9 ns in all; output `egr_valid[0]` -28.7 ps | a09 |
+| Hold at SS, TT and FF | no violation | WNS -48.6 ps at SS, -42.7 at TT, -39.2 at FF; 158, 260 and 580 endpoints | a09 |
+| Slew, Liberty's 320 ps | no pin over | 573 pins at SS, 66 at TT, 80 at FF, worst 447 ps | a09 |
+| Port registers from the mean clock arrival | within 30 ps (clock plan) | 42.1 ps at SS; sign-off's bar for ASAP7 (47 ps) passes | a09 |
+| Clock pin slew at TT | at most 60 ps | 85.3 ps at 8 of 21,801 clock pins | a09 |
+| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps (specification) | 94.0, 86.5, 82.4 ps; insertion 600.3 ps at SS | a09, `scripts/check_clock.tcl` |
 | SRAM clock lead at FF | 15 to 60 ps | 7.1 and 10.6 ps at bins 4 and 7, the others within; bin 1 25.0 ps at SS against 30 | a09, `make check-clock` |
-| Utilization, revision A | 44% of the scan netlist | 44.00% | a08, `make check-final` |
+| Utilization, revision A | 44% of the scan netlist | 44.00% | a09, `make check-final` |
 | Utilization, revision B | 48% | not built | none |
-| SLVT share of cells | at most 32% | 11.23% of 122,076 cells, fill and taps left out | a08, `make check-final` |
-| Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 93,998 after synthesis, 122,076 placed cells routed, 18,025 um2 | a08 |
-| Routing | M1 to M7, no violation | pass: no marker, open or short; 1,323,912 um of wire on M2 to M7, 1,453,199 vias | a08 |
-| DRC | no class beyond a stock block's | pass | a08 |
-| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | a08 |
-| Static IR drop | at most 3% per rail | 2.35% (16.4 mV), each rail fed over its 45 M9 pin shapes | a08 |
-| Power, workload at 943 ps, TT | none | 139.5 mW, 90.1 mW of it in the SRAMs | a08 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, sdc and record fail, 24 checks pass | a08 |
+| SLVT share of cells | at most 32% | 10.45% of 132,303 cells, fill and taps left out | a09, `make check-final` |
+| Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 93,998 after synthesis, 132,303 placed cells routed, 18,902 um2 | a09 |
+| Routing | M1 to M7, no violation | pass: no marker, open or short; 1,339,547 um of wire on M2 to M7, 1,527,959 vias | a09 |
+| DRC | no class beyond a stock block's | pass | a09 |
+| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | a09 |
+| Static IR drop | at most 3% per rail | 1.81% on VDD, 2.19% on VSS (15.3 mV), each rail fed over its 45 M9 pin shapes | a09 |
+| Power, workload at 943 ps, TT | none | 140.8 mW, 90.1 mW of it in the SRAMs | a09 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and record fail, clocks and electrical open, 25 checks pass | a09 |
 
 ## RTL freeze
 
@@ -105,16 +108,19 @@ revision B reads it unchanged.
 - The flow to GDS as scripts of the project's own: synthesis, scan swap,
   floorplan, power grid, placement, scan stitching (chain order committed),
   clock tree with gate and leaf balancing on legal places and SRAM clock
-  taps, global route with slew, setup and hold repair, detailed route, the
-  ECO stage, fill and GDS stream.
-- Revision A routed with no router violation and streamed to GDS (run
-  a08), and a whole `signoff run` on it. Equivalence, RTL match,
-  crossings, structure, placement, macros, grid, DRC, LVS, power and IR
-  drop pass there.
+  taps, global route with slew, setup and hold repair, detailed route,
+  fill and GDS stream. The ECO stage is scripted but its route does not
+  finish (see Open).
+- Revision A routed with no router violation and streamed to GDS (runs
+  a08 and a09), and a whole `signoff run` with `--record` on run a09's
+  views, whose figures are in `runs/signoff.csv`. Equivalence, RTL match,
+  crossings, structure, placement, macros, grid, DRC, LVS, routing, power
+  and IR drop pass there.
 - Own checks in `make signoff`, each seen to fail on a bad input: the
   floorplan check (also utilization, SLVT share and the scan chains on the
-  final layout, with a second self-test that cuts a chain), the clock skew and insertion check at SS, TT and FF, the
-  scan shift simulation through every chain, and the four-state reset
+  final layout, with a second self-test that cuts a chain), the clock
+  skew and insertion check at SS, TT and FF, the scan shift simulation
+  through every chain, and the four-state reset
   simulation on RTL and on the routed netlist. The floorplan check and the
   reset simulation also run in CI.
 - The structure check's questions on 24 constant AXI4 outputs and 3 unread
@@ -122,36 +128,40 @@ revision B reads it unchanged.
 
 ## Open
 
-Each miss of run a08's whole `signoff run` stands in `signoff/pending` with
-its figure and cause, and the rows of the project's own clock check carry
-run a09's figures.
+Each miss of run a09's whole `signoff run` stands in `signoff/pending` with
+its figure and cause, as do the misses of the project's own clock check.
 
-- Timing of revision A is not closed. Run a08 (sign-off) ended at setup
-  -56.9 ps at SS, hold -132.2 ps at SS and -105.0 ps at FF, and 1,904 pins
-  over the 320 ps slew limit at SS. Run a09 (own figures on its extracted
-  layout) ends at setup -85.9 ps and hold -44.3 ps at SS, with clock skew
-  of 125.6, 104.6 and 90.9 ps at SS, TT and FF against 80, 60 and 45.
-- The clock tree is still too deep. About 600 ps of insertion at SS, with
-  5% derates, costs a pair of registers whose clock paths part near the
-  root up to 60 ps of hold margin, so hold repair put 13,620 buffers in
-  after the tree and 10,209 after global routing (run a09), most of them on
-  scan hops and port inputs. The hold repair on placement parasitics also
-  cost setup 80 ps on the AXI4 error counters, whose increment now passes
-  eight hold buffers. The next run needs a shallower tree and a setup
-  margin on that repair.
-- The ECO stage now repairs setup by flavor swaps only, which change no
-  wire, and routes only the nets of new cells. It has not run on a routed
-  database in that form, and no ECO database has been streamed. Run a08
-  showed that `repair_design` stops with RSZ-0074 on a routed database, so
-  slew is repaired before routing (20% margin, run a09).
-- `make signoff` runs the stages in order (route, ECO, finish) and records
-  the command's figures. Runs a08 and a09 streamed the routed database
-  without the ECO (`FINISH_INPUT`), so a clean `make signoff` has not yet
-  run to the end, and `runs/signoff.csv` has no row.
-- The SRAM clock taps miss their lead (run a09): bin 1 leads the registers
-  by 25.0 ps at SS against 30, and bins 4 and 7 by 7.1 and 10.6 ps at FF
-  against 15. The chain buffer that each tap places half way to its SRAM
-  drives a long wire.
+- Timing of revision A is not closed. Run a09 (sign-off, no ECO) ends at
+  setup -85.9 ps at SS on 1,471 endpoints, output setup -28.7 ps at
+  `egr_valid[0]`, hold -48.6, -42.7 and -39.2 ps at SS, TT and FF, 573
+  pins over the 320 ps slew limit at SS and clock pin slew 85.3 ps at TT
+  against 60. The setup loss came from hold buffers placed on placement
+  parasitics (eight of them on the AXI4 error counters' increment); hold
+  repair now keeps 60 ps of setup margin on that estimate, which has not
+  yet run through global route.
+- Clock skew over registers is 94.0, 86.5 and 82.4 ps at SS, TT and FF
+  against 80, 60 and 45 (run a09). The tree was balanced on placement
+  estimates that read some long clock wires up to 56 ps slower than they
+  are once routed, and the refill registers' subtree keeps its wire delay
+  at FF. The clock check took the ten SRAMs into the spread until this
+  run, which read 125.6 ps at SS; it now counts registers only, as the
+  specification defines skew.
+- The new tree (run a10, trial t7) spans 40.8 ps on placement estimates,
+  with every SRAM leading by 33.8 to 70.9 ps at SS. It has not been routed,
+  so its skew on the routed layout is unknown.
+- The ECO stage does not finish. It balances the clock on extracted
+  parasitics, repairs setup by flavor swaps and hold by buffers, and routes
+  the changed nets in a session of its own, which the Makefile restarts
+  with the stopping pin's net torn up. On run a09 every route stopped with
+  DRT-1231 on a new scan pin after 10 to 27 minutes and 30 to 46 GB (run
+  a10), so no ECO database exists, and `make signoff`, which runs it, has
+  not run to the end. The run a09 sign-off ran with the routed GDS held
+  as built.
+- The SRAM clock taps miss their lead on run a09: bin 1 leads the
+  registers by 25.0 ps at SS against 30, and bins 4 and 7 by 7.1 and
+  10.6 ps at FF against 15. The chain that each tap built ran back and
+  forth between the tap and the SRAM; the stage now grows it at the tap
+  behind a BUFx12f.
 - Detailed routing takes about 2 h 25 min on 12 threads and 47.8 GB of
   memory (runs a08 and a09), so a swap file is needed on this 47 GB
   machine.
@@ -187,15 +197,18 @@ check with its self-test (about 35 minutes on 8 threads).
 
 `make signoff` builds the rest of the flow: scan stitching, clock tree,
 global route with slew, setup and hold repair, detailed route on 12
-threads, the ECO stage (extraction, setup repair by flavor swaps and hold
-repair on extracted parasitics, route of the changed nets), fill and GDS.
-It then runs the whole `signoff run` with `--record`, which writes its
-figures to `runs/signoff.csv`, beside the project's own scripts: the floorplan check on the final database, the clock check at
+threads, the ECO stage (extraction, clock balance, setup repair by flavor
+swaps and hold repair on extracted parasitics, route of the changed nets),
+fill and GDS. It then runs the whole `signoff run` with `--record`, which
+writes its figures to `runs/signoff.csv`, beside the project's own
+scripts: the floorplan check on the final database, the clock check at
 SS, TT and FF, the scan shift simulation through every chain and the
 four-state reset simulation, each with a self-test on a bad input. Detailed
-routing alone took 2 h 30 min and 47.8 GB of memory, with a swap file
-beside the machine's 47 GB (run a08), and the whole `signoff run` 2 h 25 min
-on 8 threads. `make model` runs the Murphi models with Rumur.
+routing alone took 2 h 25 min and 47.8 GB of memory, with a swap file
+beside the machine's 47 GB (runs a08 and a09), and the whole `signoff run`
+2 h 16 min on 8 threads (run a09). A target given with `make -o` on the
+GDS is not passed to the inner `make` of the own scripts, which then
+rebuilds the ECO stage. `make model` runs the Murphi models with Rumur.
 
 The project needs the installed `signoff` command (the sign-off of this
 block, configured in `signoff/`), OpenROAD-flow-scripts with the ASAP7
