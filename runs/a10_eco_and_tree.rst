@@ -114,9 +114,60 @@ t7     t6 with a BUFx12f at every SRAM tap         496.5   506.8   515.4   531.2
 ``groute.tcl``'s, now give every hold buffer 60 ps of setup margin on the
 placement estimate, because run a09's hold repair at global route took
 setup from -27.7 to -110.1 ps. The stage then ran with 8 threads in the
-project's build folder; section 3 gives its figures once it ends.
+project's build folder; section 3 gives its figures.
 
 3. Tree and global route of the new tree
 ========================================
 
-Not finished when this record was written.
+``make groute`` rebuilt the tree stage (23 min) and global route (43 min)
+with 8 threads on run a09's ``5_scan.odb``, from the flow of commit
+123d4b4. Detailed routing was not started.
+
+The tree stage's summary against run a09's, at SS and FF on placement
+estimates (the minimum latency is an SRAM's, and the port register figure
+counts the SRAMs too)::
+
+    a10  slow  clk_core  latency min  446.7 mean  516.8 max  537.3 ps
+    a09  slow  clk_core  latency min  549.9 mean  617.8 max  653.1 ps
+    a10  slow  setup wns   -28.9 ps, hold wns     5.0 ps, setup tns  -5380.7 ps
+    a09  slow  setup wns   -54.0 ps, hold wns   -24.5 ps, setup tns -42693.0 ps
+    a10  fast  setup wns   113.7 ps, hold wns     4.8 ps
+    a09  fast  setup wns   109.9 ps, hold wns   -44.4 ps
+
+Hold repair after the tree found 8,168 endpoints (a09: 10,457) and put in
+13,503 buffers (13,620). The worst before repair, -61.4 ps, was a read
+data register of the spill reader behind its AXI4 input port.
+
+Global route, on its own parasitics::
+
+    a10  before_repair setup wns   -80.1 ps, hold wns   -33.1 ps, setup tns -24940.1 ps, hold tns -4271.5 ps
+    a10  after_repair  setup wns   -96.2 ps, hold wns   -98.7 ps, setup tns -24763.4 ps, hold tns  -851.3 ps
+    a09  before_repair setup wns  -125.4 ps, hold wns   -76.3 ps, setup tns -89260.0 ps, hold tns -20398.9 ps
+    a09  after_repair  setup wns  -110.1 ps, hold wns   -26.8 ps, setup tns -32287.5 ps, hold tns  -4679.9 ps
+
+The slew repair put in 1,614 buffers, the hold repair 7,237 (a09:
+10,209), and the design has 136,494 instances (139,817). There is no
+overflow. Two misses stand out after repair:
+
+- Hold: three scan inputs of refill registers miss by 89 to 99 ps at FF,
+  and the rest by 13 ps or less. Their capture clock reads 479 ps at FF on
+  global route parasitics, while the tree's placement estimate, which the
+  hold repair reads, gives the refill registers the same arrival as every
+  other register (520.6 ps at SS, both before and after global route). The
+  refill gate's subtree is again the part of the tree whose wires the
+  placement estimate reads worst, as on run a09's routed layout. Traced on
+  ``7_groute.odb`` at SS, one net of that subtree, from its second buffer
+  at the die's south edge (113.7, 4.3 um) to the delay buffers ahead of a
+  leaf at (79.2, 43.2 um), takes 216 ps on global route parasitics against
+  50 ps on the platform's own estimate: the tree builder put the refill
+  subtree's first two levels at the south edge, away from the gate
+  (118.4, 53.2 um) and from the leaves.
+- Setup: the worst paths end on lane 0's hash-stage record registers
+  (-96.2 ps) and bin 7's egress entry registers (-55.5 ps). Setup repair on
+  global route parasitics had reached -44.2 ps before the hold repair and
+  the route that follows it; the 60 ps setup margin of the hold repair on
+  the placement estimate did not keep the global route figure.
+
+Both are for the next run to take up at global route, before detailed
+routing: hold repair that reads global route parasitics for the clock, and
+the refill subtree's wires.

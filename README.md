@@ -40,8 +40,11 @@ DRT-1231 on a scan pin, a different one each time. No ECO database
 exists. The clock tree stage has since been changed after seven trials on
 run a09's placement (SLVT tree, gate delays capped, SRAM taps buffered):
 the balanced tree's registers span 40.8 ps at SS there against 51.7 ps,
-with about 100 ps less insertion delay. That tree has not been routed;
-see `runs/a10_eco_and_tree.rst`.
+with about 100 ps less insertion delay. With that tree, the flow of commit
+123d4b4 reached global route (run a10): setup -28.9 ps and hold met after
+the tree (a09: -54.0 and -44.4 ps), then setup -96.2 ps and hold -98.7 ps
+at FF after global route and its repair (a09: -110.1 and -26.8 ps). It has
+not been routed in detail; see `runs/a10_eco_and_tree.rst`.
 
 The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
@@ -136,9 +139,12 @@ its figure and cause, as do the misses of the project's own clock check.
   `egr_valid[0]`, hold -48.6, -42.7 and -39.2 ps at SS, TT and FF, 573
   pins over the 320 ps slew limit at SS and clock pin slew 85.3 ps at TT
   against 60. The setup loss came from hold buffers placed on placement
-  parasitics (eight of them on the AXI4 error counters' increment); hold
-  repair now keeps 60 ps of setup margin on that estimate, which has not
-  yet run through global route.
+  parasitics (eight of them on the AXI4 error counters' increment). Hold
+  repair now keeps 60 ps of setup margin on that estimate, but in run a10
+  setup still went from -44.2 ps after its repair to -96.2 ps once the
+  hold buffers were routed globally, and three refill scan inputs miss
+  hold by up to 99 ps at FF on global route parasitics, which the
+  placement estimate of the refill subtree does not show.
 - Clock skew over registers is 94.0, 86.5 and 82.4 ps at SS, TT and FF
   against 80, 60 and 45 (run a09). The tree was balanced on placement
   estimates that read some long clock wires up to 56 ps slower than they
@@ -147,8 +153,9 @@ its figure and cause, as do the misses of the project's own clock check.
   run, which read 125.6 ps at SS; it now counts registers only, as the
   specification defines skew.
 - The new tree (run a10, trial t7) spans 40.8 ps on placement estimates,
-  with every SRAM leading by 33.8 to 70.9 ps at SS. It has not been routed,
-  so its skew on the routed layout is unknown.
+  with every SRAM leading by 33.8 to 70.9 ps at SS. It has reached global
+  route but not detailed routing, so its skew on the routed layout is
+  unknown.
 - The ECO stage does not finish. It balances the clock on extracted
   parasitics, repairs setup by flavor swaps and hold by buffers, and routes
   the changed nets in a session of its own, which the Makefile restarts
