@@ -161,7 +161,15 @@ overflow. Two misses stand out after repair:
   leaf at (79.2, 43.2 um), takes 216 ps on global route parasitics against
   50 ps on the platform's own estimate: the tree builder put the refill
   subtree's first two levels at the south edge, away from the gate
-  (118.4, 53.2 um) and from the leaves.
+  (118.4, 53.2 um) and from the leaves. The 256 refill registers lie
+  around the spill reader's staging SRAM and bin 0's SRAM (x 70 to 160 um,
+  y 11 to 58 um), so the centre of their cluster falls on the macros, the
+  legalizer moves those buffers to the free rows below the SRAMs, and the
+  wires from there run around the staging SRAM. A trial t8 of t7's tree
+  with the tree builder's ``-obstruction_aware`` option, which is meant to
+  keep its buffers off macros, gave the same balancing figures and the
+  same places for those buffers (113.7, 3.8 and 97.4, 4.6 um), so it is
+  not kept.
 - Setup: the worst paths end on lane 0's hash-stage record registers
   (-96.2 ps) and bin 7's egress entry registers (-55.5 ps). Setup repair on
   global route parasitics had reached -44.2 ps before the hold repair and
