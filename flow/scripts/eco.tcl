@@ -36,16 +36,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # The repair reads the parasitics that extract.tcl took from this layout in
 # a session of its own. ASAP7 has one set of rules, so both corners read the
-# same file.
-#
-# The incremental global route starts from the routed database's guides,
-# so that it sees every change and routes only the nets that change. The
-# repair estimates new nets from placement, and the SPEF replaces the
-# estimate on every routed net. Run a09's first ECOs cleared the guides
-# first, because a08's repair stopped with RSZ-0074 on incomplete global
-# routes; the router then worked on the whole die (46 GB, over 10,000
-# violations in its first pass) and stopped with DRT-1231.
-global_route -start_incremental
+# same file. The repair estimates new nets from placement, and the SPEF
+# gives every routed net.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/8_route.spef
@@ -86,7 +78,40 @@ foreach inst [$block getInsts] {
 # Clock balance on extracted parasitics
 # ----------------------------------------------------------------------------
 
+set eco_clock_part remove
 source [file dirname [info script]]/eco_clock.tcl
+
+# The incremental global route starts from the routed database's guides,
+# so that it sees every later change and routes only the nets that change.
+# Run a09's first ECOs cleared the guides first, because a08's repair
+# stopped with RSZ-0074 on incomplete global routes; the router then worked
+# on the whole die (46 GB, over 10,000 violations in its first pass). A
+# clock gate that lost chain buffers above has its clock pin taken off its
+# net and put back, so that the incremental route sees that net change.
+global_route -start_incremental
+foreach gate $eco_clock_merged {
+  set iterm [$gate findITerm CLK]
+  set net   [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set eco_clock_part delay
+source [file dirname [info script]]/eco_clock.tcl
+
+# Slew and capacitance are repaired first, on the extracted wires, which
+# read heavier than the global route estimates that the drivers were sized
+# on (run a09: 573 pins over Liberty's slew limit at SS). In run a08,
+# repair_design stopped with RSZ-0074 ("Failed to build tree from global
+# routes") while the resizer read global route parasitics. Here it reads
+# the SPEF and placement estimates for new nets. Should it stop all the
+# same, the stop is written into the stage's report and the timing repair
+# goes on.
+set design_repair "slew and capacitance repaired on extracted parasitics"
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+  set design_repair "repair_design stopped: [string map [list \n { }] $message]"
+  puts "eco: $design_repair"
+}
 
 # Setup is repaired by threshold voltage swaps only. The flavors share
 # their layout, so no wire changes. Sizing in run a08 changed 4,822 cells,
@@ -94,8 +119,6 @@ source [file dirname [info script]]/eco_clock.tcl
 # swaps are left out: in run a09's first ECO they moved nets between the
 # inputs of 9 cells whose wires stayed as they were.
 repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap
-# repair_design is not run: on this database it stops with RSZ-0074 as
-# well (run a08), so the slew misses of the extracted wires stay open.
 repair_timing -hold -hold_margin 2
 set after [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
@@ -186,6 +209,7 @@ set summary [open $build/reports/8_eco_repair.rpt w]
 puts $summary [format "before repair setup wns %7.1f ps, hold wns %7.1f ps (extracted parasitics)" {*}$before]
 puts $summary [format "after repair  setup wns %7.1f ps, hold wns %7.1f ps (before routing)" {*}$after]
 puts $summary $eco_clock_summary
+puts $summary $design_repair
 puts $summary [format "flavor swaps %d, other changed cells %d, rewired cells %d, nets to route again %d" $swapped [llength $changed] [llength $rewired] [dict size $nets]]
 close $summary
 puts [exec cat $build/reports/8_eco_repair.rpt]

@@ -3,8 +3,13 @@
 # Clock balance of the ECO stage, on extracted parasitics
 # ============================================================================
 
-# Sourced by eco.tcl once the routed layout's parasitics are read at the
-# slow and the fast corner, with every existing cell locked.
+# Sourced twice by eco.tcl once the routed layout's parasitics are read at
+# the slow and the fast corner, with every existing cell locked: with
+# eco_clock_part "remove" for step 1 below, before the incremental global
+# route starts, and with "delay" for step 2 once it has started. Removing a
+# buffer deletes its output net, and with the incremental route running
+# that stopped the stage with GRT-0703 ("No segment was found in the
+# routing that connects to the pin position") on run a11's route.
 #
 # The tree was balanced on placement estimates, which read some long clock
 # wires up to 56 ps slower than they are once routed. Run a09's routed
@@ -104,153 +109,171 @@ proc eco_clock_spread {} {
   return $spread
 }
 
-set eco_clock_before [eco_clock_spread]
+if {$eco_clock_part eq "remove"} {
+  set eco_clock_before [eco_clock_spread]
+  set eco_clock_merged {}
 
-# ----------------------------------------------------------------------------
-# 1. Late gates lose delay buffers
-# ----------------------------------------------------------------------------
+  # ----------------------------------------------------------------------------
+  # 1. Late gates lose delay buffers
+  # ----------------------------------------------------------------------------
 
-set all   {slow {} fast {}}
-set gated {}
-foreach pin [eco_register_pins] {
-  set arrivals [eco_arrivals $pin]
-  dict for {corner time} $arrivals {
-    dict lappend all $corner $time
-  }
-  set gate [eco_gate_of $pin]
-  if {$gate ne ""} {
-    set name [get_full_name $gate]
-    dict set gate_insts $name $gate
-    foreach corner {slow fast} {
-      set key [list $name $corner]
-      set time [dict get $arrivals $corner]
-      if {![dict exists $gated $key] || $time > [dict get $gated $key]} {
-        dict set gated $key $time
+  set all   {slow {} fast {}}
+  set gated {}
+  foreach pin [eco_register_pins] {
+    set arrivals [eco_arrivals $pin]
+    dict for {corner time} $arrivals {
+      dict lappend all $corner $time
+    }
+    set gate [eco_gate_of $pin]
+    if {$gate ne ""} {
+      set name [get_full_name $gate]
+      dict set gate_insts $name $gate
+      foreach corner {slow fast} {
+        set key [list $name $corner]
+        set time [dict get $arrivals $corner]
+        if {![dict exists $gated $key] || $time > [dict get $gated $key]} {
+          dict set gated $key $time
+        }
       }
     }
   }
-}
-set p99 [dict create slow [eco_quantile [dict get $all slow] 0.99] fast [eco_quantile [dict get $all fast] 0.99]]
+  set p99 [dict create slow [eco_quantile [dict get $all slow] 0.99] fast [eco_quantile [dict get $all fast] 0.99]]
 
-set removed 0
-set block [ord::get_db_block]
-foreach name [lsort -unique [lmap key [dict keys $gated] {lindex $key 0}]] {
-  set gate  [dict get $gate_insts $name]
-  set saved {slow 0.0 fast 0.0}
-  while {1} {
-    set clock_pin [$gate find_pin CLK]
-    set driver    [eco_driver_of [$clock_pin net]]
-    if {$driver eq "" || [$driver is_top_level_port]} {
-      break
-    }
-    set buffer [$driver instance]
-    if {![string match clk_delay* [get_name $buffer]]} {
-      break
-    }
-    # Only a chain buffer that drives this gate alone can go.
-    set db_buffer [sta::sta_to_db_inst $buffer]
-    set out_net   [[$db_buffer findITerm Y] getNet]
-    if {[llength [$out_net getITerms]] != 2} {
-      break
-    }
-    set input  [$buffer find_pin A]
-    set delays {}
-    set late   0
-    foreach corner {slow fast} {
-      set delay [expr {[dict get [eco_arrivals [$buffer find_pin Y]] $corner] - [dict get [eco_arrivals $input] $corner]}]
-      dict set delays $corner $delay
-      set over [expr {[dict get $gated [list $name $corner]] - [dict get $saved $corner] - [dict get $p99 $corner]}]
-      if {$over > 0.5 * $delay} {
-        set late 1
+  set removed 0
+  set block [ord::get_db_block]
+  foreach name [lsort -unique [lmap key [dict keys $gated] {lindex $key 0}]] {
+    set gate  [dict get $gate_insts $name]
+    set saved {slow 0.0 fast 0.0}
+    while {1} {
+      set clock_pin [$gate find_pin CLK]
+      set driver    [eco_driver_of [$clock_pin net]]
+      if {$driver eq "" || [$driver is_top_level_port]} {
+        break
       }
+      set buffer [$driver instance]
+      if {![string match clk_delay* [get_name $buffer]]} {
+        break
+      }
+      # Only a chain buffer that drives this gate alone can go.
+      set db_buffer [sta::sta_to_db_inst $buffer]
+      set out_net   [[$db_buffer findITerm Y] getNet]
+      if {[llength [$out_net getITerms]] != 2} {
+        break
+      }
+      set input  [$buffer find_pin A]
+      set delays {}
+      set late   0
+      foreach corner {slow fast} {
+        set delay [expr {[dict get [eco_arrivals [$buffer find_pin Y]] $corner] - [dict get [eco_arrivals $input] $corner]}]
+        dict set delays $corner $delay
+        set over [expr {[dict get $gated [list $name $corner]] - [dict get $saved $corner] - [dict get $p99 $corner]}]
+        if {$over > 0.5 * $delay} {
+          set late 1
+        }
+      }
+      if {!$late} {
+        break
+      }
+      # The resizer takes the buffer out and joins its input net to the gate.
+      set buffer_name [get_full_name $buffer]
+      remove_buffers [list $buffer_name]
+      if {[get_cells -quiet $buffer_name] ne ""} {
+        fail "eco_clock: remove_buffers left $buffer_name in place"
+      }
+      foreach corner {slow fast} {
+        dict set saved $corner [expr {[dict get $saved $corner] + [dict get $delays $corner]}]
+      }
+      incr removed
     }
-    if {!$late} {
-      break
+    if {[dict get $saved slow] > 0.0} {
+      lappend eco_clock_merged [sta::sta_to_db_inst $gate]
     }
-    # The resizer takes the buffer out and joins its input net to the gate.
-    set buffer_name [get_full_name $buffer]
-    remove_buffers [list $buffer_name]
-    if {[get_cells -quiet $buffer_name] ne ""} {
-      fail "eco_clock: remove_buffers left $buffer_name in place"
-    }
+  }
+}
+
+if {$eco_clock_part eq "delay"} {
+  # ----------------------------------------------------------------------------
+  # 2. Early leaves gain delay buffers
+  # ----------------------------------------------------------------------------
+
+  # One delay buffer's delay at each corner: the median over the chain
+  # buffers that the tree stage placed.
+  set samples {slow {} fast {}}
+  foreach inst [get_cells clk_delay*] {
+    set in  [eco_arrivals [$inst find_pin A]]
+    set out [eco_arrivals [$inst find_pin Y]]
     foreach corner {slow fast} {
-      dict set saved $corner [expr {[dict get $saved $corner] + [dict get $delays $corner]}]
+      dict lappend samples $corner [expr {[dict get $out $corner] - [dict get $in $corner]}]
     }
-    incr removed
   }
-}
+  if {[llength [dict get $samples slow]] == 0} {
+    fail "eco_clock: no clock delay buffer found to measure"
+  }
+  set step [dict create slow [eco_quantile [dict get $samples slow] 0.5] fast [eco_quantile [dict get $samples fast] 0.5]]
 
-# ----------------------------------------------------------------------------
-# 2. Early leaves gain delay buffers
-# ----------------------------------------------------------------------------
+  set groups {}
+  set points {}
+  foreach pin [eco_register_pins] {
+    set point [eco_leaf_point $pin]
+    set name  [get_full_name $point]
+    dict set points $name $point
+    dict for {corner time} [eco_arrivals $pin] {
+      dict lappend groups [list $name $corner] $time
+    }
+  }
+  set means  {}
+  set highs  {}
+  set latest {slow 0.0 fast 0.0}
+  dict for {key values} $groups {
+    lassign $key name corner
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set highs $key [tcl::mathfunc::max {*}$values]
+    dict set latest $corner [expr {max([dict get $latest $corner], [dict get $highs $key])}]
+  }
 
-# One delay buffer's delay at each corner: the median over the chain
-# buffers that the tree stage placed.
-set samples {slow {} fast {}}
-foreach inst [get_cells clk_delay*] {
-  set in  [eco_arrivals [$inst find_pin A]]
-  set out [eco_arrivals [$inst find_pin Y]]
-  foreach corner {slow fast} {
-    dict lappend samples $corner [expr {[dict get $out $corner] - [dict get $in $corner]}]
+  # A group is delayed by whole buffers towards the target of the corner that
+  # needs more, as long as its latest register stays below the latest of all
+  # at both corners.
+  set eco_clock_delays 0
+  set eco_clock_groups 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name point} $points {
+    set count 0
+    set limit 1000
+    foreach corner {slow fast} {
+      set key    [list $name $corner]
+      set target [expr {[dict get $latest $corner] - [dict get $eco_clock_window $corner]}]
+      set count  [expr {max($count, int(round(($target - [dict get $means $key]) / [dict get $step $corner])))}]
+      set limit  [expr {min($limit, int(floor(([dict get $latest $corner] - [dict get $highs $key]) / [dict get $step $corner])))}]
+    }
+    set count [expr {min($count, $limit)}]
+    if {$count <= 0} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $point] getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $eco_clock_cell -load_pins [list $point] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+      incr eco_clock_delays
+    }
+    incr eco_clock_groups
   }
-}
-if {[llength [dict get $samples slow]] == 0} {
-  fail "eco_clock: no clock delay buffer found to measure"
-}
-set step [dict create slow [eco_quantile [dict get $samples slow] 0.5] fast [eco_quantile [dict get $samples fast] 0.5]]
 
-set groups {}
-set points {}
-foreach pin [eco_register_pins] {
-  set point [eco_leaf_point $pin]
-  set name  [get_full_name $point]
-  dict set points $name $point
-  dict for {corner time} [eco_arrivals $pin] {
-    dict lappend groups [list $name $corner] $time
+  # The new delay nets are a few microns long each. With the clock's
+  # non-default rule (double spacing) the incremental global route of run
+  # a11's 3,255 of them ran over 55 minutes on one thread, dropping the
+  # rule from one net at a time to reduce congestion, so they get none.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match eco_clock_delay_net* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
   }
-}
-set means  {}
-set highs  {}
-set latest {slow 0.0 fast 0.0}
-dict for {key values} $groups {
-  lassign $key name corner
-  dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  dict set highs $key [tcl::mathfunc::max {*}$values]
-  dict set latest $corner [expr {max([dict get $latest $corner], [dict get $highs $key])}]
-}
 
-# A group is delayed by whole buffers towards the target of the corner that
-# needs more, as long as its latest register stays below the latest of all
-# at both corners.
-set eco_clock_delays 0
-set eco_clock_groups 0
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-dict for {name point} $points {
-  set count 0
-  set limit 1000
-  foreach corner {slow fast} {
-    set key    [list $name $corner]
-    set target [expr {[dict get $latest $corner] - [dict get $eco_clock_window $corner]}]
-    set count  [expr {max($count, int(round(($target - [dict get $means $key]) / [dict get $step $corner])))}]
-    set limit  [expr {min($limit, int(floor(([dict get $latest $corner] - [dict get $highs $key]) / [dict get $step $corner])))}]
-  }
-  set count [expr {min($count, $limit)}]
-  if {$count <= 0} {
-    continue
-  }
-  lassign [[sta::sta_to_db_pin $point] getAvgXY] found x y
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $eco_clock_cell -load_pins [list $point] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_clock_delay -net_name eco_clock_delay_net
-    incr eco_clock_delays
-  }
-  incr eco_clock_groups
+  set eco_clock_after [eco_clock_spread]
+  set eco_clock_summary [format "clock: %d gate delay buffers removed, %d of %d leaf groups delayed by %d buffers (step %.1f ps at SS, %.1f at FF); registers %.1f to %.1f ps at SS and %.1f to %.1f at FF before, %.1f to %.1f and %.1f to %.1f after, on placement estimates for the new nets" \
+    $removed $eco_clock_groups [dict size $points] $eco_clock_delays [dict get $step slow] [dict get $step fast] \
+    {*}[dict get $eco_clock_before slow] {*}[dict get $eco_clock_before fast] \
+    {*}[dict get $eco_clock_after slow] {*}[dict get $eco_clock_after fast]]
+  puts "eco: $eco_clock_summary"
 }
-
-set eco_clock_after [eco_clock_spread]
-set eco_clock_summary [format "clock: %d gate delay buffers removed, %d of %d leaf groups delayed by %d buffers (step %.1f ps at SS, %.1f at FF); registers %.1f to %.1f ps at SS and %.1f to %.1f at FF before, %.1f to %.1f and %.1f to %.1f after, on placement estimates for the new nets" \
-  $removed $eco_clock_groups [dict size $points] $eco_clock_delays [dict get $step slow] [dict get $step fast] \
-  {*}[dict get $eco_clock_before slow] {*}[dict get $eco_clock_before fast] \
-  {*}[dict get $eco_clock_after slow] {*}[dict get $eco_clock_after fast]]
-puts "eco: $eco_clock_summary"
