@@ -23,6 +23,7 @@ a07    commit 40ac5ae           gl. route   -51.1     -3,022.4     -150.8  none 
 a08    commit 51a059f           GDS         -56.9     -19,200      -132.2  none       0      18,025 um2
 a09    commit e030e02           GDS         -85.9     -25,880      -48.6   none       0      18,902 um2
 a10    copy of a09              ECO repair  -14.3     \-           +2.0    \-         \-     \-
+a11    commit 123d4b4           route       -88.5     \-           -94.8   none       0      \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -39,4 +40,6 @@ and its DRC column counts the router's markers; run a09 gives its whole
 sign-off run's figures in the same way. Its clock tree is legalized while
 it is balanced. Run a10 gives the ECO
 stage's figures after its repair on run a09's extracted layout, before
-routing, which did not finish; its tree trials are in its record.
+routing, which did not finish; its tree trials are in its record. Run a11
+routed run a10's global route in detail and gives the figures on its
+extracted layout before the ECO stage, at SS for setup and at FF for hold.

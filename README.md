@@ -33,24 +33,38 @@ FF) and clock skew over registers (94.0, 86.5 and 82.4 ps at SS, TT and
 FF). Revision B has not been built. The RTL is frozen (see below).
 
 The ECO stage was run five times on run a09's route (run a10). Its repair
-reached setup -14.3 ps and hold +2.0 ps on extracted parasitics, with a
-clock balance that took the estimated register spread at SS from 94.0 to
-61.3 ps, but every detailed route of the changed nets stopped with
-DRT-1231 on a scan pin, a different one each time. No ECO database
-exists. The clock tree stage has since been changed after seven trials on
-run a09's placement (SLVT tree, gate delays capped, SRAM taps buffered):
-the balanced tree's registers span 40.8 ps at SS there against 51.7 ps,
-with about 100 ps less insertion delay. With that tree, the flow of commit
-123d4b4 reached global route (run a10): setup -28.9 ps and hold met after
-the tree (a09: -54.0 and -44.4 ps), then setup -96.2 ps and hold -98.7 ps
-at FF after global route and its repair (a09: -110.1 and -26.8 ps). It has
-not been routed in detail; see `runs/a10_eco_and_tree.rst`.
+reached setup -14.3 ps and hold +2.0 ps on extracted parasitics, but every
+detailed route of the changed nets stopped with DRT-1231 on a scan pin, a
+different one each time. The clock tree stage has since been changed
+after seven trials on run a09's placement (SLVT tree, gate delays capped,
+SRAM taps buffered), and the flow of commit 123d4b4 took that tree
+through global route (run a10) and detailed route (run a11: 3 h 22 min,
+no marker). On run a11's extracted layout, before the ECO stage, setup is
+-88.5 ps at SS and hold -94.8 ps at FF on three refill scan inputs, and
+the registers' clock arrivals spread over 149.4 ps at SS, against 40.8 ps
+on the tree stage's estimate: the tree builder put the refill subtree's
+first levels at the die's south edge, below the two SRAMs that its
+registers surround, and one of its nets reads 32.0 ps on that estimate
+and 112.8 ps on global route parasitics.
+
+The cause of DRT-1231 was found on run a09's repaired database: each net
+had a wire broken exactly at the edge of one of the router's tiles, ending
+on its own pin, whose access point lay in the next tile. The ECO route
+now removes the wires of every such net first (292 nets on run a09's
+repair, among them all three that stopped it). The ECO stage also now
+repairs slew on the extracted parasitics, and removes clock delay buffers
+before the incremental global route starts, since removing one under it
+stopped the stage with GRT-0703. Run a11's ECO repair ran (clock spread
+at SS 149.4 to 42.0 ps estimated, 367 slew buffers, 515 hold buffers),
+but its incremental global route of the changed nets ran for over an hour
+on one thread; see `runs/a11_route_eco.rst` for where it stood. No ECO
+database has been routed yet, so no sign-off has run on this tree.
 
 The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
 figures come from the whole `signoff run` of run a09 (RTL and testbench of
 commit f0eb94b, unchanged since), and the run column names the run behind
-each of the others. Runs a05 to a10 are described in `runs/`.
+each of the others. Runs a05 to a11 are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -153,25 +167,27 @@ its figure and cause, as do the misses of the project's own clock check.
   run, which read 125.6 ps at SS; it now counts registers only, as the
   specification defines skew.
 - The new tree (run a10, trial t7) spans 40.8 ps on placement estimates,
-  with every SRAM leading by 33.8 to 70.9 ps at SS. It has reached global
-  route but not detailed routing, so its skew on the routed layout is
-  unknown.
-- The ECO stage does not finish. It balances the clock on extracted
-  parasitics, repairs setup by flavor swaps and hold by buffers, and routes
-  the changed nets in a session of its own, which the Makefile restarts
-  with the stopping pin's net torn up. On run a09 every route stopped with
-  DRT-1231 on a new scan pin after 10 to 27 minutes and 30 to 46 GB (run
-  a10), so no ECO database exists, and `make signoff`, which runs it, has
-  not run to the end. The run a09 sign-off ran with the routed GDS held
-  as built.
+  but 149.4 ps at SS once routed (run a11, extracted, before the ECO
+  stage). The refill gate's subtree has its first levels at the die's
+  south edge and wires that run round the staging and bin 0 SRAMs; the
+  tree stage needs to place that subtree's first levels itself.
+- The ECO stage has not finished on any route. Its route stopped with
+  DRT-1231 in run a10; the cause is found and the nets concerned lose
+  their wires before the route now, but that route has not yet run to the
+  end. On run a11 the repair ran, and the incremental global route of its
+  4,206 new or resized cells and 3,796 rewired cells then ran over an
+  hour on one thread (the clock delay nets now get no non-default rule,
+  which that route was dropping one net at a time). `make signoff`, which
+  runs the stage, has therefore not run to the end. The run a09 sign-off
+  ran with the routed GDS held as built.
 - The SRAM clock taps miss their lead on run a09: bin 1 leads the
   registers by 25.0 ps at SS against 30, and bins 4 and 7 by 7.1 and
   10.6 ps at FF against 15. The chain that each tap built ran back and
   forth between the tap and the SRAM; the stage now grows it at the tap
   behind a BUFx12f.
-- Detailed routing takes about 2 h 25 min on 12 threads and 47.8 GB of
-  memory (runs a08 and a09), so a swap file is needed on this 47 GB
-  machine.
+- Detailed routing takes 2 h 25 min to 3 h 22 min on 12 threads and
+  47.8 GB of memory (runs a08, a09 and a11), so a swap file is needed on
+  this 47 GB machine.
 - `egr_ready` arrives 420 ps after the clock and reaches 393 registers per
   bin through their hold choice.
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
@@ -204,16 +220,18 @@ check with its self-test (about 35 minutes on 8 threads).
 
 `make signoff` builds the rest of the flow: scan stitching, clock tree,
 global route with slew, setup and hold repair, detailed route on 12
-threads, the ECO stage (extraction, clock balance, setup repair by flavor
-swaps and hold repair on extracted parasitics, route of the changed nets),
+threads, the ECO stage (extraction, clock balance, slew repair, setup
+repair by flavor swaps and hold repair on extracted parasitics, route of
+the changed nets and of the nets whose wires end on their own pins at the
+router's tile edges),
 fill and GDS. It then runs the whole `signoff run` with `--record`, which
 writes its figures to `runs/signoff.csv`, beside the project's own
 scripts: the floorplan check on the final database, the clock check at
 SS, TT and FF, the scan shift simulation through every chain and the
 four-state reset simulation, each with a self-test on a bad input. Detailed
-routing alone took 2 h 25 min and 47.8 GB of memory, with a swap file
-beside the machine's 47 GB (runs a08 and a09), and the whole `signoff run`
-2 h 16 min on 8 threads (run a09). A target given with `make -o` on the
+routing alone took 2 h 25 min (runs a08 and a09) to 3 h 22 min (run
+a11) and 47.8 GB of memory, with a swap file beside the machine's 47 GB,
+and the whole `signoff run` 2 h 16 min on 8 threads (run a09). A target given with `make -o` on the
 GDS is not passed to the inner `make` of the own scripts, which then
 rebuilds the ECO stage. `make model` runs the Murphi models with Rumur.
 
