@@ -137,12 +137,38 @@ written into the stage's report and the repair would go on.
 - In all, 243 flavor swaps, 4,206 new or resized cells and 3,796 cells on
   new nets.
 
-The incremental global route of the changed nets then ran for over 55
-minutes on one thread, disabling the non-default rule of new clock delay
-nets one at a time to reduce congestion.
+The incremental global route of the changed nets then ran on one thread,
+dropping the non-default rule of new clock delay nets one at a time to
+reduce congestion (GRT-0273), and had not ended when the work was landed
+(section 4).
 
-4. What is open
+4. Route of the repaired nets
+=============================
+
+The incremental global route of run a11's repair had not ended after 90
+minutes, inside FastRoute's maze routing of the changed nets on one
+thread. The make process was stopped so that no route would follow it,
+and the session left it running, so no repaired database of run a11 was
+written within the session. The clock delay nets now get no non-default
+rule (section 3.4), which has not run yet.
+
+``eco_route.tcl`` with the tile edge tear-up was run instead on run a09's
+repaired database (``8_eco_placed.odb`` of run a10's fifth attempt), with
+12 threads, beside that global route:
+
+- The tear-up removed the wires of 292 nets, as counted before.
+- The first pass reached 90% after 33 min (46 GB, 10,694 markers) with no
+  DRT-1231. Run a10's three routes of the same database had stopped with
+  it between 30 and 40%, 60 and 70%, and 80 and 90% of that pass.
+- The route was stopped there, when the work was landed, so it has not
+  been seen to end, and no ECO database exists from it either.
+
+5. What is open
 ===============
 
-See section 5 for where the stage stood when the session's work was
-landed.
+- No ECO database of this tree exists, so sign-off has not run on it.
+- The refill subtree needs its first levels placed by the tree stage
+  (section 2).
+- The incremental global route of a repair of this size is too slow. The
+  clock balance's 3,255 delay buffers are most of the repair, because
+  every other group is delayed to the late refill registers.

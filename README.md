@@ -51,13 +51,15 @@ The cause of DRT-1231 was found on run a09's repaired database: each net
 had a wire broken exactly at the edge of one of the router's tiles, ending
 on its own pin, whose access point lay in the next tile. The ECO route
 now removes the wires of every such net first (292 nets on run a09's
-repair, among them all three that stopped it). The ECO stage also now
+repair, among them all three that stopped it), and on that repair it
+then routed past all three stopping points, to 90% of its first pass,
+before it was stopped. The ECO stage also now
 repairs slew on the extracted parasitics, and removes clock delay buffers
 before the incremental global route starts, since removing one under it
 stopped the stage with GRT-0703. Run a11's ECO repair ran (clock spread
 at SS 149.4 to 42.0 ps estimated, 367 slew buffers, 515 hold buffers),
-but its incremental global route of the changed nets ran for over an hour
-on one thread; see `runs/a11_route_eco.rst` for where it stood. No ECO
+but its incremental global route of the changed nets had not ended after
+90 minutes on one thread; see `runs/a11_route_eco.rst`. No ECO
 database has been routed yet, so no sign-off has run on this tree.
 
 The table gives the targets of the specification against what has been
@@ -172,11 +174,12 @@ its figure and cause, as do the misses of the project's own clock check.
   south edge and wires that run round the staging and bin 0 SRAMs; the
   tree stage needs to place that subtree's first levels itself.
 - The ECO stage has not finished on any route. Its route stopped with
-  DRT-1231 in run a10; the cause is found and the nets concerned lose
-  their wires before the route now, but that route has not yet run to the
-  end. On run a11 the repair ran, and the incremental global route of its
-  4,206 new or resized cells and 3,796 rewired cells then ran over an
-  hour on one thread (the clock delay nets now get no non-default rule,
+  DRT-1231 in run a10. The cause is found, and the nets concerned now lose
+  their wires before the route: on run a09's repair the route then passed
+  all three points where it had stopped (90% of its first pass, no
+  DRT-1231), but it was not run to the end. On run a11 the repair ran, and the incremental global route of its
+  4,206 new or resized cells and 3,796 rewired cells then ran over 90
+  minutes on one thread (the clock delay nets now get no non-default rule,
   which that route was dropping one net at a time). `make signoff`, which
   runs the stage, has therefore not run to the end. The run a09 sign-off
   ran with the routed GDS held as built.
