@@ -86,12 +86,12 @@ source [file dirname [info script]]/eco_clock.tcl
 # Run a09's first ECOs cleared the guides first, because a08's repair
 # stopped with RSZ-0074 on incomplete global routes; the router then worked
 # on the whole die (46 GB, over 10,000 violations in its first pass). A
-# clock gate that lost chain buffers above has its clock pin taken off its
-# net and put back, so that the incremental route sees that net change.
+# leaf buffer or clock gate that lost chain buffers above has its clock
+# input taken off its net and put back, so that the incremental route sees
+# that net change.
 global_route -start_incremental
-foreach gate $eco_clock_merged {
-  set iterm [$gate findITerm CLK]
-  set net   [$iterm getNet]
+foreach iterm $eco_clock_merged {
+  set net [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
 }

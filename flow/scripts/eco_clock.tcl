@@ -19,20 +19,32 @@
 # above the mean at FF, since its long wires do not speed up with the cells.
 #
 # Two steps bring the registers together at both corners:
-#   1. a clock gate whose latest registers lie more than half a delay
-#      buffer beyond the 99th percentile of all registers loses delay
-#      buffers from the chain that the tree stage put ahead of it;
+#   1. a leaf buffer, and then a clock gate, whose latest registers lie
+#      more than half a delay buffer beyond the 99th percentile of all
+#      registers loses delay buffers from the chain that the tree stage put
+#      ahead of it;
 #   2. every group of registers that shares a leaf buffer or clock gate and
 #      arrives early gets whole delay buffers ahead of that leaf, towards a
 #      target a window below the latest group, at whichever corner needs
 #      more, but never past the latest group at the other corner.
+# Run a11's routed registers spread from 468.0 to 617.4 ps at SS, but 99.5%
+# of them lay below 528.1 ps: the late ones are one refill leaf, whose net
+# from the subtree's second level runs 110 ps round the SRAMs into two
+# chain buffers. With only gate chains shortened, step 2 gave 3,255 delay
+# buffers to 2,094 of 2,112 leaf groups, and the incremental global route
+# of them had not ended after 90 minutes. The windows leave 30 ps at SS and
+# 13 ps at FF of the clock check's skew limits (80 and 45 ps) for the
+# error of the placement estimates on new nets.
 # Arrivals at SS are the late ones of the slow corner. At FF the early
 # arrivals of the fast corner are read and scaled by 1.05 / 0.95, which
 # gives the late ones that the clock check reads.
 
 set eco_clock_cell    BUFx2_ASAP7_75t_L
-set eco_clock_window  {slow 45.0 fast 28.0}
+set eco_clock_window  {slow 50.0 fast 32.0}
 set eco_clock_scale   [list slow 1.0 fast [expr {1.05 / 0.95}]]
+if {![info exists eco_clock_correction]} {
+  set eco_clock_correction {}
+}
 
 proc eco_driver_of {net} {
   set pins [$net pin_iterator]
@@ -49,8 +61,15 @@ proc eco_driver_of {net} {
 
 # Late arrival at SS and at FF, in the units of the clock check.
 proc eco_arrivals {pin} {
-  return [list slow [get_property $pin arrival_max_rise] \
-               fast [expr {[get_property $pin arrival_min_rise] * [dict get $::eco_clock_scale fast]}]]
+  set arrivals [list slow [get_property $pin arrival_max_rise] \
+                     fast [expr {[get_property $pin arrival_min_rise] * [dict get $::eco_clock_scale fast]}]]
+  set name [get_full_name $pin]
+  if {[dict exists $::eco_clock_correction $name]} {
+    foreach corner {slow fast} {
+      dict set arrivals $corner [expr {[dict get $arrivals $corner] + [dict get $::eco_clock_correction $name $corner]}]
+    }
+  }
+  return $arrivals
 }
 
 proc eco_register_pins {} {
@@ -109,84 +128,140 @@ proc eco_clock_spread {} {
   return $spread
 }
 
+# Clock delay buffers that drive one load alone, ahead of a point of the
+# tree (a leaf buffer's input or a clock gate's clock pin), nearest first,
+# each with the delay that it adds at SS and FF up to the next pin.
+proc eco_chain_ahead {point} {
+  set chain {}
+  set load  $point
+  while {1} {
+    set driver [eco_driver_of [$load net]]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      break
+    }
+    set buffer [$driver instance]
+    if {![string match clk_delay* [get_name $buffer]]} {
+      break
+    }
+    set out_net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+    if {[llength [$out_net getITerms]] != 2} {
+      break
+    }
+    set input [$buffer find_pin A]
+    set delays {}
+    foreach corner {slow fast} {
+      dict set delays $corner [expr {[dict get [eco_arrivals $load] $corner] - [dict get [eco_arrivals $input] $corner]}]
+    }
+    lappend chain [list [get_full_name $buffer] $delays]
+    set load $input
+  }
+  return $chain
+}
+
+# Takes delay buffers out of the chain ahead of a point while the latest of
+# its registers lies more than half a buffer's delay beyond the 99th
+# percentile at either corner. Returns the delay saved at each corner.
+proc eco_shorten_chain {point registers} {
+  set saved {slow 0.0 fast 0.0}
+  foreach link [eco_chain_ahead $point] {
+    lassign $link buffer_name delays
+    set late 0
+    foreach corner {slow fast} {
+      set latest [tcl::mathfunc::max {*}[lmap pin $registers {
+        expr {[dict get $::eco_clock_pre $pin $corner] - [dict get $::eco_clock_saved $pin $corner]}
+      }]]
+      set over [expr {$latest - [dict get $saved $corner] - [dict get $::eco_clock_p99 $corner]}]
+      if {$over > 0.5 * [dict get $delays $corner]} {
+        set late 1
+      }
+    }
+    if {!$late} {
+      break
+    }
+    # The resizer takes the buffer out and joins its input net to its load.
+    remove_buffers [list $buffer_name]
+    if {[get_cells -quiet $buffer_name] ne ""} {
+      fail "eco_clock: remove_buffers left $buffer_name in place"
+    }
+    foreach corner {slow fast} {
+      dict set saved $corner [expr {[dict get $saved $corner] + [dict get $delays $corner]}]
+    }
+    incr ::eco_clock_removed
+  }
+  if {[dict get $saved slow] > 0.0 || [dict get $saved fast] > 0.0} {
+    foreach pin $registers {
+      foreach corner {slow fast} {
+        dict set ::eco_clock_saved $pin $corner [expr {[dict get $::eco_clock_saved $pin $corner] + [dict get $saved $corner]}]
+      }
+    }
+    lappend ::eco_clock_merged [sta::sta_to_db_pin $point]
+  }
+}
+
 if {$eco_clock_part eq "remove"} {
   set eco_clock_before [eco_clock_spread]
   set eco_clock_merged {}
+  set eco_clock_removed 0
 
   # ----------------------------------------------------------------------------
-  # 1. Late gates lose delay buffers
+  # 1. Late leaves and gates lose delay buffers
   # ----------------------------------------------------------------------------
 
-  set all   {slow {} fast {}}
-  set gated {}
+  # Arrivals before any change, by register clock pin, and the registers
+  # below each leaf point and each clock gate.
+  set eco_clock_pre   {}
+  set eco_clock_saved {}
+  set eco_clock_pins  {}
+  set all    {slow {} fast {}}
+  set leaves {}
+  set gates  {}
+  set points {}
   foreach pin [eco_register_pins] {
+    set name [get_full_name $pin]
     set arrivals [eco_arrivals $pin]
+    dict set eco_clock_pre $name $arrivals
+    dict set eco_clock_pins $name $pin
+    dict set eco_clock_saved $name {slow 0.0 fast 0.0}
     dict for {corner time} $arrivals {
       dict lappend all $corner $time
     }
+    set point [eco_leaf_point $pin]
+    dict set points [get_full_name $point] $point
+    dict lappend leaves [get_full_name $point] $name
     set gate [eco_gate_of $pin]
     if {$gate ne ""} {
-      set name [get_full_name $gate]
-      dict set gate_insts $name $gate
-      foreach corner {slow fast} {
-        set key [list $name $corner]
-        set time [dict get $arrivals $corner]
-        if {![dict exists $gated $key] || $time > [dict get $gated $key]} {
-          dict set gated $key $time
-        }
-      }
+      set point [$gate find_pin CLK]
+      dict set points [get_full_name $point] $point
+      dict lappend gates [get_full_name $point] $name
     }
   }
-  set p99 [dict create slow [eco_quantile [dict get $all slow] 0.99] fast [eco_quantile [dict get $all fast] 0.99]]
+  set eco_clock_p99 [dict create slow [eco_quantile [dict get $all slow] 0.99] fast [eco_quantile [dict get $all fast] 0.99]]
 
-  set removed 0
-  set block [ord::get_db_block]
-  foreach name [lsort -unique [lmap key [dict keys $gated] {lindex $key 0}]] {
-    set gate  [dict get $gate_insts $name]
-    set saved {slow 0.0 fast 0.0}
-    while {1} {
-      set clock_pin [$gate find_pin CLK]
-      set driver    [eco_driver_of [$clock_pin net]]
-      if {$driver eq "" || [$driver is_top_level_port]} {
-        break
-      }
-      set buffer [$driver instance]
-      if {![string match clk_delay* [get_name $buffer]]} {
-        break
-      }
-      # Only a chain buffer that drives this gate alone can go.
-      set db_buffer [sta::sta_to_db_inst $buffer]
-      set out_net   [[$db_buffer findITerm Y] getNet]
-      if {[llength [$out_net getITerms]] != 2} {
-        break
-      }
-      set input  [$buffer find_pin A]
-      set delays {}
-      set late   0
-      foreach corner {slow fast} {
-        set delay [expr {[dict get [eco_arrivals [$buffer find_pin Y]] $corner] - [dict get [eco_arrivals $input] $corner]}]
-        dict set delays $corner $delay
-        set over [expr {[dict get $gated [list $name $corner]] - [dict get $saved $corner] - [dict get $p99 $corner]}]
-        if {$over > 0.5 * $delay} {
-          set late 1
-        }
-      }
-      if {!$late} {
-        break
-      }
-      # The resizer takes the buffer out and joins its input net to the gate.
-      set buffer_name [get_full_name $buffer]
-      remove_buffers [list $buffer_name]
-      if {[get_cells -quiet $buffer_name] ne ""} {
-        fail "eco_clock: remove_buffers left $buffer_name in place"
-      }
-      foreach corner {slow fast} {
-        dict set saved $corner [expr {[dict get $saved $corner] + [dict get $delays $corner]}]
-      }
-      incr removed
+  # Leaves first, since a late leaf below an ordinary gate would otherwise
+  # take the whole gate's subtree early; then gates, with what the leaves
+  # saved counted. A leaf point that is a gate's clock pin is walked again
+  # as a gate, from what is left of its chain.
+  dict for {name registers} $leaves {
+    eco_shorten_chain [dict get $points $name] $registers
+  }
+  dict for {name registers} $gates {
+    eco_shorten_chain [dict get $points $name] $registers
+  }
+
+  # A joined net is estimated from placement, which reads long clock wires
+  # fast (run a11: 32.0 ps for 112.8 extracted). The registers below a
+  # shortened chain are therefore read from here on as their arrival before
+  # the change less the delay of the buffers taken out, plus whatever later
+  # changes add.
+  set eco_clock_correction {}
+  dict for {name saved} $eco_clock_saved {
+    if {[dict get $saved slow] == 0.0 && [dict get $saved fast] == 0.0} {
+      continue
     }
-    if {[dict get $saved slow] > 0.0} {
-      lappend eco_clock_merged [sta::sta_to_db_inst $gate]
+    set now [eco_arrivals [dict get $eco_clock_pins $name]]
+    foreach corner {slow fast} {
+      dict set eco_clock_correction $name $corner \
+        [expr {[dict get $eco_clock_pre $name $corner] - [dict get $saved $corner] - [dict get $now $corner]}]
     }
   }
 }
@@ -271,8 +346,8 @@ if {$eco_clock_part eq "delay"} {
   }
 
   set eco_clock_after [eco_clock_spread]
-  set eco_clock_summary [format "clock: %d gate delay buffers removed, %d of %d leaf groups delayed by %d buffers (step %.1f ps at SS, %.1f at FF); registers %.1f to %.1f ps at SS and %.1f to %.1f at FF before, %.1f to %.1f and %.1f to %.1f after, on placement estimates for the new nets" \
-    $removed $eco_clock_groups [dict size $points] $eco_clock_delays [dict get $step slow] [dict get $step fast] \
+  set eco_clock_summary [format "clock: %d delay buffers removed from late chains, %d of %d leaf groups delayed by %d buffers (step %.1f ps at SS, %.1f at FF); registers %.1f to %.1f ps at SS and %.1f to %.1f at FF before, %.1f to %.1f and %.1f to %.1f after, on placement estimates for the new nets" \
+    $eco_clock_removed $eco_clock_groups [dict size $points] $eco_clock_delays [dict get $step slow] [dict get $step fast] \
     {*}[dict get $eco_clock_before slow] {*}[dict get $eco_clock_before fast] \
     {*}[dict get $eco_clock_after slow] {*}[dict get $eco_clock_after fast]]
   puts "eco: $eco_clock_summary"
