@@ -49,11 +49,13 @@ INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/c
 INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/groute.tcl constraints/func.sdc
 INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/drc_markers.tcl
 INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
-                    flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl constraints/func.sdc
+                    constraints/func.sdc
+INPUTS_eco_route := $(STAGE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl
 INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/finish.tcl constraints/func.sdc
 SETTINGS         := threads $(NUM_CORES), dont_use $(DONT_USE)
 SETTINGS_route    = route threads $(ROUTE_THREADS)
 SETTINGS_eco      = route threads $(ROUTE_THREADS)
+SETTINGS_eco_route = route threads $(ROUTE_THREADS)
 
 $(BUILD)/stamps/%: FORCE
 	@mkdir -p $(@D)
@@ -96,12 +98,13 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/place
 # Scan stitching, clock tree, routing and streaming
 # ----------------------------------------------------------------------------
 
-.PHONY: stitch cts groute route eco finish
+.PHONY: stitch cts groute route eco-repair eco finish
 
 stitch: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
+eco-repair: $(BUILD)/8_eco_placed.odb
 eco: $(BUILD)/8_eco.odb
 finish: $(BUILD)/final/final.gds
 
@@ -123,25 +126,19 @@ $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route
 	  flow/scripts/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
 # The ECO stage extracts the routed layout in a session of its own, then
-# balances the clock and repairs timing on those parasitics, and routes the
-# changed nets. A route that stops with DRT-1231 (a pin without access
-# point) starts again with that pin's net torn up as well, at most four
-# times; eco_route.tcl says why.
-$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
+# balances the clock and repairs timing on those parasitics and saves the
+# repaired placement. Its route, of the whole layout again from the global
+# routes, is a target of its own, so that it can start again from the
+# repaired placement; eco_route.tcl says why.
+$(BUILD)/8_eco_placed.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
 	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
-	rm -f $@; tear=""; \
-	for attempt in 1 2 3 4 5; do \
-	  ECO_TEAR="$$tear" NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
-	    flow/scripts/eco_route.tcl > $(LOGS)/8_eco_route_$$attempt.log 2>&1 && break; \
-	  pin=$$(sed -n 's/^.*DRT-1231\] Pin \([^ ]*\) does not have access point.*$$/\1/p' $(LOGS)/8_eco_route_$$attempt.log | head -n 1); \
-	  if [ -z "$$pin" ]; then tail -n 20 $(LOGS)/8_eco_route_$$attempt.log; exit 1; fi; \
-	  echo "ECO route attempt $$attempt stopped with DRT-1231 on $$pin"; \
-	  tear="$$tear $$pin"; \
-	done; \
-	test -f $@ && tail -n 8 $(LOGS)/8_eco_route_$$attempt.log
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco_placed.odb $(BUILD)/stamps/eco_route
+	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	  flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/8_eco_route.log
 
 $(BUILD)/final/final.gds: $(BUILD)/8_eco.odb $(BUILD)/stamps/finish
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log

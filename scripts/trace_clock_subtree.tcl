@@ -9,14 +9,10 @@
 # a new global route.
 
 source [file dirname [info script]]/../flow/scripts/setup.tcl
+source [file dirname [info script]]/../flow/scripts/sta_helpers.tcl
 set_thread_count 3
 
-define_corners slow fast
-suppress_message STA 1212
-foreach file $lib_files {
-  read_liberty -corner slow $file
-  read_liberty -corner fast [string map {_SS_ _FF_} $file]
-}
+read_two_corners
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]

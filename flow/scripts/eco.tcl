@@ -113,19 +113,19 @@ if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
   puts "eco: $design_repair"
 }
 
-# Setup is repaired by threshold voltage swaps only. The flavors share
-# their layout, so no wire changes. Sizing in run a08 changed 4,822 cells,
-# and the route of their 9,263 nets cost as much as a whole route. Pin
-# swaps are left out: in run a09's first ECO they moved nets between the
-# inputs of 9 cells whose wires stayed as they were.
-repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap
+# Setup is repaired with every move of the resizer, pin swaps included.
+# Until run a12 it was repaired by threshold voltage swaps only, so that
+# only the changed nets would need a new route. Run a12's route of them
+# still worked on the whole die and stalled at about 7,000 markers, so
+# eco_route.tcl now routes the whole layout again from its guides, and
+# sizing costs no more route time.
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 2
 set after [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # A cell whose master differs only in its flavor keeps its place and pins.
 # A new or resized cell may move. A cell whose pins now meet other nets,
-# such as the load of a new buffer, keeps its place, and its nets are
-# routed again.
+# such as the load of a new buffer, keeps its place.
 set changed {}
 set rewired {}
 set swapped 0
@@ -155,52 +155,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped flavor swaps, [llength $changed] new or resized cells, [llength $rewired] cells on new nets"
 
-# The wires of every net on a new or resized cell are removed, so that the
-# router draws them again to the new pins. On a rewired cell, only the nets
-# that a pin left or joined are, so that the clock nets of the loads of new
-# hold buffers keep their wires.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach inst $rewired {
-  set old [dict get $wiring [$inst getName]]
-  dict for {pin name} [connections $inst] {
-    if {[dict get $old $pin] eq $name} {
-      continue
-    }
-    foreach net_name [list $name [dict get $old $pin]] {
-      if {$net_name eq ""} {
-        continue
-      }
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 global_route -end_incremental
-puts "eco: [dict size $nets] nets routed again"
 
 # ----------------------------------------------------------------------------
 # Repaired database
 # ----------------------------------------------------------------------------
 
-# The repaired placement, with the changed nets' wires removed and their
-# global routes in place, is routed by eco_route.tcl in a session of its
-# own, so that a route that stops can start again from here.
+# The repaired placement, with the global routes of the changed nets in
+# place, is routed by eco_route.tcl in a session of its own, so that the
+# route can start again from here.
 write_db $build/8_eco_placed.odb
 
 set summary [open $build/reports/8_eco_repair.rpt w]
@@ -210,6 +173,6 @@ puts $summary [format "before repair setup wns %7.1f ps, hold wns %7.1f ps (extr
 puts $summary [format "after repair  setup wns %7.1f ps, hold wns %7.1f ps (before routing)" {*}$after]
 puts $summary $eco_clock_summary
 puts $summary $design_repair
-puts $summary [format "flavor swaps %d, other changed cells %d, rewired cells %d, nets to route again %d" $swapped [llength $changed] [llength $rewired] [dict size $nets]]
+puts $summary [format "flavor swaps %d, other changed cells %d, rewired cells %d" $swapped [llength $changed] [llength $rewired]]
 close $summary
 puts [exec cat $build/reports/8_eco_repair.rpt]
