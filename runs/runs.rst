@@ -24,6 +24,8 @@ a08    commit 51a059f           GDS         -56.9     -19,200      -132.2  none 
 a09    commit e030e02           GDS         -85.9     -25,880      -48.6   none       0      18,902 um2
 a10    copy of a09              ECO repair  -14.3     \-           +2.0    \-         \-     \-
 a11    commit 123d4b4           route       -88.5     \-           -94.8   none       0      \-
+a12    commit 507353b           ECO route   -79.1     \-           +2.0    \-         7,120  \-
+a13    commit de8e9fc           ECO repair  -46.2     \-           +2.0    \-         \-     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -42,4 +44,10 @@ it is balanced. Run a10 gives the ECO
 stage's figures after its repair on run a09's extracted layout, before
 routing, which did not finish; its tree trials are in its record. Run a11
 routed run a10's global route in detail and gives the figures on its
-extracted layout before the ECO stage, at SS for setup and at FF for hold.
+extracted layout before the ECO stage, at SS for setup and at FF for hold. Runs a12
+and a13 ran the ECO stage on run a11's route and give its figures after
+repair, before routing, on extracted parasitics for unchanged nets and
+placement estimates for new ones; run a12's DRC column counts the markers
+of its route of the changed nets after eight passes, when it was stopped,
+and run a13's route has not run. Tree trial t9 is in the record of runs
+a12 and a13.

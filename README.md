@@ -32,41 +32,34 @@ worst misses are setup (-85.9 ps at SS), hold (-48.6 ps at SS, -39.2 at
 FF) and clock skew over registers (94.0, 86.5 and 82.4 ps at SS, TT and
 FF). Revision B has not been built. The RTL is frozen (see below).
 
-The ECO stage was run five times on run a09's route (run a10). Its repair
-reached setup -14.3 ps and hold +2.0 ps on extracted parasitics, but every
-detailed route of the changed nets stopped with DRT-1231 on a scan pin, a
-different one each time. The clock tree stage has since been changed
-after seven trials on run a09's placement (SLVT tree, gate delays capped,
-SRAM taps buffered), and the flow of commit 123d4b4 took that tree
-through global route (run a10) and detailed route (run a11: 3 h 22 min,
-no marker). On run a11's extracted layout, before the ECO stage, setup is
--88.5 ps at SS and hold -94.8 ps at FF on three refill scan inputs, and
-the registers' clock arrivals spread over 149.4 ps at SS, against 40.8 ps
-on the tree stage's estimate: the tree builder put the refill subtree's
-first levels at the die's south edge, below the two SRAMs that its
-registers surround, and one of its nets reads 32.0 ps on that estimate
-and 112.8 ps on global route parasitics.
+The clock tree stage was changed after seven trials (run a10), and the
+flow of commit 123d4b4 took the new tree through global and detailed
+route (run a11: 3 h 22 min on 12 threads, no marker). On run a11's
+extracted layout, before the ECO stage, setup is -88.5 ps at SS and hold
+-94.8 ps at FF, and the registers' clock arrivals spread over 149.4 ps at
+SS; 99.5% of them lie within 60 ps, and the late end is one leaf of the
+refill gate's subtree, whose net from the subtree's second level at the
+die's south edge runs 110 ps round the SRAMs into two chain buffers.
 
-The cause of DRT-1231 was found on run a09's repaired database: each net
-had a wire broken exactly at the edge of one of the router's tiles, ending
-on its own pin, whose access point lay in the next tile. The ECO route
-now removes the wires of every such net first (292 nets on run a09's
-repair, among them all three that stopped it), and on that repair it
-then routed past all three stopping points, to 90% of its first pass,
-before it was stopped. The ECO stage also now
-repairs slew on the extracted parasitics, and removes clock delay buffers
-before the incremental global route starts, since removing one under it
-stopped the stage with GRT-0703. Run a11's ECO repair ran (clock spread
-at SS 149.4 to 42.0 ps estimated, 367 slew buffers, 515 hold buffers),
-but its incremental global route of the changed nets had not ended after
-90 minutes on one thread; see `runs/a11_route_eco.rst`. No ECO
-database has been routed yet, so no sign-off has run on this tree.
+The ECO stage now takes those chain buffers out rather than delaying
+every other register to that leaf (runs a12 and a13, `runs/a12_eco.rst`):
+9 buffers out and 56 delay buffers in, against 3,255 before, for an
+estimated spread of 58.2 ps at SS and 54.8 ps at FF. With setup repaired
+by every move of the resizer and hold repaired, its repair reaches setup
+-46.2 ps and hold +2.0 ps before routing, on extracted parasitics for
+unchanged nets and placement estimates for new ones (run a13, 7.8
+minutes). The route of the changed nets alone over the others'
+wires did not converge (run a12: 7,120 markers after eight passes, where
+run a11's whole route had 809 after five), so the stage now routes the
+whole repaired layout again from its guides, as run a11's route did. That
+route, about 3 h 20 min, has not run yet: no ECO database exists, and no
+sign-off has run on this tree.
 
 The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
 figures come from the whole `signoff run` of run a09 (RTL and testbench of
 commit f0eb94b, unchanged since), and the run column names the run behind
-each of the others. Runs a05 to a11 are described in `runs/`.
+each of the others. Runs a05 to a13 are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -128,8 +121,8 @@ revision B reads it unchanged.
   floorplan, power grid, placement, scan stitching (chain order committed),
   clock tree with gate and leaf balancing on legal places and SRAM clock
   taps, global route with slew, setup and hold repair, detailed route,
-  fill and GDS stream. The ECO stage is scripted but its route does not
-  finish (see Open).
+  fill and GDS stream. The ECO stage is scripted; its repair runs (run
+  a13) and its route has not run (see Open).
 - Revision A routed with no router violation and streamed to GDS (runs
   a08 and a09), and a whole `signoff run` with `--record` on run a09's
   views, whose figures are in `runs/signoff.csv`. Equivalence, RTL match,
@@ -171,18 +164,30 @@ its figure and cause, as do the misses of the project's own clock check.
 - The new tree (run a10, trial t7) spans 40.8 ps on placement estimates,
   but 149.4 ps at SS once routed (run a11, extracted, before the ECO
   stage). The refill gate's subtree has its first levels at the die's
-  south edge and wires that run round the staging and bin 0 SRAMs; the
-  tree stage needs to place that subtree's first levels itself.
-- The ECO stage has not finished on any route. Its route stopped with
-  DRT-1231 in run a10. The cause is found, and the nets concerned now lose
-  their wires before the route: on run a09's repair the route then passed
-  all three points where it had stopped (90% of its first pass, no
-  DRT-1231), but it was not run to the end. On run a11 the repair ran, and the incremental global route of its
-  4,206 new or resized cells and 3,796 rewired cells then ran over 90
-  minutes on one thread (the clock delay nets now get no non-default rule,
-  which that route was dropping one net at a time). `make signoff`, which
-  runs the stage, has therefore not run to the end. The run a09 sign-off
-  ran with the routed GDS held as built.
+  south edge and wires that run round the staging and bin 0 SRAMs. A
+  tree trial that moved every tree buffer to the middle of its loads
+  (trial t9, `runs/a12_eco.rst`) moved trunk buffers too and made the
+  whole tree 38 ps later at the median and wider (98.2 ps at SS on a
+  global route of the tree alone, against 67.8 ps for run a10's tree read
+  the same way); it is not kept. Trial t10 moved only the buffers of
+  gated subtrees and gave 49.1 ps read the same way, with the latest
+  register where it was; it is the candidate for the tree stage's next
+  change, not yet made. Such a global route of run a10's tree
+  reads the refill net at 35.7 ps, not the 112.8 ps of the global route
+  stage's database, so the detour appears only after the repairs that
+  follow the tree.
+- The ECO stage has not finished on any route. On run a11's route its
+  repair runs in 7.8 minutes (run a13), and the route of the whole
+  repaired layout from its guides, which now follows it, has not run
+  (about 3 h 20 min). Routes of the changed nets alone stopped with
+  DRT-1231 (run a10) or stalled at about 7,000 markers (run a12).
+  `make signoff`, which runs the stage, has therefore not run to the end.
+  The run a09 sign-off ran with the routed GDS held as built.
+- The worst setup paths after the ECO repair (-46.2 ps estimated, run
+  a13) start at `egr_ready[0]`: the port's wire takes 97 ps at 42.5 fF
+  and 145 ps of slew, and the path passes seven cells to the egress entry
+  registers of bin 0, which clock 82 ps before the register that the
+  port's input delay refers to.
 - The SRAM clock taps miss their lead on run a09: bin 1 leads the
   registers by 25.0 ps at SS against 30, and bins 4 and 7 by 7.1 and
   10.6 ps at FF against 15. The chain that each tap built ran back and
@@ -192,7 +197,7 @@ its figure and cause, as do the misses of the project's own clock check.
   47.8 GB of memory (runs a08, a09 and a11), so a swap file is needed on
   this 47 GB machine.
 - `egr_ready` arrives 420 ps after the clock and reaches 393 registers per
-  bin through their hold choice.
+  bin through their hold choice (see the setup item above).
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
   released, or the core loads an unknown configuration (four-state reset
   simulation). The specification and integration notes say so.
@@ -209,6 +214,11 @@ its figure and cause, as do the misses of the project's own clock check.
 - 2 mutants survive the bench, both in the refill reader. One changes only
   a register that is never read afterwards. The other changes
   `issue_cancel`, which the unmutated design never takes.
+- `cts.tcl` and `eco_clock.tcl` keep their own copies of the clock net
+  driver walk, and the stage scripts their own two-corner Liberty
+  loader, which `flow/scripts/sta_helpers.tcl` now holds for the clock
+  reports in `scripts/`. They move onto it at their next change, since a
+  change to a stage script rebuilds that stage and every later one.
 - The gate-level starts replay the same stimulus, because the bench seeds
   its own random numbers. The power-up edges before the outputs are defined
   are not judged, as the specification allows.
@@ -223,11 +233,9 @@ check with its self-test (about 35 minutes on 8 threads).
 
 `make signoff` builds the rest of the flow: scan stitching, clock tree,
 global route with slew, setup and hold repair, detailed route on 12
-threads, the ECO stage (extraction, clock balance, slew repair, setup
-repair by flavor swaps and hold repair on extracted parasitics, route of
-the changed nets and of the nets whose wires end on their own pins at the
-router's tile edges),
-fill and GDS. It then runs the whole `signoff run` with `--record`, which
+threads, the ECO stage (extraction, clock balance, slew, setup and hold
+repair on extracted parasitics, saved as `make eco-repair`, then a route
+of the whole repaired layout from its guides), fill and GDS. It then runs the whole `signoff run` with `--record`, which
 writes its figures to `runs/signoff.csv`, beside the project's own
 scripts: the floorplan check on the final database, the clock check at
 SS, TT and FF, the scan shift simulation through every chain and the
