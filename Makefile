@@ -187,13 +187,18 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 FINAL   := $(BUILD)/final
 CORNERS := SS TT FF
 
+# The whole run's DRC works in windows and its timing in one session for
+# each mode and corner, side by side, so it takes 12 jobs beside the own
+# scripts (run a09's whole run took 2 h 16 min with 8).
+SIGNOFF_JOBS := 12
+
 .PHONY: signoff signoff-scripts check-final check-final-selftest check-clock check-clock-selftest
 
 # The command and the project's own scripts run side by side, and any
 # failure fails the target. The command's figures go to runs/signoff.csv.
 signoff: $(FINAL)/final.gds
 	status=0; \
-	signoff run signoff/$(REVISION).toml --out build/signoff/$(REVISION) -j $(NUM_CORES) --record \
+	signoff run signoff/$(REVISION).toml --out build/signoff/$(REVISION) -j $(SIGNOFF_JOBS) --record \
 	  > $(LOGS)/signoff.log 2>&1 & \
 	command=$$!; \
 	$(MAKE) -k signoff-scripts 2>&1 | tee $(LOGS)/signoff_scripts.log || status=1; \

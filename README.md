@@ -235,16 +235,17 @@ check with its self-test (about 35 minutes on 8 threads).
 global route with slew, setup and hold repair, detailed route on 12
 threads, the ECO stage (extraction, clock balance, slew, setup and hold
 repair on extracted parasitics, saved as `make eco-repair`, then a route
-of the whole repaired layout from its guides), fill and GDS. It then runs the whole `signoff run` with `--record`, which
-writes its figures to `runs/signoff.csv`, beside the project's own
-scripts: the floorplan check on the final database, the clock check at
-SS, TT and FF, the scan shift simulation through every chain and the
-four-state reset simulation, each with a self-test on a bad input. Detailed
-routing alone took 2 h 25 min (runs a08 and a09) to 3 h 22 min (run
-a11) and 47.8 GB of memory, with a swap file beside the machine's 47 GB,
-and the whole `signoff run` 2 h 16 min on 8 threads (run a09). A target given with `make -o` on the
-GDS is not passed to the inner `make` of the own scripts, which then
-rebuilds the ECO stage. `make model` runs the Murphi models with Rumur.
+of the whole repaired layout from its guides), fill and GDS. It then runs
+the whole `signoff run` with `--record` and 12 jobs, which writes its
+figures to `runs/signoff.csv`, beside the project's own scripts: the
+floorplan check on the final database, the clock check at SS, TT and FF,
+the scan shift simulation through every chain and the four-state reset
+simulation, each with a self-test on a bad input. Detailed routing alone
+took 2 h 25 min (runs a08 and a09) to 3 h 22 min (run a11) and 47.8 GB
+of memory, with a swap file beside the machine's 47 GB, and the whole
+`signoff run` 2 h 16 min with 8 jobs (run a09). A target given with
+`make -o` on the GDS is not passed to the inner `make` of the own
+scripts, which then rebuilds the ECO stage. `make model` runs the Murphi models with Rumur.
 
 The project needs the installed `signoff` command (the sign-off of this
 block, configured in `signoff/`), OpenROAD-flow-scripts with the ASAP7
