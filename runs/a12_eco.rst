@@ -5,8 +5,8 @@ Runs a12 and a13: ECO stage on run a11's route
 Run a12 ran the ECO stage of commit 507353b (``make eco``) on run a11's
 routed database and its extracted parasitics; its route of the changed
 nets did not converge and was stopped. Run a13 ran the repair of the
-changed stage (``make eco-repair``) on the same database. A tree trial,
-t9, ran beside it. Report excerpts are in ``runs/a12_reports.txt``.
+changed stage (``make eco-repair``) on the same database. Tree trials t9
+and t10 ran beside it. Report excerpts are in ``runs/a12_reports.txt``.
 
 1. Why the clock balance changed
 ================================
@@ -72,8 +72,8 @@ incremental global route alone had not ended after 90 minutes):
 The setup repair swaps flavors only, and the worst setup paths did not
 move: they start at ``egr_ready[0]``, whose port wire takes 97 ps at
 42.5 fF and 145 ps of slew, and pass seven cells to the egress entry
-registers of bin 0, which clock 82 ps before the register that the port's
-input delay refers to.
+registers of bin 0, whose clock arrives 82 ps before that of the register
+that the port's input delay refers to, with the derates counted.
 
 3. Route, run a12
 =================
@@ -107,7 +107,7 @@ about 3 hours after it started. No ECO database was written.
 ==================
 
 Since a route of the changed nets costs at least a whole route here, the
-stage was changed (commit of this record):
+stage was changed (commit de8e9fc):
 
 - ``eco_route.tcl`` removes every signal wire and routes the whole
   repaired layout again from its guides, as ``route.tcl`` routes the
@@ -132,8 +132,8 @@ within the 469 s.
 The route of this repair has not run. From run a11's route it should
 take about 3 h 20 min on 12 threads and 48 GB.
 
-5. Tree trial t9
-================
+5. Tree trials t9 and t10
+==========================
 
 Trial t9 ran the tree stage of commit 123d4b4 on run a09's scanned
 placement, with one step added after the tree builder: every clock buffer

@@ -186,8 +186,9 @@ its figure and cause, as do the misses of the project's own clock check.
 - The worst setup paths after the ECO repair (-46.2 ps estimated, run
   a13) start at `egr_ready[0]`: the port's wire takes 97 ps at 42.5 fF
   and 145 ps of slew, and the path passes seven cells to the egress entry
-  registers of bin 0, which clock 82 ps before the register that the
-  port's input delay refers to.
+  registers of bin 0, whose clock arrives 82 ps before that of the
+  register that the port's input delay refers to, with the derates
+  counted.
 - The SRAM clock taps miss their lead on run a09: bin 1 leads the
   registers by 25.0 ps at SS against 30, and bins 4 and 7 by 7.1 and
   10.6 ps at FF against 15. The chain that each tap built ran back and
