@@ -99,9 +99,9 @@ Pass        Run a12 markers   Run a11 (whole
 ==========  ================  ==================
 
 Shorts on M2 to M4 and end-of-line keep-outs were most of what was left.
-Passes took 10 to 40 minutes, and at about 2% a pass the route would not
-have ended within the session, so it was stopped in its ninth pass,
-about 3 hours after it started. No ECO database was written.
+Passes took 10 to 40 minutes, and at about 2% a pass the route would
+have needed many more hours, so it was stopped in its ninth pass, about
+3 hours after it started. No ECO database was written.
 
 4. Repair, run a13
 ==================

@@ -12,7 +12,7 @@
 # cell by cell with place and arrivals.
 
 source [file dirname [info script]]/../flow/scripts/setup.tcl
-source [file dirname [info script]]/../flow/scripts/sta_helpers.tcl
+source [file dirname [info script]]/../flow/scripts/sta_procs.tcl
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 
 read_two_corners

@@ -9,7 +9,7 @@
 # a new global route.
 
 source [file dirname [info script]]/../flow/scripts/setup.tcl
-source [file dirname [info script]]/../flow/scripts/sta_helpers.tcl
+source [file dirname [info script]]/../flow/scripts/sta_procs.tcl
 set_thread_count 3
 
 read_two_corners

@@ -217,7 +217,7 @@ its figure and cause, as do the misses of the project's own clock check.
   `issue_cancel`, which the unmutated design never takes.
 - `cts.tcl` and `eco_clock.tcl` keep their own copies of the clock net
   driver walk, and the stage scripts their own two-corner Liberty
-  loader, which `flow/scripts/sta_helpers.tcl` now holds for the clock
+  loader, which `flow/scripts/sta_procs.tcl` now holds for the clock
   reports in `scripts/`. They move onto it at their next change, since a
   change to a stage script rebuilds that stage and every later one.
 - The gate-level starts replay the same stimulus, because the bench seeds
