@@ -181,7 +181,11 @@ the tree took 2,464 delay buffers (run a10: 2,238). The step is kept as
 next change, which has not been made: a change to
 ``cts.tcl`` rebuilds the tree and every later stage, and run a13's repair
 is to be routed and signed off first. Whether it also cures the refill
-detour shows only after the repairs of the global route stage.
+detour shows only after the repairs of the global route stage. A whole
+tree stage with this step was started on 12 threads: its setup repair
+began at -117.1 ps on 3,200 endpoints (run a10's: -114.8 ps on 3,154)
+and had not ended after 33 minutes, where run a10's whole repair took 13,
+so it was stopped.
 
 6. What is open
 ===============

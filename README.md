@@ -172,7 +172,9 @@ its figure and cause, as do the misses of the project's own clock check.
   the same way); it is not kept. Trial t10 moved only the buffers of
   gated subtrees and gave 49.1 ps read the same way, with the latest
   register where it was; it is the candidate for the tree stage's next
-  change, not yet made. Such a global route of run a10's tree
+  change, not yet made (a whole tree stage with it was stopped after its
+  setup repair had run 33 minutes, against 13 for run a10's whole
+  repair). Such a global route of run a10's tree
   reads the refill net at 35.7 ps, not the 112.8 ps of the global route
   stage's database, so the detour appears only after the repairs that
   follow the tree.
