@@ -51,11 +51,13 @@ INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/drc_mar
 INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
                     constraints/func.sdc
 INPUTS_eco_route := $(STAGE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl
+INPUTS_eco_fix   := $(STAGE_SCRIPTS) flow/scripts/eco_fix.tcl flow/scripts/drc_markers.tcl
 INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/finish.tcl constraints/func.sdc
 SETTINGS         := threads $(NUM_CORES), dont_use $(DONT_USE)
 SETTINGS_route    = route threads $(ROUTE_THREADS)
 SETTINGS_eco      = route threads $(ROUTE_THREADS)
 SETTINGS_eco_route = route threads $(ROUTE_THREADS)
+SETTINGS_eco_fix   = route threads $(ROUTE_THREADS)
 
 $(BUILD)/stamps/%: FORCE
 	@mkdir -p $(@D)
@@ -98,7 +100,7 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/place
 # Scan stitching, clock tree, routing and streaming
 # ----------------------------------------------------------------------------
 
-.PHONY: stitch cts groute route eco-repair eco finish
+.PHONY: stitch cts groute route eco-repair eco eco-fix finish
 
 stitch: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
@@ -106,6 +108,7 @@ groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 eco-repair: $(BUILD)/8_eco_placed.odb
 eco: $(BUILD)/8_eco.odb
+eco-fix: $(BUILD)/8_eco_fixed.odb
 finish: $(BUILD)/final/final.gds
 
 $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/stitch
@@ -136,12 +139,21 @@ $(BUILD)/8_eco_placed.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
 	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 
+# eco_route.tcl saves its database before it counts the router's markers.
+# A run that fails only on markers goes on to eco_fix.tcl, which reroutes
+# the nets that they name and fails if any marker is left; any other
+# failure stops here.
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco_placed.odb $(BUILD)/stamps/eco_route
 	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
-	  flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/8_eco_route.log
+	  flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/8_eco_route.log || \
+	  grep '^ERROR: ECO route left [0-9]* DRC markers' $(LOGS)/8_eco_route.log
 
-$(BUILD)/final/final.gds: $(BUILD)/8_eco.odb $(BUILD)/stamps/finish
-	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
+$(BUILD)/8_eco_fixed.odb: $(BUILD)/8_eco.odb $(BUILD)/stamps/eco_fix
+	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	  flow/scripts/eco_fix.tcl 2>&1 | tee $(LOGS)/8_eco_fix.log
+
+$(BUILD)/final/final.gds: $(BUILD)/8_eco_fixed.odb $(BUILD)/stamps/finish
+	FINISH_INPUT=$(BUILD)/8_eco_fixed.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
 
 # Cells by unit come from a separate hierarchical synthesis, since the flow's
 # own netlist is flat.
