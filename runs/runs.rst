@@ -26,6 +26,7 @@ a10    copy of a09              ECO repair  -14.3     \-           +2.0    \-   
 a11    commit 123d4b4           route       -88.5     \-           -94.8   none       0      \-
 a12    commit 507353b           ECO route   -79.1     \-           +2.0    \-         7,120  \-
 a13    commit de8e9fc           ECO repair  -46.2     \-           +2.0    \-         \-     \-
+a14    commit de8e9fc           ECO route   \-        \-           \-      \-         1      \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -50,4 +51,6 @@ repair, before routing, on extracted parasitics for unchanged nets and
 placement estimates for new ones; run a12's DRC column counts the markers
 of its route of the changed nets after eight passes, when it was stopped,
 and run a13's route has not run. Tree trial t9 is in the record of runs
-a12 and a13.
+a12 and a13. Run a14 routed run a13's repair in whole and was stopped in
+pass 53 with one marker, which its DRC column counts; it saved no
+database. Trial t11 is in its record.

@@ -2,9 +2,9 @@
 # eco_fix.tcl
 # Reroute of the nets at the ECO route's last DRC markers
 # ============================================================================
-# The whole-layout route of the ECO stage can end its passes with a few
-# markers that its later passes no longer move (run a14: one marker from
-# its 23rd pass to its last). This stage reads the router's report,
+# The whole-layout route of the ECO stage can end with a few markers that
+# its later passes no longer move (run a14: one marker from pass 23 until
+# it was stopped in pass 53). This stage reads the router's report,
 # removes the wires of every net that a marker names, and routes again
 # from the guides with every other wire kept. With no marker in the
 # report it only copies the database. Any marker left afterwards fails.

@@ -44,7 +44,12 @@ puts "eco_route: wires removed from $cleared nets"
 file mkdir $build/reports
 set drc_report $build/reports/8_eco_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+# The route ends after 30 passes (passes 0 to 29); eco_fix.tcl reroutes
+# the nets at any marker left. Run a11's whole route ended clean after
+# pass 29. Run a14 held one marker from pass 23 until it was stopped in
+# pass 53, after 5 h 12 min; from pass 30 on, single passes took up to
+# 40 minutes on one thread, against 4 minutes or less before.
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30
 
 write_db $build/8_eco.odb
 

@@ -52,14 +52,19 @@ minutes). The route of the changed nets alone over the others'
 wires did not converge (run a12: 7,120 markers after eight passes, where
 run a11's whole route had 809 after five), so the stage now routes the
 whole repaired layout again from its guides, as run a11's route did. That
-route, about 3 h 20 min, has not run yet: no ECO database exists, and no
+route ran in run a14 (`runs/a14_eco_route.rst`): 60,401 markers after
+its first pass and one from pass 23 on, which its later passes, up to
+40 minutes each on one thread, did not move. It was stopped in pass 53
+after 5 h 12 min, before it saved a database. The route now ends after
+30 passes, and a fix stage (`make eco-fix`) reroutes the nets at any
+marker left and fails if one remains. No ECO database exists, and no
 sign-off has run on this tree.
 
 The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
 figures come from the whole `signoff run` of run a09 (RTL and testbench of
 commit f0eb94b, unchanged since), and the run column names the run behind
-each of the others. Runs a05 to a13 are described in `runs/`.
+each of the others. Runs a05 to a14 are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -121,8 +126,9 @@ revision B reads it unchanged.
   floorplan, power grid, placement, scan stitching (chain order committed),
   clock tree with gate and leaf balancing on legal places and SRAM clock
   taps, global route with slew, setup and hold repair, detailed route,
-  fill and GDS stream. The ECO stage is scripted; its repair runs (run
-  a13) and its route has not run (see Open).
+  fill and GDS stream. The ECO stage is scripted, with a fix stage for
+  the route's last markers; its repair runs (run a13), and its route has
+  not yet ended (run a14, see Open).
 - Revision A routed with no router violation and streamed to GDS (runs
   a08 and a09), and a whole `signoff run` with `--record` on run a09's
   views, whose figures are in `runs/signoff.csv`. Equivalence, RTL match,
@@ -179,12 +185,18 @@ its figure and cause, as do the misses of the project's own clock check.
   stage's database, so the detour appears only after the repairs that
   follow the tree.
 - The ECO stage has not finished on any route. On run a11's route its
-  repair runs in 7.8 minutes (run a13), and the route of the whole
-  repaired layout from its guides, which now follows it, has not run
-  (about 3 h 20 min). Routes of the changed nets alone stopped with
-  DRT-1231 (run a10) or stalled at about 7,000 markers (run a12).
-  `make signoff`, which runs the stage, has therefore not run to the end.
-  The run a09 sign-off ran with the routed GDS held as built.
+  repair runs in 7.8 minutes (run a13). The route of the whole repaired
+  layout from its guides (run a14) held one marker from pass 23 and was
+  stopped in pass 53 after 5 h 12 min, unsaved. Routes of the changed
+  nets alone stopped with DRT-1231 (run a10) or stalled at about 7,000
+  markers (run a12). The route now stops after 30 passes (about
+  3 h 15 min) and the fix stage reroutes the nets at any marker left; a
+  reroute of two nets with every other wire kept still works on every
+  tile (trial t11, stopped in its first pass), so its time is not known.
+  With the finish stage and a sign-off run (2 h 16 min in run a09), the
+  ECO stage to sign-off takes about six hours. `make signoff`, which
+  runs the stage, has therefore not run to the end. The run a09 sign-off
+  ran with the routed GDS held as built.
 - The worst setup paths after the ECO repair (-46.2 ps estimated, run
   a13) start at `egr_ready[0]`: the port's wire takes 97 ps at 42.5 fF
   and 145 ps of slew, and the path passes seven cells to the egress entry
