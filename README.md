@@ -250,7 +250,9 @@ check with its self-test (about 35 minutes on 8 threads).
 global route with slew, setup and hold repair, detailed route on 12
 threads, the ECO stage (extraction, clock balance, slew, setup and hold
 repair on extracted parasitics, saved as `make eco-repair`, then a route
-of the whole repaired layout from its guides), fill and GDS. It then runs
+of the whole repaired layout from its guides for 30 passes, `make eco`,
+and a reroute of the nets at any marker left, `make eco-fix`), fill and
+GDS. It then runs
 the whole `signoff run` with `--record` and 12 jobs, which writes its
 figures to `runs/signoff.csv`, beside the project's own scripts: the
 floorplan check on the final database, the clock check at SS, TT and FF,
