@@ -4,9 +4,9 @@ Run a14: whole ECO route of run a13's repair
 
 Run a14 ran ``make eco`` on run a13's repaired database
 (``8_eco_placed.odb``, flow commit de8e9fc; ``eco_route.tcl`` unchanged
-from that commit to 82a4989). It was stopped in pass 53 (passes count from
-0) with one marker left, before it saved a database. Trial t11 ran the new fix stage
-on run a11's route.
+from that commit to 82a4989). It was stopped in pass 53 (passes count
+from 0) with one marker left, before it saved a database. Trial t11 ran
+the new fix stage on run a11's route.
 
 1. Route
 ========
@@ -43,7 +43,8 @@ above come from ``build/icicle_hrr_a/logs/8_eco_route.log``.
 ======================================================
 
 - ``eco_route.tcl`` ends the route after 30 passes, 0 to 29
-  (``-droute_end_iter 30``). Run a11's whole route ended clean after
+  (``-droute_end_iter 30``), and writes its marker report every five
+  passes. Run a11's whole route ended clean after
   pass 29, and run a14 reached one marker in pass 23.
 - ``eco_fix.tcl`` (``make eco-fix``, ``8_eco_fixed.odb``) reads the
   router's marker report, removes the wires of every signal net that a
@@ -57,23 +58,40 @@ above come from ``build/icicle_hrr_a/logs/8_eco_route.log``.
 3. Trial t11: the fix stage on run a11's route
 ==============================================
 
-``eco_fix.tcl`` ran on run a11's routed database with a report naming
-two nets (``_040000_`` and ``_040001_``), to time a reroute of a few nets
-with every other wire kept. The router assigned tracks for the whole
-layout again (587,524 vertical and 445,642 horizontal wires) and worked
-on every tile in its first pass: 0 markers at 10% after 3 min 56 s, with
-26.6 GB. It was stopped with the session's landing before the pass
-ended, so the time of a reroute of a few nets stays unknown; at that pace
-the first pass takes 40 minutes or more.
+``eco_fix.tcl`` ran on run a11's routed database (no marker) with a
+report naming two nets (``_040000_`` and ``_040001_``), on 12 threads,
+to time a reroute of a few nets with every other wire kept. The router
+assigned tracks for the whole layout again (587,524 vertical and 445,642
+horizontal wires) and worked on every tile in its first pass, as run
+a12's route of the changed nets did:
+
+============  ==========  ==========  ==========
+Pass 0        10%         30%         60%
+============  ==========  ==========  ==========
+Elapsed       3 min 56 s  9 min 54 s  19 min 52 s
+Markers       0           2,059       3,292
+Memory        26.6 GB     44.6 GB     46.7 GB
+============  ==========  ==========  ==========
+
+The router thus makes new markers on nets whose wires were kept, and a
+reroute of a few nets costs at least a pass over the whole layout and
+likely several. The trial was stopped with the session's landing before
+its first pass ended, so the fix stage's time stays unknown. The stage
+stays as written, since it is the scripted path for a last marker, but
+it is not expected to be quick; the marker reports that the route now
+writes every five passes should show what the last marker is before the
+route ends, which decides whether a cell move in the repair serves
+better.
 
 4. What is open
 ===============
 
 - The ECO route of run a13's repair: about 3 h 15 min to pass 29
   (``make eco``), then the fix stage, the finish stage and
-  ``make signoff`` (run a09: 2 h 16 min with 8 jobs). Together they take
-  about six hours, and need the build cache of a session that starts with
-  them, or two sessions that share it.
+  ``make signoff`` (run a09: 2 h 16 min with 8 jobs). Without the fix
+  stage they take about six hours, and need the build cache of a session
+  that starts with them, or two sessions that share it. The fix stage
+  adds an unknown time (section 3).
 - The worst setup paths start at ``egr_ready[0]`` (``runs/a12_eco.rst``,
   section 2).
 - The refill subtree's first levels are still placed by the tree builder

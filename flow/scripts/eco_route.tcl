@@ -49,7 +49,10 @@ file delete $drc_report
 # pass 29. Run a14 held one marker from pass 23 until it was stopped in
 # pass 53, after 5 h 12 min; from pass 30 on, single passes took up to
 # 40 minutes on one thread, against 4 minutes or less before.
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30
+# The router also writes its marker report every five passes, so that a
+# marker that stays shows its place and type while the route still runs.
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30 \
+  -drc_report_iter_step 5
 
 write_db $build/8_eco.odb
 

@@ -192,7 +192,9 @@ its figure and cause, as do the misses of the project's own clock check.
   markers (run a12). The route now stops after 30 passes (about
   3 h 15 min) and the fix stage reroutes the nets at any marker left; a
   reroute of two nets with every other wire kept still works on every
-  tile (trial t11, stopped in its first pass), so its time is not known.
+  tile and made 3,292 markers on kept wires by 60% of its first pass
+  (trial t11, stopped there), so the fix stage is not expected to be
+  quick and its time is not known.
   With the finish stage and a sign-off run (2 h 16 min in run a09), the
   ECO stage to sign-off takes about six hours. `make signoff`, which
   runs the stage, has therefore not run to the end. The run a09 sign-off
