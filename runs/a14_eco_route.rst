@@ -65,17 +65,17 @@ assigned tracks for the whole layout again (587,524 vertical and 445,642
 horizontal wires) and worked on every tile in its first pass, as run
 a12's route of the changed nets did:
 
-============  ==========  ==========  ==========
-Pass 0        10%         30%         60%
-============  ==========  ==========  ==========
-Elapsed       3 min 56 s  9 min 54 s  19 min 52 s
-Markers       0           2,059       3,292
-Memory        26.6 GB     44.6 GB     46.7 GB
-============  ==========  ==========  ==========
+============  ==========  ==========  ===========  ===========
+Pass 0        10%         30%         60%          80%
+============  ==========  ==========  ===========  ===========
+Elapsed       3 min 56 s  9 min 54 s  19 min 52 s  25 min 58 s
+Markers       0           2,059       3,292        4,490
+Memory        26.6 GB     44.6 GB     46.7 GB      46.9 GB
+============  ==========  ==========  ===========  ===========
 
 The router thus makes new markers on nets whose wires were kept, and a
 reroute of a few nets costs at least a pass over the whole layout and
-likely several. The trial was stopped with the session's landing before
+likely several. The trial was stopped at that point, before
 its first pass ended, so the fix stage's time stays unknown. The stage
 stays as written, since it is the scripted path for a last marker, but
 it is not expected to be quick; the marker reports that the route now
@@ -89,8 +89,8 @@ better.
 - The ECO route of run a13's repair: about 3 h 15 min to pass 29
   (``make eco``), then the fix stage, the finish stage and
   ``make signoff`` (run a09: 2 h 16 min with 8 jobs). Without the fix
-  stage they take about six hours, and need the build cache of a session
-  that starts with them, or two sessions that share it. The fix stage
+  stage they take about six hours, on a build folder that keeps run
+  a13's repaired database. The fix stage
   adds an unknown time (section 3).
 - The worst setup paths start at ``egr_ready[0]`` (``runs/a12_eco.rst``,
   section 2).

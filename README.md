@@ -192,7 +192,7 @@ its figure and cause, as do the misses of the project's own clock check.
   markers (run a12). The route now stops after 30 passes (about
   3 h 15 min) and the fix stage reroutes the nets at any marker left; a
   reroute of two nets with every other wire kept still works on every
-  tile and made 3,292 markers on kept wires by 60% of its first pass
+  tile and made 4,490 markers on kept wires by 80% of its first pass
   (trial t11, stopped there), so the fix stage is not expected to be
   quick and its time is not known.
   With the finish stage and a sign-off run (2 h 16 min in run a09), the
