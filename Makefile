@@ -140,20 +140,29 @@ $(BUILD)/8_eco_placed.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
 	  flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 
 # eco_route.tcl saves its database before it counts the router's markers.
-# A run that fails only on markers goes on to eco_fix.tcl, which reroutes
-# the nets that they name and fails if any marker is left; any other
-# failure stops here.
+# A run that fails only on markers goes on, with its error line in the log
+# and its count in reports/8_eco_summary.rpt; any other failure stops here.
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco_placed.odb $(BUILD)/stamps/eco_route
 	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/8_eco_route.log || \
 	  grep '^ERROR: ECO route left [0-9]* DRC markers' $(LOGS)/8_eco_route.log
 
+# eco_fix.tcl reroutes the nets that the route's last markers name and
+# fails if any marker is left. The router works on the whole layout again
+# even so (trial t11: 4,490 markers and 26 minutes into its first pass for
+# two nets), so the fix stage runs only on request: by default the finish
+# stage reads the route's database with any marker that it left, so that
+# the sign-off's DRC and LVS see the layout as routed, and ECO_FIX=1 makes
+# it read the fix stage's database instead.
 $(BUILD)/8_eco_fixed.odb: $(BUILD)/8_eco.odb $(BUILD)/stamps/eco_fix
 	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/eco_fix.tcl 2>&1 | tee $(LOGS)/8_eco_fix.log
 
-$(BUILD)/final/final.gds: $(BUILD)/8_eco_fixed.odb $(BUILD)/stamps/finish
-	FINISH_INPUT=$(BUILD)/8_eco_fixed.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
+ECO_FIX  ?= 0
+FINISH_DB := $(if $(filter 1,$(ECO_FIX)),$(BUILD)/8_eco_fixed.odb,$(BUILD)/8_eco.odb)
+
+$(BUILD)/final/final.gds: $(FINISH_DB) $(BUILD)/stamps/finish
+	FINISH_INPUT=$(FINISH_DB) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
 
 # Cells by unit come from a separate hierarchical synthesis, since the flow's
 # own netlist is flat.
