@@ -27,6 +27,7 @@ a11    commit 123d4b4           route       -88.5     \-           -94.8   none 
 a12    commit 507353b           ECO route   -79.1     \-           +2.0    \-         7,120  \-
 a13    commit de8e9fc           ECO repair  -46.2     \-           +2.0    \-         \-     \-
 a14    commit de8e9fc           ECO route   \-        \-           \-      \-         1      \-
+a15    commit 0f27a7d           GDS         -51.3     -2,614       -8.9    \-         1      18,787 um2
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -53,4 +54,6 @@ of its route of the changed nets after eight passes, when it was stopped,
 and run a13's route has not run. Tree trial t9 is in the record of runs
 a12 and a13. Run a14 routed run a13's repair in whole and was stopped in
 pass 53 with one marker, which its DRC column counts; it saved no
-database. Trial t11 is in its record.
+database. Trial t11 is in its record. Run a15 routed the same repair for
+30 passes, ended with one marker, which its DRC column counts, and gives
+its whole sign-off run's figures.

@@ -13,90 +13,80 @@ fakeram7_64x256 macros, in revision A0 (44% utilization) and revision B0
 
 ![Revision A routed](doc/images/icicle_hrr_a_routed.png)
 
-The picture shows revision A routed (run a09), without the power grid: the
+The picture shows revision A routed after the ECO stage (run a15), without the power grid: the
 ten SRAMs (bins 0 to 3 south, 4 to 7 north, the two staging SRAMs
 south-west), the lanes on the west edge and the egress on the east edge.
 `flow/scripts/finish.tcl` draws it.
 
 ## Status
 
-Revision A has been routed without a router violation, streamed to GDS and
-taken through a whole `signoff run` with `--record` (run a09, flow commit
-e030e02, finish stage run from the routed database without the ECO stage;
-figures in `runs/signoff.csv`). It is **not signed off**: the run ends in
-SIGNOFF FAIL with 25 checks passing, slack and record failing, and clocks
-and electrical open. Each miss stands in `signoff/pending` with its figure
-and cause; the record check failed only because the pending row for the
-missing record had nothing left to cover, and that row is removed. The
-worst misses are setup (-85.9 ps at SS), hold (-48.6 ps at SS, -39.2 at
-FF) and clock skew over registers (94.0, 86.5 and 82.4 ps at SS, TT and
-FF). Revision B has not been built. The RTL is frozen (see below).
+Revision A has been routed through the ECO stage, streamed to GDS and
+taken through `make signoff`, which ran the whole `signoff run` with
+`--record` and the project's own scripts (run a15, flow commit 0f27a7d,
+figures in `runs/signoff.csv`, record in `runs/a15_eco_signoff.rst`). It
+is **not signed off**: the run ends in SIGNOFF FAIL with 23 checks
+passing, routing, LVS and slack failing on the route's last marker and
+on timing, and clocks and electrical open. Each miss stands in
+`signoff/pending` with its figure and cause. Revision B has not been
+built. The RTL is frozen (see below).
 
-The clock tree stage was changed after seven trials (run a10), and the
-flow of commit 123d4b4 took the new tree through global and detailed
-route (run a11: 3 h 22 min on 12 threads, no marker). On run a11's
-extracted layout, before the ECO stage, setup is -88.5 ps at SS and hold
--94.8 ps at FF, and the registers' clock arrivals spread over 149.4 ps at
-SS; 99.5% of them lie within 60 ps, and the late end is one leaf of the
-refill gate's subtree, whose net from the subtree's second level at the
-die's south edge runs 110 ps round the SRAMs into two chain buffers.
+Against the last sign-off without the ECO stage (run a09), setup went
+from -85.9 to -51.3 ps at SS (457 endpoints, 2.61 ns in all), hold from
+-48.6 / -42.7 / -39.2 ps at SS, TT and FF to -0.7 / met / -8.9 ps, slew
+from 573 pins over the limit at SS to 22 (111 at FF), and register clock
+skew from 94.0, 86.5 and 82.4 ps to 68.9, 58.1 and 53.0 ps, so SS and TT
+now pass and FF misses its 45 ps. The output setup miss at
+`egr_valid[0]` is gone, and the port registers lie within 25.2 ps of
+the mean clock arrival, inside the clock plan's 30 ps.
 
-The ECO stage now takes those chain buffers out rather than delaying
-every other register to that leaf (runs a12 and a13, `runs/a12_eco.rst`):
-9 buffers out and 56 delay buffers in, against 3,255 before, for an
-estimated spread of 58.2 ps at SS and 54.8 ps at FF. With setup repaired
-by every move of the resizer and hold repaired, its repair reaches setup
--46.2 ps and hold +2.0 ps before routing, on extracted parasitics for
-unchanged nets and placement estimates for new ones (run a13, 7.8
-minutes). The route of the changed nets alone over the others'
-wires did not converge (run a12: 7,120 markers after eight passes, where
-run a11's whole route had 809 after five), so the stage now routes the
-whole repaired layout again from its guides, as run a11's route did. That
-route ran in run a14 (`runs/a14_eco_route.rst`): 60,401 markers after
-its first pass and one from pass 23 on, which its later passes, up to
-40 minutes each on one thread, did not move. It was stopped in pass 53
-after 5 h 12 min, before it saved a database. The route now ends after
-30 passes, and a fix stage (`make eco-fix`) reroutes the nets at any
-marker left and fails if one remains. No ECO database exists, and no
-sign-off has run on this tree.
+The ECO stage's route of the whole repaired layout is capped at 30 passes and ends
+with one marker (3 h 59 min on 12 threads), as run a14's did, and that
+marker is now the one routing and LVS miss: a short on M2 between two hold buffers'
+nets, `net29733` and `net29957`, at (80.02, 7.78) um. From pass 15 on
+every marker lay in one 6 x 4 um window at the die's south edge by the
+AXI4 read data pins, where 212 cells, 186 of them hold buffers, cover 84%
+of the window's 24 um2 (the design holds 20,989 hold buffers). The fix
+stage reroutes the whole layout (trial t11), so it runs only with
+`ECO_FIX=1` and did not run; the remedy is room round the hold buffers,
+or fewer of them, in the repair, and a new route.
 
 The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
-figures come from the whole `signoff run` of run a09 (RTL and testbench of
+figures come from the whole `signoff run` of run a15 (RTL and testbench of
 commit f0eb94b, unchanged since), and the run column names the run behind
-each of the others. Runs a05 to a14 are described in `runs/`.
+each of the others. Runs a05 to a15 are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | a09, bench `workload` |
-| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | a09, bench `hotkey` |
-| Latency, no contention or spill | at most 11 cycles | 9 | a09, bench `latency` |
-| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass | a09 |
-| Gate-level runs, 3 random starts and all ones | pass | 24 of 24 items pass, synthesized and routed netlists | a09 |
-| Coverage | 90% of lines and branches | 100% of 959 lines and 366 branches | a09 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, 2 survivors | a09 |
-| Equivalence, synthesized to routed netlist | proved | pass | a09 |
-| RTL to routed netlist | proved | pass, 24 of 69,582 points rest on 20,000 random cycles | a09 |
-| Clock-domain crossings | pass | pass | a09 |
-| Four-state reset simulation | no control output unknown | pass, 5 cases, on RTL and on the routed netlist | a09, `make reset-sim`, `make reset-sim-netlist` |
-| Scan shift, every chain | patterns in order, chains invert | pass on the routed netlist, 16 x 1,250 and 1 x 1,801 flops | a09, `make scan-sim` |
-| Core clock at SS | 943 ps, no violation | WNS -85.9 ps, 1,471 of 46,494 endpoints, 25.9 ns in all; output `egr_valid[0]` -28.7 ps | a09 |
-| Hold at SS, TT and FF | no violation | WNS -48.6 ps at SS, -42.7 at TT, -39.2 at FF; 158, 260 and 580 endpoints | a09 |
-| Slew, Liberty's 320 ps | no pin over | 573 pins at SS, 66 at TT, 80 at FF, worst 447 ps | a09 |
-| Port registers from the mean clock arrival | within 30 ps (clock plan) | 42.1 ps at SS; sign-off's bar for ASAP7 (47 ps) passes | a09 |
-| Clock pin slew at TT | at most 60 ps | 85.3 ps at 8 of 21,801 clock pins | a09 |
-| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps (specification) | 94.0, 86.5, 82.4 ps; insertion 600.3 ps at SS | a09, `scripts/check_clock.tcl` |
-| SRAM clock lead at FF | 15 to 60 ps | 7.1 and 10.6 ps at bins 4 and 7, the others within; bin 1 25.0 ps at SS against 30 | a09, `make check-clock` |
-| Utilization, revision A | 44% of the scan netlist | 44.00% | a09, `make check-final` |
+| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | a15, bench `workload` |
+| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | a15, bench `hotkey` |
+| Latency, no contention or spill | at most 11 cycles | 9 | a15, bench `latency` |
+| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass | a15 |
+| Gate-level runs, 3 random starts and all ones | pass | 24 of 24 items pass, synthesized and routed netlists | a15 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | a15 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, 2 survivors | a15 |
+| Equivalence, synthesized to routed netlist | proved | pass | a15 |
+| RTL to routed netlist | proved | pass, 24 of 69,582 points rest on 20,000 random cycles | a15 |
+| Clock-domain crossings | pass | pass | a15 |
+| Four-state reset simulation | no control output unknown | pass, 5 cases, on RTL and on the routed netlist | a15, `make reset-sim`, `make reset-sim-netlist` |
+| Scan shift, every chain | patterns in order, chains invert | pass on the routed netlist, 16 x 1,250 and 1 x 1,801 flops | a15, `make scan-sim` |
+| Core clock at SS | 943 ps, no violation | WNS -51.3 ps, 457 of 46,494 endpoints, 2.61 ns in all; outputs met | a15 |
+| Hold at SS, TT and FF | no violation | WNS -0.7 ps at SS on 1 endpoint, TT met, -8.9 ps at FF on 7 | a15 |
+| Slew, Liberty's 320 ps | no pin over | 22 pins at SS, 9 at TT, 111 at FF, worst 395 ps | a15 |
+| Port registers from the mean clock arrival | within 30 ps (clock plan) | 25.2 ps (sign-off figure `port_skew_ns`) | a15 |
+| Clock pin slew at TT | at most 60 ps | 67.7 ps at 6 of 21,801 clock pins | a15 |
+| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps (specification) | 68.9, 58.1, 53.0 ps; insertion 501.3 ps at SS | a15, `scripts/check_clock.tcl` |
+| SRAM clock lead at FF | 15 to 60 ps | 13.1 ps at bin 0, the others within; every SS and TT lead within | a15, `make check-clock` |
+| Utilization, revision A | 44% of the scan netlist | 44.00% | a15, `make check-final` |
 | Utilization, revision B | 48% | not built | none |
-| SLVT share of cells | at most 32% | 10.45% of 132,303 cells, fill and taps left out | a09, `make check-final` |
-| Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 93,998 after synthesis, 132,303 placed cells routed, 18,902 um2 | a09 |
-| Routing | M1 to M7, no violation | pass: no marker, open or short; 1,339,547 um of wire on M2 to M7, 1,527,959 vias | a09 |
-| DRC | no class beyond a stock block's | pass | a09 |
-| LVS | pass | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | a09 |
-| Static IR drop | at most 3% per rail | 1.81% on VDD, 2.19% on VSS (15.3 mV), each rail fed over its 45 M9 pin shapes | a09 |
-| Power, workload at 943 ps, TT | none | 140.8 mW, 90.1 mW of it in the SRAMs | a09 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and record fail, clocks and electrical open, 25 checks pass | a09 |
+| SLVT share of cells | at most 32% | 13.38% of 129,694 cells, fill and taps left out | a15, `make check-final` |
+| Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 93,998 after synthesis, 129,694 placed cells routed, 18,787 um2 | a15 |
+| Routing | M1 to M7, no violation | fail: 1 short on M2 (`net29733` to `net29957`); 1,350,806 um of wire on M2 to M7, 1,534,684 vias | a15 |
+| DRC | no class beyond a stock block's | pass (148 of 736 windows) | a15 |
+| LVS | pass | fail: 1 short, `net29733` to `net29957` on M2, the ECO route's last marker (metal and vias traced to the cells' pins; the kit has no LVS deck) | a15 |
+| Static IR drop | at most 3% per rail | 1.96% on VDD, 2.43% on VSS (17.0 mV), each rail fed over its 45 M9 pin shapes | a15 |
+| Power, workload at 943 ps, TT | none | 142.9 mW, 90.1 mW of it in the SRAMs | a15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, LVS and slack fail, clocks and electrical open, 23 checks pass | a15 |
 
 ## RTL freeze
 
@@ -126,14 +116,16 @@ revision B reads it unchanged.
   floorplan, power grid, placement, scan stitching (chain order committed),
   clock tree with gate and leaf balancing on legal places and SRAM clock
   taps, global route with slew, setup and hold repair, detailed route,
-  fill and GDS stream. The ECO stage is scripted, with a fix stage for
-  the route's last markers; its repair runs (run a13), and its route has
-  not yet ended (run a14, see Open).
+  fill and GDS stream. The ECO stage is scripted: repair on extracted
+  parasitics, a whole route of the repaired layout, and a fix stage on
+  request for the route's last markers.
 - Revision A routed with no router violation and streamed to GDS (runs
   a08 and a09), and a whole `signoff run` with `--record` on run a09's
-  views, whose figures are in `runs/signoff.csv`. Equivalence, RTL match,
-  crossings, structure, placement, macros, grid, DRC, LVS, routing, power
-  and IR drop pass there.
+  views. Revision A routed through the ECO stage, streamed, and taken
+  through `make signoff` to its end (run a15), whose figures are in
+  `runs/signoff.csv`. Equivalence, RTL match, crossings, structure,
+  placement, macros, grid, DRC, power and IR drop pass there, and the port
+  registers lie within the clock plan's 30 ps.
 - Own checks in `make signoff`, each seen to fail on a bad input: the
   floorplan check (also utilization, SLVT share and the scan chains on the
   final layout, with a second self-test that cuts a chain), the clock
@@ -146,27 +138,30 @@ revision B reads it unchanged.
 
 ## Open
 
-Each miss of run a09's whole `signoff run` stands in `signoff/pending` with
+Each miss of run a15's whole `signoff run` stands in `signoff/pending` with
 its figure and cause, as do the misses of the project's own clock check.
 
-- Timing of revision A is not closed. Run a09 (sign-off, no ECO) ends at
-  setup -85.9 ps at SS on 1,471 endpoints, output setup -28.7 ps at
-  `egr_valid[0]`, hold -48.6, -42.7 and -39.2 ps at SS, TT and FF, 573
-  pins over the 320 ps slew limit at SS and clock pin slew 85.3 ps at TT
-  against 60. The setup loss came from hold buffers placed on placement
-  parasitics (eight of them on the AXI4 error counters' increment). Hold
-  repair now keeps 60 ps of setup margin on that estimate, but in run a10
-  setup still went from -44.2 ps after its repair to -96.2 ps once the
-  hold buffers were routed globally, and three refill scan inputs miss
-  hold by up to 99 ps at FF on global route parasitics, which the
-  placement estimate of the refill subtree does not show.
-- Clock skew over registers is 94.0, 86.5 and 82.4 ps at SS, TT and FF
-  against 80, 60 and 45 (run a09). The tree was balanced on placement
-  estimates that read some long clock wires up to 56 ps slower than they
-  are once routed, and the refill registers' subtree keeps its wire delay
-  at FF. The clock check took the ten SRAMs into the spread until this
-  run, which read 125.6 ps at SS; it now counts registers only, as the
-  specification defines skew.
+- Timing of revision A is not closed. Run a15 ends at setup -51.3 ps at
+  SS on 457 endpoints, on the core reset's fan-out from
+  `u_reset_core.rst_logic` through six buffers to clock gate enables and
+  egress registers, and on ingress lane 1's `h_valid` to its neighbours'
+  records (-26.5 ps); hold -0.7 ps at SS and -8.9 ps at FF on scan
+  inputs; 111 pins over the 320 ps slew limit at FF, most of them scan
+  enable pins, and 22 at SS; clock pin slew 67.7 ps at TT against 60.
+- Clock skew over registers is 53.0 ps at FF against 45 (run a15; SS
+  68.9 and TT 58.1 pass). The latest registers are refill words behind a
+  leaf that the ECO stage delayed by two buffers. Bin 0's SRAM leads the
+  registers by 13.1 ps at FF against 15.
+- LVS fails on one short, the ECO route's last marker (run a15): the
+  capped route ends with one marker, as run a14's did, in a pile of
+  hold buffers on the AXI4 read data at the die's south edge (84% of a
+  6 x 4 um window). The read data path checked there keeps 65.8 ps of
+  hold slack at FF and 139.8 ps of setup slack at SS through seven hold
+  buffers, so the repairs put in more delay than the final clock tree
+  needs. The remedy, room round the hold buffers or fewer of them, is in
+  the repair, and it needs a new route (about four hours) and a new
+  sign-off (2 h 46 min in run a15). The fix stage reroutes the whole
+  layout (trial t11) and did not run.
 - The new tree (run a10, trial t7) spans 40.8 ps on placement estimates,
   but 149.4 ps at SS once routed (run a11, extracted, before the ECO
   stage). The refill gate's subtree has its first levels at the die's
@@ -184,37 +179,18 @@ its figure and cause, as do the misses of the project's own clock check.
   reads the refill net at 35.7 ps, not the 112.8 ps of the global route
   stage's database, so the detour appears only after the repairs that
   follow the tree.
-- The ECO stage has not finished on any route. On run a11's route its
-  repair runs in 7.8 minutes (run a13). The route of the whole repaired
-  layout from its guides (run a14) held one marker from pass 23 and was
-  stopped in pass 53 after 5 h 12 min, unsaved. Routes of the changed
+- The route of the ECO stage takes 3 h 59 min on 12 threads (run a15),
+  since it routes the whole repaired layout again: routes of the changed
   nets alone stopped with DRT-1231 (run a10) or stalled at about 7,000
-  markers (run a12). The route now stops after 30 passes (about
-  3 h 15 min) and the fix stage reroutes the nets at any marker left; a
-  reroute of two nets with every other wire kept still works on every
-  tile and made 4,490 markers on kept wires by 80% of its first pass
-  (trial t11, stopped there), so the fix stage is not expected to be
-  quick and its time is not known.
-  With the finish stage and a sign-off run (2 h 16 min in run a09), the
-  ECO stage to sign-off takes about six hours. `make signoff`, which
-  runs the stage, has therefore not run to the end. The run a09 sign-off
-  ran with the routed GDS held as built.
-- The worst setup paths after the ECO repair (-46.2 ps estimated, run
-  a13) start at `egr_ready[0]`: the port's wire takes 97 ps at 42.5 fF
-  and 145 ps of slew, and the path passes seven cells to the egress entry
-  registers of bin 0, whose clock arrives 82 ps before that of the
-  register that the port's input delay refers to, with the derates
-  counted.
-- The SRAM clock taps miss their lead on run a09: bin 1 leads the
-  registers by 25.0 ps at SS against 30, and bins 4 and 7 by 7.1 and
-  10.6 ps at FF against 15. The chain that each tap built ran back and
-  forth between the tap and the SRAM; the stage now grows it at the tap
-  behind a BUFx12f.
+  markers (run a12), and a reroute of two nets with every other wire
+  kept still works on every tile (trial t11).
 - Detailed routing takes 2 h 25 min to 3 h 22 min on 12 threads and
   47.8 GB of memory (runs a08, a09 and a11), so a swap file is needed on
   this 47 GB machine.
 - `egr_ready` arrives 420 ps after the clock and reaches 393 registers per
-  bin through their hold choice (see the setup item above).
+  bin through their hold choice. Its paths were the worst after run a13's
+  repair (-46.2 ps estimated); run a15's sign-off does not list them
+  among its 15 worst setup paths.
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
   released, or the core loads an unknown configuration (four-state reset
   simulation). The specification and integration notes say so.
@@ -252,9 +228,13 @@ check with its self-test (about 35 minutes on 8 threads).
 global route with slew, setup and hold repair, detailed route on 12
 threads, the ECO stage (extraction, clock balance, slew, setup and hold
 repair on extracted parasitics, saved as `make eco-repair`, then a route
-of the whole repaired layout from its guides for 30 passes, `make eco`,
-and a reroute of the nets at any marker left, `make eco-fix`), fill and
-GDS. It then runs
+of the whole repaired layout from its guides for 30 passes, `make eco`),
+fill and GDS. The finish stage reads the route's database with any marker
+left, which the sign-off's DRC and LVS then judge; `make eco-fix`
+reroutes the nets at those markers and fails if one is left, and
+`ECO_FIX=1` makes the finish stage read its database instead. The fix
+stage reroutes the whole layout (trial t11), so it is not run by
+default. It then runs
 the whole `signoff run` with `--record` and 12 jobs, which writes its
 figures to `runs/signoff.csv`, beside the project's own scripts: the
 floorplan check on the final database, the clock check at SS, TT and FF,
@@ -262,7 +242,8 @@ the scan shift simulation through every chain and the four-state reset
 simulation, each with a self-test on a bad input. Detailed routing alone
 took 2 h 25 min (runs a08 and a09) to 3 h 22 min (run a11) and 47.8 GB
 of memory, with a swap file beside the machine's 47 GB, and the whole
-`signoff run` 2 h 16 min with 8 jobs (run a09). A target given with
+`signoff run` 2 h 16 min with 8 jobs (run a09) and 2 h 46 min with 12
+(run a15, whose routing check reran tiles round its one marker). A target given with
 `make -o` on the GDS is not passed to the inner `make` of the own
 scripts, which then rebuilds the ECO stage. `make model` runs the Murphi models with Rumur.
 
