@@ -51,13 +51,16 @@ INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/drc_mar
 INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
                     constraints/func.sdc
 INPUTS_eco_route := $(STAGE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl
-INPUTS_eco_fix   := $(STAGE_SCRIPTS) flow/scripts/eco_fix.tcl flow/scripts/drc_markers.tcl
+INPUTS_eco2      := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/extract.tcl flow/scripts/eco2.tcl \
+                    constraints/func.sdc
+INPUTS_eco2_route := $(STAGE_SCRIPTS) flow/scripts/eco2_route.tcl flow/scripts/drc_markers.tcl \
+                    flow/scripts/def_routes.py flow/scripts/eco2_merge.tcl
 INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/finish.tcl constraints/func.sdc
 SETTINGS         := threads $(NUM_CORES), dont_use $(DONT_USE)
 SETTINGS_route    = route threads $(ROUTE_THREADS)
 SETTINGS_eco      = route threads $(ROUTE_THREADS)
 SETTINGS_eco_route = route threads $(ROUTE_THREADS)
-SETTINGS_eco_fix   = route threads $(ROUTE_THREADS)
+SETTINGS_eco2_route = route threads $(ROUTE_THREADS)
 
 $(BUILD)/stamps/%: FORCE
 	@mkdir -p $(@D)
@@ -100,7 +103,7 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/place
 # Scan stitching, clock tree, routing and streaming
 # ----------------------------------------------------------------------------
 
-.PHONY: stitch cts groute route eco-repair eco eco-fix finish
+.PHONY: stitch cts groute route eco-repair eco eco2-repair eco2 finish
 
 stitch: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
@@ -108,7 +111,8 @@ groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 eco-repair: $(BUILD)/8_eco_placed.odb
 eco: $(BUILD)/8_eco.odb
-eco-fix: $(BUILD)/8_eco_fixed.odb
+eco2-repair: $(BUILD)/8_eco2_placed.odb
+eco2: $(BUILD)/8_eco2.odb
 finish: $(BUILD)/final/final.gds
 
 $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/stitch
@@ -147,19 +151,35 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco_placed.odb $(BUILD)/stamps/eco_route
 	  flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/8_eco_route.log || \
 	  grep '^ERROR: ECO route left [0-9]* DRC markers' $(LOGS)/8_eco_route.log
 
-# eco_fix.tcl reroutes the nets that the route's last markers name and
-# fails if any marker is left. The router works on the whole layout again
-# even so (trial t11: 4,490 markers and 26 minutes into its first pass for
-# two nets), so the fix stage runs only on request: by default the finish
-# stage reads the route's database with any marker that it left, so that
-# the sign-off's DRC and LVS see the layout as routed, and ECO_FIX=1 makes
-# it read the fix stage's database instead.
-$(BUILD)/8_eco_fixed.odb: $(BUILD)/8_eco.odb $(BUILD)/stamps/eco_fix
-	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
-	  flow/scripts/eco_fix.tcl 2>&1 | tee $(LOGS)/8_eco_fix.log
+# The second ECO round repairs the first one's route on its own
+# extraction and lists the nets whose pins changed or moved. Its route
+# holds every other wire: eco2_route.tcl routes the listed nets in a
+# scratch database in which the other nets are special, def_routes.py
+# splices their routes into the repaired DEF, and eco2_merge.tcl reads
+# that back as a database, which the finish stage streams with ECO2=1.
+# As in the first round, a route that fails only on markers goes on, with
+# its count in reports/8_eco2_route.rpt. The repair reads the first route's marker
+# report only to keep the region round each marker as it is.
+$(BUILD)/8_eco2_placed.odb: $(BUILD)/8_eco.odb $(BUILD)/stamps/eco2
+	DATABASE=$(BUILD)/8_eco.odb SPEF=$(BUILD)/8_eco.spef \
+	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_eco2_extract.log
+	$(OPENROAD) flow/scripts/eco2.tcl 2>&1 | tee $(LOGS)/8_eco2.log
 
-ECO_FIX  ?= 0
-FINISH_DB := $(if $(filter 1,$(ECO_FIX)),$(BUILD)/8_eco_fixed.odb,$(BUILD)/8_eco.odb)
+$(BUILD)/8_eco2.odb: $(BUILD)/8_eco2_placed.odb $(BUILD)/stamps/eco2_route
+	python3 flow/scripts/def_routes.py patches $(BUILD)/8_eco2_placed.def $(BUILD)/8_eco2_nets.txt \
+	  $(BUILD)/8_eco2_patches.txt
+	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	  flow/scripts/eco2_route.tcl 2>&1 | tee $(LOGS)/8_eco2_route.log || \
+	  grep '^ERROR: ECO2 route left [0-9]* DRC markers' $(LOGS)/8_eco2_route.log
+	python3 flow/scripts/def_routes.py splice $(BUILD)/8_eco2_placed.def $(BUILD)/8_eco2_routed.def \
+	  $(BUILD)/8_eco2_routed_nets.txt $(BUILD)/8_eco2.def
+	$(OPENROAD) flow/scripts/eco2_merge.tcl 2>&1 | tee $(LOGS)/8_eco2_merge.log
+
+# The finish stage streams the first round's database, with its one
+# marker, by default: the second round's route still leaves markers of
+# its own (run a16), so ECO2=1 selects its database only on request.
+ECO2      ?= 0
+FINISH_DB := $(if $(filter 1,$(ECO2)),$(BUILD)/8_eco2.odb,$(BUILD)/8_eco.odb)
 
 $(BUILD)/final/final.gds: $(FINISH_DB) $(BUILD)/stamps/finish
 	FINISH_INPUT=$(FINISH_DB) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log

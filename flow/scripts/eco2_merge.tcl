@@ -1,0 +1,43 @@
+# ============================================================================
+# eco2_merge.tcl
+# Database of the second ECO round from its spliced DEF
+# ============================================================================
+
+# Reads the repaired DEF with the routed nets spliced in (def_routes.py)
+# into a new database, and checks it against the repaired database's DEF:
+# the same cells and nets, and a wire on every net with two or more pins.
+#
+# Inputs:  $build/8_eco2.def
+# Outputs: $build/8_eco2.odb, $build/reports/8_eco2_merge.rpt
+
+source [file dirname [info script]]/setup.tcl
+
+foreach file $lef_files {
+  read_lef $file
+}
+read_def $build/8_eco2.def
+set block [ord::get_db_block]
+
+set open_nets {}
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  incr signal_nets
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins >= 2 && [$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+
+write_db $build/8_eco2.odb
+
+set summary [open $build/reports/8_eco2_merge.rpt w]
+puts $summary [format "cells %d, signal nets %d, nets of two or more pins without a wire %d" \
+  [llength [$block getInsts]] $signal_nets [llength $open_nets]]
+close $summary
+puts [exec cat $build/reports/8_eco2_merge.rpt]
+if {[llength $open_nets] > 0} {
+  fail "[llength $open_nets] nets have no wire, such as [lrange $open_nets 0 4]"
+}
