@@ -28,6 +28,7 @@ a12    commit 507353b           ECO route   -79.1     \-           +2.0    \-   
 a13    commit de8e9fc           ECO repair  -46.2     \-           +2.0    \-         \-     \-
 a14    commit de8e9fc           ECO route   \-        \-           \-      \-         1      \-
 a15    commit 0f27a7d           GDS         -51.3     -2,614       -8.9    \-         1      18,787 um2
+a16    commit 3a5865e           ECO2 route  -17.8     \-           +0.1    \-         38     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -56,4 +57,9 @@ a12 and a13. Run a14 routed run a13's repair in whole and was stopped in
 pass 53 with one marker, which its DRC column counts; it saved no
 database. Trial t11 is in its record. Run a15 routed the same repair for
 30 passes, ended with one marker, which its DRC column counts, and gives
-its whole sign-off run's figures.
+its whole sign-off run's figures. Run a16 ran the second ECO round on run a15's route and gives
+its repair's figures, on extracted parasitics for unchanged nets and
+estimates for the rest, at SS for setup and at every corner for hold;
+its DRC column counts its route's markers after ten passes, with the
+route still running (it does not count run a15's short, which the round
+leaves in place). Trials t12 to t15 are in its record.

@@ -39,22 +39,36 @@ now pass and FF misses its 45 ps. The output setup miss at
 `egr_valid[0]` is gone, and the port registers lie within 25.2 ps of
 the mean clock arrival, inside the clock plan's 30 ps.
 
-The ECO stage's route of the whole repaired layout is capped at 30 passes and ends
-with one marker (3 h 59 min on 12 threads), as run a14's did, and that
-marker is now the one routing and LVS miss: a short on M2 between two hold buffers'
-nets, `net29733` and `net29957`, at (80.02, 7.78) um. From pass 15 on
-every marker lay in one 6 x 4 um window at the die's south edge by the
-AXI4 read data pins, where 212 cells, 186 of them hold buffers, cover 84%
-of the window's 24 um2 (the design holds 20,989 hold buffers). The fix
-stage reroutes the whole layout (trial t11), so it runs only with
-`ECO_FIX=1` and did not run; the remedy is room round the hold buffers,
-or fewer of them, in the repair, and a new route.
+The first ECO round's route of the whole repaired layout is capped at
+30 passes and ends with one marker (3 h 59 min on 12 threads), as run
+a14's did, and that marker is the one routing and LVS miss: a short on M2
+between two hold buffers' nets, `net29733` and `net29957`, at (80.02,
+7.78) um. From pass 15 on every marker lay in one 6 x 4 um window at the
+die's south edge by the AXI4 read data pins, where 212 cells, 186 of them
+hold buffers, cover 84% of the window's 24 um2 (the design holds 20,989
+hold buffers).
+
+A second ECO round (`make eco2-repair`, `make eco2`) now repairs the
+first round's route on its own extraction and routes only the nets that
+it changes, with every other wire held as a special net, which takes
+minutes rather than hours to set up. Its repair (run a16, commit
+3a5865e, record in `runs/a16_eco2.rst`) took setup
+from -51.3 to -17.8 ps on extracted parasitics and estimates, removed
+the clock delay buffers above the latest registers and above bin 0's
+SRAM, and moved or strengthened the drivers of the two clock leaf nets
+over the clock pin slew limit (figures before routing; no sign-off has
+read them); but its route does not end clean. Rerouting the short's nets inside the
+hold buffer pile kept 2 to over 2,000 markers (trials t13a, t13b), and
+with that region kept out the route of 926 nets still kept 38 markers
+after ten passes, in the crossbar's middle and other crowded places
+(`runs/a16_eco2.rst`). The finish stage therefore still reads the first
+round's database, and `ECO2=1` selects the second round's.
 
 The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
 figures come from the whole `signoff run` of run a15 (RTL and testbench of
 commit f0eb94b, unchanged since), and the run column names the run behind
-each of the others. Runs a05 to a15 are described in `runs/`.
+each of the others. Runs a05 to a16 are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -117,8 +131,10 @@ revision B reads it unchanged.
   clock tree with gate and leaf balancing on legal places and SRAM clock
   taps, global route with slew, setup and hold repair, detailed route,
   fill and GDS stream. The ECO stage is scripted: repair on extracted
-  parasitics, a whole route of the repaired layout, and a fix stage on
-  request for the route's last markers.
+  parasitics and a whole route of the repaired layout, then a second
+  round that repairs the routed layout again and routes only the nets
+  that it changed, with every other wire held (`make eco2`, selected for
+  the finish stage with `ECO2=1`).
 - Revision A routed with no router violation and streamed to GDS (runs
   a08 and a09), and a whole `signoff run` with `--record` on run a09's
   views. Revision A routed through the ECO stage, streamed, and taken
@@ -152,16 +168,25 @@ its figure and cause, as do the misses of the project's own clock check.
   68.9 and TT 58.1 pass). The latest registers are refill words behind a
   leaf that the ECO stage delayed by two buffers. Bin 0's SRAM leads the
   registers by 13.1 ps at FF against 15.
-- LVS fails on one short, the ECO route's last marker (run a15): the
-  capped route ends with one marker, as run a14's did, in a pile of
+- LVS fails on one short, the first ECO route's last marker (run a15):
+  the capped route ends with one marker, as run a14's did, in a pile of
   hold buffers on the AXI4 read data at the die's south edge (84% of a
-  6 x 4 um window). The read data path checked there keeps 65.8 ps of
-  hold slack at FF and 139.8 ps of setup slack at SS through seven hold
-  buffers, so the repairs put in more delay than the final clock tree
-  needs. The remedy, room round the hold buffers or fewer of them, is in
-  the repair, and it needs a new route (about four hours) and a new
-  sign-off (2 h 46 min in run a15). The fix stage reroutes the whole
-  layout (trial t11) and did not run.
+  6 x 4 um window). With a minimum input delay of 0, each read data input
+  takes about seven BUFx2 hold buffers before its register, and some of
+  them carry more delay than the final tree needs (65.8 ps of hold slack
+  at FF on `axi_rdata[47]`). Rerouting there with the other wires held
+  does not end clean (trials t13a, t13b and t14), so the remedy is fewer
+  cells there, such as delay cells in place of the buffer chains, and a
+  new whole route.
+- The second ECO round's route leaves markers of its own (run a16: 38
+  after ten passes, trial t15: 42 after fifteen), where its changes fall
+  in crowded places, so the finish stage does not read it by default and
+  its timing has not been through sign-off. Its hold repair can also
+  pile hold buffers: in trial t15, which removed the clock buffers above
+  the SRAMs of bins 0, 4 and 7 after the parasitics were loaded, it put
+  about 250 on bins 4 and 5's record registers, where trial t14, which
+  removed the same buffers before loading them, put 138 in all; the
+  cause has not been traced.
 - The new tree (run a10, trial t7) spans 40.8 ps on placement estimates,
   but 149.4 ps at SS once routed (run a11, extracted, before the ECO
   stage). The refill gate's subtree has its first levels at the die's
@@ -179,11 +204,13 @@ its figure and cause, as do the misses of the project's own clock check.
   reads the refill net at 35.7 ps, not the 112.8 ps of the global route
   stage's database, so the detour appears only after the repairs that
   follow the tree.
-- The route of the ECO stage takes 3 h 59 min on 12 threads (run a15),
-  since it routes the whole repaired layout again: routes of the changed
-  nets alone stopped with DRT-1231 (run a10) or stalled at about 7,000
-  markers (run a12), and a reroute of two nets with every other wire
-  kept still works on every tile (trial t11).
+- The route of the first ECO round takes 3 h 59 min on 12 threads (run
+  a15), since it routes the whole repaired layout again: routes of the
+  changed nets alone in the database stopped with DRT-1231 (run a10) or
+  stalled at about 7,000 markers (run a12), and a reroute of two nets
+  with every other wire kept still works on every tile (trial t11). The
+  second round's route with the other wires held as special nets sets up
+  in minutes, but converges only where its nets have room.
 - Detailed routing takes 2 h 25 min to 3 h 22 min on 12 threads and
   47.8 GB of memory (runs a08, a09 and a11), so a swap file is needed on
   this 47 GB machine.
@@ -210,8 +237,14 @@ its figure and cause, as do the misses of the project's own clock check.
 - `cts.tcl` and `eco_clock.tcl` keep their own copies of the clock net
   driver walk, and the stage scripts their own two-corner Liberty
   loader, which `flow/scripts/sta_procs.tcl` now holds for the clock
-  reports in `scripts/`. They move onto it at their next change, since a
-  change to a stage script rebuilds that stage and every later one.
+  reports in `scripts/` and `eco2.tcl`. They move onto it at their next
+  change, since a change to a stage script rebuilds that stage and every
+  later one. For the same reason `eco_route.tcl` still names the fix
+  stage `eco_fix.tcl`, which the second round has replaced, and
+  `eco2.tcl` says that `repair_design` sets up the resizer's state for
+  the swaps after it: what was seen is only that the first swap crashed
+  in the global router's callback (signal 11) without it and did not
+  with it; the cause was not traced.
 - The gate-level starts replay the same stimulus, because the bench seeds
   its own random numbers. The power-up edges before the outputs are defined
   are not judged, as the specification allows.
@@ -226,15 +259,18 @@ check with its self-test (about 35 minutes on 8 threads).
 
 `make signoff` builds the rest of the flow: scan stitching, clock tree,
 global route with slew, setup and hold repair, detailed route on 12
-threads, the ECO stage (extraction, clock balance, slew, setup and hold
-repair on extracted parasitics, saved as `make eco-repair`, then a route
-of the whole repaired layout from its guides for 30 passes, `make eco`),
-fill and GDS. The finish stage reads the route's database with any marker
-left, which the sign-off's DRC and LVS then judge; `make eco-fix`
-reroutes the nets at those markers and fails if one is left, and
-`ECO_FIX=1` makes the finish stage read its database instead. The fix
-stage reroutes the whole layout (trial t11), so it is not run by
-default. It then runs
+threads, the first ECO round (extraction, clock balance, slew, setup and
+hold repair on extracted parasitics, saved as `make eco-repair`, then a
+route of the whole repaired layout from its guides for 30 passes, `make
+eco`), on request the second ECO round (`make eco2-repair`: extraction, clock pin
+slew, skew and SRAM lead fixes at FF, slew repair, setup by sizing and
+swaps and hold repair on that route's parasitics, with the region round
+the first route's last marker kept out; `make eco2`: a route of the
+changed nets alone with every other wire held as a special net, spliced
+back into the layout), fill and GDS. The finish stage reads the first
+round's database, with its one marker, which the sign-off's DRC and LVS
+then judge; `ECO2=1` makes it read the second round's, and `make
+signoff` then builds the second round first. `make signoff` then runs
 the whole `signoff run` with `--record` and 12 jobs, which writes its
 figures to `runs/signoff.csv`, beside the project's own scripts: the
 floorplan check on the final database, the clock check at SS, TT and FF,
