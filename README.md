@@ -237,9 +237,11 @@ its figure and cause, as do the misses of the project's own clock check.
 - `cts.tcl` and `eco_clock.tcl` keep their own copies of the clock net
   driver walk, and the stage scripts their own two-corner Liberty
   loader, which `flow/scripts/sta_procs.tcl` now holds for the clock
-  reports in `scripts/` and `eco2.tcl`. They move onto it at their next
-  change, since a change to a stage script rebuilds that stage and every
-  later one. For the same reason `eco_route.tcl` still names the fix
+  reports in `scripts/` and `eco2.tcl`; `eco2.tcl` repeats the other
+  stage scripts' SDC and parasitics set-up and the clock chain walk of
+  `scripts/clock_arrivals.tcl` (`duplicates`). They move onto it at their
+  next change, since a change to a stage script rebuilds that stage and
+  every later one. For the same reason `eco_route.tcl` still names the fix
   stage `eco_fix.tcl`, which the second round has replaced, and
   `eco2.tcl` says that `repair_design` sets up the resizer's state for
   the swaps after it: what was seen is only that the first swap crashed
