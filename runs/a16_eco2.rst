@@ -125,23 +125,58 @@ legalization, and 531 nets changed. The route held 131,106 nets
 via within 0.1 um of a changed cell.
 
 The route's markers after each pass (pass 0 took about 8 minutes on 12
-threads and 27 GB, later passes 1 to 4 minutes):
+threads and 27 GB, later passes 1 to 4 minutes; 2,766 s in all):
 
 ::
 
-    3351 729 580 213 109 55 47 45 39 38 38 ...
+    3351 729 580 213 109 55 47 45 39 38 38 25 25 20 20 20 18 28 27 27
+    27 27 27 27 33 31 31 25 25 25
 
 After the tenth pass (report ``8_eco2_drc.rpt-10.rpt``) the 38 markers
 lay in the crossbar's middle (x 110 to 150 um, y 80 to 110 um, 25
 markers), at x 30, y 130 um (5), at the die's east edge (4) and singly
 elsewhere, one of them within the kept-out region (x 72.7 um, y 3.2 um): a
 metal spacing between the VSS rail and ``net9914``, a net routed again
-for a V1 via next to a changed cell. The route was still running
-when this record was written, so no database of run a16 was
-streamed and its timing after the route has not been read; the repair's
-figures above are the only timing figures of run a16. Since the route
-leaves markers, the finish stage keeps reading the first round's
-database by default, and ``ECO2=1`` selects the second round's.
+for a V1 via next to a changed cell. The route ended after its thirtieth
+pass with 25 markers (12 end-of-line keep-outs, 8 shorts, 4 metal
+spacings, one end-of-line spacing): 8 at x 30, y 130 um, 5 at x 60, y 50
+to 70 um, 4 at the die's east edge (x 300, y 40 um), 4 at the south edge
+(x 240, y 0 um) and 4 in the crossbar's middle. ``def_routes.py`` spliced
+the 926 routed nets into the repaired DEF and ``eco2_merge.tcl`` read it
+back (137,335 cells, 132,035 signal nets, none of two or more pins
+without a wire) as ``8_eco2.odb``.
+
+Since the route leaves markers, the finish stage keeps reading the first
+round's database by default, and ``ECO2=1`` selects the second round's.
+No sign-off ran on run a16. Its timing after the route was read by the
+finish stage's own extraction and report (``finish.tcl`` with
+``FINISH_INPUT`` set to ``8_eco2.odb``, in a scratch build folder), and
+its clock by ``scripts/check_clock.tcl`` on that folder's final views:
+
+======================================  ==================  ==================
+Figure                                  run a15 (own        run a16 (own
+                                        extraction)         extraction)
+======================================  ==================  ==================
+Setup WNS at SS                         -51.3 ps            -77.5 ps
+Setup TNS                               -2,220 ps           -3,751 ps
+Hold WNS, slow / fast                   -6.3 / -8.9 ps      +3.9 / +0.6 ps
+Register skew SS / TT / FF              68.9 / 58.1 / 53.0  86.8 / 63.3 / 51.9
+Bin 0 SRAM lead at FF                   13.1 ps             29.9 ps
+======================================  ==================  ==================
+
+Hold is met at both corners and every SRAM lead now lies within its
+limits at FF (bins 4 and 7 at 17.0 and 18.7 ps), but setup and skew are
+worse than before the round. The worst setup path is still the core
+reset's fan-out to ``g_bin[1].u_egress.taken``, now -77.5 ps: its
+re-sized buffers' nets were routed again round the held wires, and
+``wire14886`` alone went from 98.1 to 140.6 ps. The latest register at
+SS now arrives at 559.2 ps (541.3 in run a15), which was not traced; the
+moved leaf buffer of bin 0's egress entry, whose input net from a BUFx2
+grew by the 25 um that it moved, is the first place to read. The finish
+stage also warned that the database read from the DEF had no global
+connection rules (ODB-0378), so the scratch copy's fillers had no supply
+pins connected; ``eco2_merge.tcl`` now sets the floorplan stage's rules
+again, and was run once on trial t13a's files after that change.
 
 4. Checks of the stage
 ======================

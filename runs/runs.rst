@@ -28,7 +28,7 @@ a12    commit 507353b           ECO route   -79.1     \-           +2.0    \-   
 a13    commit de8e9fc           ECO repair  -46.2     \-           +2.0    \-         \-     \-
 a14    commit de8e9fc           ECO route   \-        \-           \-      \-         1      \-
 a15    commit 0f27a7d           GDS         -51.3     -2,614       -8.9    \-         1      18,787 um2
-a16    commit 3a5865e           ECO2 route  -17.8     \-           +0.1    \-         38     \-
+a16    commit 3a5865e           ECO2 route  -77.5     -3,751       +0.6    \-         25     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -58,8 +58,8 @@ pass 53 with one marker, which its DRC column counts; it saved no
 database. Trial t11 is in its record. Run a15 routed the same repair for
 30 passes, ended with one marker, which its DRC column counts, and gives
 its whole sign-off run's figures. Run a16 ran the second ECO round on run a15's route and gives
-its repair's figures, on extracted parasitics for unchanged nets and
-estimates for the rest, at SS for setup and at every corner for hold;
-its DRC column counts its route's markers after ten passes, with the
-route still running (it does not count run a15's short, which the round
-leaves in place). Trials t12 to t15 are in its record.
+the finish stage's own figures on its routed and extracted layout, read
+on a scratch copy without sign-off, at SS for setup and the worse of SS
+and FF for hold; its DRC column counts its route's markers after thirty
+passes (not run a15's short, which the round leaves in place). Its
+repair read -17.8 ps before routing. Trials t12 to t15 are in its record.

@@ -18,6 +18,13 @@ foreach file $lef_files {
 read_def $build/8_eco2.def
 set block [ord::get_db_block]
 
+# The DEF carries no global connection rules, and without them the finish
+# stage's global_connect leaves the fillers' supply pins open (ODB-0378 in
+# run a16's finish on a copy), so the floorplan stage's rules are set again.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 set open_nets {}
 set signal_nets 0
 foreach net [$block getNets] {

@@ -61,8 +61,13 @@ read them); but its route does not end clean. Rerouting the short's nets inside 
 hold buffer pile kept 2 to over 2,000 markers (trials t13a, t13b), and
 with that region kept out the route of 926 nets still kept 38 markers
 after ten passes, in the crossbar's middle and other crowded places
-(`runs/a16_eco2.rst`). The finish stage therefore still reads the first
-round's database, and `ECO2=1` selects the second round's.
+(`runs/a16_eco2.rst`), and 25 after its thirty. Read by the finish
+stage's own extraction on a scratch copy, run a16 meets hold at both
+corners read (+3.9 ps slow, +0.6 ps fast) and every SRAM lead (bin 0 at 29.9
+ps at FF), but setup worsens to -77.5 ps, since the resized cells' nets
+were routed again round the held wires, and register skew to 86.8, 63.3
+and 51.9 ps at SS, TT and FF. The finish stage therefore still reads the
+first round's database, and `ECO2=1` selects the second round's.
 
 The table gives the targets of the specification against what has been
 measured. The bench, coverage, mutant, gate-level, equivalence and layout
@@ -178,10 +183,11 @@ its figure and cause, as do the misses of the project's own clock check.
   does not end clean (trials t13a, t13b and t14), so the remedy is fewer
   cells there, such as delay cells in place of the buffer chains, and a
   new whole route.
-- The second ECO round's route leaves markers of its own (run a16: 38
-  after ten passes, trial t15: 42 after fifteen), where its changes fall
-  in crowded places, so the finish stage does not read it by default and
-  its timing has not been through sign-off. Its hold repair can also
+- The second ECO round's route leaves markers of its own (run a16: 25
+  after thirty passes, trial t15: 42 after fifteen), where its changes
+  fall in crowded places, and its detours cost setup (-77.5 ps against
+  -51.3 on the same extraction), so the finish stage does not read it by
+  default and its timing has not been through sign-off. Its hold repair can also
   pile hold buffers: in trial t15, which removed the clock buffers above
   the SRAMs of bins 0, 4 and 7 after the parasitics were loaded, it put
   about 250 on bins 4 and 5's record registers, where trial t14, which
