@@ -82,3 +82,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# outline frozen with the RTL: 44% utilization of the scan netlist, die 314.820 x 225.720 um
+[[goal]]
+figure = "die_area_um2"
+min = 70920
+max = 71062
