@@ -44,9 +44,11 @@ INPUTS_floorplan := $(STAGE_SCRIPTS) flow/scripts/floorplan.tcl
 INPUTS_pdn       := $(STAGE_SCRIPTS) flow/scripts/pdn.tcl
 INPUTS_place     := $(STAGE_SCRIPTS) flow/scripts/place.tcl constraints/func.sdc
 
-INPUTS_stitch    := $(STAGE_SCRIPTS) flow/scripts/scan_stitch.tcl constraints/func.sdc
-INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/cts.tcl constraints/func.sdc
-INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/groute.tcl constraints/func.sdc
+INPUTS_stitch    := $(STAGE_SCRIPTS) flow/scripts/scan_procs.tcl flow/scripts/scan_stitch.tcl constraints/func.sdc
+INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/scan_procs.tcl \
+                    flow/scripts/hold_classes.tcl flow/scripts/cts.tcl constraints/func.sdc
+INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/hold_classes.tcl \
+                    flow/scripts/groute.tcl constraints/func.sdc
 INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/drc_markers.tcl
 INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
                     constraints/func.sdc

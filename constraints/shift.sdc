@@ -36,6 +36,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # enable, so the chains shift on both clocks.
 set_case_analysis 1 [get_ports scan_en]
 
+# scan_en is constant in both modes, so no timing check reaches its tree.
+# The flow builds that tree with at most 24 loads on each buffer, and these
+# limits hold the port's own net to the same fan-out and to half of the
+# library's 320 ps slew limit.
+set_max_fanout 24 [get_ports scan_en]
+set_max_transition 160 [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------

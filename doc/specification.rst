@@ -282,6 +282,15 @@ and one chain in clk_ring. No chain crosses a clock domain, so no lockup
 latch is used. Every register group with an enable is clocked through an
 ``hrr_clock_gate`` (an ICG cell whose test enable is ``scan_en``).
 
+``scan_en`` reaches every scan flop and clock gate, about 22,000 pins,
+through a buffer tree of four levels with at most 24 loads on each buffer
+and at most 160 ps of slew at its port. It is not pipelined. It changes
+only between shift and capture, with the clocks stopped or at the 10 ns
+shift period, and the tree settles within about 0.2 ns at SS, so every pin
+has its new value well before the next edge. Capture at the 943 ps
+functional period with ``scan_en`` switching between edges is not
+supported.
+
 4.2 Clock-domain crossings
 --------------------------
 

@@ -5,6 +5,8 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_cells.tcl
+source [file dirname [info script]]/scan_procs.tcl
+source [file dirname [info script]]/hold_classes.tcl
 
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
@@ -68,18 +70,130 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-detailed_placement
 puts "cts: $gates clock gates sized to ICGx4"
+
+# ----------------------------------------------------------------------------
+# Clock gates by region
+# ----------------------------------------------------------------------------
+
+# Each gate stands at the centre of its registers, and a gate whose
+# registers spread over more than 60 um (width plus height) is cloned, one
+# gate for each part of its loads. Placed by their logic, 73 of 252 gates
+# stood over 20 um from their loads and up to 99 um (run a15's placement),
+# so their subtrees ran late while their enables were timed against an
+# early clock. With clones the latest register came 58 ps earlier at SS
+# (tree trials c6 and c1).
+set gate_span 60.0
+
+proc gate_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  return $loads
+}
+
+# Loads are halved across their longer side until each part fits.
+proc split_loads {loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 0]
+    lappend ys [lindex $load 1]
+  }
+  set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  if {$width + $height <= $::gate_span || [llength $loads] < 16} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+proc place_at_centre {inst loads} {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 0]}]
+    set y [expr {$y + [lindex $load 1]}]
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x / [llength $loads] - [$master getWidth] / 2)}] \
+    [expr {int($y / [llength $loads] - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set gclk  [[$gate findITerm GCLK] getNet]
+  set parts [split_loads [gate_loads $gclk]]
+  place_at_centre $gate [lindex $parts 0]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_region$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gclk getName]_region$index"]
+    [$clone findITerm GCLK] connect $net
+    foreach load $part {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centre $clone $part
+    incr clones
+  }
+}
+detailed_placement
+puts "cts: $clones clock gate clones"
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Buffers 100 um apart on the trunk took the latest register 13 ps
+# earlier than the builder's own spacing (tree trials c4 and c1).
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL} \
+  -distance_between_buffers 100 \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# The builder hangs the clock gates on a tree of their own and delays it to
+# the ungated registers' tree, which leaves out the gates' own subtrees, so
+# every gated register came about 60 ps after the ungated ones. Its delay
+# buffers are taken out, and the ungated registers are delayed instead by
+# the balancing below: without them the latest register came 50 ps
+# earlier (tree trial c4).
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers $inst
+  }
+}
+foreach inst $delay_buffers {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "cts: [llength $delay_buffers] delay buffers of the tree builder removed"
 
 # ----------------------------------------------------------------------------
 # Root buffer
@@ -349,6 +463,230 @@ set clock_cells [clock_cells]
 set_placement_status $clock_cells FIRM
 puts "cts: [llength $clock_cells] clock cells held in place"
 
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# Revision A's chains are cut again along the tree: gates in a serpentine
+# over the die, the leaves of each gate, and the flops of each leaf, so that
+# most hops join two flops on one leaf, whose clocks arrive together and
+# need no hold buffer. Revision B keeps the committed order.
+proc serpentine {items strip} {
+  set xs {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+  }
+  set left [tcl::mathfunc::min {*}$xs]
+  set columns {}
+  foreach item $items {
+    dict lappend columns [expr {int(([lindex $item 0] - $left) / $strip)}] $item
+  }
+  set order {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    set direction [expr {$column % 2 == 0 ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lsort -real $direction -index 1 [dict get $columns $column]]
+  }
+  return $order
+}
+
+proc centre_of {units} {
+  set x 0.0
+  set y 0.0
+  foreach unit $units {
+    set x [expr {$x + [lindex $unit 0]}]
+    set y [expr {$y + [lindex $unit 1]}]
+  }
+  return [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
+}
+
+# The gate above a leaf, or the leaf itself for an ungated register.
+proc gate_above {leaf} {
+  set inst $leaf
+  while {![string match ICG* [[$inst getMaster] getName]]} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $leaf
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $leaf
+    }
+    set inst [$driver getInst]
+  }
+  return $inst
+}
+
+proc tree_order {flops} {
+  set groups {}
+  foreach unit [units_of $flops] {
+    set flop [lindex $unit 2 end]
+    set leaf [[[[$flop findITerm CLK] getNet] getFirstOutput] getInst]
+    dict lappend groups [list [[gate_above $leaf] getName] [$leaf getName]] $unit
+  }
+  set gates {}
+  dict for {key units} $groups {
+    dict lappend gates [lindex $key 0] [concat [centre_of $units] [list [serpentine $units 5.0]]]
+  }
+  set gate_items {}
+  dict for {gate leaf_items} $gates {
+    set units {}
+    foreach item [serpentine $leaf_items 10.0] {
+      lappend units {*}[lindex $item 2]
+    }
+    lappend gate_items [concat [centre_of $units] [list $units]]
+  }
+  set order {}
+  foreach item [serpentine $gate_items 40.0] {
+    lappend order {*}[lindex $item 2]
+  }
+  return $order
+}
+
+# Units are cut into chains of exactly the given sizes. A pair that would
+# overfill a chain goes to the next one, ahead of its later units.
+proc cut_chains {units sizes} {
+  set groups {}
+  set carry  {}
+  foreach size $sizes {
+    set group {}
+    set fill  0
+    set units [concat $carry $units]
+    set carry {}
+    while {$fill < $size && [llength $units] > 0} {
+      set units [lassign $units unit]
+      set count [llength [lindex $unit 2]]
+      if {$fill + $count > $size} {
+        lappend carry $unit
+        continue
+      }
+      lappend group {*}[lindex $unit 2]
+      incr fill $count
+    }
+    if {$fill != $size} {
+      fail "scan chain of $fill flops instead of $size"
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+# The net that a chain's scan input reaches through its buffers, and the
+# buffer input that leads to its scan output.
+proc scan_head {port} {
+  set net [[$::block findBTerm $port] getNet]
+  while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      fail "no scan flop behind $port"
+    }
+    set net $next
+  }
+}
+
+# The walk stops at a net that also feeds the logic, so that only the
+# buffers of the scan output move to the new last flop.
+proc scan_tail {port} {
+  set net  [[$::block findBTerm $port] getNet]
+  set tail ""
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set tail [[$driver getInst] findITerm A]
+    set net  [$tail getNet]
+    if {[llength [$net getITerms]] > 2} {
+      break
+    }
+  }
+  if {$tail eq ""} {
+    fail "no buffer ahead of $port"
+  }
+  return $tail
+}
+
+proc scan_output_net {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+    [$inst findITerm QN] connect $net
+  }
+  return $net
+}
+
+if {$::env(REVISION) eq "icicle_hrr_a"} {
+  find_synchronizers
+  set flops  [flops_by_clock]
+  set chains {}
+  set core   [cut_chains [tree_order [dict get $flops clk_core]] \
+    [chain_sizes [llength [dict get $flops clk_core]] 16]]
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend chains [list $chain "scan_in\[$chain\]" "scan_out\[$chain\]" [lindex $core $chain]]
+  }
+  lappend chains [list 16 "scan_in\[16\]" "scan_out\[16\]" \
+    [lindex [cut_chains [tree_order [dict get $flops clk_ring]] [list [llength [dict get $flops clk_ring]]]] 0]]
+
+  # Every chain's ends are found before any hop moves.
+  set ends {}
+  foreach entry $chains {
+    lassign $entry chain scan_in scan_out members
+    lappend ends [list [scan_head $scan_in] [scan_tail $scan_out]]
+  }
+
+  set hops 0
+  set same_leaf 0
+  foreach entry $chains end $ends {
+    lassign $entry chain scan_in scan_out members
+    lassign $end head tail
+    set previous $head
+    set previous_leaf ""
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      incr hops
+      if {$leaf eq $previous_leaf} {
+        incr same_leaf
+      }
+      set previous_leaf $leaf
+      set previous [scan_output_net $inst]
+    }
+    $tail disconnect
+    $tail connect $previous
+  }
+
+  # Buffers that drove only the old hops are removed.
+  set removed 1
+  set dead 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+        incr dead
+      }
+    }
+  }
+  write_chain_file $chains flow/scan_chains.txt flow/scripts/cts.tcl
+  puts "cts: scan chains cut along the tree, $same_leaf of $hops hops within one leaf, $dead buffers removed"
+  puts "cts: [check_chains $chains 16]"
+}
+
 # The tree before repair is kept, so that repair can be judged on its own.
 write_db $build/6_cts_tree.odb
 
@@ -367,9 +705,15 @@ report_checks -path_delay max -group_path_count 5 -format end > $build/reports/6
 report_checks -path_delay min -group_path_count 5 -format end >> $build/reports/6_cts_before_repair.rpt
 
 # Hold buffers must leave 60 ps of setup slack on the placement estimate,
-# as in groute.tcl (run a09).
+# as in groute.tcl (run a09). The platform bars the HB delay cells with the
+# other weak cells, which left chains of seven BUFx2 on each AXI4 read data
+# input (run a15), so they are freed for hold repair alone.
 repair_timing -setup -setup_margin 5
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -setup_margin 60
+set_dont_use $delay_cells
+puts "cts: hold buffers by class: [hold_buffer_classes]"
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -285,13 +285,18 @@ set axi_pitch  [expr {$axi_tracks * $track_pitch}]
 set axi_start  [expr {($crossbar_left + $crossbar_right - ([llength $axi] - 1) * $axi_pitch) / 2}]
 place_edge $axi south [expr {0.012 + [snap [expr {$axi_start - 0.012}] $track_pitch]}] $axi_pitch
 
-# ring, clocks, resets and scan over the crossbar, clk_core last
+# ring, clocks, resets and scan over the crossbar
 set north [list \
   {*}[bus ring_node_id 3 0] ring_i_valid {*}[bus ring_i_flit 49 0] \
   ring_o_valid {*}[bus ring_o_flit 49 0] rst_ring_n clk_ring \
-  scan_en {*}[bus scan_in 16 0] {*}[bus scan_out 16 0] rst_core_n clk_core]
+  scan_en {*}[bus scan_in 16 0] {*}[bus scan_out 16 0] rst_core_n]
 set north_pitch [expr {4 * $track_pitch}]
 place_edge $north north [expr {0.012 + [snap [expr {$crossbar_left - 0.012}] $track_pitch]}] $north_pitch
+
+# clk_core enters above the die's centre, where its tree's root stands, so
+# that the trunk runs straight down. From the ring pins, 56 um west of the
+# centre, the trunk took 153 ps at SS to reach the root (tree trial c4).
+place_edge clk_core north [expr {0.012 + [snap [expr {$die_width / 2 - 0.012}] $track_pitch]}] $north_pitch
 
 # Every port must have been placed by the lists above.
 foreach bterm [$block getBTerms] {

@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_cells.tcl
+source [file dirname [info script]]/hold_classes.tcl
 
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
@@ -86,7 +87,11 @@ route_again
 # AXI4 error counters' increment and took setup from -27.7 to -110.1 ps, so
 # a buffer must leave 60 ps of setup slack on that estimate.
 estimate_parasitics -placement
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -setup_margin 60
+set_dont_use $delay_cells
+puts "groute: hold buffers by class: [hold_buffer_classes]"
 route_again
 check_placement
 

@@ -72,8 +72,86 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en \
   -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 
-# The functional SDC holds scan_en at 0, which hides its 21,000 loads from
-# repair_design. The case analysis is lifted while the net is buffered.
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# scan_en reaches every scan flop and clock gate, about 22,000 pins, and
+# both modes hold it constant, so no timing repair sees its slew. Left to
+# repair_design it gave 111 pins over the slew limit at FF (run a15). It is
+# built here as a tree: the pins in clusters of at most 24 within 20 um
+# behind a BUFx6f, and each higher level in clusters of at most 12 behind a
+# BUFx12f, up to the port buffer.
+proc cluster {items size span} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  if {[llength $items] <= $size && $width + $height <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [cluster [lrange $sorted $half end] $size $span]]
+}
+
+proc load_items {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $x $y $iterm]
+    }
+  }
+  return $items
+}
+
+set enable_net [[[$block findInst scan_en_port_buffer] findITerm Y] getNet]
+set level      0
+set tree_cells 0
+foreach {size span cell} {24 20 BUFx6f_ASAP7_75t_L 12 60 BUFx12f_ASAP7_75t_L 12 150 BUFx12f_ASAP7_75t_L 12 1000 BUFx12f_ASAP7_75t_L} {
+  set items [load_items $enable_net]
+  if {[llength $items] <= $size} {
+    break
+  }
+  set master [[ord::get_db] findMaster $cell]
+  set index 0
+  foreach group [cluster $items $size $span] {
+    set name   scan_en_tree_${level}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 0]}]
+      set y [expr {$y + [lindex $item 1]}]
+      [lindex $item 2] disconnect
+      [lindex $item 2] connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $group] - [$master getWidth] / 2}] \
+      [expr {$y / [llength $group] - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "place: scan enable level $level, $index $cell for [llength $items] loads"
+  incr tree_cells $index
+  incr level
+}
+if {[llength [load_items $enable_net]] > 12} {
+  fail "scan enable tree ends with [llength [load_items $enable_net]] loads on its port buffer"
+}
+detailed_placement
+
+# The functional SDC holds scan_en at 0, which hides its tree from
+# repair_design. The case analysis is lifted while the other nets are
+# repaired, and the tree's nets are checked for slew then.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan_procs.tcl
 
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
@@ -22,127 +23,18 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Flops by clock domain
 # ----------------------------------------------------------------------------
 
-# The clock pin is traced back through clock gates and buffers to its port.
-proc clock_port {net} {
-  while 1 {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst  [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-}
-
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set port [clock_port [[$inst findITerm CLK] getNet]]
-    if {$port ni {clk_core clk_ring}} {
-      fail "flop [$inst getName] is clocked from '$port'"
-    }
-    dict lappend flops $port $inst
-  }
-}
+set flops [flops_by_clock]
 puts "scan_stitch: [llength [dict get $flops clk_core]] clk_core flops,\
   [llength [dict get $flops clk_ring]] clk_ring flops"
 
-# ----------------------------------------------------------------------------
-# Synchronizer first stages
-# ----------------------------------------------------------------------------
-
-# A first stage must feed its second stage and nothing else, so its output
-# cannot also drive an unrelated chain flop. Each first stage is stitched
-# right ahead of its own second stage, whose SI then hangs on the net that
-# already leads to that flop, and no chain can end on a first stage.
-proc next_flop {flop} {
-  set found {}
-  set nets  [list [[$flop findITerm QN] getNet]]
-  set seen  {}
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential]} {
-        lappend found $inst
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-set second_stage {}
-set first_stage  {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {![regexp {(_sync|^u_reset_[a-z]+)\.stage1} [$inst getName]]} {
-    continue
-  }
-  set next [next_flop $inst]
-  if {[llength $next] != 1} {
-    fail "synchronizer stage [$inst getName] feeds [llength $next] flops"
-  }
-  dict set second_stage [$inst getName] $next
-  dict set first_stage [[lindex $next 0] getName] $inst
-  puts "scan_stitch: [$inst getName] stitched ahead of [[lindex $next 0] getName]"
+find_synchronizers
+dict for {first next} $second_stage {
+  puts "scan_stitch: $first stitched ahead of [[lindex $next 0] getName]"
 }
 
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-
-# A unit is a flop, or a first stage with its second stage, placed where the
-# last of its flops is.
-proc units_of {insts} {
-  set units {}
-  foreach inst $insts {
-    if {[dict exists $::second_stage [$inst getName]]} {
-      continue
-    }
-    set box    [$inst getBBox]
-    set x      [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-    set y      [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-    set member [list $inst]
-    if {[dict exists $::first_stage [$inst getName]]} {
-      set member [list [dict get $::first_stage [$inst getName]] $inst]
-    }
-    lappend units [list $x $y $member]
-  }
-  return $units
-}
-
-proc weight {units} {
-  set total 0
-  foreach unit $units {
-    incr total [llength [lindex $unit 2]]
-  }
-  return $total
-}
 
 # Units sorted along one axis are cut into groups of exactly the given
 # sizes. A pair that would overfill a group waits for the next one.
@@ -212,12 +104,7 @@ set chains      {}
 if {$::env(REVISION) eq "icicle_hrr_a"} {
   # clk_core: four columns of four groups, each of an exact chain length
   set core_flops [dict get $flops clk_core]
-  set base       [expr {[llength $core_flops] / $core_chains}]
-  set extra      [expr {[llength $core_flops] % $core_chains}]
-  set sizes      {}
-  for {set chain 0} {$chain < $core_chains} {incr chain} {
-    lappend sizes [expr {$base + ($chain < $extra)}]
-  }
+  set sizes      [chain_sizes [llength $core_flops] $core_chains]
   set column_sizes {}
   for {set column 0} {$column < 4} {incr column} {
     lappend column_sizes [tcl::mathop::+ {*}[lrange $sizes [expr {4 * $column}] [expr {4 * $column + 3}]]]
@@ -236,40 +123,10 @@ if {$::env(REVISION) eq "icicle_hrr_a"} {
   lappend chains [list $core_chains "scan_in\[$core_chains\]" "scan_out\[$core_chains\]" \
     [strip_order [units_of [dict get $flops clk_ring]]]]
 
-  set file [open $chain_file w]
-  puts $file "# [string repeat = 76]"
-  puts $file "# scan_chains.txt"
-  puts $file "# Scan chain order of revision A, reused by B"
-  puts $file "# [string repeat = 76]"
-  puts $file ""
-  puts $file "# Generated by flow/scripts/scan_stitch.tcl from the placed database of"
-  puts $file "# revision A. Revision B reads it unchanged, so it is committed."
-  puts $file ""
-  puts $file "# Each chain line gives its ports and length, and its flops follow from"
-  puts $file "# scan_in on. SI takes the previous flop's QN, so data inverts at each flop."
-  foreach entry $chains {
-    lassign $entry chain scan_in scan_out members
-    puts $file "chain $chain $scan_in $scan_out [llength $members]"
-    foreach inst $members {
-      puts $file "  [$inst getName]"
-    }
-  }
-  close $file
+  write_chain_file $chains $chain_file flow/scripts/scan_stitch.tcl
 } else {
   # Revision B keeps revision A's chains flop for flop.
-  set file [open $chain_file]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> chain scan_in scan_out length]} {
-      lappend chains [list $chain $scan_in $scan_out {}]
-    } elseif {[regexp {^  (\S+)$} $line -> name]} {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        fail "chain flop $name is not in the design"
-      }
-      lset chains end 3 [concat [lindex $chains end 3] [list $inst]]
-    }
-  }
-  close $file
+  set chains [read_chain_file $chain_file]
 }
 
 # ----------------------------------------------------------------------------
@@ -346,58 +203,6 @@ check_placement
 # Check
 # ----------------------------------------------------------------------------
 
-# Every flop is on exactly one chain, every SE reaches scan_en through
-# buffers only, and no first stage feeds anything but its second stage.
-proc source_port {net} {
-  while 1 {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-set on_chain {}
-set lengths  {}
-foreach entry $chains {
-  lassign $entry chain scan_in scan_out members
-  foreach inst $members {
-    dict incr on_chain [$inst getName]
-  }
-  lappend lengths [llength $members]
-}
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr scan_flops
-  if {![dict exists $on_chain [$inst getName]] || [dict get $on_chain [$inst getName]] != 1} {
-    fail "flop [$inst getName] is not on exactly one chain"
-  }
-  set enable [source_port [[$inst findITerm SE] getNet]]
-  if {$enable ne "scan_en"} {
-    fail "SE of [$inst getName] comes from '$enable', not scan_en"
-  }
-}
-dict for {name next} $second_stage {
-  set reached [next_flop [$block findInst $name]]
-  if {$reached ne $next} {
-    fail "synchronizer stage $name feeds [llength $reached] flops"
-  }
-}
-set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
-if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
-  fail "clk_core chains differ by more than one flop: $core_lengths"
-}
-puts "scan_stitch: $scan_flops flops on [llength $chains] chains of $lengths flops"
+puts "scan_stitch: [check_chains $chains $core_chains]"
 
 write_db $build/5_scan.odb
