@@ -4,6 +4,7 @@
     "rtl/hrr_pkg.sv",
     "rtl/hrr_sync.sv",
     "rtl/hrr_reset_sync.sv",
+    "rtl/hrr_reset_local.sv",
     "rtl/hrr_clock_gate.sv",
     "rtl/hrr_sram_64x256.sv",
     "rtl/hrr_ingress.sv",

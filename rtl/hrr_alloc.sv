@@ -8,6 +8,7 @@ module hrr_alloc
 (
   input  logic                      clk,
   input  logic                      rst_logic,
+  input  logic [1:0]                rst_state,
   input  logic                      scan_en,
 
   // lanes
@@ -268,7 +269,7 @@ module hrr_alloc
     // A direct grant means the bin neither spills nor is full, so its
     // spill_ok falls.
     always_ff @(posedge clk) begin
-      if (rst_logic) begin
+      if (rst_state[b / 4]) begin
         occupancy    <= '0;
         unpaired[b]  <= 1'b0;
         free4[b]     <= 1'b1;
@@ -315,13 +316,13 @@ module hrr_alloc
 
     hrr_clock_gate u_ring_gate (
       .clk     (clk),
-      .en      (apply[b] | rst_logic),
+      .en      (apply[b] | rst_state[b / 4]),
       .test_en (scan_en),
       .gclk    (ring_clk)
     );
 
     always_ff @(posedge ring_clk) begin
-      if (rst_logic) begin
+      if (rst_state[b / 4]) begin
         size <= '0;
       end else begin
         size <= cfg_size[b];

@@ -8,6 +8,7 @@ module hrr_cfg_cdc (
   input  logic             clk_core,
   input  logic             rst_core_port,
   input  logic             rst_core_logic,
+  input  logic [3:0]       rst_counter,
   input  logic             scan_en,
   output logic [63:0]      cfg_seed,
   output logic [7:0][40:0] cfg_base,
@@ -150,7 +151,9 @@ module hrr_cfg_cdc (
   logic [7:0][31:0] spilled;
   logic [7:0][31:0] axierr;
 
+  // Counters read 0 after a core reset, so their gates open for the reset.
   for (genvar b = 0; b < 8; b++) begin : g_counter
+    logic        rst_count;
     logic        granted_clock;
     logic        spilled_clock;
     logic        axierr_clock;
@@ -159,31 +162,32 @@ module hrr_cfg_cdc (
     logic [31:0] spilled_count;
     logic [31:0] axierr_count;
 
+    assign rst_count   = rst_counter[b / 2];
     assign axierr_step = {1'b0, ev_axi_err_wr[b]} + {1'b0, ev_axi_err_rd[b]};
 
     hrr_clock_gate u_granted_gate (
       .clk     (clk_core),
-      .en      (ev_granted[b] | rst_core_logic),
+      .en      (ev_granted[b] | rst_count),
       .test_en (scan_en),
       .gclk    (granted_clock)
     );
 
     hrr_clock_gate u_spilled_gate (
       .clk     (clk_core),
-      .en      (ev_spilled[b] | rst_core_logic),
+      .en      (ev_spilled[b] | rst_count),
       .test_en (scan_en),
       .gclk    (spilled_clock)
     );
 
     hrr_clock_gate u_axierr_gate (
       .clk     (clk_core),
-      .en      (ev_axi_err_wr[b] | ev_axi_err_rd[b] | rst_core_logic),
+      .en      (ev_axi_err_wr[b] | ev_axi_err_rd[b] | rst_count),
       .test_en (scan_en),
       .gclk    (axierr_clock)
     );
 
     always_ff @(posedge granted_clock) begin
-      if (rst_core_logic) begin
+      if (rst_count) begin
         granted_count <= '0;
       end else begin
         granted_count <= granted_count + 32'd1;
@@ -191,7 +195,7 @@ module hrr_cfg_cdc (
     end
 
     always_ff @(posedge spilled_clock) begin
-      if (rst_core_logic) begin
+      if (rst_count) begin
         spilled_count <= '0;
       end else begin
         spilled_count <= spilled_count + 32'd1;
@@ -199,7 +203,7 @@ module hrr_cfg_cdc (
     end
 
     always_ff @(posedge axierr_clock) begin
-      if (rst_core_logic) begin
+      if (rst_count) begin
         axierr_count <= '0;
       end else begin
         axierr_count <= axierr_count + 32'(axierr_step);

@@ -59,8 +59,9 @@ module hrr_egress
     end
   end
 
+  // held low from the second core reset stage until the skid's own reset ends
   always_ff @(posedge clk) begin
-    if (rst_port) begin
+    if (rst_port || rst_logic) begin
       egr_valid <= 1'b0;
     end else begin
       egr_valid <= valid_next[0];

@@ -114,13 +114,13 @@ module hrr_ingress
     end
   end
 
-  // The lane stays closed until a configuration has been loaded, and while
-  // the logic behind it is still in reset.
+  // The port closes with the second core reset stage and stays closed until
+  // the lane's own reset has ended and a configuration has been loaded.
   always_ff @(posedge clk) begin
-    if (rst_port) begin
+    if (rst_port || rst_logic) begin
       ing_ready <= 1'b0;
     end else begin
-      ing_ready <= cfg_valid & ~rst_logic & ~skid_valid_next[1];
+      ing_ready <= cfg_valid & ~skid_valid_next[1];
     end
   end
 

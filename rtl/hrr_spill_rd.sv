@@ -260,7 +260,7 @@ module hrr_spill_rd (
   assign rsv_words = 3'(issue_last - issue_first) + 3'd1;
 
   always_ff @(posedge clk) begin
-    if (rst_port) begin
+    if (rst_port || rst_logic) begin
       axi_arvalid <= 1'b0;
     end else begin
       axi_arvalid <= issue_fire || (axi_arvalid && !axi_arready);

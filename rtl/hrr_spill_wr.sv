@@ -710,7 +710,7 @@ module hrr_spill_wr (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_port) begin
+    if (rst_port || rst_logic) begin
       axi_awvalid <= 1'b0;
     end else begin
       axi_awvalid <= aw_load || (axi_awvalid && !axi_awready);
@@ -838,7 +838,7 @@ module hrr_spill_wr (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_port) begin
+    if (rst_port || rst_logic) begin
       axi_wvalid <= 1'b0;
     end else begin
       axi_wvalid <= w_load || (axi_wvalid && !axi_wready);
@@ -859,10 +859,18 @@ module hrr_spill_wr (
     if (rst_logic) begin
       w_lower   <= 1'b0;
       w_upper   <= 1'b0;
-      axi_wlast <= 1'b0;
     end else if (w_load) begin
       w_lower   <= staged_lower;
       w_upper   <= staged_upper;
+    end
+  end
+
+  // WLAST is reset with the port flops, so that it is defined as early as
+  // WVALID, and it therefore stays outside the data gate.
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      axi_wlast <= 1'b0;
+    end else if (w_load) begin
       axi_wlast <= staged_last;
     end
   end

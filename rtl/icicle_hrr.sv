@@ -98,8 +98,69 @@ module icicle_hrr #(
     .rst_logic (rst_ring_logic)
   );
 
+  // ==========================================================================
+  // Local core resets
+  // ==========================================================================
+
+  // The third core stage feeds one register per unit, or more where a unit
+  // holds many reset loads. Every local reset is one cycle behind the third
+  // stage, so all units leave reset at the same edge.
+  logic       rst_phase;
+  logic [2:0] rst_alloc;
+  logic       rst_xbar;
+  logic       rst_spill_wr;
+  logic       rst_spill_rd;
+  logic       rst_config;
+  logic [3:0] rst_counter;
+
+  hrr_reset_local u_reset_phase (
+    .clk       (clk_core),
+    .rst_in    (rst_core_logic),
+    .rst_local (rst_phase)
+  );
+
+  hrr_reset_local #(
+    .COPIES (3)
+  ) u_reset_alloc (
+    .clk       (clk_core),
+    .rst_in    (rst_core_logic),
+    .rst_local (rst_alloc)
+  );
+
+  hrr_reset_local u_reset_xbar (
+    .clk       (clk_core),
+    .rst_in    (rst_core_logic),
+    .rst_local (rst_xbar)
+  );
+
+  hrr_reset_local u_reset_spill_wr (
+    .clk       (clk_core),
+    .rst_in    (rst_core_logic),
+    .rst_local (rst_spill_wr)
+  );
+
+  hrr_reset_local u_reset_spill_rd (
+    .clk       (clk_core),
+    .rst_in    (rst_core_logic),
+    .rst_local (rst_spill_rd)
+  );
+
+  hrr_reset_local u_reset_config (
+    .clk       (clk_core),
+    .rst_in    (rst_core_logic),
+    .rst_local (rst_config)
+  );
+
+  hrr_reset_local #(
+    .COPIES (4)
+  ) u_reset_counter (
+    .clk       (clk_core),
+    .rst_in    (rst_core_logic),
+    .rst_local (rst_counter)
+  );
+
   always_ff @(posedge clk_core) begin
-    if (rst_core_logic) begin
+    if (rst_phase) begin
       phase <= 1'b0;
     end else begin
       phase <= ~phase;
@@ -157,7 +218,8 @@ module icicle_hrr #(
   hrr_cfg_cdc u_cfg_cdc (
     .clk_core       (clk_core),
     .rst_core_port  (rst_core_port),
-    .rst_core_logic (rst_core_logic),
+    .rst_core_logic (rst_config),
+    .rst_counter    (rst_counter),
     .scan_en        (scan_en),
     .cfg_seed       (cfg_seed),
     .cfg_base       (cfg_base),
@@ -192,10 +254,18 @@ module icicle_hrr #(
   logic [LANES-1:0][RECORD_BITS-1:0]  a_record;
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
+    logic rst_lane;
+
+    hrr_reset_local u_reset (
+      .clk       (clk_core),
+      .rst_in    (rst_core_logic),
+      .rst_local (rst_lane)
+    );
+
     hrr_ingress u_ingress (
       .clk         (clk_core),
       .rst_port    (rst_core_port),
-      .rst_logic   (rst_core_logic),
+      .rst_logic   (rst_lane),
       .scan_en     (scan_en),
       .cfg_valid   (cfg_valid),
       .cfg_seed    (cfg_seed),
@@ -241,7 +311,8 @@ module icicle_hrr #(
 
   hrr_alloc u_alloc (
     .clk          (clk_core),
-    .rst_logic    (rst_core_logic),
+    .rst_logic    (rst_alloc[0]),
+    .rst_state    (rst_alloc[2:1]),
     .scan_en      (scan_en),
     .h_valid      (h_valid),
     .h_home       (h_home),
@@ -272,7 +343,7 @@ module icicle_hrr #(
 
   hrr_xbar u_xbar (
     .clk         (clk_core),
-    .rst_logic   (rst_core_logic),
+    .rst_logic   (rst_xbar),
     .scan_en     (scan_en),
     .a_record    (a_record),
     .select      (select),
@@ -293,11 +364,26 @@ module icicle_hrr #(
   logic [BINS-1:0]                      out_taken;
 
   for (genvar b = 0; b < BINS; b++) begin : g_bin
+    logic rst_bin;
+    logic rst_egress;
+
+    hrr_reset_local u_reset_bin (
+      .clk       (clk_core),
+      .rst_in    (rst_core_logic),
+      .rst_local (rst_bin)
+    );
+
+    hrr_reset_local u_reset_egress (
+      .clk       (clk_core),
+      .rst_in    (rst_core_logic),
+      .rst_local (rst_egress)
+    );
+
     hrr_bin #(
       .SKID_DEPTH (SKID_DEPTH)
     ) u_bin (
       .clk          (clk_core),
-      .rst_logic    (rst_core_logic),
+      .rst_logic    (rst_bin),
       .scan_en      (scan_en),
       .phase        (phase),
       .x_valid      (x_valid[b]),
@@ -317,7 +403,7 @@ module icicle_hrr #(
     ) u_egress (
       .clk         (clk_core),
       .rst_port    (rst_core_port),
-      .rst_logic   (rst_core_logic),
+      .rst_logic   (rst_egress),
       .scan_en     (scan_en),
       .push        (out_valid[b]),
       .push_record (out_record[b]),
@@ -339,7 +425,7 @@ module icicle_hrr #(
   hrr_spill_wr u_spill_wr (
     .clk          (clk_core),
     .rst_port     (rst_core_port),
-    .rst_logic    (rst_core_logic),
+    .rst_logic    (rst_spill_wr),
     .scan_en      (scan_en),
     .spill_valid  (x_valid[SPILL_OUTPUT]),
     .spill_bin    (x_spill_bin),
@@ -372,7 +458,7 @@ module icicle_hrr #(
   hrr_spill_rd u_spill_rd (
     .clk          (clk_core),
     .rst_port     (rst_core_port),
-    .rst_logic    (rst_core_logic),
+    .rst_logic    (rst_spill_rd),
     .scan_en      (scan_en),
     .phase        (phase),
     .act_base     (act_base),
