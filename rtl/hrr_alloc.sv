@@ -151,14 +151,16 @@ module hrr_alloc
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      select    <= '0;
-      second    <= '0;
-      spill_bin <= '0;
+      select <= '0;
     end else begin
-      select    <= output_grant;
-      second    <= direct_grant & unpaired;
-      spill_bin <= spill_home;
+      select <= output_grant;
     end
+  end
+
+  // qualified by select
+  always_ff @(posedge clk) begin
+    second    <= direct_grant & unpaired;
+    spill_bin <= spill_home;
   end
 
   // ==========================================================================
@@ -310,23 +312,21 @@ module hrr_alloc
     // Active ring
     // ========================================================================
 
+    // No reset. A configuration load follows every core reset and applies
+    // to every bin before the first record can be granted.
     logic        ring_clk;
     logic [40:0] base;
     logic [11:0] size;
 
     hrr_clock_gate u_ring_gate (
       .clk     (clk),
-      .en      (apply[b] | rst_state[b / 4]),
+      .en      (apply[b]),
       .test_en (scan_en),
       .gclk    (ring_clk)
     );
 
     always_ff @(posedge ring_clk) begin
-      if (rst_state[b / 4]) begin
-        size <= '0;
-      end else begin
-        size <= cfg_size[b];
-      end
+      size <= cfg_size[b];
       base <= cfg_base[b];
     end
 

@@ -82,13 +82,16 @@ module hrr_bin
     if (rst_logic) begin
       first_valid <= 1'b0;
       first_fresh <= 1'b0;
-      first_pair  <= 1'b0;
     end else begin
       first_valid <= first_load | (first_valid & phase);
       first_fresh <= first_load;
-      if (first_fresh) begin
-        first_pair <= second_now;
-      end
+    end
+  end
+
+  // qualified by first_valid
+  always_ff @(posedge clk) begin
+    if (first_fresh) begin
+      first_pair <= second_now;
     end
   end
 
@@ -238,19 +241,22 @@ module hrr_bin
 
   assign skid_free_next = skid_free + 2'(out_taken) - 2'(out_valid);
 
+  // qualified by read_done
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      read_done_two <= read_two;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       read_done     <= 1'b0;
-      read_done_two <= 1'b0;
       read_lower    <= 1'b0;
       read_upper    <= 1'b0;
       skid_free     <= 2'(SKID_DEPTH);
       skid_free_any <= 1'b1;
     end else begin
       read_done <= read_now;
-      if (read_now) begin
-        read_done_two <= read_two;
-      end
 
       if (read_done) begin
         read_lower <= 1'b1;

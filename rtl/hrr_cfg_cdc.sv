@@ -121,26 +121,21 @@ module hrr_cfg_cdc (
     end
   end
 
-  // shadow registers
+  // The shadow registers have no reset. They are loaded before cfg_valid
+  // rises, and nothing reads them before that.
   logic shadow_clock;
 
   hrr_clock_gate u_shadow_gate (
     .clk     (clk_core),
-    .en      (config_load | rst_core_logic),
+    .en      (config_load),
     .test_en (scan_en),
     .gclk    (shadow_clock)
   );
 
   always_ff @(posedge shadow_clock) begin
-    if (rst_core_logic) begin
-      cfg_seed <= '0;
-      cfg_base <= '0;
-      cfg_size <= '0;
-    end else begin
-      cfg_seed <= bank_seed;
-      cfg_base <= bank_base;
-      cfg_size <= bank_size;
-    end
+    cfg_seed <= bank_seed;
+    cfg_base <= bank_base;
+    cfg_size <= bank_size;
   end
 
   // ==========================================================================

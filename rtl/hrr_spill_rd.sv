@@ -153,13 +153,17 @@ module hrr_spill_rd (
     if (rst_logic) begin
       pick_pointer <= '0;
       pick_valid   <= 1'b0;
-      pick_bin     <= '0;
     end else begin
       if (choose) begin
         pick_pointer <= chosen + 3'd1;
-        pick_bin     <= chosen;
       end
       pick_valid <= choose || (pick_valid && !pick_advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose) begin
+      pick_bin <= chosen;
     end
   end
 
@@ -213,21 +217,15 @@ module hrr_spill_rd (
 
   hrr_clock_gate u_issue_gate (
     .clk     (clk),
-    .en      (rst_logic || pick_advance),
+    .en      (pick_advance),
     .test_en (scan_en),
     .gclk    (issue_clk)
   );
 
   always_ff @(posedge issue_clk) begin
-    if (rst_logic) begin
-      issue_bin   <= '0;
-      issue_first <= '0;
-      issue_last  <= '0;
-    end else begin
-      issue_bin   <= pick_bin;
-      issue_first <= pick_read[2:1];
-      issue_last  <= last_slot[2:1];
-    end
+    issue_bin       <= pick_bin;
+    issue_first     <= pick_read[2:1];
+    issue_last      <= last_slot[2:1];
     issue_block     <= spare_index;
     issue_address   <= act_base[pick_bin] + 41'(pick_read[14:3]);
     issue_first_odd <= pick_read[0];
@@ -269,20 +267,15 @@ module hrr_spill_rd (
 
   hrr_clock_gate u_ar_gate (
     .clk     (clk),
-    .en      (rst_logic || issue_fire),
+    .en      (issue_fire),
     .test_en (scan_en),
     .gclk    (ar_clk)
   );
 
   always_ff @(posedge ar_clk) begin
     axi_araddr <= {issue_address, issue_first, 5'd0};
-    if (rst_logic) begin
-      axi_arid  <= '0;
-      axi_arlen <= '0;
-    end else begin
-      axi_arid  <= {1'b0, issue_bin};
-      axi_arlen <= {6'd0, issue_last - issue_first};
-    end
+    axi_arid   <= {1'b0, issue_bin};
+    axi_arlen  <= {6'd0, issue_last - issue_first};
   end
 
   // ==========================================================================
@@ -317,13 +310,14 @@ module hrr_spill_rd (
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       response_valid <= 1'b0;
-      response_id    <= '0;
-      response_error <= 1'b0;
     end else begin
       response_valid <= axi_rvalid && axi_rready;
-      response_id    <= axi_rid;
-      response_error <= axi_rresp[1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    response_id    <= axi_rid;
+    response_error <= axi_rresp[1];
   end
 
   // RVALID comes too late for a clock gate. The data register takes every
@@ -411,30 +405,31 @@ module hrr_spill_rd (
     if (rst_logic) begin
       drain_pointer <= '0;
       drained_valid <= 1'b0;
-      drained_bin   <= '0;
-      drained_swap  <= 1'b0;
-      drained_count <= '0;
     end else begin
       if (drain) begin
         drain_pointer <= drain_choice + 3'd1;
       end
       drained_valid <= drain;
-      drained_bin   <= drain_choice;
-      drained_swap  <= drain_swap;
-      drained_count <= !drain ? 2'd0 : drain_single ? 2'd1 : 2'd2;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drained_bin   <= drain_choice;
+    drained_swap  <= drain_swap;
+    drained_count <= !drain ? 2'd0 : drain_single ? 2'd1 : 2'd2;
   end
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       refill_valid <= 1'b0;
-      refill_bin   <= '0;
-      refill_count <= '0;
     end else begin
       refill_valid <= drained_valid;
-      refill_bin   <= drained_bin;
-      refill_count <= drained_count;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    refill_bin   <= drained_bin;
+    refill_count <= drained_count;
   end
 
   hrr_clock_gate u_refill_gate (

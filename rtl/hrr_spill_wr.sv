@@ -139,15 +139,16 @@ module hrr_spill_wr (
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       intake_valid <= 1'b0;
-      intake_bin   <= '0;
       intake_hit   <= '0;
-      intake_odd   <= 1'b0;
     end else begin
       intake_valid <= spill_valid;
-      intake_bin   <= spill_bin;
       intake_hit   <= spill_valid ? 8'(1) << spill_bin : '0;
-      intake_odd   <= arrival_odd;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    intake_bin <= spill_bin;
+    intake_odd <= arrival_odd;
   end
 
   hrr_clock_gate u_intake_gate (
@@ -553,17 +554,13 @@ module hrr_spill_wr (
 
   hrr_clock_gate u_issue_gate (
     .clk     (clk),
-    .en      (rst_logic || pick),
+    .en      (pick),
     .test_en (scan_en),
     .gclk    (issue_clk)
   );
 
   always_ff @(posedge issue_clk) begin
-    if (rst_logic) begin
-      issue_bin <= '0;
-    end else begin
-      issue_bin <= pick_bin;
-    end
+    issue_bin   <= pick_bin;
     issue_entry <= spare_entry;
     {issue_unit, issue_lap, issue_end_slot, issue_length} <= picked[19:0];
   end
@@ -719,7 +716,7 @@ module hrr_spill_wr (
 
   hrr_clock_gate u_aw_gate (
     .clk     (clk),
-    .en      (rst_logic || aw_next_valid),
+    .en      (aw_next_valid),
     .test_en (scan_en),
     .gclk    (aw_clk)
   );
@@ -727,13 +724,8 @@ module hrr_spill_wr (
   always_ff @(posedge aw_clk) begin
     if (aw_load) begin
       axi_awaddr <= {act_base[aw_bin] + 41'(aw_unit), aw_first, 5'd0};
-    end
-    if (rst_logic) begin
-      axi_awid  <= '0;
-      axi_awlen <= '0;
-    end else if (aw_load) begin
-      axi_awid  <= {1'b0, aw_bin};
-      axi_awlen <= {6'd0, aw_last - aw_first};
+      axi_awid   <= {1'b0, aw_bin};
+      axi_awlen  <= {6'd0, aw_last - aw_first};
     end
   end
 
@@ -847,7 +839,7 @@ module hrr_spill_wr (
 
   hrr_clock_gate u_w_gate (
     .clk     (clk),
-    .en      (rst_logic || staged_valid),
+    .en      (staged_valid),
     .test_en (scan_en),
     .gclk    (w_clk)
   );
@@ -855,11 +847,6 @@ module hrr_spill_wr (
   always_ff @(posedge w_clk) begin
     if (w_load) begin
       axi_wdata <= staging_rdata;
-    end
-    if (rst_logic) begin
-      w_lower   <= 1'b0;
-      w_upper   <= 1'b0;
-    end else if (w_load) begin
       w_lower   <= staged_lower;
       w_upper   <= staged_upper;
     end
@@ -883,14 +870,15 @@ module hrr_spill_wr (
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       credit_valid <= 1'b0;
-      credit_bin   <= '0;
-      credit_count <= '0;
     end else begin
       credit_valid <= staging_read;
-      if (staging_read) begin
-        credit_bin   <= head_bin;
-        credit_count <= 2'(read_lower) + 2'(read_upper);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (staging_read) begin
+      credit_bin   <= head_bin;
+      credit_count <= 2'(read_lower) + 2'(read_upper);
     end
   end
 
@@ -918,13 +906,14 @@ module hrr_spill_wr (
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       response_valid <= 1'b0;
-      response_id    <= '0;
-      response_error <= 1'b0;
     end else begin
       response_valid <= axi_bvalid && axi_bready;
-      response_id    <= axi_bid;
-      response_error <= axi_bresp[1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    response_id    <= axi_bid;
+    response_error <= axi_bresp[1];
   end
 
   assign response_bin = response_id[2:0];

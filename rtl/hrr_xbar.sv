@@ -48,16 +48,18 @@ module hrr_xbar
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      x_valid     <= '0;
-      x_second    <= '0;
-      x_spill_bin <= '0;
+      x_valid <= '0;
     end else begin
       for (int o = 0; o < OUTPUTS; o++) begin
         x_valid[o] <= |select[o];
       end
-      x_second    <= second;
-      x_spill_bin <= spill_bin;
     end
+  end
+
+  // qualified by x_valid
+  always_ff @(posedge clk) begin
+    x_second    <= second;
+    x_spill_bin <= spill_bin;
   end
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
