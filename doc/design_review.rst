@@ -70,7 +70,8 @@ it. Run names are the testbench's plusargs (``+test=NAME``) or a flow stage.
        the internal reset, so a record is taken while its logic resets.
      - medium
      - Port handshake flops reset from the second synchronizer stage, the
-       logic behind them from the third.
+       core logic behind them from its unit's local reset register, which
+       also holds each core port closed.
      - ``reset_core`` (every port driven in every cycle around the reset)
    * - 7
      - A bin filled at one record per cycle. Record 127 opens word 64 and

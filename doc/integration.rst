@@ -26,7 +26,7 @@ is released, so that the core loads a known configuration.
 be reset with it, because the block forgets every outstanding burst. The AXI
 valid outputs fall within three ``clk_core`` cycles after ``rst_core_n``
 falls, and ``axi_bready`` and ``axi_rready`` are low from then until the
-reset ends.
+fifth ``clk_core`` edge after it rises.
 
 3. Tie-offs
 ===========

@@ -44,9 +44,9 @@ Port                Dir    Bits   Function
 ``ing_payload``     in     512    payloads, 64 bits per lane
 ==================  =====  =====  ==========================================
 
-``ing_ready`` is low while the core is in reset (from the second stage of its
-reset synchronizer until one cycle after the third) and until the
-configuration has been loaded after the core reset.
+``ing_ready`` falls at the third ``clk_core`` edge after ``rst_core_n``
+falls. After the release it stays low until the configuration has been
+loaded, and never rises before the fifth edge (specification, section 4.3).
 
 1.3 Egress (east, clk_core)
 ---------------------------
@@ -111,10 +111,15 @@ before the address of its burst. Up to 16 write bursts
 are outstanding over all IDs. Responses of
 one ID must return in order, as AXI4 requires. Responses of different IDs may
 return in any order, and the master accepts B and R beats of any ID in any
-cycle in which ``axi_bready`` or ``axi_rready`` is high. ``axi_bready`` is
-high whenever the core is out of reset. ``axi_rready`` may be held low on
-alternate cycles, because the refill staging SRAM is written on one phase
-only. A response whose ID has no outstanding burst is accepted and ignored.
+cycle in which ``axi_bready`` or ``axi_rready`` is high. ``axi_rready`` may
+be held low on alternate cycles, because the refill staging SRAM is written
+on one phase only. A response whose ID has no outstanding burst is accepted
+and ignored.
+
+The valid outputs, ``axi_bready`` and ``axi_rready`` fall at the third
+``clk_core`` edge after ``rst_core_n`` falls, and none of them rises before
+the fifth edge after it rises. ``axi_bready`` rises at that fifth edge and
+is high at every other time.
 
 1.5 Register ring (north, clk_ring)
 -----------------------------------

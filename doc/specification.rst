@@ -309,14 +309,124 @@ loads nothing.
 ----------
 
 Each reset is active low and asynchronous at its pin. It enters through a
-three-stage synchronizer in its own domain, and every flop uses synchronous
-reset, because no ASAP7 scan flop has an asynchronous reset. The port
-handshake flops (``ing_ready``, ``egr_valid``, ``axi_*valid``,
-``axi_bready``, ``axi_rready``, ``ring_o_valid``) take their reset from the
-second stage and the logic behind them from the third. Each of them is also
-held closed while the logic behind it is in reset. A port therefore closes one
-cycle before the logic behind it enters reset and opens only after that
-logic has left it.
+three-stage synchronizer in its own domain, and every flop that is reset
+uses synchronous reset, because no ASAP7 scan flop has an asynchronous
+reset. The ring domain takes its logic reset from the third stage. In the
+core domain the third stage (``u_reset_core.rst_logic``) feeds only a tree
+of local reset registers (``hrr_reset_local``), one for each unit instance,
+and each unit takes its reset from its own register. The only core reset
+nets that cross the die are therefore the third stage's, with one load for
+each local register, and the second stage's, which reaches the port
+handshake flops. A local register drives at most about 250 reset loads,
+counted as the gates that its net enters in the synthesized netlist. A unit
+with more loads gets one register for each group of its own structure, and
+every copy carries a keep attribute, so that synthesis does not merge the
+copies back into one register. All local registers are one stage behind the
+third, so every core unit enters and leaves reset at the same edge.
+
+Only control state is reset: valid bits, pointers, counts, flags, the ring
+positions and the counters. Records, staging and read words, configuration
+shadows, the active ring base and size, the AXI address, ID, length, data and
+strobe outputs and all other registers that are qualified by a valid bit
+have no reset, and the enables of their clock gates carry no reset term. The
+configuration shadows and the active rings can go without reset because a
+configuration load follows every core reset and reaches every bin before the
+first record can be granted. Two groups of gated registers are reset, and
+their clock gates open while their reset is asserted:
+
+- The per-bin counters, because software must read 0 after a core reset and
+  ``STATUS`` is sticky until a core reset clears the error counter.
+- The ring positions of the spill writer and the refill reader. The reader
+  issues a read burst whenever a bin's acknowledged and read positions
+  differ, so both must start equal before the configuration load sets them
+  to 0 again.
+
+The table lists the local reset registers and the flops that each unit
+resets.
+
+============================  =========  =====  ===============================
+Unit                          Local      Reset  State held in reset
+                              registers  flops
+============================  =========  =====  ===============================
+ingress lane (each of 8)      1          4      skid entry valid bits, H valid,
+                                                ``ing_ready``
+allocator                     3          528    round-robin pointers and grant
+                                                selects (one register), and per
+                                                bin the occupancy, pairing,
+                                                full and spill flags,
+                                                ``spill_count``, ring room,
+                                                write credits and pending ring
+                                                (one register for bins 0 to 3,
+                                                one for bins 4 to 7)
+crossbar                      1          9      X valid bits
+bin (each of 8)               1          33     partner wait flags, write and
+                                                read addresses, stored words,
+                                                read credits, read-word flags,
+                                                free skid places
+egress skid (each of 8)       1          4      entry valid bits (``egr_valid``
+                                                for entry 0), ``taken``
+spill writer                  1          739    intake valid, idle timers and
+                                                release flags, ring positions,
+                                                burst pick, queue and list
+                                                state, AW and W state, unread
+                                                counts, credit and response
+                                                valids, error pulses,
+                                                ``axi_awvalid``,
+                                                ``axi_wvalid``, ``axi_wlast``,
+                                                ``axi_bready``
+spill reader                  1          379    pick and issue state, block
+                                                lists and free blocks, ready
+                                                beat counts, read positions,
+                                                response and refill valids,
+                                                error pulses, ``axi_arvalid``,
+                                                ``axi_rready``
+configuration crossing, core  1          8      handshake flags, snapshot
+                                                request synchronizer,
+                                                ``cfg_loaded``, ``cfg_valid``
+counters                      4          768    granted, spilled and error
+                                                counters, two bins for each
+                                                register
+write phase                   1          1      ``phase``
+============================  =========  =====  ===============================
+
+The core therefore holds 36 local reset registers and 2,760 reset flops. The
+port handshake flops (``ing_ready``, ``egr_valid``, ``axi_*valid``,
+``axi_bready``, ``axi_rready``, ``ring_o_valid``) are reset from the second
+synchronizer stage, and each of them is also held in reset while the logic
+behind it is in reset, which in the core means its unit's local reset and in
+the ring the third stage. A core port therefore closes two ``clk_core``
+cycles before the logic behind it enters reset, the ring port one
+``clk_ring`` cycle before, and each opens at the earliest at the edge at
+which that logic loads its first working value, so that the first transfer
+meets running logic. ``axi_wlast`` takes the second stage alone, so that it
+is defined as early as ``axi_wvalid``. The handshake flops of the
+configuration and snapshot crossings (``config_ack``, ``snapshot_ack``,
+``config_request`` and ``snapshot_request``) are also reset from the second
+stage.
+
+Each stage adds one cycle of latency. The table gives the edge of the
+domain's clock at which each group loads its reset value after an
+assertion, and its first working value after a release, counted from the
+first edge that samples the new level at the pin. The synchronizer can
+resolve one edge later, which moves every figure of its domain by one.
+
+=============================  =========  =========  =========  =========
+Flops                          Core       Core       Ring       Ring
+                               asserted   released   asserted   released
+=============================  =========  =========  =========  =========
+synchronizer stages 1 to 3     1 to 3     1 to 3     1 to 3     1 to 3
+local reset registers          4          4          none       none
+port handshake flops           3          5          3          4
+``axi_wlast``                  3          3          none       none
+other reset flops              5          5          4          4
+=============================  =========  =========  =========  =========
+
+A port output is therefore defined from the third edge after its reset is
+asserted, and the value loaded at that edge is the first that can be judged,
+at the fourth. At power-up the outputs are undefined until then. After an
+assertion in mid-run the core logic keeps working until the fifth edge and
+the ring logic until the fourth, so a transfer in the first three edges is a
+real transfer. Data outputs are undefined until their first transfer.
 
 The table gives what each reset does.
 
@@ -352,26 +462,23 @@ both                 Both of the above. Whenever the two pulses overlap, the
 must be reset with it, so no response to a transfer issued before the reset
 arrives after it.
 
-Each reset must be held low for at least 40 ns. That covers the three
-synchronizer stages of its own domain (3 x 10 ns for ``rst_ring_n``) and
-the two-stage synchronizer in the other domain that must see the handshake
-flops at their reset value (2 x 943 ps for ``rst_core_n`` seen from the
-core, 2 x 10 ns seen from the ring), with one cycle of margin. Once both domains have been reset, the two
-resets may be asserted and released in any order and at any phase.
+Each reset must be held low for at least 40 ns. A reset must pass the stages
+of its own domain and then hold that domain's handshake flops at their reset
+value until the two-stage synchronizer of the other domain has seen them,
+which takes two cycles of the other clock and one more for its unknown
+phase. For ``rst_core_n`` that is 4 x 943 ps + 3 x 10 ns = 33.8 ns, and for
+``rst_ring_n`` it is 3 x 10 ns + 3 x 943 ps = 32.8 ns, so four ``clk_ring``
+cycles cover both with at least 6 ns of margin. Once both domains have been
+reset, the two resets may be asserted and released in any order and at any
+phase.
 
 At power-up the ring node holds no known bank, so ``rst_ring_n`` must be
 low for at least 30 ns (three ``clk_ring`` cycles) before ``rst_core_n`` is
-released. Otherwise the core can load an unknown configuration. In the
-four-state reset simulation a core release 20 ns after the ring reset left
-``ing_ready`` unknown, and 30 ns passed at every tested phase.
-
-The port handshake outputs are defined from the third edge of their clock
-after their reset is asserted, and ``axi_wlast`` from the fourth, because it
-is reset from the third synchronizer stage. The value loaded at the third
-edge is the first that can be judged, at the fourth edge. At power-up the
-outputs are undefined until then. After an assertion in mid-run they keep
-working until the reset lands, so a valid in the first three edges is a real
-transfer. Data outputs are undefined until their first transfer.
+released. Otherwise the core can load an unknown configuration. The local
+reset stage only delays the core's request by one more cycle, so the rule is
+unchanged. In the four-state reset simulation a core release 20 ns after the
+ring reset left ``ing_ready`` unknown, and 30 ns passed at every tested
+phase.
 
 5. Floorplan
 ============
