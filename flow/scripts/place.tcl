@@ -111,7 +111,12 @@ proc load_items {net} {
   return $items
 }
 
-set enable_net [[[$block findInst scan_en_port_buffer] findITerm Y] getNet]
+# insert_buffer numbers the port buffer's name, so it is found from the port.
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  fail "scan_en drives [llength $port_loads] pins, not its port buffer alone"
+}
+set enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 set level      0
 set tree_cells 0
 foreach {size span cell} {24 20 BUFx6f_ASAP7_75t_L 12 60 BUFx12f_ASAP7_75t_L 12 150 BUFx12f_ASAP7_75t_L 12 1000 BUFx12f_ASAP7_75t_L} {
