@@ -288,6 +288,7 @@ check-clock-selftest: $(FINAL)/final.gds
 	echo "check_clock rejected the late register as expected (skew $$good ps, then $$bad ps)"
 
 include mk/own_sim.mk
+include mk/revision_b.mk
 
 # ----------------------------------------------------------------------------
 # Models, bench and CI
