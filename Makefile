@@ -289,6 +289,7 @@ check-clock-selftest: $(FINAL)/final.gds
 
 include mk/own_sim.mk
 include mk/revision_b.mk
+include mk/views.mk
 
 # ----------------------------------------------------------------------------
 # Models, bench and CI

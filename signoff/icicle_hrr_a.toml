@@ -13,6 +13,18 @@ odb   = "build/icicle_hrr_a/final/final.odb"
 gds   = "build/icicle_hrr_a/final/final.gds"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/icicle_hrr_a.lef"
+built     = "build/icicle_hrr_a/views/icicle_hrr_a.lef"
+
+[[rebuilt]]
+committed = "views/icicle_hrr_a_*.lib"
+built     = "build/icicle_hrr_a/views/icicle_hrr_a_*.lib"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
