@@ -1,0 +1,156 @@
+# ============================================================================
+# icicle_hrr_b.toml
+# Sign-off configuration of revision B0
+# ============================================================================
+
+include = "signoff/icicle_hrr_b.limits.toml"
+design  = "design.json"
+patience = 4
+
+# Revision A's build that revision B is held to, so that another copy of it
+# can be named with -D.
+[vars]
+revision_a = "build/icicle_hrr_a"
+
+# Revision B is implemented again from revision A's netlist, so the
+# reference of equiv is revision A's final netlist as handed off (fill and
+# taps left out), not a synthesis of its own.
+[files]
+synth = "$revision_a/views/icicle_hrr_a.v"
+odb   = "build/icicle_hrr_b/final/final.odb"
+gds   = "build/icicle_hrr_b/final/final.gds"
+
+# ----------------------------------------------------------------------------
+# Revision A
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "$revision_a/final/final.odb"
+keep   = ["ports", "logic", "pin_order"]
+reason = "revision B keeps revision A's netlist and pin order in a shorter outline"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/icicle_hrr_b.lef"
+built     = "build/icicle_hrr_b/views/icicle_hrr_b.lef"
+
+[[rebuilt]]
+committed = "views/icicle_hrr_b_*.lib"
+built     = "build/icicle_hrr_b/views/icicle_hrr_b_*.lib"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The reference netlist is revision A's final one, which holds the chains
+# already, so equiv compares them too.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "synthesis"
+reason = "flops become scan flops after synthesis and are stitched after global placement, in revision A's order"
+
+# ----------------------------------------------------------------------------
+# Scan port budgets in the functional mode
+# ----------------------------------------------------------------------------
+
+# The specification budgets the scan ports only in the shift mode. In the
+# functional mode they carry no data, but the chain ends are live flops, so
+# the SDC gives them half of their chain's clock period; these entries state
+# that budget. Chain 16 runs on clk_ring.
+[[timing.port]]
+name      = "scan_in[16]"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_out[16]"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+          "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "bursts start on 32-byte beats, so the low five address bits are always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]",
+          "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "bursts are one to four beats, so the length's upper six bits are always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid[3]", "axi_arid[3]"]
+reason = "the ID carries the bin number, 0 to 7, in its lower three bits"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "OKAY and EXOKAY are both success, so only bit 1 of a response is read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast"]
+reason = "the refill reader counts the beats of each burst that it issued"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+stages = 2
+reason = "asynchronous reset pins, each into a synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.config_request", "u_cfg_cdc.config_ack", "u_cfg_cdc.core_request",
+          "u_cfg_cdc.snapshot_request", "u_cfg_cdc.snapshot_ack"]
+reason = "request and acknowledge levels of the configuration and snapshot handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.bank_seed", "u_ring_node.bank_base", "u_ring_node.bank_size"]
+reason = "configuration bank, held by the ring until the core acknowledges the load"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.snapshot_granted", "u_cfg_cdc.snapshot_spilled", "u_cfg_cdc.snapshot_axierr"]
+reason = "counter snapshot, held by the core until the ring acknowledges the copy"
