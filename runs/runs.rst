@@ -29,6 +29,7 @@ a13    commit de8e9fc           ECO repair  -46.2     \-           +2.0    \-   
 a14    commit de8e9fc           ECO route   \-        \-           \-      \-         1      \-
 a15    commit 0f27a7d           GDS         -51.3     -2,614       -8.9    \-         1      18,787 um2
 a16    commit 3a5865e           ECO2 route  -77.5     -3,751       +0.6    \-         25     \-
+b01    commit 25f6bd9           placement   -47.1     -28,603.6    \-      none       \-     15,818 um2
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -62,4 +63,6 @@ the finish stage's own figures on its routed and extracted layout, read
 on a scratch copy without sign-off, at SS for setup and the worse of SS
 and FF for hold; its DRC column counts its route's markers after thirty
 passes (not run a15's short, which the round leaves in place). Its
-repair read -17.8 ps before routing. Trials t12 to t15 are in its record.
+repair read -17.8 ps before routing. Trials t12 to t15 are in its record. Run b01 placed revision B from
+the same netlist as run a15, on four threads; its cell area counts the
+tap cells too.

@@ -7,18 +7,19 @@ include = "signoff/icicle_hrr_b.limits.toml"
 design  = "design.json"
 patience = 4
 
-# Revision A's build that revision B is held to, so that another copy of it
-# can be named with -D.
+# Revision A's build that revision B is held to, and revision B's final
+# layout, so that either can be named with -D.
 [vars]
 revision_a = "build/icicle_hrr_a"
+layout     = "build/icicle_hrr_b/final"
 
 # Revision B is implemented again from revision A's netlist, so the
 # reference of equiv is revision A's final netlist as handed off (fill and
 # taps left out), not a synthesis of its own.
 [files]
 synth = "$revision_a/views/icicle_hrr_a.v"
-odb   = "build/icicle_hrr_b/final/final.odb"
-gds   = "build/icicle_hrr_b/final/final.gds"
+odb   = "$layout/final.odb"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Revision A

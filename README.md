@@ -27,8 +27,8 @@ figures in `runs/signoff.csv`, record in `runs/a15_eco_signoff.rst`). It
 is **not signed off**: the run ends in SIGNOFF FAIL with 23 checks
 passing, routing, LVS and slack failing on the route's last marker and
 on timing, and clocks and electrical open. Each miss stands in
-`signoff/pending` with its figure and cause. Revision B has not been
-built. The RTL is frozen (see below).
+`signoff/pending` with its figure and cause. Revision B has been placed
+(run b01). The RTL is frozen (see below).
 
 Against the last sign-off without the ECO stage (run a09), setup went
 from -85.9 to -51.3 ps at SS (457 endpoints, 2.61 ns in all), hold from
@@ -97,7 +97,7 @@ each of the others. Runs a05 to a16 are described in `runs/`.
 | Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps (specification) | 68.9, 58.1, 53.0 ps; insertion 501.3 ps at SS | a15, `scripts/check_clock.tcl` |
 | SRAM clock lead at FF | 15 to 60 ps | 13.1 ps at bin 0, the others within; every SS and TT lead within | a15, `make check-clock` |
 | Utilization, revision A | 44% of the scan netlist | 44.00% | a15, `make check-final` |
-| Utilization, revision B | 48% | not built | none |
+| Utilization, revision B | 48% | 47.98%, placed only | b01, `make check-floorplan` |
 | SLVT share of cells | at most 32% | 13.38% of 129,694 cells, fill and taps left out | a15, `make check-final` |
 | Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 93,998 after synthesis, 129,694 placed cells routed, 18,787 um2 | a15 |
 | Routing | M1 to M7, no violation | fail: 1 short on M2 (`net29733` to `net29957`); 1,350,806 um of wire on M2 to M7, 1,534,684 vias | a15 |
@@ -235,8 +235,15 @@ its figure and cause, as do the misses of the project's own clock check.
   (run a01). It stands in `signoff/pending` as `planned_cells`.
 - The power grid pitches are not derived from the 3% drop budget; sign-off
   fed the grid over its 45 M9 pin shapes for each rail.
-- Revision B, the pin comparison script and the A-to-B equivalence are not
-  started.
+- Revision B is placed (run b01: 47.98% of the scan netlist, -47.1 ps on
+  ideal clocks) and waits for revision A's new clock tree, hold repair and
+  route before it is clocked and routed. Its pin check has run against
+  run a15's layout on the placed database only, and its equivalence to
+  revision A (sign-off's equiv, with revision A's hand-off netlist as the
+  reference) has not run on a layout of revision B.
+- No hand-off view is committed yet, since each must come from the new
+  layout of its revision (`rebuilt` in `signoff/pending`). `make views`
+  was timed on run a15's layout (`runs/v01_views.rst`).
 - 2 mutants survive the bench, both in the refill reader. One changes only
   a register that is never read afterwards. The other changes
   `issue_cancel`, which the unmutated design never takes.
@@ -291,6 +298,18 @@ of memory, with a swap file beside the machine's 47 GB, and the whole
 `make -o` on the GDS is not passed to the inner `make` of the own
 scripts, which then rebuilds the ECO stage. `make model` runs the Murphi models with Rumur.
 
+`REVISION=icicle_hrr_b` builds revision B into `build/icicle_hrr_b` with
+the same scripts: the same synthesis, its own outline and north pins, and
+revision A's chain order from `flow/scan_chains.txt`. Its `make signoff`
+first makes revision A's views in a make of its own, since its sign-off
+compares revision B with revision A's layout and hand-off netlist, and
+adds `make check-pins` (west, east and south pins identical to revision
+A's, north pins in order and moved down with the edge, macros and the
+monitor in place) with its self-test. `make views` writes the hand-off
+views of one revision into `build/REVISION/views` (about 6 minutes with
+`-j3`), `make check-abstract` holds the abstract to the layout, and `make
+views-commit` copies the abstract and the timing models into `views/`.
+
 The project needs the installed `signoff` command (the sign-off of this
 block, configured in `signoff/`), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
@@ -305,5 +324,6 @@ KLayout and, for `make model`, Debian's `rumur`.
 | `flow/` | synthesis settings, the stage scripts and the scan chain order |
 | `scripts/`, `mk/` | checks of the project's own |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
+| `views/` | committed LEF abstracts and timing models, for `rebuilt` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
