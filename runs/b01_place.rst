@@ -77,9 +77,18 @@ placement                   24 min 8 s
 early sign-off              2 min 42 s
 ==========================  ============
 
+The scan stitching stage (``make REVISION=icicle_hrr_b stitch``, 52 s)
+then read the committed chain order and stitched every flop::
+
+    scan_stitch: 21801 flops on 17 chains of 1250 1250 1250 1250 1250 1250 1250 1250 1250 1250 1250 1250 1250 1250 1250 1250 1801 flops
+
+The floorplan check on that database traces all 17 chains from their
+scan inputs, 21,801 of 21,801 flops.
+
 3. Not run
 ==========
 
-Scan stitching, clock tree, routing and sign-off of revision B wait for
-the new clock tree, hold repair and route of revision A, which revision B
-reuses stage for stage.
+The clock tree, routing and sign-off of revision B wait for the new clock
+tree, hold repair and route of revision A, which revision B reuses stage
+for stage, and for the chain order that revision A commits after its
+tree.
