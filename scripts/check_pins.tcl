@@ -3,8 +3,9 @@
 # Pins, macros and monitor of revision B against revision A
 # ============================================================================
 
-# REFERENCE is revision A's layout and LAYOUT revision B's, each a database
-# of its own, so neither is taken from the scripts' variables.
+# REFERENCE is revision A's layout and LAYOUT revision B's. Each is read
+# into a database of its own, so every position compared comes from a
+# layout and none from the flow's settings.
 set reference $::env(REFERENCE)
 set layout    $::env(LAYOUT)
 
@@ -15,8 +16,9 @@ proc mismatch {message} {
   incr ::errors
 }
 
-# {name {edge {layer xmin ymin xmax ymax} ...}} for every signal port, and
-# the place of every macro and hard placement blockage (the monitor).
+# The die, {name {edge {layer xmin ymin xmax ymax} ...}} for every signal
+# port, and the place of every macro and hard placement blockage (the
+# monitor).
 proc read_pins {path} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $path
@@ -62,15 +64,19 @@ proc read_pins {path} {
     }
   }
   dict set fixed "hard placement blockages" [lsort $blockages]
-  set result [list [$block getDbUnitsPerMicron] [$die dy] $pins $fixed]
+  set outline [list [$die xMin] [$die yMin] [$die xMax]]
+  set result  [list [$block getDbUnitsPerMicron] [$die dy] $outline $pins $fixed]
   odb::dbDatabase_destroy $db
   return $result
 }
 
-lassign [read_pins $reference] dbu height_a pins_a fixed_a
-lassign [read_pins $layout] dbu_b height_b pins_b fixed_b
+lassign [read_pins $reference] dbu height_a outline_a pins_a fixed_a
+lassign [read_pins $layout] dbu_b height_b outline_b pins_b fixed_b
 if {$dbu != $dbu_b} {
   mismatch "database units differ: $dbu against $dbu_b"
+}
+if {$outline_b ne $outline_a} {
+  mismatch "the die's origin and width are {$outline_b}, not {$outline_a}"
 }
 set shift [expr {$height_b - $height_a}]
 puts [format "check_pins: %s against %s, die height %.3f and %.3f um, north shift %.3f um" \
