@@ -17,7 +17,7 @@ read_libraries
 read_db $final/final.odb
 
 # The committed SDC takes its port delays from the mean clock arrival of
-# this layout, through a helper that the integration does not have. It is
+# this layout, through procedures that the integration does not have. It is
 # read on the extracted layout at SS and written back as plain commands.
 read_spef $final/final.spef
 set ::clock_tree_built 1
