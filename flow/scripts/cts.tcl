@@ -172,12 +172,13 @@ clock_tree_synthesis \
 # The builder hangs the clock gates on a tree of their own and delays it to
 # the ungated registers' tree, which leaves out the gates' own subtrees, so
 # every gated register came about 60 ps after the ungated ones. Its delay
-# buffers are taken out, and the ungated registers are delayed instead by
-# the balancing below: without them the latest register came 50 ps
-# earlier (tree trial c4).
+# buffers on clk_core are taken out, and the ungated registers are delayed
+# instead by the balancing below: without them the latest register came
+# 50 ps earlier (tree trial c4). clk_ring keeps its own, since nothing
+# balances it later (trial run1 without them: clk_ring from 132 to 232 ps).
 set delay_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]]} {
+  if {[string match delaybuf_*_clk_core [$inst getName]]} {
     lappend delay_buffers $inst
   }
 }
