@@ -84,6 +84,7 @@ module hrr_ingress
   logic [1:0]                    skid_valid;
   logic [1:0]                    skid_valid_next;
   logic [1:0]                    skid_open;
+  logic [1:0]                    skid_load;
   logic [1:0]                    skid_clk;
   logic [RECORD_BITS-1:0]        skid_head;
   logic [RECORD_BITS-1:0]        skid_tail;
@@ -126,23 +127,25 @@ module hrr_ingress
 
   // The tail is written only while the head holds and the port is open, and
   // an empty head may always take the port.
+  // head_hold follows this cycle's grant, so it enters the head's clock gate
+  // rather than a select on every bit of the head.
   assign skid_open[0] = ing_ready | skid_valid[1];
   assign skid_open[1] = ing_ready & skid_valid[0];
   assign head_hold    = skid_valid[0] & ~pop;
+  assign skid_load[0] = skid_open[0] & ~head_hold;
+  assign skid_load[1] = skid_open[1];
 
   for (genvar i = 0; i < 2; i++) begin : g_skid
     hrr_clock_gate u_gate (
       .clk     (clk),
-      .en      (skid_open[i]),
+      .en      (skid_load[i]),
       .test_en (scan_en),
       .gclk    (skid_clk[i])
     );
   end
 
   always_ff @(posedge skid_clk[0]) begin
-    if (!head_hold) begin
-      skid_head <= skid_valid[1] ? skid_tail : port_record;
-    end
+    skid_head <= skid_valid[1] ? skid_tail : port_record;
   end
 
   always_ff @(posedge skid_clk[1]) begin
@@ -159,9 +162,11 @@ module hrr_ingress
 
   assign skid_home = linear_home(skid_head[63:0]) ^ linear_home(cfg_seed) ^ HOME_OFFSET;
 
+  // pop comes from this cycle's grant, so it drives the gate's enable alone
+  // rather than a select on every bit of H.
   hrr_clock_gate u_h_gate (
     .clk     (clk),
-    .en      (skid_valid[0]),
+    .en      (pop),
     .test_en (scan_en),
     .gclk    (h_clk)
   );
@@ -175,10 +180,8 @@ module hrr_ingress
   end
 
   always_ff @(posedge h_clk) begin
-    if (pop) begin
-      h_home   <= skid_home;
-      h_record <= skid_head;
-    end
+    h_home   <= skid_home;
+    h_record <= skid_head;
   end
 
   // ==========================================================================

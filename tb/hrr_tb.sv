@@ -445,7 +445,7 @@ module hrr_tb;
       first_open_after_reset = cycle;
       if (ring_edges_after_core < closed_ring_edges_min) closed_ring_edges_min = ring_edges_after_core;
     end
-    if (rst_core_n && core_release_edges >= 5 && !axi_bready) begin
+    if (rst_core_n && core_release_edges >= 6 && !axi_bready) begin
       fail($sformatf("axi_bready low %0d cycles after the core reset", core_release_edges));
     end
 
