@@ -92,9 +92,12 @@ A spill grant for bin b is allowed only when all of these hold:
 
 A record for a bin in spill state never enters the bin directly, even when
 the bin has free words, because it must follow the records in the ring. A
-single spilling bin whose records keep arriving at the spill rate can stay in
-spill state for as long as they arrive. Its engine is then served at one
-record per cycle through memory, which is the engine's full rate.
+bin that spills alone and keeps receiving one record per cycle therefore
+stays in spill state for as long as its records arrive, and it need not
+leave that state for the router to pass 8 records per cycle. While the
+conditions of section 2.4 for this steady state hold, none of the three
+conditions above refuses its records, and its engine is served through
+memory at one record per cycle, which is the engine's full rate.
 
 2.3 Bins
 --------
@@ -166,10 +169,72 @@ engine's refill.
 Refilled words are written into their bin through its write slot, one word
 every second cycle over all bins, so refill runs at one record per cycle.
 
+A bin that spills alone at one record per cycle takes and returns one
+record per cycle for as long as its records keep arriving. In this steady
+state each ring unit is filled by eight consecutive records and released by
+the eighth. The unit is written by one burst of four full beats,
+acknowledged by one response, read back by one burst of four beats and
+written into the bin as four words of two records. Write staging takes one
+pair write and one W beat read in every two cycles, and the refill bus
+carries one of the bin's words every second cycle. At most 14 of the bin's
+16 write credits are in use. ``spill_count`` stays at the number of records
+granted in one round trip from spill grant to refill, which is about 33
+cycles plus the write response and read data latencies of the memory (57
+records with the write response 4 cycles after the last W beat and read
+data 20 cycles after the read address).
+
+The steady state holds while all of these are met:
+
+1. No other bin is in spill state.
+2. The AXI4 write channels take one beat every second cycle on average. The
+   two beats held between write staging and the W port absorb a short
+   stall, and a longer one refuses spill grants until write staging has
+   caught up.
+3. The read latency stays within the one that the 16 refill staging blocks
+   sustain (above).
+4. The ring holds more records than one round trip, so the ring capacity
+   never refuses a spill grant (condition 1 of section 2.2).
+
+If the state begins with the write position inside a unit, or after an idle
+release, its first unit can give one burst of fewer than four beats and one
+refill word with a single record. The first records of the state reach the
+engine one round trip later than direct records would. This delays the
+engine once and does not lower its rate.
+
 An error response (SLVERR or DECERR) is counted in the bin's error counter,
 once for each B response and once for each R beat that carries it. The
 transfer is otherwise taken as complete, and read data with an error are
 delivered as received.
+
+The rules of sections 2.2 to 2.4 are model-checked in Murphi (``make
+model``) at the smallest size at which requests collide: two bins of two
+words, two record slots per beat and per ring unit, two write staging slots
+per bin and two refill staging blocks. The message model
+(``model/spill_msgs.m``) treats the allocator, bin, spill writer, refill
+reader and an AXI4 memory as agents, returns responses in any order across
+IDs and lets one engine stop for good. It checks that every record is in
+exactly one place, that no message reaches an agent in a state that does
+not expect it, that refill returns the record written to each slot, grant
+order per destination, ring bounds, ``spill_count`` and the write credits,
+and that no state deadlocks. The pipeline model
+(``model/alloc_pipe.m``) advances the allocator tables by one ``clk_core``
+edge per step and checks ownership, order and bin capacity, and that bins
+which spill together leave spill state. At least one of the models fails
+with a trace when any of these rules is switched off: the spill gating of
+two spilling bins, the write credit, the bin word reservation, positions in
+record slots, bin entry only at ``spill_count`` 0 and a new ring only at
+``spill_count`` 0.
+
+The writer of the models had to decide what to leave out. A ring unit is
+one beat in both models, and the message model has no timing. The pipeline
+model returns B and R one cycle after W and AR in issue order, lets each
+lane offer records for one bin only, and takes the spill gating to have
+failed when two or more bins spill for 12 cycles with none of them full, a
+bound that holds only for its fixed latencies. Both models return a write
+credit when the W beat is accepted, which is later than the RTL does, so
+they cover the same staging slots but not the shorter credit loop. Rates
+are therefore outside the models, and the steady state of a bin that spills
+alone is shown by the testbench's ``multispill`` run.
 
 2.5 Configuration
 -----------------
