@@ -8,8 +8,9 @@ Icicle-HRR design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second set of cases was worked later
 against the same plan. The table below keeps every fault that held, with its
-severity, the fix now in the specification, and the test or run that covers
-it. Run names are the testbench's plusargs (``+test=NAME``) or a flow stage.
+severity, the fix now in the specification or the reason for none, and the
+test or run that covers it. Run names are the testbench's plusargs
+(``+test=NAME``) or a flow stage.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,16 @@ it. Run names are the testbench's plusargs (``+test=NAME``) or a flow stage.
      - A new base and size apply only with ``spill_count`` 0 and restart
        the positions at 0.
      - ``ring`` (ring moved under traffic), AXI model checks every address
+   * - 18
+     - After every bin has spilled, one bin stays in spill state under
+       steady traffic for eight engines, and ``multispill`` reads 7.51
+       records per cycle.
+     - low
+     - None in the design. The bin takes and refills one record per cycle
+       (256 spill grants and 256 refilled records in every 256 cycles), and
+       the router passes 8.000 records per cycle from the second window
+       after the lanes restart. The 7.51 is the first window, which holds the
+       pipeline fill and one memory round trip of the spilling engine. The
+       steady state and its conditions are stated in the specification.
+     - ``multispill`` at 8.0 records per cycle over whole 256-cycle windows,
+       with one bin spilling through them
