@@ -117,8 +117,9 @@ also moves two words (four records) into the read-word register and the
 egress skid, so it takes exactly 132 records before the first spill grant.
 
 A bin writes its SRAM on even cycles and reads it on odd cycles. The phase is
-counted from the end of core reset. A word is read only when the read-word
-register and the egress skid can take all of its records. The egress skid
+counted from the end of core reset. A word is read only once it has been
+written, so a word reserved for refill waits for its data, and only when
+the read-word register and the egress skid can take all of its records. The egress skid
 holds ``SKID_DEPTH`` records (3 as built, 1 to 3 allowed) and drives
 ``egr_*`` from flops.
 
@@ -136,8 +137,11 @@ them in the write staging SRAM, eight words (sixteen record slots) for each
 bin. Each bin's ring in memory is a sequence of 16-byte record slots from a
 128-byte aligned base. The write position, acknowledged position and read
 position of each ring count record slots and wrap at the ring capacity.
-Write staging is indexed by the ring slot, so its sixteen slots per bin are
-the two 128-byte ring units that are being filled.
+Write staging is indexed by the slot within its ring unit and by the
+unit's parity, so its sixteen slots per bin are the two 128-byte ring units
+that are being filled. The parity of unit u in lap l is u + l x ``SIZE[b]``
+modulo 2, so consecutive units alternate also across the wrap of a ring of
+odd size, whose last unit and unit 0 would otherwise share a half.
 
 A burst never leaves one 128-byte ring unit, so no burst crosses the ring
 end or a 4 KB boundary. The records of a unit are released for writing when
@@ -181,7 +185,11 @@ carries one of the bin's words every second cycle. At most 14 of the bin's
 granted in one round trip from spill grant to refill, which is about 33
 cycles plus the write response and read data latencies of the memory (57
 records with the write response 4 cycles after the last W beat and read
-data 20 cycles after the read address).
+data 20 cycles after the read address). That holds when the state
+begins with little in the ring. A stall of the engine leaves a backlog in
+the ring beyond what the bin can hold, and since records then arrive and
+leave at one per cycle, that backlog stays in the ring for as long as the
+state lasts.
 
 The steady state holds while all of these are met:
 
@@ -192,8 +200,9 @@ The steady state holds while all of these are met:
    caught up.
 3. The read latency stays within the one that the 16 refill staging blocks
    sustain (above).
-4. The ring holds more records than one round trip, so the ring capacity
-   never refuses a spill grant (condition 1 of section 2.2).
+4. The ring holds more records than one round trip and the backlog, so the
+   ring capacity never refuses a spill grant (condition 1 of section 2.2).
+   Where it does refuse, the lanes wait once and the rate recovers.
 
 If the state begins with the write position inside a unit, or after an idle
 release, its first unit can give one burst of fewer than four beats and one

@@ -133,7 +133,6 @@ module hrr_spill_rd (
   logic [11:0] next_unit;
   logic [15:0] spare_block;
   logic [3:0]  spare_index;
-  logic        issue_cancel;
 
   // A bin in the issue stage is not picked again until its read position
   // has moved. The pick stage refills only when empty, which keeps the issue
@@ -194,11 +193,11 @@ module hrr_spill_rd (
     end
   end
 
-  // A bin that lost free4 before its reservation is dropped from the issue
-  // stage. Waiting there would let one stalled engine block every refill.
-  assign issue_fire   = issue_valid && !axi_arvalid && free4[issue_bin];
-  assign issue_cancel = issue_valid && !free4[issue_bin];
-  assign pick_advance = pick_valid && (!issue_valid || issue_fire || issue_cancel)
+  // A picked bin keeps free4 until its reservation: it is in spill state, so
+  // no direct grant opens a word, and no other reservation for it can be in
+  // flight. The issue therefore waits only for AR.
+  assign issue_fire   = issue_valid && !axi_arvalid;
+  assign pick_advance = pick_valid && (!issue_valid || issue_fire)
                         && |spare_block;
 
   always_ff @(posedge clk) begin
@@ -206,10 +205,10 @@ module hrr_spill_rd (
       issue_valid <= 1'b0;
       issue_hot   <= '0;
     end else begin
-      issue_valid <= pick_advance || (issue_valid && !issue_fire && !issue_cancel);
+      issue_valid <= pick_advance || (issue_valid && !issue_fire);
       if (pick_advance) begin
         issue_hot <= 8'(1) << pick_bin;
-      end else if (issue_fire || issue_cancel) begin
+      end else if (issue_fire) begin
         issue_hot <= '0;
       end
     end
