@@ -1580,16 +1580,58 @@ module hrr_tb;
     end
   endtask
 
+  // Takes the rate over the last 256 cycles in every cycle, as the smaller
+  // of the records accepted and delivered, since a backlog can hide a slow
+  // side. Returns the cycles from the given start to the first window at 8
+  // records per cycle, or -1 if none comes within the limit.
+  task automatic watch_rate(longint start, int limit, output longint recovered, output real best);
+    longint      accepted  [256];
+    longint      delivered [256];
+    int unsigned written   [ENGINES];
+    real         rate;
+
+    foreach (accepted[k]) begin
+      accepted[k]  = accepted_total;
+      delivered[k] = scoreboard.total_delivered;
+    end
+    written   = mem_slots_written;
+    best      = 0.0;
+    recovered = -1;
+    for (int k = 1; recovered < 0 && cycle < start + limit; k++) begin
+      longint count;
+      @(posedge clk_core);
+      count = scoreboard.total_delivered - delivered[k % 256];
+      if (accepted_total - accepted[k % 256] < count) count = accepted_total - accepted[k % 256];
+      accepted[k % 256]  = accepted_total;
+      delivered[k % 256] = scoreboard.total_delivered;
+      rate = real'(count) / 256.0;
+      if (k >= 256 && rate > best) best = rate;
+      if (k >= 256 && count == 8 * 256) recovered = cycle - 256 - start;
+      if (k % 256 == 0 || recovered >= 0) begin
+        string spilling = "";
+        foreach (written[b]) spilling = {spilling, $sformatf(" %0d", mem_slots_written[b] - written[b])};
+        written = mem_slots_written;
+        $display("  %5d cycles after the release: %0.3f records per cycle, spilled per bin%s",
+                 cycle - start, rate, spilling);
+      end
+    end
+    $display("at most %0.3f records per cycle over 256 cycles, %0d cycles after the release, longest AXI write stall %0d",
+             best, cycle - start, mem_longest_stall);
+  endtask
+
   // Every engine stalls until every bin has spilled. While every bin spills,
   // the write channels stop, GRANTED and SPILLED are read together and each
   // bin's write credit is counted. Then all engines are released while the
   // rows continue and the memory stalls AW, W or both for 40 to 60 cycles at
-  // a time. Rates are taken over 256-cycle windows.
+  // a time. The router must then reach 8 records per cycle over 256 cycles
+  // and hold that rate over the next 1024.
   task automatic test_multispill();
     logic [47:0] base  [ENGINES];
     int unsigned units [ENGINES];
     longint      released;
-    real         rate;
+    longint      recovered;
+    real         best;
+    real         held;
     int          engine_deep = 6;
     int          engine_free = 1;
 
@@ -1689,21 +1731,22 @@ module hrr_tb;
       foreach (lane_row[l]) lane_row[l] = row;
     end
     lanes(GEN_ROWS);
-    rate = 0.0;
-    while (rate < 7.5 && cycle < released + 6000) begin
+    watch_rate(released, 6000, recovered, best);
+    $display("FIGURE multispill_records_per_cycle %0.3f", best);
+    if (recovered >= 0) $display("FIGURE multispill_recovery_cycles %0d", recovered);
+
+    // the rate holds, also while a bin stays in spill state
+    held = 0.0;
+    if (recovered >= 0) begin
       int unsigned written [ENGINES];
       string       spilling = "";
       written = mem_slots_written;
-      start_window(-1, 1'b0, cycle, 256);
+      start_window(-1, 1'b0, cycle + 1, 1024);
       while (cycle < window_to) @(posedge clk_core);
-      rate = real'(window_count) / 256.0;
+      held = real'(window_count < window_accepted ? window_count : window_accepted) / 1024.0;
       foreach (written[b]) spilling = {spilling, $sformatf(" %0d", mem_slots_written[b] - written[b])};
-      $display("  %5d cycles after the release: %0.3f records per cycle, spilled per bin%s",
-               cycle - released, rate, spilling);
+      $display("%0.3f records per cycle over the next 1024 cycles, spilled per bin%s", held, spilling);
     end
-    $display("rate %0.3f records per cycle %0d cycles after the release, longest AXI write stall %0d",
-             rate, cycle - released, mem_longest_stall);
-    if (rate < 7.5) fail($sformatf("throughput stays at %0.3f records per cycle after spill", rate));
     drain(6000);
 
     // a stalled engine with a deep ring and a spilling engine that is freed
@@ -1738,6 +1781,15 @@ module hrr_tb;
     end
     drain(8000);
     check_counters();
+
+    // judged last, so that a shortfall leaves the other checks running
+    if (recovered < 0) begin
+      fail($sformatf("throughput reaches at most %0.3f records per cycle over 256 cycles after every bin spilled, 8.0 required",
+                     best));
+    end
+    else if (held < 8.0) begin
+      fail($sformatf("throughput falls to %0.3f records per cycle after reaching 8.0", held));
+    end
   endtask
 
   // ==========================================================================
