@@ -12,8 +12,11 @@ module hrr_tb;
   // Clocks, resets and ports
   // ==========================================================================
 
-  localparam real RING_PERIOD = 10.0;
-  localparam real RESET_NS    = 40.0;
+  localparam real RING_PERIOD   = 10.0;
+
+  // The specification's minimum length of each reset
+  localparam real CORE_RESET_NS = 40.0;
+  localparam real RING_RESET_NS = 40.0;
 
   logic         clk_core;
   logic         clk_ring;
@@ -145,6 +148,13 @@ module hrr_tb;
   int            ring_edges_after_core;
   longint        first_open_after_reset;
   int            closed_ring_edges_min;
+
+  // reset pulses of the reset runs, timed at the pins
+  bit            exact_resets;
+  realtime       core_fall;
+  realtime       ring_fall;
+  int            core_pulses;
+  int            ring_pulses;
 
   // Port outputs are undefined at power-up. They are judged from the fourth
   // edge after the first assertion of their domain's reset, which samples
@@ -532,6 +542,30 @@ module hrr_tb;
     core_release_ring      = ring_cycle;
     ring_edges_after_core  = 0;
     first_open_after_reset = -1;
+  end
+
+  // Pulse lengths, from the pins themselves
+  function automatic void check_pulse(string name, realtime length, real minimum);
+    if (length < minimum - 0.001 || length > minimum + 0.001) begin
+      fail($sformatf("%s held low for %0.3f ns, the minimum is %0.3f ns", name, length, minimum));
+    end
+  endfunction
+
+  always @(negedge rst_core_n) core_fall = $realtime;
+  always @(negedge rst_ring_n) ring_fall = $realtime;
+
+  always @(posedge rst_core_n) begin
+    if (exact_resets) begin
+      check_pulse("rst_core_n", $realtime - core_fall, CORE_RESET_NS);
+      core_pulses++;
+    end
+  end
+
+  always @(posedge rst_ring_n) begin
+    if (exact_resets) begin
+      check_pulse("rst_ring_n", $realtime - ring_fall, RING_RESET_NS);
+      ring_pulses++;
+    end
   end
 
   // ==========================================================================
@@ -966,13 +1000,14 @@ module hrr_tb;
     end
   endtask
 
-  task automatic reset_both(real length);
+  task automatic power_up();
     #0.2;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
-    #(length);
-    rst_core_n = 1'b1;
-    rst_ring_n = 1'b1;
+    fork
+      #(CORE_RESET_NS) rst_core_n = 1'b1;
+      #(RING_RESET_NS) rst_ring_n = 1'b1;
+    join
   endtask
 
   task automatic startup(logic [63:0] seed, int unsigned ring_units);
@@ -981,7 +1016,7 @@ module hrr_tb;
     logic [31:0] value;
 
     wait_core(2);
-    reset_both(60.0);
+    power_up();
     regs.reset();
     core_took_defaults();
     wait_ring(6);
@@ -1270,7 +1305,7 @@ module hrr_tb;
 
     ring_node_id = 4'hA;
     wait_core(2);
-    reset_both(60.0);
+    power_up();
     regs.reset();
     core_took_defaults();
     wait_ring(6);
@@ -2285,30 +2320,110 @@ module hrr_tb;
     check_counters();
   endtask
 
-  // Resets in mid-traffic at the minimum length, placed at successive
-  // clk_core cycles after a commit, with an access on every port as each
-  // reset ends. Mode 0 resets the core alone, 1 the ring alone, 2 both.
+  // Each reset is held for exactly its minimum length. An access reaches the
+  // ports at the first edge of each clock after it ends.
+  task automatic check_access(string name);
+    fork
+      begin
+        @(posedge clk_core);
+        if (ing_valid != 8'hFF) begin
+          fail($sformatf("ing_valid %02h at the first clk_core edge after %s rises", ing_valid, name));
+        end
+      end
+      begin
+        @(posedge clk_ring);
+        if (!ring_i_valid) fail($sformatf("no ring flit at the first clk_ring edge after %s rises", name));
+      end
+    join
+  endtask
+
+  task automatic pulse_core(real delay);
+    #(delay);
+    rst_core_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_core_n = 1'b1;
+    fork
+      check_access("rst_core_n");
+    join_none
+  endtask
+
+  task automatic pulse_ring(real delay);
+    #(delay);
+    rst_ring_n = 1'b0;
+    regs.reset();
+    #(RING_RESET_NS);
+    rst_ring_n = 1'b1;
+    fork
+      check_access("rst_ring_n");
+    join_none
+  endtask
+
+  // Ring cycles from now to the last in which COMMIT reads busy, read in
+  // consecutive flits.
+  task automatic busy_cycles(output int count);
+    int          ticket [32];
+    logic [49:0] flit;
+    foreach (ticket[k]) begin
+      ring_issue(make_flit(ring_node_id, CMD_READ, ADDR_COMMIT, 32'h0), ticket[k]);
+    end
+    count = 0;
+    foreach (ticket[k]) begin
+      ring_wait(ticket[k], flit);
+      void'(executed_at(ticket[k]));
+      if (flit_data(flit)[0]) count = k + 1;
+    end
+  endtask
+
+  // Resets in mid-traffic at successive clk_core cycles after the start of
+  // a configuration transfer, with every port busy until they end. A
+  // transfer starts with a commit of the same set, or in every second
+  // iteration with the core's own request after a reset of the core alone.
+  // Mode 0 resets the core alone, 1 the ring alone, 2 both, with the two
+  // pulses together or one of them started 7 to 28 ns after the other. The
+  // seed moves every home, so a core left on the default set is seen.
   task automatic test_reset(int mode);
+    localparam int OFFSETS = 128;
     logic [47:0] base  [ENGINES];
     int unsigned units [ENGINES];
     logic [31:0] value;
     int          ticket;
-    logic [63:0] seed = 64'h2468_ACE0_1357_9BDF;
+    logic [63:0] seed = 64'h1357_9BDF_2468_ACE0;
     int          parity [2] = '{0, 0};
     int          iterations;
     int          commits;
+    int          commit_busy;
+    int          request_busy;
     longint      released;
     bit          open;
 
-    if (!$value$plusargs("resets=%d", iterations)) iterations = 96;
+    if (!$value$plusargs("resets=%d", iterations)) iterations = 2 * OFFSETS;
     startup(seed, 8);
     default_rings(base, units, 8);
+    exact_resets = 1'b1;
+
+    // the offsets must cover every transfer
+    ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
+    busy_cycles(commit_busy);
+    lanes(GEN_ROWS);
+    ring_probe = 1'b1;
+    wait_ring(20);
+    pulse_core(0.0);
+    busy_cycles(request_busy);
+    ring_probe = 1'b0;
+    wait_lanes_open(400);
+    $display("transfers end %0d clk_ring cycles after a commit and %0d after a core reset, resets spread over %0d clk_core cycles",
+             commit_busy, request_busy, OFFSETS);
+    if ((commit_busy > request_busy ? commit_busy : request_busy) * RING_PERIOD > OFFSETS * core_period) begin
+      fail("the resets do not reach the end of every transfer");
+    end
+
     ring_background  = 1'b1;
     mem_read_latency = '{20, 60};
     mem_write_latency = '{4, 30};
 
     for (int i = 0; i < iterations; i++) begin
-      real delay = 7.0 * (1 + i % 4);
+      int  offset = (i / 2) % OFFSETS;
+      real delay  = 7.0 * (1 + i % 4);
 
       // traffic with a stalled engine, so that the state is random
       offer_pct   = 70;
@@ -2323,28 +2438,43 @@ module hrr_tb;
       // the stalled engine resumes, so that its ring refills across the reset
       egr_hold = 8'h00;
 
-      // commit the same set and count cycles from its execution
-      commits = commit_count;
-      ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
-      while (commit_count == commits) @(posedge clk_core);
-      wait_core(i % 96);
-      if (mode == 0) parity[commit_count % 2]++;
+      // a transfer starts
+      if (i % 2 == 0) begin
+        commits = commit_count;
+        ring_issue(make_flit(ring_node_id, CMD_WRITE, ADDR_COMMIT, 32'h0), ticket);
+        while (commit_count == commits) @(posedge clk_core);
+        if (mode == 0) parity[commit_count % 2]++;
+      end
+      else begin
+        #0.2;
+        lanes(GEN_ROWS);
+        engines_ready(100);
+        ring_probe = 1'b1;
+        pulse_core(0.0);
+
+        // A ring reset that abandons this transfer leaves the core on the
+        // default set until the next commit.
+        if (mode == 1) begin
+          seed_old     = '0;
+          window_start = cycle;
+          window_end   = 64'h7FFF_FFFF_FFFF_FFFF;
+        end
+      end
+      wait_core(offset);
 
       // reset, with every port busy until it ends
       #0.2;
-      if (mode != 1) rst_core_n = 1'b0;
-      if (mode != 0) begin
-        rst_ring_n = 1'b0;
-        ring_probe = 1'b1;
-        regs.reset();
-      end
       lanes(GEN_ROWS);
       engines_ready(100);
-      #(RESET_NS);
-      if (mode == 2 && i % 3 == 2) #(delay);
-      rst_core_n = 1'b1;
-      if (mode == 2 && i % 3 == 1) #(delay);
-      rst_ring_n = 1'b1;
+      ring_probe = 1'b1;
+      fork
+        begin
+          if (mode != 1) pulse_core(mode == 2 && i % 3 == 2 ? delay : 0.0);
+        end
+        begin
+          if (mode != 0) pulse_ring(mode == 2 && i % 3 == 1 ? delay : 0.0);
+        end
+      join
       released = cycle;
       if (mode == 2) core_took_defaults();
       wait_ring(6);
@@ -2376,13 +2506,8 @@ module hrr_tb;
     end
 
     ring_background = 1'b0;
-    if (mode == 1) begin
-      $display("%0d ring resets, %0d AXI bursts in the run", iterations, mem_bursts_run);
-    end
-    else begin
-      $display("%0d core resets, %0d of them with AXI transfers under way, %0d AXI bursts in the run",
-               iterations, mem_resets_busy, mem_bursts_run);
-    end
+    $display("%0d core resets, %0d of them with AXI transfers under way, %0d ring resets, %0d AXI bursts in the run",
+             core_pulses, mem_resets_busy, ring_pulses, mem_bursts_run);
     if (mode == 0) begin
       $display("core resets after an even number of commits %0d, after an odd number %0d",
                parity[0], parity[1]);
@@ -2391,6 +2516,8 @@ module hrr_tb;
       $display("ingress opened at the earliest %0d clk_ring edges after a core reset",
                closed_ring_edges_min);
     end
+    $display("pulse lengths checked at the pins against %0.3f ns (rst_core_n) and %0.3f ns (rst_ring_n)",
+             CORE_RESET_NS, RING_RESET_NS);
     $display("most AXI bursts outstanding: %0d writes, %0d reads", mem_most_writes, mem_most_reads);
     check_counters();
   endtask
@@ -2430,6 +2557,11 @@ module hrr_tb;
     ring_edges_after_core = 0;
     first_open_after_reset = -1;
     closed_ring_edges_min  = 1000;
+    exact_resets       = 1'b0;
+    core_fall          = 0;
+    ring_fall          = 0;
+    core_pulses        = 0;
+    ring_pulses        = 0;
     core_ports_defined = 1'b0;
     ring_ports_defined = 1'b0;
     seed_armed         = 1'b0;
@@ -2553,7 +2685,7 @@ module hrr_tb;
 
   // Stops a hung run, and ends a failing run soon after its first failure.
   initial begin
-    realtime limit = 200_000.0;
+    realtime limit = 400_000.0;
     realtime first = 0.0;
     while ($realtime < limit) begin
       #100;
