@@ -116,11 +116,12 @@ scan-sim-selftest:
 # Four-state reset
 # ----------------------------------------------------------------------------
 
-# Cases are clk_ring phase and ring pulse delay after the core pulse, in ps:
-# both pulses together at two phases, the ring pulse first, and the core
-# pulse first by as much as power-up allows (ring asserted 30 ns before the
-# core release).
-RESET_CASES     := 0:0 1234:0 4321:-25000 777:-60000 5555:10000
+# Cases are clk_ring phase and the place of the ring pulse, in ps: its delay
+# after the start of the core pulse, or its lead on the end of the core
+# pulse. Both pulses together at two phases, the ring pulse first with and
+# without overlap, and the core pulse first by as much as power-up allows
+# (ring asserted 30 ns before the core release).
+RESET_CASES     := 0:delay=0 1234:delay=0 4321:delay=-25000 777:delay=-60000 5555:lead=30000
 
 # $(1) folder, $(2) sources of the design
 define reset_sim_steps
@@ -128,9 +129,9 @@ define reset_sim_steps
 	  sim/fakeram7_64x256.sv > $(1)/build.log 2>&1 \
 	  || { grep -v 'sorry:' $(1)/build.log; echo "FAIL: the reset bench did not build"; exit 1; }
 	-@for case in $(RESET_CASES); do \
-	  phase=$${case%%:*}; delay=$${case##*:}; \
+	  phase=$${case%%:*}; place=$${case##*:}; \
 	  /usr/bin/time -f "case $$case: %e s" timeout 600 vvp -n $(1)/reset_x_tb.vvp \
-	    +ring_phase_ps=$$phase +ring_delay_ps=$$delay > $(1)/case_$$phase.log 2> $(1)/case_$$phase.time; \
+	    +ring_phase_ps=$$phase +ring_$${place%%=*}_ps=$${place#*=} > $(1)/case_$$phase.log 2> $(1)/case_$$phase.time; \
 	  echo $$? > $(1)/case_$$phase.status; \
 	  cat $(1)/case_$$phase.log $(1)/case_$$phase.time; \
 	done

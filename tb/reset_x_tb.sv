@@ -10,11 +10,14 @@ module reset_x_tb;
   localparam int CORE_HALF_LOW  = 472;
   localparam int CORE_HALF_HIGH = 471;
   localparam int RING_HALF      = 5000;
-  localparam int RESET_PS       = 40000;
   localparam int SETTLE_PS      = 20000;
   localparam int RUN_PS         = 2000000;
   localparam int PORT_EDGES     = 3;
   localparam int LOGIC_EDGES    = 4;
+
+  // The specification's minimum length of each reset
+  localparam int CORE_RESET_PS  = 40000;
+  localparam int RING_RESET_PS  = 40000;
 
   // ==========================================================================
   // Ports
@@ -158,6 +161,35 @@ module reset_x_tb;
     end
   end
 
+  // Pulse lengths, from the pins themselves
+  time core_fall;
+  time ring_fall;
+  int  core_pulses;
+  int  ring_pulses;
+
+  always @(negedge rst_core_n) core_fall = $time;
+  always @(negedge rst_ring_n) ring_fall = $time;
+
+  always @(posedge rst_core_n) begin
+    if (core_fall > 0) begin
+      core_pulses++;
+      if ($time - core_fall != CORE_RESET_PS) begin
+        failure($sformatf("reset: rst_core_n held low for %0d ps, the minimum is %0d ps",
+                          $time - core_fall, CORE_RESET_PS));
+      end
+    end
+  end
+
+  always @(posedge rst_ring_n) begin
+    if (ring_fall > 0) begin
+      ring_pulses++;
+      if ($time - ring_fall != RING_RESET_PS) begin
+        failure($sformatf("reset: rst_ring_n held low for %0d ps, the minimum is %0d ps",
+                          $time - ring_fall, RING_RESET_PS));
+      end
+    end
+  end
+
   task automatic report_data(string name, logic [511:0] value, int width);
     int unknown = 0;
     for (int i = 0; i < width; i++) begin
@@ -173,15 +205,17 @@ module reset_x_tb;
   // ==========================================================================
 
   // Each reset is one pulse of the minimum length. +ring_delay_ps moves the
-  // ring pulse later (or earlier, if negative) than the core pulse.
+  // ring pulse later (or earlier, if negative) than the core pulse, and
+  // +ring_lead_ps starts it that long before the core pulse ends.
   int ring_delay_ps;
+  int ring_lead_ps;
   int core_release_edge;
 
   task automatic pulse_core(int delay_ps);
     #(delay_ps);
     rst_core_n = 1'b0;
     fork
-      #RESET_PS rst_core_n = 1'b1;
+      #CORE_RESET_PS rst_core_n = 1'b1;
       begin
         repeat (PORT_EDGES) @(posedge clk_core);
         #1 core_armed = ~(CORE_CONTROLS'(1) << WLAST_BIT);
@@ -196,7 +230,7 @@ module reset_x_tb;
     #(delay_ps);
     rst_ring_n = 1'b0;
     fork
-      #RESET_PS rst_ring_n = 1'b1;
+      #RING_RESET_PS rst_ring_n = 1'b1;
       begin
         repeat (PORT_EDGES) @(posedge clk_ring);
         #1 ring_armed = 1'b1;
@@ -207,14 +241,21 @@ module reset_x_tb;
   initial begin
     int ready_edge;
 
-    failures   = 0;
-    checks     = 0;
-    core_edges = 0;
+    failures    = 0;
+    checks      = 0;
+    core_edges  = 0;
+    core_fall   = 0;
+    ring_fall   = 0;
+    core_pulses = 0;
+    ring_pulses = 0;
     if (!$value$plusargs("ring_delay_ps=%d", ring_delay_ps)) begin
       ring_delay_ps = 0;
     end
-    $display("reset: both resets low for %0d ps, clk_ring phase %0d ps, ring pulse %0d ps after core",
-             RESET_PS, ring_phase_ps, ring_delay_ps);
+    if ($value$plusargs("ring_lead_ps=%d", ring_lead_ps)) begin
+      ring_delay_ps = CORE_RESET_PS - ring_lead_ps;
+    end
+    $display("reset: rst_core_n low for %0d ps, rst_ring_n for %0d ps, clk_ring phase %0d ps, ring pulse %0d ps after core",
+             CORE_RESET_PS, RING_RESET_PS, ring_phase_ps, ring_delay_ps);
 
     fork
       pulse_core(SETTLE_PS + (ring_delay_ps < 0 ? -ring_delay_ps : 0));
@@ -249,6 +290,10 @@ module reset_x_tb;
 
     if (checks == 0) begin
       failure("reset: no cycle was checked");
+    end
+    if (core_pulses != 1 || ring_pulses != 1) begin
+      failure($sformatf("reset: %0d rst_core_n and %0d rst_ring_n pulses, one of each expected",
+                        core_pulses, ring_pulses));
     end
     if (failures == 0) begin
       $display("PASS reset: control outputs known from %0d edges after assertion to %0d ns after release",
