@@ -156,6 +156,13 @@ revision B reads it unchanged.
   reset simulation also run in CI.
 - The structure check's questions on 24 constant AXI4 outputs and 3 unread
   AXI4 inputs, each answered with a reason in `signoff/icicle_hrr_a.toml`.
+- After a spill of every bin, the bench `multispill` requires 8.0 records
+  per cycle over 256 cycles. The router reaches it 2,406 cycles after the
+  engines' release, 1,500 of them under long write stalls, and holds it
+  over the next 1,024 cycles while one bin stays in spill state and takes
+  one record per cycle. The 7.51 records per cycle reported before was the
+  first 256-cycle window after the lanes restart, which includes the
+  refill of the pipeline.
 
 ## Open
 
@@ -227,9 +234,6 @@ its figure and cause, as do the misses of the project's own clock check.
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
   released, or the core loads an unknown configuration (four-state reset
   simulation). The specification and integration notes say so.
-- After a spill of every bin, one bin can stay in spill state under
-  continued traffic and the router then runs at 7.51 records per cycle
-  rather than 8 (bench `multispill`, threshold 7.5).
 - The cell count (94,008 after synthesis) is far above the planned 50,000,
   with `SKID_DEPTH` at 3 because depth 2 gives only 5.33 records per cycle
   (run a01). It stands in `signoff/pending` as `planned_cells`.
