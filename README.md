@@ -243,7 +243,11 @@ its figure and cause, as do the misses of the project's own clock check.
   started.
 - 2 mutants survive the bench, both in the refill reader. One changes only
   a register that is never read afterwards. The other changes
-  `issue_cancel`, which the unmutated design never takes.
+  `issue_cancel`, which cannot be taken: from a refill pick to its issue
+  the bin still holds unread ring records, so it is in spill state and
+  takes no direct grant, the pick never takes a bin that is in the issue
+  stage, so no other reservation for it is in flight, and a core reset
+  clears both stages in the same cycle in which it sets `free4`.
 - `cts.tcl` and `eco_clock.tcl` keep their own copies of the clock net
   driver walk, and the stage scripts their own two-corner Liberty
   loader, which `flow/scripts/sta_procs.tcl` now holds for the clock
