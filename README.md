@@ -156,6 +156,13 @@ revision B reads it unchanged.
   reset simulation also run in CI.
 - The structure check's questions on 24 constant AXI4 outputs and 3 unread
   AXI4 inputs, each answered with a reason in `signoff/icicle_hrr_a.toml`.
+- After a spill of every bin, the bench `multispill` requires 8.0 records
+  per cycle over 256 cycles. The router reaches it 2,406 cycles after the
+  engines' release, 1,500 of them under long write stalls, and holds it
+  over the next 1,024 cycles while one bin stays in spill state and takes
+  one record per cycle. The 7.51 records per cycle reported before was the
+  first 256-cycle window after the lanes restart, which includes the
+  refill of the pipeline.
 
 ## Open
 
@@ -227,9 +234,6 @@ its figure and cause, as do the misses of the project's own clock check.
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
   released, or the core loads an unknown configuration (four-state reset
   simulation). The specification and integration notes say so.
-- After a spill of every bin, one bin can stay in spill state under
-  continued traffic and the router then runs at 7.51 records per cycle
-  rather than 8 (bench `multispill`, threshold 7.5).
 - The cell count (94,008 after synthesis) is far above the planned 50,000,
   with `SKID_DEPTH` at 3 because depth 2 gives only 5.33 records per cycle
   (run a01). It stands in `signoff/pending` as `planned_cells`.
@@ -246,7 +250,11 @@ its figure and cause, as do the misses of the project's own clock check.
   was timed on run a15's layout (`runs/v01_views.rst`).
 - 2 mutants survive the bench, both in the refill reader. One changes only
   a register that is never read afterwards. The other changes
-  `issue_cancel`, which the unmutated design never takes.
+  `issue_cancel`, which cannot be taken: from a refill pick to its issue
+  the bin still holds unread ring records, so it is in spill state and
+  takes no direct grant, the pick never takes a bin that is in the issue
+  stage, so no other reservation for it is in flight, and a core reset
+  clears both stages in the same cycle in which it sets `free4`.
 - `cts.tcl` and `eco_clock.tcl` keep their own copies of the clock net
   driver walk, and the stage scripts their own two-corner Liberty
   loader, which `flow/scripts/sta_procs.tcl` now holds for the clock
