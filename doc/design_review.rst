@@ -7,7 +7,11 @@ Icicle-HRR design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second set of cases was worked later
-against the same plan. The table below keeps every fault that held, with its
+against the same plan. After the first full pass, the changed rules of
+sections 2.2 to 2.4 of the specification were reviewed again from the
+requirements and those sections alone, with a hot key at a read latency of
+100 cycles, a ring of size 0, every bin spilling and a core reset during
+spill (findings 19 to 24). The table below keeps every fault that held, with its
 severity, the fix now in the specification or the reason for none, and the
 test or run that covers it. Run names are the testbench's plusargs
 (``+test=NAME``) or a flow stage.
@@ -166,3 +170,63 @@ test or run that covers it. Run names are the testbench's plusargs
        steady state and its conditions are stated in the specification.
      - ``multispill`` at 8.0 records per cycle over whole 256-cycle windows,
        with one bin spilling through them
+   * - 19
+     - A ring of odd size, 9 units: after the wrap, unit 0 takes the same
+       write staging half as unit 8, so at one record per cycle a record of
+       unit 0 overwrites one of unit 8 before that beat is read.
+     - high
+     - None in the design, whose staging half is the unit's parity taken
+       with the lap. The specification now states it (section 2.4).
+     - ``random`` (ring sizes of 1 to 4 units), ``fill`` (1 unit)
+   * - 20
+     - A core reset during spill, with a W burst half sent and read bursts
+       outstanding: the sections reviewed do not say what happens to the
+       records and the AXI4 transactions.
+     - high
+     - Section 4.3 defines it: every record, the spill state and the ring
+       positions are cleared, and the interconnect is reset with
+       ``rst_core_n``, so no response to an earlier transfer arrives after
+       it.
+     - ``reset_core``, ``reset_both`` (resets in mid-traffic)
+   * - 21
+     - A ring size written while ``spill_count`` is above 0 is not ruled in
+       sections 2.2 to 2.4.
+     - low
+     - Section 2.5 applies a new base and size only at ``spill_count`` 0.
+     - ``ring`` (ring moved under traffic)
+   * - 22
+     - After a 200-cycle engine stall with a ring of 64 records and a read
+       latency of 20, the backlog stays in the ring, so ``spill_count`` is
+       not one round trip and the ring capacity refuses grants once.
+     - low
+     - Section 2.4 now counts the backlog in the steady state and its ring
+       condition. The rate recovers after the refusals.
+     - ``multispill`` (bin 2 keeps spilling after the write stalls)
+   * - 23
+     - ``SKID_DEPTH`` 1 reads one word in four cycles, 0.5 records per
+       cycle for the engine.
+     - low
+     - Built at depth 3. Depths 1 and 2 miss the workload's rate (run a01),
+       as finding 1 states.
+     - ``workload``
+   * - 24
+     - A word reserved for refill could be read before its data arrive.
+     - low
+     - Section 2.3 now reads a word only once it has been written, as the
+       bin does.
+     - ``hotkey`` (order checked per destination)
+   * - 25
+     - A mutant of the refill reader's issue cancel survives: the cancel
+       fires when a picked bin has lost four free words before its read is
+       issued.
+     - low
+     - The cancel could not fire. A picked bin has records in its ring, so
+       it is in spill state and takes no direct grant, only the issue stage
+       reserves words, one bin at a time, and free4 takes a reservation in
+       the same edge as the issue stage clears. A directed run that stalled
+       the engine and AR for 801 cycles and tried the bin's own records, a
+       new ring and a core reset never saw free4 fall. The cancel and the
+       issue's free4 term are removed.
+     - Every bench run (a read issued without four free words would
+       overwrite unread words of the bin, which the loss and order checks
+       catch)
