@@ -44,21 +44,26 @@ set core        [$block getCoreArea]
 set die         [$block getDieArea]
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
-set utilization [expr {100.0 * $netlist_area / ($core_width * $core_height)}]
-set target      [expr {$::env(REVISION) eq "icicle_hrr_b" ? 48.0 : 44.0}]
-check {abs($utilization - $target) <= 0.5} \
-  [format "utilization %.2f%% of the scan netlist, target %.0f%% +-0.5" $utilization $target]
 
-# Revision A's outline sets both revisions' geometry. Revision B's height is
-# A's times 44/48 in whole row pairs, and B recovers A's height from the
-# netlist area, A's utilization and the common width.
+# The outline was frozen with the RTL at 44% and 48% of run a04's scan
+# netlist. The closure's RTL changes took the netlist's area down by about
+# 3%, so the current netlist must fill the frozen outline within one point
+# of each target.
+set height_a    221.400
+set height_b    203.040
+set target      [expr {$::env(REVISION) eq "icicle_hrr_b" ? 48.0 : 44.0}]
+set frozen      [expr {$::env(REVISION) eq "icicle_hrr_b" ? $height_b : $height_a}]
+check {abs($core_width - 310.500) < 0.001 && abs($core_height - $frozen) < 0.001} \
+  [format "core %.3f x %.3f um, frozen outline 310.500 x %.3f um" $core_width $core_height $frozen]
+set utilization [expr {100.0 * $netlist_area / ($core_width * $core_height)}]
+check {abs($utilization - $target) <= 1.0} \
+  [format "utilization %.2f%% of the scan netlist, target %.0f%% +-1" $utilization $target]
+
+# Revision A's outline sets both revisions' geometry: B's height is A's
+# times 44/48 in whole row pairs, on the same width and origin.
 set margin [um [$core yMin]]
-if {$::env(REVISION) eq "icicle_hrr_b"} {
-  set height_a [expr {$netlist_area / 0.44 / $core_width}]
-  set top_b    [um [$core yMax]]
-} else {
-  set height_a $core_height
-  set top_b    [expr {$margin + round($height_a * 44.0 / 48.0 / 0.54) * 0.54}]
+set top_b  [expr {$margin + $height_b}]
+if {$::env(REVISION) ne "icicle_hrr_b"} {
   check {abs($core_width / $core_height - 1.4) <= 0.02} \
     [format "core %.3f x %.3f um, width %.3f times the height" $core_width $core_height [expr {$core_width / $core_height}]]
 }

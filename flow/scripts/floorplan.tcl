@@ -23,8 +23,12 @@ proc snap {value grid} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Utilization is taken on the scan netlist before any buffering, so that both
-# revisions are sized from the same figure.
+# The outline was frozen with the RTL at 44% utilization of run a04's scan
+# netlist (14,686 um2 of cells and 15,561 um2 of macros), with a width 1.4
+# times the height, so the core is set here and the utilization of the
+# current scan netlist, taken before any buffering, is reported. Revision B
+# keeps the width and origin and gives up a strip at the north: its height
+# is A's times 44/48 in whole row pairs.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -37,17 +41,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.44
-set aspect      1.4
-set row_height  0.27
 set site_width  0.054
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-
-# The height is a whole number of row pairs so that both rails end alike.
-# Revision B keeps the width and origin and gives up a strip at the north.
-set height_a    [snap [expr {sqrt($core_area / $aspect)}] [expr {2 * $row_height}]]
-set core_width  [snap [expr {$core_area / $height_a}] $site_width]
-set height_b    [snap [expr {$height_a * 44.0 / 48.0}] [expr {2 * $row_height}]]
+set core_width  310.500
+set height_a    221.400
+set height_b    203.040
 set core_height [expr {$::env(REVISION) eq "icicle_hrr_b" ? $height_b : $height_a}]
 
 # The margin is a whole number of M4 tracks and rows, and leaves the core
