@@ -319,3 +319,17 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Cells by unit and guide demand of a new global route, from the global
+# route stage's database, for the README.
+PYTHON_EXE ?= python3
+
+.PHONY: pictures
+pictures: $(BUILD)/7_groute.odb
+	DATABASE=$< OUT=$(BUILD)/pictures $(OPENROAD) scripts/layout_pictures.tcl
+	$(PYTHON_EXE) scripts/unit_picture.py $(BUILD)/pictures/units.txt doc/images/$(REVISION)_units.png \
+	  $(BUILD)/pictures/guides.txt doc/images/$(REVISION)_congestion.png

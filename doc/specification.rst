@@ -19,6 +19,36 @@ The block is built flat in ASAP7 at 943 ps (1.06 GHz) at the slow corner. It
 is delivered in two revisions of one netlist: revision A0 at 44% utilization
 and revision B0, 17 um shorter, at 48%.
 
+The planned size is about 94,000 cells after synthesis. The first estimate
+of 50,000 cells and 17,500 flops came from a register inventory. The built
+design holds about 21,800 flops, because the spill engine and the ring node
+with its crossing hold twice the flops planned for them, and every flop with
+a synchronous reset needs a gate, since no ASAP7 flop has a reset input
+(runs a01 and a04). The egress skid depth stays at 3, since depth 2 gives
+5.33 records per cycle, so the size was corrected rather than the design.
+The table gives the cells of each unit from a hierarchical synthesis of
+the current RTL (``make synth-units``, 94,555 cells, where the flat netlist
+of run a18 holds 90,078).
+
+================  ======  ======  ==========
+Unit              Cells   Flops   Area (um2)
+================  ======  ======  ==========
+8 ingress lanes   10,600  4,152   1,709
+allocator         5,717   963     723
+crossbar          9,149   1,172   1,200
+8 bins            19,554  4,888   2,700
+8 egress skids    14,984  3,104   2,042
+spill writer      12,615  2,540   1,670
+spill reader      7,295   1,150   896
+ring node         4,995   1,029   623
+crossing          9,236   2,800   1,370
+other             400     53      89
+================  ======  ======  ==========
+
+The last row holds the clock gate wrappers, the reset and two-flop
+synchronizers, the local reset registers and the top level. The ten SRAM
+macros (15,200 um2 in the hierarchical count) are left out.
+
 The ports, registers, ring flits and memory layout are defined in the
 interface specification (doc/interface.rst). This document gives the
 function, the pipeline, the clocks and resets, the floorplan and the budgets.
@@ -566,24 +596,28 @@ phase.
 5. Floorplan
 ============
 
-The core is sized from the cell area of the scan netlist (after the scan flop
-swap, before any buffering) plus the ten macros (33.25 x 46.8 um each), at
-44% utilization for revision A, with a width 1.4 times the height. The
-height is rounded to whole pairs of rows (0.54 um) and the die has a margin
-of 2.16 um on every side. Revision B keeps the width and origin and is 44/48
-of revision A's core height, in whole pairs of rows.
+The outline was sized at RTL freeze from the cell area of the scan netlist
+(after the scan flop swap, before any buffering) plus the ten macros
+(33.25 x 46.8 um each), at 44% utilization for revision A, with a width 1.4
+times the height. The height is a whole number of row pairs (0.54 um) and
+the die has a margin of 2.16 um on every side. Revision B keeps the width
+and origin and is 44/48 of revision A's core height, in whole row pairs.
+The table gives that outline, from run a04's netlist (14,686 um2 of scan
+cells and 15,561 um2 of macros). It is held in the locked limits as a goal
+on the die area.
 
-The table gives the outline that the current netlist sets (14,686 um2 of
-scan cells and 15,561 um2 of macros, run a04).
+==========  ============  ============  ============  ============  ===========
+Revision    Die width     Die height    Core width    Core height   Current
+==========  ============  ============  ============  ============  ===========
+A0          314.820 um    225.720 um    310.500 um    221.400 um    43.38%
+B0          314.820 um    207.360 um    310.500 um    203.040 um    47.30%
+==========  ============  ============  ============  ============  ===========
 
-==========  ============  ============  ============  ============
-Revision    Die width     Die height    Core width    Core height
-==========  ============  ============  ============  ============
-A0          314.820 um    225.720 um    310.500 um    221.400 um
-B0          314.820 um    207.360 um    310.500 um    203.040 um
-==========  ============  ============  ============  ============
-
-The outline joins the locked limits at RTL freeze.
+The last column is the utilization of the current scan netlist (14,259.6
+um2 of cells, run a18) in the frozen outline. The closure's RTL changes,
+a local reset tree with fewer reset terms and the ingress loads moved into
+their clock gates' enables, took 427 um2 out of the netlist, and the
+outline stayed as frozen.
 
 The regions follow the data flow from west to east.
 
@@ -639,18 +673,46 @@ ring pin to register       10000 - 4000 - 30                   about 6 ns
 6.2 Clock tree
 --------------
 
-The clk_core tree starts at a root buffer below the north pin, with SLVT
-tree buffers and clock gates. Every clock gate's subtree is delayed towards
-the latest one, as far as its 98th percentile stays below the latest
-group's, then every leaf to the 98th percentile of the leaves, so that
-registers of different gates and leaves arrive together. Each SRAM clock
-pin hangs on an early branch through a strong buffer beside the tap and a
-short chain of buffers there, and runs ahead of the registers, so that
-the SRAMs' 50 ps input hold comes from skew rather than from delay cells.
-The ECO stage balances the clock again on the extracted layout: a gate
-whose registers are late loses buffers from its delay chain, and early
-leaf groups gain delay buffers. The clk_ring tree is left as the tree
-builder makes it.
+``clk_core`` enters on the north edge above the die's centre, and its root
+buffer drives a trunk straight down to the top of the tree there. The tree
+builder spreads two levels of SLVT buffers (BUFx16f, BUFx12f, at most
+100 um apart on M5 wire) over the die down to the leaf buffers. Every
+clock gate (ICGx4) stands at the centre of its registers, and a gate whose
+registers spread over more than 60 um in width plus height is cloned, one
+gate for each part, so that the subtree below a gate is two levels deep and
+the gate sees the clock of a leaf. The builder's own delay buffers between
+the gates and the ungated registers are removed, because they leave out
+the gates' subtrees, and every gate group and then every leaf is delayed
+towards the latest with BUFx2 buffers of about 22 ps. Each SRAM clock pin
+hangs on an early branch through a strong buffer beside the tap and a short
+chain there, so that the SRAMs' 50 ps input hold comes from a lead of
+about 50 ps rather than from delay cells. The ``clk_ring`` tree is left as
+the tree builder makes it.
+
+The table derives the insertion delay at SS from the latest register of the
+tree stage of run a17 (placement parasitics).
+
+===================================  ===========  ===========
+Section                              Delay        Arrival
+===================================  ===========  ===========
+pin and root buffer                  30 ps        30 ps
+trunk to the die's centre (120 um)   63 ps        93 ps
+two levels of the tree               100 ps       193 ps
+leaf buffer                          30 ps        225 ps
+balancing, zero to three BUFx2       0 to 75 ps   up to 290 ps
+clock gate                           25 ps        315 ps
+two levels below the gate            60 ps        375 ps
+===================================  ===========  ===========
+
+The registers' mean is therefore about 365 ps, against 517 ps for the
+first tree, whose gates stood up to 99 um from their registers and hung
+behind the builder's delay buffers. The 5% derates act on about 18 ps of
+each clock path. Scan chains are cut again after the tree, gate by gate
+and leaf by leaf, so that most hops join two flops on one leaf and need no
+hold delay. Hold is then repaired on the final clock arrivals, with HB delay
+cells, against a setup margin of 60 ps on placement parasitics, because
+setup read 50 ps worse on global route parasitics than after the tree
+(run a03).
 
 The table gives the limits that ``scripts/check_clock.tcl`` applies to the
 final layout. Skew is the spread of arrival over all registers of one
