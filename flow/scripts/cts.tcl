@@ -705,6 +705,15 @@ file mkdir $build/reports
 report_checks -path_delay max -group_path_count 5 -format end > $build/reports/6_cts_before_repair.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $build/reports/6_cts_before_repair.rpt
 
+# The cut moved chain ends away from their scan pins on the north edge, up
+# to 300 um, so the new hop nets are buffered first, as after stitching. In
+# run a18's tree stage scan_in[15] reached its first flop, an egress
+# register at the east edge, through one unbuffered wire (1,018 ps of slew,
+# -112 ps at SS).
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Hold buffers must leave 60 ps of setup slack on the placement estimate,
 # as in groute.tcl (run a09). The platform bars the HB delay cells with the
 # other weak cells, which left chains of seven BUFx2 on each AXI4 read data
