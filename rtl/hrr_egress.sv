@@ -30,14 +30,13 @@ module hrr_egress
   // ==========================================================================
 
   // Entry 0 drives the port, and a record handed over at an edge must leave
-  // the port flops at that same edge. egr_ready is too late for a clock gate,
-  // so each entry's gate opens whenever the entry could load, and egr_ready
-  // selects between load and hold in the D input. Credits go back through
-  // the registered handshake.
+  // the port flops at that same edge. egr_ready reaches each entry's clock
+  // gate enable alone, rather than a select on every bit of the entry, since
+  // it arrives 420 ps into the cycle. Credits go back through the registered
+  // handshake.
   logic [SKID_DEPTH:0]                      valid;
   logic [SKID_DEPTH-1:0]                    valid_next;
   logic [SKID_DEPTH-1:0]                    load;
-  logic [SKID_DEPTH-1:0]                    open;
   logic [SKID_DEPTH-1:0]                    entry_clk;
   logic [SKID_DEPTH-1:0][RECORD_BITS-1:0]   entry;
   logic                                     pop;
@@ -55,7 +54,6 @@ module hrr_egress
         valid_next[i] = valid[i] | (push & valid[i-1]);
       end
       load[i] = valid_next[i] & (pop | ~valid[i]);
-      open[i] = valid[i+1] | push;
     end
   end
 
@@ -97,22 +95,18 @@ module hrr_egress
 
     hrr_clock_gate u_gate (
       .clk     (clk),
-      .en      (open[i]),
+      .en      (load[i]),
       .test_en (scan_en),
       .gclk    (entry_clk[i])
     );
 
     if (i == SKID_DEPTH - 1) begin : g_last
       always_ff @(posedge entry_clk[i]) begin
-        if (load[i]) begin
-          record <= push_record;
-        end
+        record <= push_record;
       end
     end else begin : g_inner
       always_ff @(posedge entry_clk[i]) begin
-        if (load[i]) begin
-          record <= valid[i+1] ? entry[i+1] : push_record;
-        end
+        record <= valid[i+1] ? entry[i+1] : push_record;
       end
     end
 
