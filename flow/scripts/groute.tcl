@@ -20,6 +20,7 @@ foreach file $lib_files {
 read_db $build/6_cts.odb
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -73,6 +74,31 @@ proc route_again {} {
   estimate_parasitics -global_routing
 }
 
+# ----------------------------------------------------------------------------
+# Clock leaves on global route parasitics
+# ----------------------------------------------------------------------------
+
+# The clock wires spread the registers wider here than on the tree stage's
+# placement estimate: run a19's tree read 39.1 ps of register skew at FF
+# there and 50.7 ps on its global route, against the specification's 45.
+# Early leaves are delayed again towards the 98th percentile of the leaves
+# on these parasitics, before any repair reads the clock.
+proc refresh_parasitics {} {
+  route_again
+}
+set stage       groute
+set delay_cell  BUFx2_ASAP7_75t_L
+set delay_step  22.0
+set delay_count 0
+set leaf_target [balance_pass leaf 0.98]
+balance_pass leaf 0.98 $leaf_target
+set_placement_status [clock_cells] FIRM
+route_again
+
+# ----------------------------------------------------------------------------
+# Design and timing repair
+# ----------------------------------------------------------------------------
+
 # Slew and capacitance get a margin, because the extracted wires of run a08
 # were heavier than these estimates and left 1,904 pins over the slew limit.
 repair_design -slew_margin 20 -cap_margin 20
@@ -92,6 +118,16 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -setup_margin 60
 set_dont_use $delay_cells
 puts "groute: hold buffers by class: [hold_buffer_classes]"
+route_again
+
+# What the placement estimate misses is repaired once more on global route
+# parasitics, with the router run again only once (run a19: -30.1 ps at FF
+# and 1,261 ps in all after the pass above, on scan hops and spill
+# writer responses).
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 2 -setup_margin 20
+set_dont_use $delay_cells
+puts "groute: hold buffers by class after the second pass: [hold_buffer_classes]"
 route_again
 check_placement
 
