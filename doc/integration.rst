@@ -100,7 +100,8 @@ AR       62      arid, araddr, arlen, arvalid, arready       73.692     79.548
 R        265     rid, rdata, rresp, rlast, rvalid, rready    79.644     104.988
 =======  ======  ==========================================  =========  =========
 
-The north pins run west to east at a pitch of 0.192 um, as the table gives.
+The north pins run west to east at a pitch of 0.192 um, as the table gives,
+with ``clk_core`` apart from the others.
 
 =================  ======  =========  =========
 Ports              Pins    First, x   Last, x
@@ -116,10 +117,11 @@ Ports              Pins    First, x   Last, x
 ``scan_in``        17      47.916     50.988
 ``scan_out``       17      51.180     54.252
 ``rst_core_n``     1       54.444     54.444
-``clk_core``       1       54.636     54.636
+``clk_core``       1       157.404    157.404
 =================  ======  =========  =========
 
-These coordinates are read from the floorplan of the frozen netlist.
+``clk_core`` stands above the die's centre, where its tree's root is. These
+coordinates are read from the floorplan of run a19, in the frozen outline.
 ``make check-pins`` compares the final layouts of both revisions pin by pin.
 
 2.2 Supply pins

@@ -30,6 +30,9 @@ a14    commit de8e9fc           ECO route   \-        \-           \-      \-   
 a15    commit 0f27a7d           GDS         -51.3     -2,614       -8.9    \-         1      18,787 um2
 a16    commit 3a5865e           ECO2 route  -77.5     -3,751       +0.6    \-         25     \-
 b01    commit 25f6bd9           placement   -47.1     -28,603.6    \-      none       \-     15,818 um2
+a17    commit aff5ba3           clock tree  -110.4    -9,122.9     +3.1    \-         \-     \-
+a18    commit 7432e40           clock tree  -112.0    -189.6       +2.7    none       \-     \-
+a19    commit 6c1c5f0           A19_ROW
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -65,4 +68,11 @@ and FF for hold; its DRC column counts its route's markers after thirty
 passes (not run a15's short, which the round leaves in place). Its
 repair read -17.8 ps before routing. Trials t12 to t15 are in its record. Run b01 placed revision B from
 the same netlist as run a15, on four threads; its cell area counts the
-tap cells too.
+tap cells too. Runs a17 to a19 are the closure of revision A with new RTL
+and a new clock tree. Run a17 (RTL with the core reset tree alone) and run
+a18 (the whole closure RTL) give the tree stage's figures on placement
+parasitics, at SS for setup and at FF for hold, and their global routes
+were stopped for the next run; tree trials c1 to c9 and t16 are in run
+a17's record. Run a19 reran run a18's tree stage and global route with the
+scan hop nets buffered and gives the global route stage's figures after
+its repair, at SS for setup and the worse of SS and FF for hold.

@@ -11,263 +11,182 @@ block is built flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C) with ten
 fakeram7_64x256 macros, in revision A0 (44% utilization) and revision B0
 (a shorter outline, same netlist).
 
-![Revision A routed](doc/images/icicle_hrr_a_routed.png)
+![Revision A by unit, global route of run a19](doc/images/icicle_hrr_a_units.png)
 
-The picture shows revision A routed after the ECO stage (run a15), without the power grid: the
-ten SRAMs (bins 0 to 3 south, 4 to 7 north, the two staging SRAMs
-south-west), the lanes on the west edge and the egress on the east edge.
-`flow/scripts/finish.tcl` draws it.
+The picture shows revision A after the global route stage of run a19:
+registers, clock gates and SRAMs coloured by unit (logic cells without a
+unit's name in grey), the ten SRAMs outlined (bins 0 to 3 south, 4 to 7
+north, the two staging SRAMs south-west), the monitor keep-out and the pins
+on each edge. `doc/images/icicle_hrr_a_congestion.png` beside it gives the
+guide demand of that global route over each gcell's tracks; `make
+pictures` draws both.
 
 ## Status
 
-Revision A has been routed through the ECO stage, streamed to GDS and
-taken through `make signoff`, which ran the whole `signoff run` with
-`--record` and the project's own scripts (run a15, flow commit 0f27a7d,
-figures in `runs/signoff.csv`, record in `runs/a15_eco_signoff.rst`). It
-is **not signed off**: the run ends in SIGNOFF FAIL with 23 checks
-passing, routing, LVS and slack failing on the route's last marker and
-on timing, and clocks and electrical open. Each miss stands in
-`signoff/pending` with its figure and cause. Revision B has been placed
-(run b01). The RTL is frozen (see below).
+Revision A is **not signed off**. Its closure restarted upstream of the
+layout: the RTL now distributes the core reset through 36 local reset
+registers and resets only control state, the ingress H register and skid
+head load through their clock gates' enables, and the refill reader's
+issue cancel, which could not fire, is removed. The clock tree is replanned
+for 360 ps of insertion at SS, with the clock pin above the die's centre,
+clock gates cloned by region and placed among their registers, the scan
+chains cut again along the tree, hold repaired with HB delay cells, and a
+planned `scan_en` tree. Run a19 (commit 6c1c5f0) takes this through global
+route; it has not been detail-routed, and no sign-off has read it.
 
-Against the last sign-off without the ECO stage (run a09), setup went
-from -85.9 to -51.3 ps at SS (457 endpoints, 2.61 ns in all), hold from
--48.6 / -42.7 / -39.2 ps at SS, TT and FF to -0.7 / met / -8.9 ps, slew
-from 573 pins over the limit at SS to 22 (111 at FF), and register clock
-skew from 94.0, 86.5 and 82.4 ps to 68.9, 58.1 and 53.0 ps, so SS and TT
-now pass and FF misses its 45 ps. The output setup miss at
-`egr_valid[0]` is gone, and the port registers lie within 25.2 ps of
-the mean clock arrival, inside the clock plan's 30 ps.
-
-The first ECO round's route of the whole repaired layout is capped at
-30 passes and ends with one marker (3 h 59 min on 12 threads), as run
-a14's did, and that marker is the one routing and LVS miss: a short on M2
-between two hold buffers' nets, `net29733` and `net29957`, at (80.02,
-7.78) um. From pass 15 on every marker lay in one 6 x 4 um window at the
-die's south edge by the AXI4 read data pins, where 212 cells, 186 of them
-hold buffers, cover 84% of the window's 24 um2 (the design holds 20,989
-hold buffers).
-
-A second ECO round (`make eco2-repair`, `make eco2`) now repairs the
-first round's route on its own extraction and routes only the nets that
-it changes, with every other wire held as a special net, which takes
-minutes rather than hours to set up. Its repair (run a16, commit
-3a5865e, record in `runs/a16_eco2.rst`) took setup
-from -51.3 to -17.8 ps on extracted parasitics and estimates, removed
-the clock delay buffers above the latest registers and above bin 0's
-SRAM, and moved or strengthened the drivers of the two clock leaf nets
-over the clock pin slew limit (figures before routing; no sign-off has
-read them); but its route does not end clean. Rerouting the short's nets inside the
-hold buffer pile kept 2 to over 2,000 markers (trials t13a, t13b), and
-with that region kept out the route of 926 nets still kept 38 markers
-after ten passes, in the crossbar's middle and other crowded places
-(`runs/a16_eco2.rst`), and 25 after its thirty. Read by the finish
-stage's own extraction on a scratch copy, run a16 meets hold at both
-corners read (+3.9 ps slow, +0.6 ps fast) and every SRAM lead (bin 0 at 29.9
-ps at FF), but setup worsens to -77.5 ps, since the resized cells' nets
-were routed again round the held wires, and register skew to 86.8, 63.3
-and 51.9 ps at SS, TT and FF. The finish stage therefore still reads the
-first round's database, and `ECO2=1` selects the second round's.
+The last whole sign-off is run a15, on the RTL before these changes and the
+first tree (SIGNOFF FAIL, 23 checks passing, record in
+`runs/a15_eco_signoff.rst`). Its misses stand in `signoff/pending` with
+their figures and causes until a sign-off of the new layout replaces them.
+Revision B has been placed once (run b01) from run a15's netlist, and its
+flow, pin check, sign-off configuration and hand-off views are written.
 
 The table gives the targets of the specification against what has been
-measured. The bench, coverage, mutant, gate-level, equivalence and layout
-figures come from the whole `signoff run` of run a15 (RTL and testbench of
-commit f0eb94b, unchanged since), and the run column names the run behind
-each of the others. Runs a05 to a16 are described in `runs/`.
+measured. Bench, coverage and mutant figures come from commit 6c1c5f0's
+RTL and testbench (`signoff run --only lock,design,bench,mutants,coverage`,
+the same as CI). Layout figures of run a19 are at the tree or global route
+stage, on placement or global route parasitics; those of run a15 are the
+last sign-off's, on the old RTL and tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | a15, bench `workload` |
-| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | a15, bench `hotkey` |
-| Latency, no contention or spill | at most 11 cycles | 9 | a15, bench `latency` |
-| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass | a15 |
-| Gate-level runs, 3 random starts and all ones | pass | 24 of 24 items pass, synthesized and routed netlists | a15 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | a15 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20, 2 survivors | a15 |
-| Equivalence, synthesized to routed netlist | proved | pass | a15 |
-| RTL to routed netlist | proved | pass, 24 of 69,582 points rest on 20,000 random cycles | a15 |
-| Clock-domain crossings | pass | pass | a15 |
-| Four-state reset simulation | no control output unknown | pass, 5 cases, on RTL and on the routed netlist | a15, `make reset-sim`, `make reset-sim-netlist` |
-| Scan shift, every chain | patterns in order, chains invert | pass on the routed netlist, 16 x 1,250 and 1 x 1,801 flops | a15, `make scan-sim` |
-| Core clock at SS | 943 ps, no violation | WNS -51.3 ps, 457 of 46,494 endpoints, 2.61 ns in all; outputs met | a15 |
-| Hold at SS, TT and FF | no violation | WNS -0.7 ps at SS on 1 endpoint, TT met, -8.9 ps at FF on 7 | a15 |
-| Slew, Liberty's 320 ps | no pin over | 22 pins at SS, 9 at TT, 111 at FF, worst 395 ps | a15 |
-| Port registers from the mean clock arrival | within 30 ps (clock plan) | 25.2 ps (sign-off figure `port_skew_ns`) | a15 |
-| Clock pin slew at TT | at most 60 ps | 67.7 ps at 6 of 21,801 clock pins | a15 |
-| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps (specification) | 68.9, 58.1, 53.0 ps; insertion 501.3 ps at SS | a15, `scripts/check_clock.tcl` |
-| SRAM clock lead at FF | 15 to 60 ps | 13.1 ps at bin 0, the others within; every SS and TT lead within | a15, `make check-clock` |
-| Utilization, revision A | 44% of the scan netlist | 44.00% | a15, `make check-final` |
-| Utilization, revision B | 48% | 47.98%, placed only | b01, `make check-floorplan` |
-| SLVT share of cells | at most 32% | 13.38% of 129,694 cells, fill and taps left out | a15, `make check-final` |
-| Cells | plan 50,000, ceiling 100,000 (synthesis may hold 1.5 times) | 93,998 after synthesis, 129,694 placed cells routed, 18,787 um2 | a15 |
-| Routing | M1 to M7, no violation | fail: 1 short on M2 (`net29733` to `net29957`); 1,350,806 um of wire on M2 to M7, 1,534,684 vias | a15 |
-| DRC | no class beyond a stock block's | pass (148 of 736 windows) | a15 |
-| LVS | pass | fail: 1 short, `net29733` to `net29957` on M2, the ECO route's last marker (metal and vias traced to the cells' pins; the kit has no LVS deck) | a15 |
-| Static IR drop | at most 3% per rail | 1.96% on VDD, 2.43% on VSS (17.0 mV), each rail fed over its 45 M9 pin shapes | a15 |
-| Power, workload at 943 ps, TT | none | 142.9 mW, 90.1 mW of it in the SRAMs | a15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, LVS and slack fail, clocks and electrical open, 23 checks pass | a15 |
+| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | commit 6c1c5f0, bench `workload` |
+| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | commit 6c1c5f0, bench `hotkey` |
+| Rate after every bin has spilled | at least 8.0 records per cycle | 8.000, reached 2,407 cycles after the engines' release | commit 6c1c5f0, bench `multispill` |
+| Latency, no contention or spill | at most 11 cycles | 9 | commit 6c1c5f0, bench `latency` |
+| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass | commit 6c1c5f0 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | commit 6c1c5f0 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, 1 survivor | commit 6c1c5f0 |
+| Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 6c1c5f0, `make reset-sim` |
+| Gate-level runs, equivalence, crossings | pass | pass on the old RTL; not run on the new netlist | a15 |
+| Core clock at SS | 943 ps, no violation | WNS -58.0 ps after the global route stage's repair (TNS -1,134.7 ps), on global route parasitics | a19 |
+| Hold at SS and FF | no violation | WNS -30.1 ps at FF after repair (TNS -1,261.2 ps), on global route parasitics | a19 |
+| Hold buffers | a few thousand (plan) | WNS -30.1 ps at FF after repair (TNS -1,261.2 ps), on global route parasiticsBUF | a19 |
+| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 34.0, 32.4, 39.1 ps on placement parasitics | a19 tree stage, `scripts/check_clock.tcl` |
+| Clock insertion at SS | about 350 ps (plan), at most 700 | 360.4 ps (first tree: 501 ps routed) | a19 tree stage |
+| SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within | a19 tree stage |
+| Global route overflow | none | none (25.8% of the tracks) | a19 |
+| Utilization, revision A | 44% of the scan netlist (frozen outline) | 43.38% of the current netlist | a19, `make check-floorplan` |
+| Utilization, revision B | 48% | 47.30% of the current netlist (calculated), placed once at 47.98% of run a15's | b01 |
+| Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 90,078 after synthesis | a19 |
+| Routing, DRC, LVS, IR drop, power | sign-off | not run on the new layout; run a15: routing and LVS fail on one short, DRC and IR drop pass | a15 |
+| Sign-off | SIGNOFF PASS | not run on the new layout; run a15: SIGNOFF FAIL, 23 checks pass | a15 |
 
-## RTL freeze
+## Size and RTL freeze
 
-The RTL is frozen at the commit that declares it here (RTL of commit
-5e15793, unchanged since). The netlist that it gives sets both outlines,
-from 14,686 um2 of scan cells and 15,561 um2 of macros (run a04, rebuilt
-bit for bit in run a06). Later RTL changes need a reason from a report, a
-review or a failing test.
+The planned size is corrected to about 94,000 cells after synthesis. The
+first estimate, 50,000 cells and 17,500 flops, came from a register
+inventory. The design holds about 21,800 flops, because the spill engine
+and the ring node with its crossing hold twice the flops planned for them,
+and every flop with a synchronous reset needs a gate, since no ASAP7 flop
+has a reset input (runs a01 and a04). The skid depth stays at 3, because
+depth 2 gives 5.33 records per cycle. The specification gives the cells of
+each unit (section 1).
 
-| Revision | Utilization | Die width | Die height | Core width | Core height |
+The RTL was frozen at commit 5e15793, and the netlist of run a04 set both
+outlines at 44% and 48%. The closure's RTL changes of commit 7432e40, each
+with its reason from run a15's report or the review, re-freeze it. The
+outline stays as frozen, since the locked limits hold its die area as a
+goal, so the new scan netlist (14,259.6 um2 of cells, 90,078 cells after
+synthesis) fills 43.38% of revision A's core and 47.30% of revision B's.
+
+| Revision | Die width | Die height | Core width | Core height | Utilization now |
 |---|---|---|---|---|---|
-| A0 | 44% | 314.820 um | 225.720 um | 310.500 um | 221.400 um |
-| B0 | 48% | 314.820 um | 207.360 um | 310.500 um | 203.040 um |
+| A0 | 314.820 um | 225.720 um | 310.500 um | 221.400 um | 43.38% |
+| B0 | 314.820 um | 207.360 um | 310.500 um | 203.040 um | 47.30% |
 
-The scan chain order of revision A is committed in `flow/scan_chains.txt`
-(16 clk_core chains of 1,250 flops and one clk_ring chain of 1,801), and
-revision B reads it unchanged.
+The scan chain order of revision A is committed in `flow/scan_chains.txt`,
+written by the tree stage of run a19: 16 clk_core chains of 1,252 or 1,253
+flops and one clk_ring chain of 1,801, cut along the clock tree so that
+19,384 of 21,837 hops join two flops on one clock leaf. Revision B reads
+it unchanged.
 
 ## Closed
 
-- Specification, interface, integration notes and the design review table.
-- Full-size RTL of every unit, frozen, with a reference model and a
-  self-checking testbench whose 12 runs pass on RTL and on the synthesized
-  and routed netlists from random starts. Coverage (100%) and mutants run
-  in CI.
-- The flow to GDS as scripts of the project's own: synthesis, scan swap,
-  floorplan, power grid, placement, scan stitching (chain order committed),
-  clock tree with gate and leaf balancing on legal places and SRAM clock
-  taps, global route with slew, setup and hold repair, detailed route,
-  fill and GDS stream. The ECO stage is scripted: repair on extracted
-  parasitics and a whole route of the repaired layout, then a second
-  round that repairs the routed layout again and routes only the nets
-  that it changed, with every other wire held (`make eco2`, selected for
-  the finish stage with `ECO2=1`).
-- Revision A routed with no router violation and streamed to GDS (runs
-  a08 and a09), and a whole `signoff run` with `--record` on run a09's
-  views. Revision A routed through the ECO stage, streamed, and taken
-  through `make signoff` to its end (run a15), whose figures are in
-  `runs/signoff.csv`. Equivalence, RTL match, crossings, structure,
-  placement, macros, grid, DRC, power and IR drop pass there, and the port
-  registers lie within the clock plan's 30 ps.
-- Own checks in `make signoff`, each seen to fail on a bad input: the
-  floorplan check (also utilization, SLVT share and the scan chains on the
-  final layout, with a second self-test that cuts a chain), the clock
-  skew and insertion check at SS, TT and FF, the scan shift simulation
-  through every chain, and the four-state reset
-  simulation on RTL and on the routed netlist. The floorplan check and the
-  reset simulation also run in CI.
-- The structure check's questions on 24 constant AXI4 outputs and 3 unread
-  AXI4 inputs, each answered with a reason in `signoff/icicle_hrr_a.toml`.
+- Specification, interface, integration notes and the design review table,
+  with a review of the changed spill rules from the requirements and those
+  sections alone (findings 19 to 25).
+- Full-size RTL of every unit with a reference model and a self-checking
+  testbench of 12 runs, which pass on the RTL of this commit. Coverage
+  (100%) and mutants run in CI. Each reset test holds its reset for exactly
+  the specification's minimum, 40 ns, and checks an access at the first
+  edge after it.
+- The core reset tree: 36 local reset registers, one for each unit
+  instance (three for the allocator, four for the counters), fed from the
+  third synchronizer stage, so that no reset net crosses the die to more
+  than those registers; 2,760 reset flops, all control state; every port
+  handshake flop held in reset by the second stage or its unit's local
+  reset (specification 4.3).
 - After a spill of every bin, the bench `multispill` requires 8.0 records
-  per cycle over 256 cycles. The router reaches it 2,406 cycles after the
-  engines' release, 1,500 of them under long write stalls, and holds it
-  over the next 1,024 cycles while one bin stays in spill state and takes
-  one record per cycle. The 7.51 records per cycle reported before was the
-  first 256-cycle window after the lanes restart, which includes the
-  refill of the pipeline.
+  per cycle and reaches it 2,407 cycles after the engines' release, 1,500
+  of them under long write stalls, then holds it over 1,024 cycles while
+  one bin stays in spill state at one record per cycle. The 7.51 records
+  per cycle listed before was the first 256-cycle window after the lanes
+  restart, which holds the pipeline's refill; the spill engine had no
+  fault (design review finding 18).
+- The refill reader's issue cancel could not fire (finding 25) and is
+  removed.
+- The flow to GDS as scripts of the project's own, with the replanned
+  clock tree (specification 6.2), scan chains cut along the tree, hold
+  repair with HB delay cells reported by class, and a planned `scan_en`
+  tree (specification 4.1).
+- The floorplan holds the frozen outline, and its check holds the placed
+  design to it (run a19: 43.38% of the current scan netlist).
+- Revision B's flow is revision A's scripts with `REVISION=icicle_hrr_b`;
+  its sign-off configuration, the pin check (`make check-pins`) and the
+  hand-off views (`make views`), each own check with a self-test, are
+  written and were run on run a15's layout and run b01's placement.
+- Own checks in `make signoff`, each seen to fail on a bad input: the
+  floorplan check, the clock skew and insertion check at SS, TT and FF,
+  the scan shift simulation through every chain, the four-state reset
+  simulation on RTL and on the routed netlist, the pin check and the
+  abstract check.
 
 ## Open
 
-Each miss of run a15's whole `signoff run` stands in `signoff/pending` with
-its figure and cause, as do the misses of the project's own clock check.
+Run a15's misses stand in `signoff/pending` with their figures and causes.
+The closure work of run a19 is meant to remove most of them, but only a
+sign-off of its routed layout can show it.
 
-- Timing of revision A is not closed. Run a15 ends at setup -51.3 ps at
-  SS on 457 endpoints, on the core reset's fan-out from
-  `u_reset_core.rst_logic` through six buffers to clock gate enables and
-  egress registers, and on ingress lane 1's `h_valid` to its neighbours'
-  records (-26.5 ps); hold -0.7 ps at SS and -8.9 ps at FF on scan
-  inputs; 111 pins over the 320 ps slew limit at FF, most of them scan
-  enable pins, and 22 at SS; clock pin slew 67.7 ps at TT against 60.
-- Clock skew over registers is 53.0 ps at FF against 45 (run a15; SS
-  68.9 and TT 58.1 pass). The latest registers are refill words behind a
-  leaf that the ECO stage delayed by two buffers. Bin 0's SRAM leads the
-  registers by 13.1 ps at FF against 15.
-- LVS fails on one short, the first ECO route's last marker (run a15):
-  the capped route ends with one marker, as run a14's did, in a pile of
-  hold buffers on the AXI4 read data at the die's south edge (84% of a
-  6 x 4 um window). With a minimum input delay of 0, each read data input
-  takes about seven BUFx2 hold buffers before its register, and some of
-  them carry more delay than the final tree needs (65.8 ps of hold slack
-  at FF on `axi_rdata[47]`). Rerouting there with the other wires held
-  does not end clean (trials t13a, t13b and t14), so the remedy is fewer
-  cells there, such as delay cells in place of the buffer chains, and a
-  new whole route.
-- The second ECO round's route leaves markers of its own (run a16: 25
-  after thirty passes, trial t15: 42 after fifteen), where its changes
-  fall in crowded places, and its detours cost setup (-77.5 ps against
-  -51.3 on the same extraction), so the finish stage does not read it by
-  default and its timing has not been through sign-off. Its hold repair can also
-  pile hold buffers: in trial t15, which removed the clock buffers above
-  the SRAMs of bins 0, 4 and 7 after the parasitics were loaded, it put
-  about 250 on bins 4 and 5's record registers, where trial t14, which
-  removed the same buffers before loading them, put 138 in all; the
-  cause has not been traced.
-- The new tree (run a10, trial t7) spans 40.8 ps on placement estimates,
-  but 149.4 ps at SS once routed (run a11, extracted, before the ECO
-  stage). The refill gate's subtree has its first levels at the die's
-  south edge and wires that run round the staging and bin 0 SRAMs. A
-  tree trial that moved every tree buffer to the middle of its loads
-  (trial t9, `runs/a12_eco.rst`) moved trunk buffers too and made the
-  whole tree 38 ps later at the median and wider (98.2 ps at SS on a
-  global route of the tree alone, against 67.8 ps for run a10's tree read
-  the same way); it is not kept. Trial t10 moved only the buffers of
-  gated subtrees and gave 49.1 ps read the same way, with the latest
-  register where it was; it is the candidate for the tree stage's next
-  change, not yet made (a whole tree stage with it was stopped after its
-  setup repair had run 33 minutes, against 13 for run a10's whole
-  repair). Such a global route of run a10's tree
-  reads the refill net at 35.7 ps, not the 112.8 ps of the global route
-  stage's database, so the detour appears only after the repairs that
-  follow the tree.
-- The route of the first ECO round takes 3 h 59 min on 12 threads (run
-  a15), since it routes the whole repaired layout again: routes of the
-  changed nets alone in the database stopped with DRT-1231 (run a10) or
-  stalled at about 7,000 markers (run a12), and a reroute of two nets
-  with every other wire kept still works on every tile (trial t11). The
-  second round's route with the other wires held as special nets sets up
-  in minutes, but converges only where its nets have room.
-- Detailed routing takes 2 h 25 min to 3 h 22 min on 12 threads and
-  47.8 GB of memory (runs a08, a09 and a11), so a swap file is needed on
-  this 47 GB machine.
+- Revision A has not been detail-routed since the closure changes. Run
+  a19 reached global route (no overflow, setup -58.0 ps at SS, hold -30.1 ps at FF and register skew 50.7 ps at FF on global route parasitics, so it was not detail-routed). Its detailed route, the ECO
+  stage on it and the whole `make signoff` are the next work; a detailed
+  route took 2 h 25 min to 3 h 59 min on 12 threads with 21,000 hold
+  buffers, and the thread count that keeps its peak under the machine's
+  48 GB has not been measured at 8 threads.
+- The gate-level runs, equivalence, crossings, structure and every layout
+  check have not run on the new netlist.
+- One of the 30 drawn mutants survives the bench. It holds
+  `issue_hit[6]` at 1 where the refill reader loads bin 6's `head_block`
+  as the bin drains its last staging block, so the bin's head takes the
+  block of the latest burst picked for any bin. The value is never read:
+  the same edge clears `holding[6]`, a bin that holds no block has no
+  landed beat to drain, and its next read burst loads `head_block` again
+  as it sets `holding`. The `multispill` run reaches the case 15 times, 14
+  of them loading another block, and every run passes with the mutation
+  applied by hand, so no test through the ports can catch it.
+- Before repair, the enables of the H register's clock gates were the
+  worst setup paths of the tree stage (-219.2 ps, run a19): a gate's clock
+  arrives about 120 ps before its registers', and the enable comes from
+  this cycle's grant. Repair brought them to -5.0 ps on placement
+  parasitics.
+- 1,466 of the 1,970 hold buffers sit on port inputs, one each, because
+  their minimum input delay is 0 at the registers' mean arrival.
 - `egr_ready` arrives 420 ps after the clock and reaches 393 registers per
-  bin through their hold choice. Its paths were the worst after run a13's
-  repair (-46.2 ps estimated); run a15's sign-off does not list them
-  among its 15 worst setup paths.
+  bin. It was the worst path of trial t16 (-47.0 ps).
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
   released, or the core loads an unknown configuration (four-state reset
   simulation). The specification and integration notes say so.
-- The cell count (94,008 after synthesis) is far above the planned 50,000,
-  with `SKID_DEPTH` at 3 because depth 2 gives only 5.33 records per cycle
-  (run a01). It stands in `signoff/pending` as `planned_cells`.
 - The power grid pitches are not derived from the 3% drop budget; sign-off
   fed the grid over its 45 M9 pin shapes for each rail.
-- Revision B is placed (run b01: 47.98% of the scan netlist, -47.1 ps on
-  ideal clocks) and waits for revision A's new clock tree, hold repair and
-  route before it is clocked and routed. Its pin check has run against
-  run a15's layout on the placed database only, and its equivalence to
-  revision A (sign-off's equiv, with revision A's hand-off netlist as the
-  reference) has not run on a layout of revision B.
-- No hand-off view is committed yet, since each must come from the new
-  layout of its revision (`rebuilt` in `signoff/pending`). `make views`
-  was timed on run a15's layout (`runs/v01_views.rst`).
-- 2 mutants survive the bench, both in the refill reader. One changes only
-  a register that is never read afterwards. The other changes
-  `issue_cancel`, which cannot be taken: from a refill pick to its issue
-  the bin still holds unread ring records, so it is in spill state and
-  takes no direct grant, the pick never takes a bin that is in the issue
-  stage, so no other reservation for it is in flight, and a core reset
-  clears both stages in the same cycle in which it sets `free4`.
-- `cts.tcl` and `eco_clock.tcl` keep their own copies of the clock net
-  driver walk, and the stage scripts their own two-corner Liberty
-  loader, which `flow/scripts/sta_procs.tcl` now holds for the clock
-  reports in `scripts/` and `eco2.tcl`; `eco2.tcl` repeats the other
-  stage scripts' SDC and parasitics set-up and the clock chain walk of
-  `scripts/clock_arrivals.tcl` (`duplicates`). They move onto it at their
-  next change, since a change to a stage script rebuilds that stage and
-  every later one. For the same reason `eco_route.tcl` still names the fix
-  stage `eco_fix.tcl`, which the second round has replaced, and
-  `eco2.tcl` says that `repair_design` sets up the resizer's state for
-  the swaps after it: what was seen is only that the first swap crashed
-  in the global router's callback (signal 11) without it and did not
-  with it; the cause was not traced.
+- Revision B waits for revision A's new route: it is to be clocked,
+  routed and signed off from revision A's final netlist and chain order.
+  Its equivalence to revision A has not run on a layout of revision B, and
+  no hand-off view is committed (`rebuilt` in `signoff/pending`).
+- Release 1.0 is not marked.
+- The congestion picture counts whole guides, which are wider than the
+  wires, so its values above 1 are not overflow; the global router
+  reported none.
 - The gate-level starts replay the same stimulus, because the bench seeds
   its own random numbers. The power-up edges before the outputs are defined
   are not judged, as the specification allows.
