@@ -50,19 +50,14 @@ INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/s
 INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/hold_classes.tcl \
                     flow/scripts/groute.tcl constraints/func.sdc
 INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/drc_markers.tcl
-INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
+INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
                     constraints/func.sdc
-INPUTS_eco_route := $(STAGE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl
-INPUTS_eco2      := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/extract.tcl flow/scripts/eco2.tcl \
-                    constraints/func.sdc
-INPUTS_eco2_route := $(STAGE_SCRIPTS) flow/scripts/eco2_route.tcl flow/scripts/drc_markers.tcl \
-                    flow/scripts/def_routes.py flow/scripts/eco2_merge.tcl
+INPUTS_eco_route := $(STAGE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl \
+                    flow/scripts/def_routes.py flow/scripts/eco_merge.tcl
 INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/finish.tcl constraints/func.sdc
 SETTINGS         := threads $(NUM_CORES), dont_use $(DONT_USE)
 SETTINGS_route    = route threads $(ROUTE_THREADS)
-SETTINGS_eco      = route threads $(ROUTE_THREADS)
 SETTINGS_eco_route = route threads $(ROUTE_THREADS)
-SETTINGS_eco2_route = route threads $(ROUTE_THREADS)
 
 $(BUILD)/stamps/%: FORCE
 	@mkdir -p $(@D)
@@ -105,7 +100,7 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/place
 # Scan stitching, clock tree, routing and streaming
 # ----------------------------------------------------------------------------
 
-.PHONY: stitch cts groute route eco-repair eco eco2-repair eco2 finish
+.PHONY: stitch cts groute route eco-repair eco finish
 
 stitch: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
@@ -113,8 +108,6 @@ groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 eco-repair: $(BUILD)/8_eco_placed.odb
 eco: $(BUILD)/8_eco.odb
-eco2-repair: $(BUILD)/8_eco2_placed.odb
-eco2: $(BUILD)/8_eco2.odb
 finish: $(BUILD)/final/final.gds
 
 $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/stitch
@@ -130,61 +123,40 @@ $(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/groute
 # the thread count, which is therefore fixed here and in the stamp.
 ROUTE_THREADS := 12
 
+# route.tcl saves its database before it counts the router's markers. A
+# route that fails only on markers goes on to the ECO stage, which keeps
+# clear of the region round each marker; any other failure stops here.
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route
 	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
-	  flow/scripts/route.tcl 2>&1 | tee $(LOGS)/8_route.log
+	  flow/scripts/route.tcl 2>&1 | tee $(LOGS)/8_route.log || \
+	  grep '^ERROR: detailed route left [0-9]* DRC markers' $(LOGS)/8_route.log
 
-# The ECO stage extracts the routed layout in a session of its own, then
-# balances the clock and repairs timing on those parasitics and saves the
-# repaired placement. Its route, of the whole layout again from the global
-# routes, is a target of its own, so that it can start again from the
-# repaired placement; eco_route.tcl says why.
+# The ECO stage extracts the detailed route in a session of its own, then
+# repairs timing and clocks on those parasitics and lists the nets whose
+# pins changed or moved. Its route holds every other wire: eco_route.tcl
+# routes the listed nets in a scratch database in which the other nets are
+# special, def_routes.py splices their routes into the repaired DEF, and
+# eco_merge.tcl reads that back as the database that the finish stage
+# streams. A route that fails only on markers goes on, with its error line
+# in the log and its count in reports/8_eco_route.rpt; any other failure
+# stops here.
 $(BUILD)/8_eco_placed.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
-	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
-	  flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 
-# eco_route.tcl saves its database before it counts the router's markers.
-# A run that fails only on markers goes on, with its error line in the log
-# and its count in reports/8_eco_summary.rpt; any other failure stops here.
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco_placed.odb $(BUILD)/stamps/eco_route
+	python3 flow/scripts/def_routes.py patches $(BUILD)/8_eco_placed.def $(BUILD)/8_eco_nets.txt \
+	  $(BUILD)/8_eco_patches.txt
 	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/8_eco_route.log || \
 	  grep '^ERROR: ECO route left [0-9]* DRC markers' $(LOGS)/8_eco_route.log
+	python3 flow/scripts/def_routes.py splice $(BUILD)/8_eco_placed.def $(BUILD)/8_eco_routed.def \
+	  $(BUILD)/8_eco_routed_nets.txt $(BUILD)/8_eco.def
+	$(OPENROAD) flow/scripts/eco_merge.tcl 2>&1 | tee $(LOGS)/8_eco_merge.log
 
-# The second ECO round repairs the first one's route on its own
-# extraction and lists the nets whose pins changed or moved. Its route
-# holds every other wire: eco2_route.tcl routes the listed nets in a
-# scratch database in which the other nets are special, def_routes.py
-# splices their routes into the repaired DEF, and eco2_merge.tcl reads
-# that back as a database, which the finish stage streams with ECO2=1.
-# As in the first round, a route that fails only on markers goes on, with
-# its count in reports/8_eco2_route.rpt. The repair reads the first route's marker
-# report only to keep the region round each marker as it is.
-$(BUILD)/8_eco2_placed.odb: $(BUILD)/8_eco.odb $(BUILD)/stamps/eco2
-	DATABASE=$(BUILD)/8_eco.odb SPEF=$(BUILD)/8_eco.spef \
-	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_eco2_extract.log
-	$(OPENROAD) flow/scripts/eco2.tcl 2>&1 | tee $(LOGS)/8_eco2.log
-
-$(BUILD)/8_eco2.odb: $(BUILD)/8_eco2_placed.odb $(BUILD)/stamps/eco2_route
-	python3 flow/scripts/def_routes.py patches $(BUILD)/8_eco2_placed.def $(BUILD)/8_eco2_nets.txt \
-	  $(BUILD)/8_eco2_patches.txt
-	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
-	  flow/scripts/eco2_route.tcl 2>&1 | tee $(LOGS)/8_eco2_route.log || \
-	  grep '^ERROR: ECO2 route left [0-9]* DRC markers' $(LOGS)/8_eco2_route.log
-	python3 flow/scripts/def_routes.py splice $(BUILD)/8_eco2_placed.def $(BUILD)/8_eco2_routed.def \
-	  $(BUILD)/8_eco2_routed_nets.txt $(BUILD)/8_eco2.def
-	$(OPENROAD) flow/scripts/eco2_merge.tcl 2>&1 | tee $(LOGS)/8_eco2_merge.log
-
-# The finish stage streams the first round's database, with its one
-# marker, by default: the second round's route still leaves markers of
-# its own (run a16), so ECO2=1 selects its database only on request.
-ECO2      ?= 0
-FINISH_DB := $(if $(filter 1,$(ECO2)),$(BUILD)/8_eco2.odb,$(BUILD)/8_eco.odb)
-
-$(BUILD)/final/final.gds: $(FINISH_DB) $(BUILD)/stamps/finish
-	FINISH_INPUT=$(FINISH_DB) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
+$(BUILD)/final/final.gds: $(BUILD)/8_eco.odb $(BUILD)/stamps/finish
+	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
 
 # Cells by unit come from a separate hierarchical synthesis, since the flow's
 # own netlist is flat.

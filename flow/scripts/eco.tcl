@@ -1,47 +1,65 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO on the routed database
+# Second timing ECO on the routed database: repair and list of nets to route
 # ============================================================================
 
+# The first ECO round repaired timing on the parasitics of the detailed
+# route and then routed the whole layout again, which took four hours
+# (run a15) and left misses of its own: setup on the core reset's fan-out,
+# hold at FF, slew on long wires and at clock pins, clock skew and an SRAM
+# lead at FF, and one short. This round repairs the timing and clock
+# misses on the parasitics of that route, moves only new and resized
+# cells, and lists the nets whose pins changed or moved. The route stage
+# (eco_route.tcl) routes only those nets, with every other wire held as
+# it is. The short is left as it is (see the keep-outs below).
+#
+# Inputs:  $build/8_route.odb, $build/8_route.spef, $build/reports/8_route_drc.rpt
+# Outputs: $build/8_eco_placed.odb, $build/8_eco_placed.def,
+#          $build/8_eco_nets.txt (nets to route),
+#          $build/8_eco_cells.txt (new, resized or moved cells),
+#          $build/8_eco_windows.txt (boxes for the route stage, empty),
+#          $build/reports/8_eco_repair.rpt
+
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/sta_procs.tcl
 
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------
-# Design with sign-off parasitics
+# Design with extracted parasitics at three corners
 # ----------------------------------------------------------------------------
 
-define_corners slow fast
+# The typical corner is loaded for the clock pin slew limit, which the
+# specification states at typical.
+define_corners slow typ fast
 suppress_message STA 1212
 foreach file $lib_files {
   read_liberty -corner slow $file
+  read_liberty -corner typ  [string map {_SS_ _TT_} $file]
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
 
 read_db $build/8_route.odb
-
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 source $platform/setRC.tcl
-# Clock nets that the repair changes are estimated as the tree stage
-# estimated them, on M5, rather than at the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# The repair reads the parasitics that extract.tcl took from this layout in
-# a session of its own. ASAP7 has one set of rules, so both corners read the
-# same file. The repair estimates new nets from placement, and the SPEF
-# gives every routed net.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/8_route.spef
+# ASAP7 has one set of extraction rules, which serves every corner. New
+# nets are estimated from placement.
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $::build/8_route.spef
+  }
 }
+load_parasitics
 
 file mkdir $build/reports
 foreach corner {slow fast} {
@@ -49,130 +67,568 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -format end -group_path_count 10 > $build/reports/8_eco_before_hold_$corner.rpt
 }
 set before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "eco: before repair setup wns %.1f ps, hold wns %.1f ps" {*}$before]
 
 # ----------------------------------------------------------------------------
-# Repair
+# State before the repair
 # ----------------------------------------------------------------------------
 
-# Every cell is locked through the repair and legalization, so that only new
-# and resized cells move.
-proc connections {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    dict set pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return $pins
+# A net keeps its wires only if its pins, their cells' places and the
+# cells' footprints are unchanged. A swap between flavors keeps the
+# footprint and the pins, so it keeps the wires.
+proc base_master {name} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $name {}]
 }
-set masters {}
-set wiring  {}
+proc net_signature {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend items [list [$inst getName] [[$iterm getMTerm] getName] \
+      [base_master [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend items [list [$bterm getName]]
+  }
+  return [lsort $items]
+}
+proc signal_net {net} {
+  return [expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
+}
+
+set signatures {}
+foreach net [$block getNets] {
+  if {[signal_net $net]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+set places {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set wiring  [$inst getName] [connections $inst]
+  dict set places [$inst getName] [list [base_master [[$inst getMaster] getName]] [$inst getLocation]]
+}
+
+# Every cell is locked through the repair and legalization, so that only
+# new and resized cells move.
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 
 # ----------------------------------------------------------------------------
-# Clock balance on extracted parasitics
+# The first route's last markers
 # ----------------------------------------------------------------------------
 
-set eco_clock_part remove
-source [file dirname [info script]]/eco_clock.tcl
-
-# The incremental global route starts from the routed database's guides,
-# so that it sees every later change and routes only the nets that change.
-# Run a09's first ECOs cleared the guides first, because a08's repair
-# stopped with RSZ-0074 on incomplete global routes; the router then worked
-# on the whole die (46 GB, over 10,000 violations in its first pass). A
-# leaf buffer or clock gate that lost chain buffers above has its clock
-# input taken off its net and put back, so that the incremental route sees
-# that net change.
-global_route -start_incremental
-foreach iterm $eco_clock_merged {
-  set net [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
+# Each marker is a "violation type:" line, then a "srcs:" line whose
+# sources read net:NAME, inst:NAME or obs:..., then its box. A marker that
+# names no signal net cannot be mended here and fails.
+set dbu [$block getDbUnitsPerMicron]
+set report $build/reports/8_route_drc.rpt
+if {![file exists $report]} {
+  fail "the ECO route's marker report $report is missing"
+}
+set file [open $report]
+set lines [split [read $file] \n]
+close $file
+set type ""
+set marker_nets {}
+set marker_count 0
+set keep_outs {}
+set keep_out_halo 20.0
+foreach line $lines {
+  set line [string trim $line]
+  if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+    incr marker_count
+    continue
+  }
+  if {[regexp {^srcs:\s*(.*)$} $line -> sources]} {
+    set found 0
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        fail "marker source $source is not a net of the database"
+      }
+      if {![signal_net $net]} {
+        continue
+      }
+      set found 1
+      if {$name ni $marker_nets} {
+        lappend marker_nets $name
+      }
+    }
+    if {!$found} {
+      fail "a $type marker names no signal net ($sources)"
+    }
+    continue
+  }
+  # The marker's box in um, which becomes a keep-out 20 um larger on each
+  # side, in database units.
+  if {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+    lappend keep_outs [list \
+      [expr {round(($x1 - $keep_out_halo) * $dbu)}] [expr {round(($y1 - $keep_out_halo) * $dbu)}] \
+      [expr {round(($x2 + $keep_out_halo) * $dbu)}] [expr {round(($y2 + $keep_out_halo) * $dbu)}]]
+  }
+}
+if {[llength $keep_outs] != $marker_count} {
+  fail "read [llength $keep_outs] marker boxes for $marker_count markers in $report"
 }
 
-set eco_clock_part delay
-source [file dirname [info script]]/eco_clock.tcl
 
-# Slew and capacitance are repaired first, on the extracted wires, which
-# read heavier than the global route estimates that the drivers were sized
-# on (run a09: 573 pins over Liberty's slew limit at SS). In run a08,
-# repair_design stopped with RSZ-0074 ("Failed to build tree from global
-# routes") while the resizer read global route parasitics. Here it reads
-# the SPEF and placement estimates for new nets. Should it stop all the
-# same, the stop is written into the stage's report and the timing repair
-# goes on.
-set design_repair "slew and capacitance repaired on extracted parasitics"
-if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+# Run a15's one marker is a short between the outputs of two hold buffers
+# in a pile of 181 of them on the AXI4 read data, at the die's south edge:
+# with a minimum input delay of 0, each read data input takes about seven
+# buffers before its register. This round leaves that region as it is:
+# trials t13a and t13b rerouted the short's nets there with the other
+# wires held and kept 2 and over 2,000 markers, and trial t14, whose
+# repair removed one of the two buffers and added eleven hold buffers
+# nearby, kept about 400 markers there after 15 passes
+# (runs/a16_eco2.rst). Within 20 um of each marker, every net and every
+# cell is marked dont_touch for the repair, and a placement
+# blockage keeps new and moved cells out while they are legalized, so
+# that no wire there is routed again; the marker itself stays.
+# A net's extent is read as the box of its pins' cells and ports, which
+# its wires fill but for detours.
+set keep_out_nets 0
+set keep_out_cells 0
+foreach net [$block getNets] {
+  if {![signal_net $net]} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    continue
+  }
+  set nx1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set ny1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set nx2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set ny2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  foreach keep_out $keep_outs {
+    lassign $keep_out x1 y1 x2 y2
+    if {$nx1 < $x2 && $x1 < $nx2 && $ny1 < $y2 && $y1 < $ny2} {
+      $net setDoNotTouch 1
+      incr keep_out_nets
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach keep_out $keep_outs {
+    lassign $keep_out x1 y1 x2 y2
+    if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+      $inst setDoNotTouch 1
+      incr keep_out_cells
+      break
+    }
+  }
+}
+puts "eco: [llength $keep_outs] keep-outs round the first route's markers: $keep_out_nets nets and $keep_out_cells cells dont_touch"
+
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# The specification limits clock pin slew at typical to 60 ps (run a15:
+# 67.7 ps at the six registers of one leaf net of bin 0's egress entries,
+# whose leaf buffer stands about 45 um from them; the wire, not the
+# buffer, sets the slew there). A pin's slew is read here as its worst
+# over the three corners. The driver of a clock net with a register clock
+# pin over 55 ps is moved halfway to its loads' centre when it stands over
+# 15 um from it, which quarters each half's wire delay, and otherwise
+# swapped for the next stronger buffer.
+set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set clock_limit 55.0
+set clock_distance 15.0
+
+proc worst_slew {pin} {
+  return [get_property $pin slew_max]
+}
+
+# Register clock pins, the SRAMs' left out: their slew stays within the
+# limit at typical (run a15), and their clock drivers set their lead.
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    if {[[[$pin instance] liberty_cell] name] ne "fakeram7_64x256"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set clock_sinks [register_clock_pins]
+set clock_moves {}
+set clock_swaps {}
+set clock_over_before ""
+set over 0
+set drivers {}
+foreach pin $clock_sinks {
+  if {[worst_slew $pin] <= $clock_limit} {
+    continue
+  }
+  incr over
+  set driver [net_driver [get_nets -of_objects $pin]]
+  if {$driver ne "" && [$driver instance] ne "NULL"} {
+    set inst [[sta::sta_to_db_inst [$driver instance]] getName]
+    if {[lsearch -exact $drivers $inst] < 0} {
+      lappend drivers $inst
+    }
+  }
+}
+puts "eco: $over register clock pins over $clock_limit ps, on [llength $drivers] clock nets"
+foreach name $drivers {
+  set inst   [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavor]} {
+    puts "eco: clock driver $name is a $master, left as it is"
+    continue
+  }
+  # Centre of the loads, from their cells' boxes.
+  set out [$inst findITerm Y]
+  set sx 0
+  set sy 0
+  set loads 0
+  foreach iterm [[$out getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set cx [expr {$sx / $loads}]
+  set cy [expr {$sy / $loads}]
+  set distance [expr {hypot($cx - $x, $cy - $y) / $dbu}]
+  if {$distance > $clock_distance} {
+    set nx [expr {($x + $cx) / 2 - [$box getDX] / 2}]
+    set ny [expr {($y + $cy) / 2 - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $nx $ny
+    lappend clock_moves [format "%s moved %.1f um towards its %d loads (%.1f um away)" $name [expr {$distance / 2}] $loads $distance]
+    continue
+  }
+  set step [lsearch -exact $clock_ladder $size]
+  if {$step < 0 || $step + 1 >= [llength $clock_ladder]} {
+    puts "eco: clock driver $name is already a $master"
+    continue
+  }
+  set stronger [lindex $clock_ladder [expr {$step + 1}]]_ASAP7_75t_$flavor
+  set new_master [[ord::get_db] findMaster $stronger]
+  if {$new_master eq "NULL"} {
+    fail "no master $stronger for clock driver $name"
+  }
+  $inst swapMaster $new_master
+  lappend clock_swaps "$name $master -> $stronger"
+}
+set clock_over $over
+
+# The estimator does not follow moves and swaps made on the database
+# (repair_design then stops with EST-0104, inconsistent parasitics state),
+# so the parasitics are loaded again after them, before the resizer runs.
+# The changed clock nets keep their extracted parasitics until the route.
+if {[llength $clock_moves] + [llength $clock_swaps] > 0} {
+  load_parasitics
+}
+
+# ----------------------------------------------------------------------------
+# Clock skew and SRAM lead at FF
+# ----------------------------------------------------------------------------
+
+# The specification limits clk_core register skew at FF to 45 ps and asks
+# each SRAM clock to lead the registers' mean by 15 to 60 ps at FF and 30
+# to 90 ps at SS (make check-clock). On run a15 skew at FF was 53.0 ps:
+# the latest registers, refill words, sit behind four delay buffers that
+# the first ECO round's clock balance added on placement estimates, under
+# a leaf whose routed input wire then took another 47.6 ps at SS. Bin 0's
+# SRAM led by 13.1 ps at FF, behind a BUFx4 delay buffer. Here a clock pin's
+# arrival at FF is its early arrival, which the fast corner gives, with
+# the late derate of the SDC (1.05 against 0.95), and at SS its late
+# arrival.
+proc ff_arrival {pin} {
+  return [expr {[get_property $pin arrival_min_rise] * 1.05 / 0.95}]
+}
+proc ss_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+# The clock buffers above a pin, nearest first, as {instance input output}.
+proc clock_chain {pin} {
+  set chain {}
+  set driver [net_driver [$pin net]]
+  while {$driver ne "" && ![$driver is_top_level_port]} {
+    set inst  [$driver instance]
+    set input [$inst find_pin A]
+    if {$input eq "NULL" || $input eq ""} {
+      set input [$inst find_pin CLK]
+    }
+    lappend chain [list $inst $input $driver]
+    set driver [net_driver [$input net]]
+  }
+  return $chain
+}
+proc loads_of {pin} {
+  return [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+}
+
+set ff_arrivals {}
+set ss_sum 0.0
+set ff_sum 0.0
+set clk_core_pins [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock == 1"]
+set core_registers {}
+foreach pin $clk_core_pins {
+  if {[[[$pin instance] liberty_cell] name] eq "fakeram7_64x256"} {
+    continue
+  }
+  lappend core_registers $pin
+  set ff [ff_arrival $pin]
+  lappend ff_arrivals $ff
+  set ff_sum [expr {$ff_sum + $ff}]
+  set ss_sum [expr {$ss_sum + [ss_arrival $pin]}]
+}
+set count [llength $core_registers]
+set ff_median [lindex [lsort -real $ff_arrivals] [expr {$count / 2}]]
+set ff_mean [expr {$ff_sum / $count}]
+set ss_mean [expr {$ss_sum / $count}]
+puts [format "eco: clk_core registers %d, FF median %.1f ps, mean %.1f ps, latest %.1f ps; SS mean %.1f ps" \
+  $count $ff_median $ff_mean [tcl::mathfunc::max {*}$ff_arrivals] $ss_mean]
+
+# Registers over 25 ps later than the median at FF: below each leaf, delay
+# buffers of the first round's clock balance (eco_clock_delay*) are
+# removed, the slowest first, while the leaf stays at least 15 ps after
+# the median.
+set late_leaves {}
+foreach pin $core_registers {
+  set ff [ff_arrival $pin]
+  if {$ff <= $ff_median + 25.0} {
+    continue
+  }
+  set leaf [get_full_name [[net_driver [$pin net]] instance]]
+  if {![dict exists $late_leaves $leaf] || [dict get $late_leaves $leaf] < $ff} {
+    dict set late_leaves $leaf $ff
+    dict set late_pins $leaf $pin
+  }
+}
+set clock_removed {}
+dict for {leaf latest} $late_leaves {
+  set room [expr {$latest - ($ff_median + 15.0)}]
+  set delays {}
+  foreach link [clock_chain [dict get $late_pins $leaf]] {
+    lassign $link inst input output
+    set name [get_full_name $inst]
+    if {[string match "eco_clock_delay*" $name] && [loads_of $output] == 1} {
+      lappend delays [list $name [expr {[ff_arrival $output] - [ff_arrival $input]}]]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 1 $delays] {
+    lassign $entry name delay
+    if {$delay <= $room} {
+      lappend clock_removed [format "%s (%.1f ps at FF, above %s at %.1f ps)" $name $delay $leaf $latest]
+      lappend clock_removed_names $name
+      set room [expr {$room - $delay}]
+    }
+  }
+}
+
+# SRAMs that lead by under 11 ps at FF as read here: a buffer that drives
+# only the SRAM's branch is removed, the slowest first, while the lead
+# stays within 55 ps at FF and 85 ps at SS. This two-corner reading runs
+# about 4 ps under the one-corner FF session of make check-clock (run a15:
+# bin 4 at 13.5 against 17.2, bin 7 at 15.5 against 18.5, bin 0 at 10.5
+# against 13.1), whose limit is 15 ps. Trial t15 took the threshold at 20
+# ps, removed the buffers above bins 0, 4 and 7, and its hold repair then
+# piled about 250 hold buffers round x 150, y 150 um, where 39 of its 74
+# markers lay after its tenth pass (runs/a16_eco2.rst).
+foreach inst [get_cells -filter "ref_name == fakeram7_64x256" *] {
+  set pin [get_pins [get_full_name $inst]/clk]
+  set ff_lead [expr {$ff_mean - [ff_arrival $pin]}]
+  set ss_lead [expr {$ss_mean - [ss_arrival $pin]}]
+  if {$ff_lead >= 11.0} {
+    continue
+  }
+  set delays {}
+  foreach link [clock_chain $pin] {
+    lassign $link buffer input output
+    if {[loads_of $output] != 1} {
+      break
+    }
+    if {[string match "BUF*" [[$buffer liberty_cell] name]]} {
+      lappend delays [list [get_full_name $buffer] \
+        [expr {[ff_arrival $output] - [ff_arrival $input]}] [expr {[ss_arrival $output] - [ss_arrival $input]}]]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 1 $delays] {
+    lassign $entry name ff_delay ss_delay
+    if {$ff_lead + $ff_delay <= 55.0 && $ss_lead + $ss_delay <= 85.0} {
+      lappend clock_removed [format "%s (%.1f ps at FF, above %s, which led by %.1f ps at FF and %.1f at SS)" \
+        $name $ff_delay [get_full_name $inst] $ff_lead $ss_lead]
+      lappend clock_removed_names $name
+      break
+    }
+  }
+}
+if {[info exists clock_removed_names]} {
+  # remove_buffers strips every buffer when given no instance, so it is
+  # called only with the named ones.
+  remove_buffers {*}[lmap name $clock_removed_names {get_cells $name}]
+}
+foreach entry $clock_removed {
+  puts "eco: clock buffer removed: $entry"
+}
+
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance first, on the extracted wires (run a15: 22 pins over
+# Liberty's 320 ps at SS and 111 at FF, on long wires and scan enables),
+# with no margin. A trial of this stage with a 10% margin and every setup
+# move (trial t12, runs/a16_eco2.rst) changed 1,273 cells and 2,641 nets,
+# among them long crossbar nets split by new buffers, and its route with
+# the other wires held still had 1,113 markers after ten passes, most of
+# them in the crossbar's middle and at the AXI4 read data pins. Setup is
+# therefore repaired below by sizing, threshold voltage and pin swaps only.
+# repair_design also sets up the resizer's state that those swaps need:
+# without it, the first swap crashed in the global router's callback
+# (GlobalRouter::addDirtyNet, signal 11).
+set design_repair "slew and capacitance repaired on extracted parasitics, no margin"
+if {[catch {repair_design -slew_margin 0 -cap_margin 0} message]} {
   set design_repair "repair_design stopped: [string map [list \n { }] $message]"
   puts "eco: $design_repair"
 }
 
-# Setup is repaired with every move of the resizer, pin swaps included.
-# Until run a12 it was repaired by threshold voltage swaps only, so that
-# only the changed nets would need a new route. Run a12's route of them
-# still worked on the whole die and stalled at about 7,000 markers, so
-# eco_route.tcl now routes the whole layout again from its guides, and
-# sizing costs no more route time.
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 2
+# Setup, then hold at every corner. The margins cover the new and moved
+# nets, whose wires are estimated here and routed later: sign-off read the
+# same slack as this stage's extraction on run a15's unchanged nets (setup
+# -51.3 ps at SS, hold -8.9 ps at FF).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 4
 set after [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "eco: after repair setup wns %.1f ps, hold wns %.1f ps" {*}$after]
 
-# A cell whose master differs only in its flavor keeps its place and pins.
-# A new or resized cell may move. A cell whose pins now meet other nets,
-# such as the load of a new buffer, keeps its place.
-set changed {}
-set rewired {}
-set swapped 0
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+
+set unlocked 0
 foreach inst [$block getInsts] {
-  set name   [$inst getName]
-  set master [[$inst getMaster] getName]
-  set known  [dict exists $masters $name]
-  if {$known && [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
-    if {[dict get $masters $name] ne $master} {
-      incr swapped
-    }
-    if {[dict get $wiring $name] ne [connections $inst]} {
-      lappend rewired $inst
-    }
+  set name [$inst getName]
+  if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [base_master [[$inst getMaster] getName]]} {
     continue
   }
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
-  lappend changed $inst
+  incr unlocked
+}
+set blockages {}
+foreach keep_out $keep_outs {
+  lappend blockages [odb::dbBlockage_create $block {*}$keep_out]
 }
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+  $inst setDoNotTouch 0
 }
-puts "eco: $swapped flavor swaps, [llength $changed] new or resized cells, [llength $rewired] cells on new nets"
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+check_placement
 
-global_route -end_incremental
+set cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [list [base_master [[$inst getMaster] getName]] [$inst getLocation]]} {
+    lappend cells $name
+  }
+}
+puts "eco: $unlocked new or resized cells, [llength $cells] new, resized or moved after legalization"
 
 # ----------------------------------------------------------------------------
-# Repaired database
+# Nets to route
 # ----------------------------------------------------------------------------
 
-# The repaired placement, with the global routes of the changed nets in
-# place, is routed by eco_route.tcl in a session of its own, so that the
-# route can start again from here.
-write_db $build/8_eco_placed.odb
+# Nets whose pins, cells or places changed, and new nets.
+set routes {}
+foreach net [$block getNets] {
+  if {![signal_net $net]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    dict set routes $name changed
+  }
+}
+set changed_nets [dict size $routes]
+
+set cleared 0
+foreach name [dict keys $routes] {
+  set net  [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: [dict size $routes] nets to route, wires removed from $cleared"
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+write_db  $build/8_eco_placed.odb
+write_def $build/8_eco_placed.def
+
+set file [open $build/8_eco_nets.txt w]
+foreach name [lsort [dict keys $routes]] {
+  puts $file $name
+}
+close $file
+# This round opens no window round the markers for the route stage.
+set file [open $build/8_eco_windows.txt w]
+close $file
+set file [open $build/8_eco_cells.txt w]
+foreach name [lsort $cells] {
+  puts $file $name
+}
+close $file
 
 set summary [open $build/reports/8_eco_repair.rpt w]
-# The figure after repair reads extracted parasitics on unchanged nets and
-# estimates on new ones; finish.tcl extracts the whole layout again.
 puts $summary [format "before repair setup wns %7.1f ps, hold wns %7.1f ps (extracted parasitics)" {*}$before]
-puts $summary [format "after repair  setup wns %7.1f ps, hold wns %7.1f ps (before routing)" {*}$after]
-puts $summary $eco_clock_summary
+puts $summary [format "after repair  setup wns %7.1f ps, hold wns %7.1f ps (new nets estimated, before routing)" {*}$after]
+puts $summary [format "register clock pins over %.0f ps at the worst corner %d; clock drivers moved %d, swapped %d" \
+  $clock_limit $clock_over [llength $clock_moves] [llength $clock_swaps]]
+foreach change [concat $clock_moves $clock_swaps] {
+  puts $summary "  $change"
+}
+puts $summary [format "clock buffers removed for skew and SRAM lead at FF %d" [llength $clock_removed]]
+foreach change $clock_removed {
+  puts $summary "  $change"
+}
+puts $summary [format "keep-outs round the first route's %d markers: %d nets and %d cells dont_touch" \
+  $marker_count $keep_out_nets $keep_out_cells]
 puts $summary $design_repair
-puts $summary [format "flavor swaps %d, other changed cells %d, rewired cells %d" $swapped [llength $changed] [llength $rewired]]
+puts $summary [format "new or resized cells %d, new, resized or moved after legalization %d" $unlocked [llength $cells]]
+puts $summary [format "nets to route %d" [dict size $routes]]
 close $summary
 puts [exec cat $build/reports/8_eco_repair.rpt]

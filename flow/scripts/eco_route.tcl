@@ -1,21 +1,26 @@
 # ============================================================================
 # eco_route.tcl
-# Detailed route of the ECO stage
+# Route of the second ECO round's nets, every other wire held
 # ============================================================================
 
-# Routes the whole repaired layout again from its global routes: the
-# routed database's guides for unchanged nets and the incremental global
-# route's for the nets that eco.tcl changed.
+# Routes run on the whole layout rework it (run a12: 7,120 markers after
+# eight passes; trial t11: two nets, 4,490 markers in the first pass),
+# however few nets changed. Here every net that keeps its wires becomes a
+# special net in a scratch database read from the DEF, its wires and the
+# router's patches special wires, so that the router sees them as fixed
+# shapes and routes only the listed nets. A held net with a wire or patch
+# on M1 to M2 over a new, resized or moved cell is routed again too, so
+# that no pin of such a cell lies under a held wire, and so is every net
+# with a shape on M1 to M2 in a window around one of the first route's
+# last markers. The routed entries
+# are then spliced into the repaired DEF by def_routes.py, and
+# eco_merge.tcl reads the result back as a database.
 #
-# Routes of the changed nets alone, over the other nets' wires, did not
-# end (runs a10 and a12). In run a10 they stopped with DRT-1231 (a pin
-# without access point) where a kept wire ended on its own pin at the edge
-# of one of the router's tiles. In run a12, with those nets' wires removed
-# too, the router still worked on the whole die: 51,321 markers after its
-# first pass against 57,546 for the whole route of run a11, and then 21,393,
-# 18,343, 10,126, 8,604, 7,668, 7,250 and 7,120, where run a11's whole
-# route had 809 after its fifth pass and none after its thirtieth. With
-# every wire removed, the route starts as run a11's did.
+# Inputs:  $build/8_eco_placed.def, $build/8_eco_nets.txt,
+#          $build/8_eco_cells.txt, $build/8_eco_windows.txt,
+#          $build/8_eco_patches.txt
+# Outputs: $build/8_eco_routed.def, $build/8_eco_routed_nets.txt,
+#          $build/reports/8_eco_drc.rpt, $build/reports/8_eco_route.rpt
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/drc_markers.tcl
@@ -23,47 +28,230 @@ source [file dirname [info script]]/drc_markers.tcl
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
 
-read_libraries
-read_db $build/8_eco_placed.odb
-
+foreach file $lef_files {
+  read_lef $file
+}
+read_def $build/8_eco_placed.def
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-set cleared 0
+proc read_lines {path} {
+  if {![file exists $path]} {
+    fail "$path is missing"
+  }
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  return $lines
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set routes {}
+foreach name [read_lines $build/8_eco_nets.txt] {
+  if {$name ne ""} {
+    dict set routes $name listed
+  }
+}
+set listed [dict size $routes]
+
+# Boxes in 2 um bins: the changed cells, 0.1 um larger on each side, whose
+# pins no held wire on M1 to M2 may cover, and the windows around the
+# first route's last markers, in which every net with a shape on M1 to M2
+# is routed again, so that the router can rearrange them.
+set bin 2000
+proc add_box {bins_name x1 y1 x2 y2} {
+  upvar 1 $bins_name bins
+  for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+    for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+      dict lappend bins $bx,$by [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+proc over_box {bins x1 y1 x2 y2} {
+  for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+    for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach box [dict get $bins $bx,$by] {
+        lassign $box cx1 cy1 cx2 cy2
+        if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set halo 100
+set cell_bins {}
+foreach name [read_lines $build/8_eco_cells.txt] {
+  if {$name eq ""} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "changed cell $name is not in the DEF"
+  }
+  set box [$inst getBBox]
+  add_box cell_bins [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+set window_bins {}
+set windows 0
+foreach line [read_lines $build/8_eco_windows.txt] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 4} {
+    fail "unreadable window line: $line"
+  }
+  add_box window_bins {*}$line
+  incr windows
+}
+
+set patches {}
+foreach line [read_lines $build/8_eco_patches.txt] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 6} {
+    fail "unreadable patch line: $line"
+  }
+  dict lappend patches [lindex $line 0] [lrange $line 1 end]
+}
+
+# ----------------------------------------------------------------------------
+# Held nets become special
+# ----------------------------------------------------------------------------
+
+set low_layers    {M1 V1}
+set window_layers {M1 V1 M2 V2}
+set held 0
+set neighbours 0
+set shapes_held 0
+set path  [odb::new_dbWirePath]
+set shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  set name [$net getName]
+  set wire [$net getWire]
+  if {[dict exists $routes $name]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    continue
   }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  # Shapes as {via object x y} or {rect layer x1 y1 x2 y2}.
+  set items {}
+  set near 0
+  set itr [odb::new_dbWirePathItr]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set item [odb::dbWirePathShape_shape_get $shape]
+      if {[$item isVia]} {
+        set via [$item getTechVia]
+        if {$via eq "NULL"} {
+          set via [$item getVia]
+        }
+        lassign [$item getViaXY] x y
+        lappend items [list via $via $x $y]
+        set bottom [[$via getBottomLayer] getName]
+      } else {
+        set layer [$item getTechLayer]
+        set box [list [$item xMin] [$item yMin] [$item xMax] [$item yMax]]
+        lappend items [list rect $layer {*}$box]
+        set bottom [$layer getName]
+      }
+      if {!$near && $bottom in $low_layers && [over_box $cell_bins [$item xMin] [$item yMin] [$item xMax] [$item yMax]]} {
+        set near 1
+      }
+      if {!$near && $bottom in $window_layers && [over_box $window_bins [$item xMin] [$item yMin] [$item xMax] [$item yMax]]} {
+        set near 1
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  if {[dict exists $patches $name]} {
+    foreach patch [dict get $patches $name] {
+      lassign $patch layer_name x1 y1 x2 y2
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        fail "patch of $name on unknown layer $layer_name"
+      }
+      lappend items [list rect $layer $x1 $y1 $x2 $y2]
+      if {!$near && $layer_name in $low_layers && [over_box $cell_bins $x1 $y1 $x2 $y2]} {
+        set near 1
+      }
+      if {!$near && $layer_name in $window_layers && [over_box $window_bins $x1 $y1 $x2 $y2]} {
+        set near 1
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  if {$near} {
+    dict set routes $name neighbour
+    incr neighbours
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach item $items {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item - via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $item - layer x1 y1 x2 y2
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+    }
+  }
+  incr shapes_held [llength $items]
+  $net setSpecial
+  incr held
 }
-puts "eco_route: wires removed from $cleared nets"
+puts "eco_route: $held nets held ($shapes_held shapes), [dict size $routes] to route: $listed listed, $neighbours with low wires over changed cells or in $windows marker windows"
 
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Global routing sees the held wires as blockages; only the nets to route
+# are left without wires. Its congestion is reported, not fatal, since the
+# detailed route decides.
 file mkdir $build/reports
+global_route -allow_congestion -congestion_report_file $build/reports/8_eco_congestion.rpt -verbose
+
+# The route ends after 30 passes, and the router writes its marker report
+# after every pass (8_eco_drc.rpt-N.rpt), so that the markers of a route
+# that is stopped can still be placed.
 set drc_report $build/reports/8_eco_drc.rpt
 file delete $drc_report
-# The route ends after 30 passes (passes 0 to 29); eco_fix.tcl reroutes
-# the nets at any marker left. Run a11's whole route ended clean after
-# pass 29. Run a14 held one marker from pass 23 until it was stopped in
-# pass 53, after 5 h 12 min; from pass 30 on, single passes took up to
-# 40 minutes on one thread, against 4 minutes or less before.
-# The router also writes its marker report every five passes, so that a
-# marker that stays shows its place and type while the route still runs.
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30 \
-  -drc_report_iter_step 5
-
-write_db $build/8_eco.odb
-
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30 -drc_report_iter_step 1
 set markers [drc_markers $drc_report]
 
-set summary [open $build/reports/8_eco_summary.rpt w]
-puts $summary [exec cat $build/reports/8_eco_repair.rpt]
-puts $summary [format "wires removed from %d nets before the route" $cleared]
+write_def $build/8_eco_routed.def
+set file [open $build/8_eco_routed_nets.txt w]
+foreach name [lsort [dict keys $routes]] {
+  puts $file $name
+}
+close $file
+
+set summary [open $build/reports/8_eco_route.rpt w]
+puts $summary [format "nets held %d (%d shapes), nets routed %d: %d listed by the repair, %d with low wires over changed cells or in %d marker windows" \
+  $held $shapes_held [dict size $routes] $listed $neighbours $windows]
 puts $summary [format "drc_markers %d" $markers]
 close $summary
-puts [exec cat $build/reports/8_eco_summary.rpt]
+puts [exec cat $build/reports/8_eco_route.rpt]
 
 if {$markers > 0} {
   fail "ECO route left $markers DRC markers, see $drc_report"

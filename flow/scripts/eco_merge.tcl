@@ -1,5 +1,5 @@
 # ============================================================================
-# eco2_merge.tcl
+# eco_merge.tcl
 # Database of the second ECO round from its spliced DEF
 # ============================================================================
 
@@ -7,15 +7,15 @@
 # into a new database, and checks it against the repaired database's DEF:
 # the same cells and nets, and a wire on every net with two or more pins.
 #
-# Inputs:  $build/8_eco2.def
-# Outputs: $build/8_eco2.odb, $build/reports/8_eco2_merge.rpt
+# Inputs:  $build/8_eco.def
+# Outputs: $build/8_eco.odb, $build/reports/8_eco_merge.rpt
 
 source [file dirname [info script]]/setup.tcl
 
 foreach file $lef_files {
   read_lef $file
 }
-read_def $build/8_eco2.def
+read_def $build/8_eco.def
 set block [ord::get_db_block]
 
 # The DEF carries no global connection rules, and without them the finish
@@ -38,13 +38,13 @@ foreach net [$block getNets] {
   }
 }
 
-write_db $build/8_eco2.odb
+write_db $build/8_eco.odb
 
-set summary [open $build/reports/8_eco2_merge.rpt w]
+set summary [open $build/reports/8_eco_merge.rpt w]
 puts $summary [format "cells %d, signal nets %d, nets of two or more pins without a wire %d" \
   [llength [$block getInsts]] $signal_nets [llength $open_nets]]
 close $summary
-puts [exec cat $build/reports/8_eco2_merge.rpt]
+puts [exec cat $build/reports/8_eco_merge.rpt]
 if {[llength $open_nets] > 0} {
   fail "[llength $open_nets] nets have no wire, such as [lrange $open_nets 0 4]"
 }
