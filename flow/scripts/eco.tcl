@@ -32,22 +32,13 @@ set_thread_count $threads
 
 # The typical corner is loaded for the clock pin slew limit, which the
 # specification states at typical.
-define_corners slow typ fast
-suppress_message STA 1212
-foreach file $lib_files {
-  read_liberty -corner slow $file
-  read_liberty -corner typ  [string map {_SS_ _TT_} $file]
-  read_liberty -corner fast [string map {_SS_ _FF_} $file]
-}
+read_corners {slow typ fast}
 
 read_db $build/8_route.odb
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_clocked_sdc
 set_dont_use $dont_use_cells
-source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -365,21 +356,6 @@ proc ff_arrival {pin} {
 }
 proc ss_arrival {pin} {
   return [get_property $pin arrival_max_rise]
-}
-# The clock buffers above a pin, nearest first, as {instance input output}.
-proc clock_chain {pin} {
-  set chain {}
-  set driver [net_driver [$pin net]]
-  while {$driver ne "" && ![$driver is_top_level_port]} {
-    set inst  [$driver instance]
-    set input [$inst find_pin A]
-    if {$input eq "NULL" || $input eq ""} {
-      set input [$inst find_pin CLK]
-    }
-    lappend chain [list $inst $input $driver]
-    set driver [net_driver [$input net]]
-  }
-  return $chain
 }
 proc loads_of {pin} {
   return [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
