@@ -1,24 +1,7 @@
 # ============================================================================
 # eco.tcl
-# Second timing ECO on the routed database: repair and list of nets to route
+# Timing and clock repair of the routed layout
 # ============================================================================
-
-# The first ECO round repaired timing on the parasitics of the detailed
-# route and then routed the whole layout again, which took four hours
-# (run a15) and left misses of its own: setup on the core reset's fan-out,
-# hold at FF, slew on long wires and at clock pins, clock skew and an SRAM
-# lead at FF, and one short. This round repairs the timing and clock
-# misses on the parasitics of that route, moves only new and resized
-# cells, and lists the nets whose pins changed or moved. The route stage
-# (eco_route.tcl) routes only those nets, with every other wire held as
-# it is. The short is left as it is (see the keep-outs below).
-#
-# Inputs:  $build/8_route.odb, $build/8_route.spef, $build/reports/8_route_drc.rpt
-# Outputs: $build/8_eco_placed.odb, $build/8_eco_placed.def,
-#          $build/8_eco_nets.txt (nets to route),
-#          $build/8_eco_cells.txt (new, resized or moved cells),
-#          $build/8_eco_windows.txt (boxes for the route stage, empty),
-#          $build/reports/8_eco_repair.rpt
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/sta_procs.tcl
@@ -27,7 +10,7 @@ set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------
-# Design with extracted parasitics at three corners
+# Design
 # ----------------------------------------------------------------------------
 
 # The typical corner is loaded for the clock pin slew limit, which the
@@ -36,29 +19,7 @@ read_corners {slow typ fast}
 
 read_db $build/8_route.odb
 set block [ord::get_db_block]
-
-read_clocked_sdc
-set_dont_use $dont_use_cells
-set_wire_rc -clock -layer M5
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# ASAP7 has one set of extraction rules, which serves every corner. New
-# nets are estimated from placement.
-proc load_parasitics {} {
-  estimate_parasitics -placement
-  foreach corner {slow typ fast} {
-    read_spef -corner $corner $::build/8_route.spef
-  }
-}
-load_parasitics
-
-file mkdir $build/reports
-foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -format end -group_path_count 10 > $build/reports/8_eco_before_setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -format end -group_path_count 10 > $build/reports/8_eco_before_hold_$corner.rpt
-}
-set before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts [format "eco: before repair setup wns %.1f ps, hold wns %.1f ps" {*}$before]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # State before the repair
@@ -106,32 +67,38 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# The first route's last markers
+# Markers of the detailed route
 # ----------------------------------------------------------------------------
 
-# Each marker is a "violation type:" line, then a "srcs:" line whose
-# sources read net:NAME, inst:NAME or obs:..., then its box. A marker that
-# names no signal net cannot be mended here and fails.
-set dbu [$block getDbUnitsPerMicron]
+# Each marker is a "violation type:" line, a "srcs:" line whose sources
+# read net:NAME, inst:NAME or obs:..., and a "bbox =" line. A marker that
+# names no signal net cannot be kept clear of and fails, and so does any
+# other line. The router writes an empty report for a clean route (run
+# a15's detailed route), which gives no keep-out. A missing report fails,
+# as it does in route.tcl.
 set report $build/reports/8_route_drc.rpt
 if {![file exists $report]} {
-  fail "the ECO route's marker report $report is missing"
+  fail "the detailed route's marker report $report is missing"
 }
 set file [open $report]
 set lines [split [read $file] \n]
 close $file
-set type ""
-set marker_nets {}
+
 set marker_count 0
+set source_count 0
 set keep_outs {}
 set keep_out_halo 20.0
 foreach line $lines {
   set line [string trim $line]
+  if {$line eq ""} {
+    continue
+  }
   if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
     incr marker_count
     continue
   }
   if {[regexp {^srcs:\s*(.*)$} $line -> sources]} {
+    incr source_count
     set found 0
     foreach source $sources {
       if {![regexp {^net:(.+)$} $source -> name]} {
@@ -141,12 +108,8 @@ foreach line $lines {
       if {$net eq "NULL"} {
         fail "marker source $source is not a net of the database"
       }
-      if {![signal_net $net]} {
-        continue
-      }
-      set found 1
-      if {$name ni $marker_nets} {
-        lappend marker_nets $name
+      if {[signal_net $net]} {
+        set found 1
       }
     }
     if {!$found} {
@@ -154,35 +117,35 @@ foreach line $lines {
     }
     continue
   }
-  # The marker's box in um, which becomes a keep-out 20 um larger on each
-  # side, in database units.
+  # The box in um becomes a keep-out 20 um larger on each side, in
+  # database units.
   if {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
     lappend keep_outs [list \
       [expr {round(($x1 - $keep_out_halo) * $dbu)}] [expr {round(($y1 - $keep_out_halo) * $dbu)}] \
       [expr {round(($x2 + $keep_out_halo) * $dbu)}] [expr {round(($y2 + $keep_out_halo) * $dbu)}]]
+    continue
   }
+  fail "unreadable line in $report: $line"
 }
-if {[llength $keep_outs] != $marker_count} {
-  fail "read [llength $keep_outs] marker boxes for $marker_count markers in $report"
+if {$source_count != $marker_count || [llength $keep_outs] != $marker_count} {
+  fail "read $source_count source lines and [llength $keep_outs] boxes for $marker_count markers in $report"
 }
+puts "eco: $marker_count markers in $report"
 
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
 
-# Run a15's one marker is a short between the outputs of two hold buffers
-# in a pile of 181 of them on the AXI4 read data, at the die's south edge:
-# with a minimum input delay of 0, each read data input takes about seven
-# buffers before its register. This round leaves that region as it is:
-# trials t13a and t13b rerouted the short's nets there with the other
-# wires held and kept 2 and over 2,000 markers, and trial t14, whose
-# repair removed one of the two buffers and added eleven hold buffers
-# nearby, kept about 400 markers there after 15 passes
-# (runs/a16_eco2.rst). Within 20 um of each marker, every net and every
-# cell is marked dont_touch for the repair, and a placement
-# blockage keeps new and moved cells out while they are legalized, so
-# that no wire there is routed again; the marker itself stays.
-# A net's extent is read as the box of its pins' cells and ports, which
-# its wires fill but for detours.
-set keep_out_nets 0
-set keep_out_cells 0
+# Within 20 um of each marker every net and cell is dont_touch for the
+# repair, and a placement blockage keeps new and moved cells out while they
+# are legalized, so that no wire there is routed again and the marker stays
+# as the route left it. Rerouting a marker's region with the other wires
+# held did not end clean where the marker lay in a pile of hold buffers
+# (run a16: trials t13a and t13b kept 2 and over 2,000 markers, trial t14
+# about 400 after 15 passes). A net's extent is read as the box of its
+# pins' cells and ports, which its wires fill but for detours.
+set keep_out_nets {}
+set keep_out_cells {}
 foreach net [$block getNets] {
   if {![signal_net $net]} {
     continue
@@ -209,7 +172,7 @@ foreach net [$block getNets] {
     lassign $keep_out x1 y1 x2 y2
     if {$nx1 < $x2 && $x1 < $nx2 && $ny1 < $y2 && $y1 < $ny2} {
       $net setDoNotTouch 1
-      incr keep_out_nets
+      lappend keep_out_nets [$net getName]
       break
     }
   }
@@ -220,13 +183,39 @@ foreach inst [$block getInsts] {
     lassign $keep_out x1 y1 x2 y2
     if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
       $inst setDoNotTouch 1
-      incr keep_out_cells
+      lappend keep_out_cells [$inst getName]
       break
     }
   }
 }
-puts "eco: [llength $keep_outs] keep-outs round the first route's markers: $keep_out_nets nets and $keep_out_cells cells dont_touch"
+puts "eco: [llength $keep_outs] keep-outs: [llength $keep_out_nets] nets and [llength $keep_out_cells] cells dont_touch"
 
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+read_clocked_sdc
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ASAP7 has one set of extraction rules, which serves every corner. New
+# nets are estimated from placement.
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $::build/8_route.spef
+  }
+}
+load_parasitics
+
+file mkdir $build/reports
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 10 > $build/reports/8_eco_before_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -format end -group_path_count 10 > $build/reports/8_eco_before_hold_$corner.rpt
+}
+set before [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "eco: before repair setup wns %.1f ps, hold wns %.1f ps" {*}$before]
 
 # ----------------------------------------------------------------------------
 # Clock pin slew
@@ -524,10 +513,20 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
-  $inst setDoNotTouch 0
 }
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
+# Clock buffers removed above may have stood in a keep-out, so the names
+# are looked up again.
+foreach name $keep_out_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach name $keep_out_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
 }
 check_placement
 
@@ -601,8 +600,8 @@ puts $summary [format "clock buffers removed for skew and SRAM lead at FF %d" [l
 foreach change $clock_removed {
   puts $summary "  $change"
 }
-puts $summary [format "keep-outs round the first route's %d markers: %d nets and %d cells dont_touch" \
-  $marker_count $keep_out_nets $keep_out_cells]
+puts $summary [format "keep-outs round the detailed route's %d markers: %d nets and %d cells dont_touch" \
+  $marker_count [llength $keep_out_nets] [llength $keep_out_cells]]
 puts $summary $design_repair
 puts $summary [format "new or resized cells %d, new, resized or moved after legalization %d" $unlocked [llength $cells]]
 puts $summary [format "nets to route %d" [dict size $routes]]
