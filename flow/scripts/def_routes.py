@@ -3,7 +3,7 @@
 # def_routes.py
 # Router patches and route splicing on the NETS section of a DEF
 # ============================================================================
-"""Two steps of the second ECO round's route (eco_route.tcl):
+"""Two steps of the ECO stage's route (eco_route.tcl):
 
   patches DEF NETS OUT
       Writes, for every net of DEF that NETS (one name a line) does not

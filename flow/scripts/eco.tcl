@@ -221,14 +221,12 @@ puts [format "eco: before repair setup wns %.1f ps, hold wns %.1f ps" {*}$before
 # Clock pin slew
 # ----------------------------------------------------------------------------
 
-# The specification limits clock pin slew at typical to 60 ps (run a15:
-# 67.7 ps at the six registers of one leaf net of bin 0's egress entries,
-# whose leaf buffer stands about 45 um from them; the wire, not the
-# buffer, sets the slew there). A pin's slew is read here as its worst
-# over the three corners. The driver of a clock net with a register clock
-# pin over 55 ps is moved halfway to its loads' centre when it stands over
-# 15 um from it, which quarters each half's wire delay, and otherwise
-# swapped for the next stronger buffer.
+# A clock net with a register clock pin over 55 ps at its worst corner has
+# its driver moved halfway to its loads' centre when it stands over 15 um
+# from it, and otherwise swapped for the next stronger buffer. The wire,
+# not the buffer, sets the slew of a distant leaf (run a15: 67.7 ps at
+# typical on six registers of bin 0's egress entries, about 45 um from
+# their leaf buffer), and halving the wire quarters its delay.
 set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set clock_limit 55.0
 set clock_distance 15.0
@@ -251,14 +249,13 @@ proc register_clock_pins {} {
 set clock_sinks [register_clock_pins]
 set clock_moves {}
 set clock_swaps {}
-set clock_over_before ""
-set over 0
+set clock_over 0
 set drivers {}
 foreach pin $clock_sinks {
   if {[worst_slew $pin] <= $clock_limit} {
     continue
   }
-  incr over
+  incr clock_over
   set driver [net_driver [get_nets -of_objects $pin]]
   if {$driver ne "" && [$driver instance] ne "NULL"} {
     set inst [[sta::sta_to_db_inst [$driver instance]] getName]
@@ -267,7 +264,7 @@ foreach pin $clock_sinks {
     }
   }
 }
-puts "eco: $over register clock pins over $clock_limit ps, on [llength $drivers] clock nets"
+puts "eco: $clock_over register clock pins over $clock_limit ps, on [llength $drivers] clock nets"
 foreach name $drivers {
   set inst   [$block findInst $name]
   set master [[$inst getMaster] getName]
@@ -316,7 +313,6 @@ foreach name $drivers {
   $inst swapMaster $new_master
   lappend clock_swaps "$name $master -> $stronger"
 }
-set clock_over $over
 
 # The estimator does not follow moves and swaps made on the database
 # (repair_design then stops with EST-0104, inconsistent parasitics state),
@@ -330,16 +326,13 @@ if {[llength $clock_moves] + [llength $clock_swaps] > 0} {
 # Clock skew and SRAM lead at FF
 # ----------------------------------------------------------------------------
 
-# The specification limits clk_core register skew at FF to 45 ps and asks
-# each SRAM clock to lead the registers' mean by 15 to 60 ps at FF and 30
-# to 90 ps at SS (make check-clock). On run a15 skew at FF was 53.0 ps:
-# the latest registers, refill words, sit behind four delay buffers that
-# the first ECO round's clock balance added on placement estimates, under
-# a leaf whose routed input wire then took another 47.6 ps at SS. Bin 0's
-# SRAM led by 13.1 ps at FF, behind a BUFx4 delay buffer. Here a clock pin's
-# arrival at FF is its early arrival, which the fast corner gives, with
-# the late derate of the SDC (1.05 against 0.95), and at SS its late
-# arrival.
+# The tree is balanced on placement estimates, and a long clock wire can
+# leave its leaf late once routed (run a15: 53.0 ps of skew at FF against
+# the specification's 45, the latest registers under a refill leaf whose
+# routed input wire took another 47.6 ps at SS). A clock pin's arrival at
+# FF is the fast corner's early arrival scaled by the SDC's derates (1.05
+# against 0.95), which gives the late arrival that make check-clock reads,
+# and at SS the slow corner's late arrival.
 proc ff_arrival {pin} {
   return [expr {[get_property $pin arrival_min_rise] * 1.05 / 0.95}]
 }
@@ -372,10 +365,7 @@ set ss_mean [expr {$ss_sum / $count}]
 puts [format "eco: clk_core registers %d, FF median %.1f ps, mean %.1f ps, latest %.1f ps; SS mean %.1f ps" \
   $count $ff_median $ff_mean [tcl::mathfunc::max {*}$ff_arrivals] $ss_mean]
 
-# Registers over 25 ps later than the median at FF: below each leaf, delay
-# buffers of the first round's clock balance (eco_clock_delay*) are
-# removed, the slowest first, while the leaf stays at least 15 ps after
-# the median.
+# Late leaves at FF
 set late_leaves {}
 foreach pin $core_registers {
   set ff [ff_arrival $pin]
@@ -389,13 +379,21 @@ foreach pin $core_registers {
   }
 }
 set clock_removed {}
+set clock_removed_names {}
+# Above a leaf with a register over 25 ps later than the median, the tree
+# stage's delay buffers (clk_delay*) that feed only that leaf are removed,
+# the slowest first, while the leaf stays at least 15 ps after the median.
+# The walk stops where the chain branches, so that no other leaf moves.
 dict for {leaf latest} $late_leaves {
   set room [expr {$latest - ($ff_median + 15.0)}]
   set delays {}
-  foreach link [clock_chain [dict get $late_pins $leaf]] {
+  foreach link [lrange [clock_chain [dict get $late_pins $leaf]] 1 end] {
     lassign $link inst input output
+    if {[loads_of $output] != 1} {
+      break
+    }
     set name [get_full_name $inst]
-    if {[string match "eco_clock_delay*" $name] && [loads_of $output] == 1} {
+    if {[string match "clk_delay*" $name]} {
       lappend delays [list $name [expr {[ff_arrival $output] - [ff_arrival $input]}]]
     }
   }
@@ -409,15 +407,14 @@ dict for {leaf latest} $late_leaves {
   }
 }
 
-# SRAMs that lead by under 11 ps at FF as read here: a buffer that drives
-# only the SRAM's branch is removed, the slowest first, while the lead
-# stays within 55 ps at FF and 85 ps at SS. This two-corner reading runs
-# about 4 ps under the one-corner FF session of make check-clock (run a15:
-# bin 4 at 13.5 against 17.2, bin 7 at 15.5 against 18.5, bin 0 at 10.5
-# against 13.1), whose limit is 15 ps. Trial t15 took the threshold at 20
-# ps, removed the buffers above bins 0, 4 and 7, and its hold repair then
-# piled about 250 hold buffers round x 150, y 150 um, where 39 of its 74
-# markers lay after its tenth pass (runs/a16_eco2.rst).
+# An SRAM that leads the registers' mean by under 11 ps at FF loses the
+# slowest buffer that drives only its branch, if the lead then stays
+# within 55 ps at FF and 85 ps at SS. The lead read here runs about 4 ps
+# under make check-clock's, whose limit is 15 ps (run a15: bin 0 at 10.5
+# against 13.1, bin 4 at 13.5 against 17.2). A threshold of 20 ps (trial
+# t15) removed the buffers above bins 0, 4 and 7, and the hold repair then
+# piled about 250 hold buffers round (150, 150) um, where 39 of the route's
+# 74 markers lay after ten passes.
 foreach inst [get_cells -filter "ref_name == fakeram7_64x256" *] {
   set pin [get_pins [get_full_name $inst]/clk]
   set ff_lead [expr {$ff_mean - [ff_arrival $pin]}]
@@ -446,41 +443,37 @@ foreach inst [get_cells -filter "ref_name == fakeram7_64x256" *] {
     }
   }
 }
-if {[info exists clock_removed_names]} {
-  # remove_buffers strips every buffer when given no instance, so it is
-  # called only with the named ones.
+# remove_buffers strips every buffer when given no instance, so it is
+# called only with named ones.
+if {[llength $clock_removed_names] > 0} {
   remove_buffers {*}[lmap name $clock_removed_names {get_cells $name}]
 }
 foreach entry $clock_removed {
   puts "eco: clock buffer removed: $entry"
 }
 
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Slew and capacitance first, on the extracted wires (run a15: 22 pins over
-# Liberty's 320 ps at SS and 111 at FF, on long wires and scan enables),
-# with no margin. A trial of this stage with a 10% margin and every setup
-# move (trial t12, runs/a16_eco2.rst) changed 1,273 cells and 2,641 nets,
-# among them long crossbar nets split by new buffers, and its route with
-# the other wires held still had 1,113 markers after ten passes, most of
-# them in the crossbar's middle and at the AXI4 read data pins. Setup is
-# therefore repaired below by sizing, threshold voltage and pin swaps only.
-# repair_design also sets up the resizer's state that those swaps need:
-# without it, the first swap crashed in the global router's callback
-# (GlobalRouter::addDirtyNet, signal 11).
+# Slew and capacitance are repaired with no margin, and setup below by
+# sizing, threshold voltage and pin swaps only, so that few nets need a new
+# route. A trial with a 10% margin and every setup move (trial t12) changed
+# 1,273 cells and 2,641 nets, among them long crossbar nets split by new
+# buffers, and its route with the other wires held still had 1,113
+# markers after ten passes. repair_design must run before the swaps even
+# with nothing to mend: without it the first swap crashed in the global
+# router's callback (GlobalRouter::addDirtyNet, signal 11), for a cause not
+# traced.
 set design_repair "slew and capacitance repaired on extracted parasitics, no margin"
 if {[catch {repair_design -slew_margin 0 -cap_margin 0} message]} {
   set design_repair "repair_design stopped: [string map [list \n { }] $message]"
   puts "eco: $design_repair"
 }
 
-# Setup, then hold at every corner. The margins cover the new and moved
-# nets, whose wires are estimated here and routed later: sign-off read the
-# same slack as this stage's extraction on run a15's unchanged nets (setup
-# -51.3 ps at SS, hold -8.9 ps at FF).
+# The margins cover the new and moved nets, whose wires are estimated here
+# and routed later. On unchanged nets sign-off reads the same slack as the
+# extraction read here (run a15: setup -51.3 ps at SS, hold -8.9 ps at FF).
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 4
 set after [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -554,8 +547,8 @@ foreach net [$block getNets] {
     dict set routes $name changed
   }
 }
-set changed_nets [dict size $routes]
 
+# Their old wires
 set cleared 0
 foreach name [dict keys $routes] {
   set net  [$block findNet $name]
@@ -578,9 +571,6 @@ set file [open $build/8_eco_nets.txt w]
 foreach name [lsort [dict keys $routes]] {
   puts $file $name
 }
-close $file
-# This round opens no window round the markers for the route stage.
-set file [open $build/8_eco_windows.txt w]
 close $file
 set file [open $build/8_eco_cells.txt w]
 foreach name [lsort $cells] {

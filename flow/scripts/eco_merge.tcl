@@ -1,14 +1,7 @@
 # ============================================================================
 # eco_merge.tcl
-# Database of the second ECO round from its spliced DEF
+# ECO database from the spliced DEF
 # ============================================================================
-
-# Reads the repaired DEF with the routed nets spliced in (def_routes.py)
-# into a new database, and checks it against the repaired database's DEF:
-# the same cells and nets, and a wire on every net with two or more pins.
-#
-# Inputs:  $build/8_eco.def
-# Outputs: $build/8_eco.odb, $build/reports/8_eco_merge.rpt
 
 source [file dirname [info script]]/setup.tcl
 
@@ -25,6 +18,7 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
+# Every signal net of two or more pins needs a wire.
 set open_nets {}
 set signal_nets 0
 foreach net [$block getNets] {

@@ -1,26 +1,7 @@
 # ============================================================================
 # eco_route.tcl
-# Route of the second ECO round's nets, every other wire held
+# Route of the ECO nets, every other wire held
 # ============================================================================
-
-# Routes run on the whole layout rework it (run a12: 7,120 markers after
-# eight passes; trial t11: two nets, 4,490 markers in the first pass),
-# however few nets changed. Here every net that keeps its wires becomes a
-# special net in a scratch database read from the DEF, its wires and the
-# router's patches special wires, so that the router sees them as fixed
-# shapes and routes only the listed nets. A held net with a wire or patch
-# on M1 to M2 over a new, resized or moved cell is routed again too, so
-# that no pin of such a cell lies under a held wire, and so is every net
-# with a shape on M1 to M2 in a window around one of the first route's
-# last markers. The routed entries
-# are then spliced into the repaired DEF by def_routes.py, and
-# eco_merge.tcl reads the result back as a database.
-#
-# Inputs:  $build/8_eco_placed.def, $build/8_eco_nets.txt,
-#          $build/8_eco_cells.txt, $build/8_eco_windows.txt,
-#          $build/8_eco_patches.txt
-# Outputs: $build/8_eco_routed.def, $build/8_eco_routed_nets.txt,
-#          $build/reports/8_eco_drc.rpt, $build/reports/8_eco_route.rpt
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/drc_markers.tcl
@@ -58,10 +39,7 @@ foreach name [read_lines $build/8_eco_nets.txt] {
 }
 set listed [dict size $routes]
 
-# Boxes in 2 um bins: the changed cells, 0.1 um larger on each side, whose
-# pins no held wire on M1 to M2 may cover, and the windows around the
-# first route's last markers, in which every net with a shape on M1 to M2
-# is routed again, so that the router can rearrange them.
+# Changed cells, 0.1 um larger on each side, in 2 um bins
 set bin 2000
 proc add_box {bins_name x1 y1 x2 y2} {
   upvar 1 $bins_name bins
@@ -102,18 +80,6 @@ foreach name [read_lines $build/8_eco_cells.txt] {
   add_box cell_bins [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
-set window_bins {}
-set windows 0
-foreach line [read_lines $build/8_eco_windows.txt] {
-  if {$line eq ""} {
-    continue
-  }
-  if {[llength $line] != 4} {
-    fail "unreadable window line: $line"
-  }
-  add_box window_bins {*}$line
-  incr windows
-}
 
 set patches {}
 foreach line [read_lines $build/8_eco_patches.txt] {
@@ -130,8 +96,15 @@ foreach line [read_lines $build/8_eco_patches.txt] {
 # Held nets become special
 # ----------------------------------------------------------------------------
 
-set low_layers    {M1 V1}
-set window_layers {M1 V1 M2 V2}
+# A route of a routed database reworks the whole layout, however few nets
+# changed (run a12 kept 7,120 markers after eight passes, and trial t11, of
+# two nets, had 4,490 in its first pass). Every net that keeps its wires is
+# therefore made special here, with its wires and the router's patches as
+# special wires, so that the router sees them as fixed shapes and routes
+# only the listed nets. A held net with a wire or patch on M1 to M2 over a
+# changed cell is routed again too, so that no pin of that cell lies under
+# a held wire.
+set low_layers {M1 V1}
 set held 0
 set neighbours 0
 set shapes_held 0
@@ -177,9 +150,6 @@ foreach net [$block getNets] {
       if {!$near && $bottom in $low_layers && [over_box $cell_bins [$item xMin] [$item yMin] [$item xMax] [$item yMax]]} {
         set near 1
       }
-      if {!$near && $bottom in $window_layers && [over_box $window_bins [$item xMin] [$item yMin] [$item xMax] [$item yMax]]} {
-        set near 1
-      }
     }
   }
   odb::delete_dbWirePathItr $itr
@@ -192,9 +162,6 @@ foreach net [$block getNets] {
       }
       lappend items [list rect $layer $x1 $y1 $x2 $y2]
       if {!$near && $layer_name in $low_layers && [over_box $cell_bins $x1 $y1 $x2 $y2]} {
-        set near 1
-      }
-      if {!$near && $layer_name in $window_layers && [over_box $window_bins $x1 $y1 $x2 $y2]} {
         set near 1
       }
     }
@@ -219,15 +186,14 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco_route: $held nets held ($shapes_held shapes), [dict size $routes] to route: $listed listed, $neighbours with low wires over changed cells or in $windows marker windows"
+puts "eco_route: $held nets held ($shapes_held shapes), [dict size $routes] to route: $listed listed, $neighbours with low wires over changed cells"
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
-# Global routing sees the held wires as blockages; only the nets to route
-# are left without wires. Its congestion is reported, not fatal, since the
-# detailed route decides.
+# Global routing sees the held wires as blockages. Its congestion is
+# reported, not fatal, since the detailed route decides.
 file mkdir $build/reports
 global_route -allow_congestion -congestion_report_file $build/reports/8_eco_congestion.rpt -verbose
 
@@ -247,8 +213,8 @@ foreach name [lsort [dict keys $routes]] {
 close $file
 
 set summary [open $build/reports/8_eco_route.rpt w]
-puts $summary [format "nets held %d (%d shapes), nets routed %d: %d listed by the repair, %d with low wires over changed cells or in %d marker windows" \
-  $held $shapes_held [dict size $routes] $listed $neighbours $windows]
+puts $summary [format "nets held %d (%d shapes), nets routed %d: %d listed by the repair, %d with low wires over changed cells" \
+  $held $shapes_held [dict size $routes] $listed $neighbours]
 puts $summary [format "drc_markers %d" $markers]
 close $summary
 puts [exec cat $build/reports/8_eco_route.rpt]
