@@ -255,19 +255,16 @@ its figure and cause, as do the misses of the project's own clock check.
   takes no direct grant, the pick never takes a bin that is in the issue
   stage, so no other reservation for it is in flight, and a core reset
   clears both stages in the same cycle in which it sets `free4`.
-- `cts.tcl` and `eco_clock.tcl` keep their own copies of the clock net
-  driver walk, and the stage scripts their own two-corner Liberty
-  loader, which `flow/scripts/sta_procs.tcl` now holds for the clock
-  reports in `scripts/` and `eco2.tcl`; `eco2.tcl` repeats the other
-  stage scripts' SDC and parasitics set-up and the clock chain walk of
-  `scripts/clock_arrivals.tcl` (`duplicates`). They move onto it at their
-  next change, since a change to a stage script rebuilds that stage and
-  every later one. For the same reason `eco_route.tcl` still names the fix
-  stage `eco_fix.tcl`, which the second round has replaced, and
-  `eco2.tcl` says that `repair_design` sets up the resizer's state for
-  the swaps after it: what was seen is only that the first swap crashed
-  in the global router's callback (signal 11) without it and did not
-  with it; the cause was not traced.
+- `duplicates` on `flow/` and `scripts/` finds no repeat in the ECO
+  scripts. It still pairs the clock driver walk of `cts.tcl` and the clock
+  chain walk of `scripts/clock_arrivals.tcl` with
+  `flow/scripts/sta_procs.tcl`, the corner and constraint set-up of
+  `cts.tcl`, `groute.tcl` and `finish.tcl` with each other, the scan
+  helpers of `scan_procs.tcl`, `clock_cells.tcl`, `scan_stitch.tcl` and
+  `scripts/check_floorplan.tcl`, and the database set-up of the checks in
+  `scripts/`, besides a few pairs alike in shape only. The stage scripts
+  move onto `sta_procs.tcl` at their next change, since a change to a
+  stage script rebuilds that stage and every later one.
 - The gate-level starts replay the same stimulus, because the bench seeds
   its own random numbers. The power-up edges before the outputs are defined
   are not judged, as the specification allows.
@@ -282,18 +279,17 @@ check with its self-test (about 35 minutes on 8 threads).
 
 `make signoff` builds the rest of the flow: scan stitching, clock tree,
 global route with slew, setup and hold repair, detailed route on 12
-threads, the first ECO round (extraction, clock balance, slew, setup and
-hold repair on extracted parasitics, saved as `make eco-repair`, then a
-route of the whole repaired layout from its guides for 30 passes, `make
-eco`), on request the second ECO round (`make eco2-repair`: extraction, clock pin
-slew, skew and SRAM lead fixes at FF, slew repair, setup by sizing and
-swaps and hold repair on that route's parasitics, with the region round
-the first route's last marker kept out; `make eco2`: a route of the
-changed nets alone with every other wire held as a special net, spliced
-back into the layout), fill and GDS. The finish stage reads the first
-round's database, with its one marker, which the sign-off's DRC and LVS
-then judge; `ECO2=1` makes it read the second round's, and `make
-signoff` then builds the second round first. `make signoff` then runs
+threads, the ECO stage, fill and GDS. The ECO stage works on the detailed
+route. `make eco-repair` extracts it and, on those parasitics, moves or
+strengthens the drivers of clock nets over the clock pin slew limit,
+removes clock buffers above late leaves and early SRAMs at FF, and
+repairs slew, setup by sizing and swaps, and hold, with the region round
+each marker of the detailed route kept out. `make eco` routes only the
+nets that the repair changed, with every other wire held as a special
+net, for at most 30 passes, and splices them back into the layout as
+`8_eco.odb`, which the finish stage streams. Markers left by either route
+do not stop the flow, and the sign-off's DRC and LVS judge them.
+`make signoff` then runs
 the whole `signoff run` with `--record` and 12 jobs, which writes its
 figures to `runs/signoff.csv`, beside the project's own scripts: the
 floorplan check on the final database, the clock check at SS, TT and FF,
