@@ -73,9 +73,9 @@ foreach inst [$block getInsts] {
 # Each marker is a "violation type:" line, a "srcs:" line whose sources
 # read net:NAME, inst:NAME or obs:..., and a "bbox =" line. A marker that
 # names no signal net cannot be kept clear of and fails, and so does any
-# other line. The router writes an empty report for a clean route (run
-# a15's detailed route), which gives no keep-out. A missing report fails,
-# as it does in route.tcl.
+# other line. The router writes an empty report for a clean route (runs
+# a09 and a11), which gives no keep-out. A missing report fails, as it
+# does in route.tcl.
 set report $build/reports/8_route_drc.rpt
 if {![file exists $report]} {
   fail "the detailed route's marker report $report is missing"
@@ -84,6 +84,7 @@ set file [open $report]
 set lines [split [read $file] \n]
 close $file
 
+set type ""
 set marker_count 0
 set source_count 0
 set keep_outs {}
