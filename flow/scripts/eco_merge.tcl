@@ -1,21 +1,14 @@
 # ============================================================================
-# eco2_merge.tcl
-# Database of the second ECO round from its spliced DEF
+# eco_merge.tcl
+# ECO database from the spliced DEF
 # ============================================================================
-
-# Reads the repaired DEF with the routed nets spliced in (def_routes.py)
-# into a new database, and checks it against the repaired database's DEF:
-# the same cells and nets, and a wire on every net with two or more pins.
-#
-# Inputs:  $build/8_eco2.def
-# Outputs: $build/8_eco2.odb, $build/reports/8_eco2_merge.rpt
 
 source [file dirname [info script]]/setup.tcl
 
 foreach file $lef_files {
   read_lef $file
 }
-read_def $build/8_eco2.def
+read_def $build/8_eco.def
 set block [ord::get_db_block]
 
 # The DEF carries no global connection rules, and without them the finish
@@ -25,6 +18,7 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
+# Every signal net of two or more pins needs a wire.
 set open_nets {}
 set signal_nets 0
 foreach net [$block getNets] {
@@ -38,13 +32,13 @@ foreach net [$block getNets] {
   }
 }
 
-write_db $build/8_eco2.odb
+write_db $build/8_eco.odb
 
-set summary [open $build/reports/8_eco2_merge.rpt w]
+set summary [open $build/reports/8_eco_merge.rpt w]
 puts $summary [format "cells %d, signal nets %d, nets of two or more pins without a wire %d" \
   [llength [$block getInsts]] $signal_nets [llength $open_nets]]
 close $summary
-puts [exec cat $build/reports/8_eco2_merge.rpt]
+puts [exec cat $build/reports/8_eco_merge.rpt]
 if {[llength $open_nets] > 0} {
   fail "[llength $open_nets] nets have no wire, such as [lrange $open_nets 0 4]"
 }

@@ -187,6 +187,16 @@ sign-off of its routed layout can show it.
 - The congestion picture counts whole guides, which are wider than the
   wires, so its values above 1 are not overflow; the global router
   reported none.
+- `duplicates` on `flow/` and `scripts/` finds no repeat in the ECO
+  scripts. It still pairs the clock driver walk of `cts.tcl` and the clock
+  chain walk of `scripts/clock_arrivals.tcl` with
+  `flow/scripts/sta_procs.tcl`, the corner and constraint set-up of
+  `cts.tcl`, `groute.tcl` and `finish.tcl` with each other, the scan
+  helpers of `scan_procs.tcl`, `clock_cells.tcl`, `scan_stitch.tcl` and
+  `scripts/check_floorplan.tcl`, and the database set-up of the checks in
+  `scripts/`, besides a few pairs alike in shape only. The tree and
+  global route stages changed in this commit's runs, and they move onto
+  `sta_procs.tcl` at their next change.
 - The gate-level starts replay the same stimulus, because the bench seeds
   its own random numbers. The power-up edges before the outputs are defined
   are not judged, as the specification allows.
@@ -201,18 +211,17 @@ check with its self-test (about 35 minutes on 8 threads).
 
 `make signoff` builds the rest of the flow: scan stitching, clock tree,
 global route with slew, setup and hold repair, detailed route on 12
-threads, the first ECO round (extraction, clock balance, slew, setup and
-hold repair on extracted parasitics, saved as `make eco-repair`, then a
-route of the whole repaired layout from its guides for 30 passes, `make
-eco`), on request the second ECO round (`make eco2-repair`: extraction, clock pin
-slew, skew and SRAM lead fixes at FF, slew repair, setup by sizing and
-swaps and hold repair on that route's parasitics, with the region round
-the first route's last marker kept out; `make eco2`: a route of the
-changed nets alone with every other wire held as a special net, spliced
-back into the layout), fill and GDS. The finish stage reads the first
-round's database, with its one marker, which the sign-off's DRC and LVS
-then judge; `ECO2=1` makes it read the second round's, and `make
-signoff` then builds the second round first. `make signoff` then runs
+threads, the ECO stage, fill and GDS. The ECO stage works on the detailed
+route. `make eco-repair` extracts it and, on those parasitics, moves or
+strengthens the drivers of clock nets over the clock pin slew limit,
+removes clock buffers above late leaves and early SRAMs at FF, and
+repairs slew, setup by sizing and swaps, and hold, with the region round
+each marker of the detailed route kept out. `make eco` routes only the
+nets that the repair changed, with every other wire held as a special
+net, for at most 30 passes, and splices them back into the layout as
+`8_eco.odb`, which the finish stage streams. Markers left by either route
+do not stop the flow, and the sign-off's DRC and LVS judge them.
+`make signoff` then runs
 the whole `signoff run` with `--record` and 12 jobs, which writes its
 figures to `runs/signoff.csv`, beside the project's own scripts: the
 floorplan check on the final database, the clock check at SS, TT and FF,
@@ -223,7 +232,9 @@ of memory, with a swap file beside the machine's 47 GB, and the whole
 `signoff run` 2 h 16 min with 8 jobs (run a09) and 2 h 46 min with 12
 (run a15, whose routing check reran tiles round its one marker). A target given with
 `make -o` on the GDS is not passed to the inner `make` of the own
-scripts, which then rebuilds the ECO stage. `make model` runs the Murphi models with Rumur.
+scripts, which then rebuilds the ECO stage. `make model` runs the Murphi models with Rumur,
+and `make pictures` draws the two pictures of `doc/images` from the global
+route stage's database.
 
 `REVISION=icicle_hrr_b` builds revision B into `build/icicle_hrr_b` with
 the same scripts: the same synthesis, its own outline and north pins, and
