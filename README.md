@@ -42,7 +42,7 @@ Revision B has been placed once (run b01) from run a15's netlist, and its
 flow, pin check, sign-off configuration and hand-off views are written.
 
 The table gives the targets of the specification against what has been
-measured. Bench, coverage and mutant figures come from commit 6c1c5f0's
+measured. Bench, coverage and mutant figures come from commit 65ea870's
 RTL and testbench (`signoff run --only lock,design,bench,mutants,coverage`,
 the same as CI). Layout figures of run a19 are at the tree or global route
 stage, on placement or global route parasitics; those of run a15 are the
@@ -50,14 +50,14 @@ last sign-off's, on the old RTL and tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | commit 6c1c5f0, bench `workload` |
-| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | commit 6c1c5f0, bench `hotkey` |
-| Rate after every bin has spilled | at least 8.0 records per cycle | 8.000, reached 2,407 cycles after the engines' release | commit 6c1c5f0, bench `multispill` |
-| Latency, no contention or spill | at most 11 cycles | 9 | commit 6c1c5f0, bench `latency` |
-| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass | commit 6c1c5f0 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | commit 6c1c5f0 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, 1 survivor | commit 6c1c5f0 |
-| Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 6c1c5f0, `make reset-sim` |
+| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | commit 65ea870, bench `workload` |
+| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | commit 65ea870, bench `hotkey` |
+| Rate after every bin has spilled | at least 8.0 records per cycle | 8.000, reached 2,407 cycles after the engines' release | commit 65ea870, bench `multispill` |
+| Latency, no contention or spill | at most 11 cycles | 9 | commit 65ea870, bench `latency` |
+| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass | commit 65ea870 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | commit 65ea870 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, 1 survivor | commit 65ea870 |
+| Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 65ea870, `make reset-sim` |
 | Gate-level runs, equivalence, crossings | pass | pass on the old RTL; not run on the new netlist | a15 |
 | Core clock at SS | 943 ps, no violation | WNS -58.0 ps after the global route stage's repair (TNS -1,134.7 ps), on global route parasitics | a19 |
 | Hold at SS and FF | no violation | WNS -30.1 ps at FF after repair (TNS -1,261.2 ps), on global route parasitics | a19 |
@@ -130,6 +130,12 @@ it unchanged.
   clock tree (specification 6.2), scan chains cut along the tree, hold
   repair with HB delay cells reported by class, and a planned `scan_en`
   tree (specification 4.1).
+- The ECO stage works on the detailed route: it repairs by sizing, swaps,
+  clock driver moves and a few buffers on the extracted layout and routes
+  only the nets that it changed, with every other wire held. The whole
+  reroute of the first ECO round, the second round's switch and the
+  unsourced tree step are removed. It ran on a copy of run a15's layout
+  (setup -51.3 to -17.8 ps before routing, 540 nets to route).
 - The floorplan holds the frozen outline, and its check holds the placed
   design to it (run a19: 43.38% of the current scan netlist).
 - Revision B's flow is revision A's scripts with `REVISION=icicle_hrr_b`;
