@@ -27,8 +27,10 @@ a synchronous reset needs a gate, since no ASAP7 flop has a reset input
 (runs a01 and a04). The egress skid depth stays at 3, since depth 2 gives
 5.33 records per cycle, so the size was corrected rather than the design.
 The table gives the cells of each unit from a hierarchical synthesis of
-the current RTL (``make synth-units``, 94,555 cells, where the flat netlist
-of run a18 holds 90,078).
+the current RTL (``make synth-units``, 89,713 cells, where the flat netlist
+of run a20 holds 86,234). The closure's RTL changes took the egress skids
+from about 15,000 cells to 8,912, since their entries now load through
+their clock gates.
 
 ================  ======  ======  ==========
 Unit              Cells   Flops   Area (um2)
@@ -37,8 +39,8 @@ Unit              Cells   Flops   Area (um2)
 allocator         5,717   963     723
 crossbar          9,149   1,172   1,200
 8 bins            19,554  4,888   2,700
-8 egress skids    14,984  3,104   2,042
-spill writer      12,615  2,540   1,670
+8 egress skids    8,912   3,104   1,415
+spill writer      13,845  2,540   1,750
 spill reader      7,295   1,150   896
 ring node         4,995   1,029   623
 crossing          9,236   2,800   1,370
@@ -609,15 +611,15 @@ on the die area.
 ==========  ============  ============  ============  ============  ===========
 Revision    Die width     Die height    Core width    Core height   Current
 ==========  ============  ============  ============  ============  ===========
-A0          314.820 um    225.720 um    310.500 um    221.400 um    43.38%
-B0          314.820 um    207.360 um    310.500 um    203.040 um    47.30%
+A0          314.820 um    225.720 um    310.500 um    221.400 um    42.73%
+B0          314.820 um    207.360 um    310.500 um    203.040 um    46.60%
 ==========  ============  ============  ============  ============  ===========
 
-The last column is the utilization of the current scan netlist (14,259.6
-um2 of cells, run a18) in the frozen outline. The closure's RTL changes,
-a local reset tree with fewer reset terms and the ingress loads moved into
-their clock gates' enables, took 427 um2 out of the netlist, and the
-outline stayed as frozen.
+The last column is the utilization of the current scan netlist (13,815.9
+um2 of cells, run a20) in the frozen outline. The closure's RTL changes,
+a local reset tree with fewer reset terms and the ingress and egress loads
+moved into their clock gates' enables, took 870 um2 out of the netlist,
+and the outline stayed as frozen.
 
 The regions follow the data flow from west to east.
 

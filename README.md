@@ -66,9 +66,9 @@ last sign-off's, on the old RTL and tree.
 | Clock insertion at SS | about 350 ps (plan), at most 700 | 360.4 ps (first tree: 501 ps routed) | a19 tree stage |
 | SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within | a19 tree stage |
 | Global route overflow | none | none (25.8% of the tracks) | a19 |
-| Utilization, revision A | 44% of the scan netlist (frozen outline) | 43.38% of the current netlist | a19, `make check-floorplan` |
-| Utilization, revision B | 48% | 47.30% of the current netlist (calculated), placed once at 47.98% of run a15's | b01 |
-| Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 90,078 after synthesis | a19 |
+| Utilization, revision A | 44% of the scan netlist (frozen outline) | 42.73% of the current netlist | a20, `make check-floorplan` |
+| Utilization, revision B | 48% | 46.60% of the current netlist (calculated), placed once at 47.98% of run a15's | a20, b01 |
+| Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 86,234 after synthesis | a20 |
 | Routing, DRC, LVS, IR drop, power | sign-off | not run on the new layout; run a15: routing and LVS fail on one short, DRC and IR drop pass | a15 |
 | Sign-off | SIGNOFF PASS | not run on the new layout; run a15: SIGNOFF FAIL, 23 checks pass | a15 |
 
@@ -84,16 +84,17 @@ depth 2 gives 5.33 records per cycle. The specification gives the cells of
 each unit (section 1).
 
 The RTL was frozen at commit 5e15793, and the netlist of run a04 set both
-outlines at 44% and 48%. The closure's RTL changes of commit 7432e40, each
+outlines at 44% and 48%. The closure's RTL changes of commits 7432e40 and 7d5d525, each
 with its reason from run a15's report or the review, re-freeze it. The
 outline stays as frozen, since the locked limits hold its die area as a
-goal, so the new scan netlist (14,259.6 um2 of cells, 90,078 cells after
-synthesis) fills 43.38% of revision A's core and 47.30% of revision B's.
+goal, so the new scan netlist (13,815.9 um2 of cells, 86,234 cells after
+synthesis, run a20) fills 42.73% of revision A's core and 46.60% of
+revision B's.
 
 | Revision | Die width | Die height | Core width | Core height | Utilization now |
 |---|---|---|---|---|---|
-| A0 | 314.820 um | 225.720 um | 310.500 um | 221.400 um | 43.38% |
-| B0 | 314.820 um | 207.360 um | 310.500 um | 203.040 um | 47.30% |
+| A0 | 314.820 um | 225.720 um | 310.500 um | 221.400 um | 42.73% |
+| B0 | 314.820 um | 207.360 um | 310.500 um | 203.040 um | 46.60% |
 
 The scan chain order of revision A is committed in `flow/scan_chains.txt`,
 written by the tree stage of run a19: 16 clk_core chains of 1,252 or 1,253
@@ -137,7 +138,7 @@ it unchanged.
   unsourced tree step are removed. It ran on a copy of run a15's layout
   (setup -51.3 to -17.8 ps before routing, 540 nets to route).
 - The floorplan holds the frozen outline, and its check holds the placed
-  design to it (run a19: 43.38% of the current scan netlist).
+  design to it (run a20: 42.73% of the current scan netlist).
 - Revision B's flow is revision A's scripts with `REVISION=icicle_hrr_b`;
   its sign-off configuration, the pin check (`make check-pins`) and the
   hand-off views (`make views`), each own check with a self-test, are
