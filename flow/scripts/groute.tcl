@@ -45,6 +45,16 @@ proc route_globally {args} {
   }
 }
 
+# The tree builder's non-default rules (double spacing on 1,855 clock nets)
+# are taken off. With them, the first route after the leaf balancing below
+# stopped on a new delay buffer's net with GRT-0183 (heap underflow during
+# 3D maze routing, run a20).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 route_globally -verbose
 estimate_parasitics -global_routing
 

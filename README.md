@@ -97,9 +97,9 @@ revision B's.
 | B0 | 314.820 um | 207.360 um | 310.500 um | 203.040 um | 46.60% |
 
 The scan chain order of revision A is committed in `flow/scan_chains.txt`,
-written by the tree stage of run a19: 16 clk_core chains of 1,252 or 1,253
+written by the tree stage of run a20: 16 clk_core chains of 1,252 or 1,253
 flops and one clk_ring chain of 1,801, cut along the clock tree so that
-19,384 of 21,837 hops join two flops on one clock leaf. Revision B reads
+19,437 of 21,837 hops join two flops on one clock leaf. Revision B reads
 it unchanged.
 
 ## Closed
