@@ -102,8 +102,8 @@ set delay_step  22.0
 set delay_count 0
 set leaf_target [balance_pass leaf 0.98]
 balance_pass leaf 0.98 $leaf_target
-set_placement_status [clock_cells] FIRM
 route_again
+set_placement_status [clock_cells] FIRM
 
 # ----------------------------------------------------------------------------
 # Design and timing repair
