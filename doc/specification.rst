@@ -714,10 +714,13 @@ and leaf by leaf, so that most hops join two flops on one leaf and need no
 hold delay. Hold is then repaired on the final clock arrivals, with HB delay
 cells, against a setup margin of 60 ps on placement parasitics, because
 setup read 50 ps worse on global route parasitics than after the tree
-(run a03). The global route stage balances the leaves again on its own
-parasitics, since the clock wires spread the registers further there
-(run a19: 39.1 ps of skew at FF on the tree stage's estimate, 50.7 ps on
-the global route), and repairs hold a second time on them.
+(run a03). The global route stage repairs hold a second time on its own
+parasitics. The clock wires spread the registers further there than the
+tree stage's estimate shows (run a19: 39.1 ps of skew at FF on the
+estimate, 50.7 ps on the global route, against the 45 ps limit). Balancing
+the leaves again on those parasitics (run a20) took 2,325 delay buffers,
+broke the SRAM leads and left 56.9 ps at FF, so it is not part of the
+flow, and the skew at FF is still open.
 
 The table gives the limits that ``scripts/check_clock.tcl`` applies to the
 final layout. Skew is the spread of arrival over all registers of one

@@ -124,3 +124,73 @@ run a19 was not detail-routed. The next run takes the egress entries'
 ``egr_ready`` into their clock gates' enables, as the ingress does, runs
 the leaf balancing again on global route parasitics, and repairs hold a
 second time on them.
+
+4. Run a20
+==========
+
+Run a20 synthesized the RTL with the egress entries loaded through their
+clock gates' enables (commit 7d5d525) and ran the stages of commit 53c9c98
+to the tree, then the global route stage of commit 69c90a8, which balances
+the leaves again and repairs hold a second time on global route
+parasitics. The egress change took the flat netlist from 90,078 to 86,234
+cells and the scan netlist to 13,815.9 um2 (42.73% of the frozen core).
+Placement read -5.4 ps on ideal clocks (TNS -33.2 ps), and the tree stage
+met setup (+2.6 ps at SS) and hold (+11.0 ps at SS, +3.6 ps at FF) on
+placement parasitics, with 2,222 hold buffers (86 on scan hops, 1,352 on
+port inputs, 1 on an SRAM pin, 783 other). The chains cut along its tree
+join two flops on one leaf at 19,437 of 21,837 hops, and that order is
+committed.
+
+Its global route stage failed twice before the third attempt. The first attempt
+(commit 53c9c98) stopped in its first route after the leaf balancing::
+
+   [ERROR GRT-0183] Net clk_delay_net21886: heap underflow during 3D maze routing.
+   [ERROR EST-0104] inconsistent parasitics state
+
+The tree builder's non-default rules, double spacing on 1,855 clock nets,
+are now taken off before the stage routes (commit ca4dff9). The second
+attempt ran to its end, but failed ``check_placement`` on 29 overlaps,
+because the delay buffers of the last balancing pass were held in place
+before they were legalized; it wrote no database. Its log gave the
+balancing and the hold repair::
+
+   groute: leaf balancing, 2223 groups from 298.1 to 403.2 ps, target 398.5 ps, 2271 delay buffers added
+   groute: leaf balancing, 2223 groups from 382.1 to 426.2 ps, target 398.5 ps, 54 delay buffers added
+   groute: hold buffers by class: scan 171, port 2105, sram 206, other 4234
+   groute: hold buffers by class after the second pass: scan 177, port 2106, sram 206, other 4278
+
+So on global route parasitics the leaves spread over 105 ps at SS, and
+bringing them to the 98th percentile took 2,325 delay buffers and about
+40 ps of insertion. It also doubled the hold buffers against run a19
+(6,767 against 3,523), most of them on paths between registers.
+Before any repair the stage read -27.0 ps of setup at SS, on lane 5's
+``h_valid``, against -99.7 ps in run a19, so the egress change removed the
+``egr_ready`` paths from the top.
+
+The third attempt (commit 69c90a8) wrote its database, with no overflow:
+
+==========================  ================  ================
+Figure, global route        Before repair     After repair
+==========================  ================  ================
+setup WNS at SS             -28.0 ps          -75.0 ps
+setup TNS at SS             -1,064.0 ps       -2,932.6 ps
+hold WNS (SS and FF)        -14.6 ps          -8.8 ps
+hold TNS                    -358.5 ps         -68.2 ps
+==========================  ================  ================
+
+"Before repair" is read before the leaf balancing. The own clock check on
+a new global route of its database reads 42.7 ps of register skew and
+403.1 ps of insertion at SS, and 56.9 ps of skew at FF, which fails the
+45 ps limit, and bins 0 and 1's SRAMs now run 9.5 and 4.7 ps behind the
+registers at SS instead of ahead, which fails their lead. The worst setup
+paths after repair end on the enables of the egress entries' clock gates
+(-75.0 ps at ``g_bin[1].u_egress.g_entry[2].u_gate.u_icg/ENA``), whose
+clock arrives before the leaves that the balancing delayed. The hold
+buffers are 6,735 (182 on scan hops, 2,105 on port inputs, 207 on SRAM
+pins, 4,241 other).
+
+The leaf balancing on global route parasitics therefore made setup, the
+skew at FF, the SRAM leads and the hold buffers worse, and it is taken out
+of the global route stage again. The second hold pass stays: it took hold
+from -30.1 ps (run a19) to -8.8 ps. The stage as committed, run a19's with
+the second hold pass, has not run on the egress change yet.

@@ -32,7 +32,8 @@ a16    commit 3a5865e           ECO2 route  -77.5     -3,751       +0.6    \-   
 b01    commit 25f6bd9           placement   -47.1     -28,603.6    \-      none       \-     15,818 um2
 a17    commit aff5ba3           clock tree  -110.4    -9,122.9     +3.1    \-         \-     \-
 a18    commit 7432e40           clock tree  -112.0    -189.6       +2.7    none       \-     \-
-a19    commit 6c1c5f0           A19_ROW
+a19    commit 6c1c5f0           gl. route   -58.0     -1,134.7     -30.1   none       \-     \-
+a20    commit 69c90a8           gl. route   -75.0     -2,932.6     -8.8    none       \-     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -68,11 +69,13 @@ and FF for hold; its DRC column counts its route's markers after thirty
 passes (not run a15's short, which the round leaves in place). Its
 repair read -17.8 ps before routing. Trials t12 to t15 are in its record. Run b01 placed revision B from
 the same netlist as run a15, on four threads; its cell area counts the
-tap cells too. Runs a17 to a19 are the closure of revision A with new RTL
+tap cells too. Runs a17 to a20 are the closure of revision A with new RTL
 and a new clock tree. Run a17 (RTL with the core reset tree alone) and run
 a18 (the whole closure RTL) give the tree stage's figures on placement
 parasitics, at SS for setup and at FF for hold, and their global routes
 were stopped for the next run; tree trials c1 to c9 and t16 are in run
 a17's record. Run a19 reran run a18's tree stage and global route with the
 scan hop nets buffered and gives the global route stage's figures after
-its repair, at SS for setup and the worse of SS and FF for hold.
+its repair, at SS for setup and the worse of SS and FF for hold; run a20
+does the same for the RTL with the egress change and the global route
+stage that balances the leaves again on its parasitics.

@@ -45,16 +45,6 @@ proc route_globally {args} {
   }
 }
 
-# The tree builder's non-default rules (double spacing on 1,855 clock nets)
-# are taken off. With them, the first route after the leaf balancing below
-# stopped on a new delay buffer's net with GRT-0183 (heap underflow during
-# 3D maze routing, run a20).
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
 route_globally -verbose
 estimate_parasitics -global_routing
 
@@ -83,27 +73,6 @@ proc route_again {} {
   route_globally
   estimate_parasitics -global_routing
 }
-
-# ----------------------------------------------------------------------------
-# Clock leaves on global route parasitics
-# ----------------------------------------------------------------------------
-
-# The clock wires spread the registers wider here than on the tree stage's
-# placement estimate: run a19's tree read 39.1 ps of register skew at FF
-# there and 50.7 ps on its global route, against the specification's 45.
-# Early leaves are delayed again towards the 98th percentile of the leaves
-# on these parasitics, before any repair reads the clock.
-proc refresh_parasitics {} {
-  route_again
-}
-set stage       groute
-set delay_cell  BUFx2_ASAP7_75t_L
-set delay_step  22.0
-set delay_count 0
-set leaf_target [balance_pass leaf 0.98]
-balance_pass leaf 0.98 $leaf_target
-route_again
-set_placement_status [clock_cells] FIRM
 
 # ----------------------------------------------------------------------------
 # Design and timing repair

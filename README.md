@@ -31,8 +31,11 @@ issue cancel, which could not fire, is removed. The clock tree is replanned
 for 360 ps of insertion at SS, with the clock pin above the die's centre,
 clock gates cloned by region and placed among their registers, the scan
 chains cut again along the tree, hold repaired with HB delay cells, and a
-planned `scan_en` tree. Run a19 (commit 6c1c5f0) takes this through global
-route; it has not been detail-routed, and no sign-off has read it.
+planned `scan_en` tree. Runs a19 and a20 take this through global route
+(records in `runs/a18_closure.rst`). Neither meets the start condition of
+a detailed route yet (run a20: setup -75.0 ps at SS, hold -8.8 ps and
+register skew 56.9 ps at FF on global route parasitics), so neither has been detail-routed, and
+no sign-off has read them.
 
 The last whole sign-off is run a15, on the RTL before these changes and the
 first tree (SIGNOFF FAIL, 23 checks passing, record in
@@ -156,7 +159,14 @@ The closure work of run a19 is meant to remove most of them, but only a
 sign-off of its routed layout can show it.
 
 - Revision A has not been detail-routed since the closure changes. Run
-  a19 reached global route (no overflow, setup -58.0 ps at SS, hold -30.1 ps at FF and register skew 50.7 ps at FF on global route parasitics, so it was not detail-routed). Its detailed route, the ECO
+  a19 reached global route with no overflow, setup -58.0 ps at SS, hold
+  -30.1 ps at FF and register skew 50.7 ps at FF on global route
+  parasitics. Run a20, with the egress change and a leaf balancing on
+  global route parasitics, read setup -75.0 ps, hold -8.8 ps and skew
+  56.9 ps at FF, and broke two SRAM leads, so that balancing is taken out
+  again; the stage as committed has not run on the new RTL. Skew at FF and
+  the setup of the clock gates' enables, whose clock arrives about 120 ps
+  before their registers', are the causes left. The detailed route, the ECO
   stage on it and the whole `make signoff` are the next work; a detailed
   route took 2 h 25 min to 3 h 59 min on 12 threads with 21,000 hold
   buffers, and the thread count that keeps its peak under the machine's
