@@ -189,8 +189,10 @@ sign-off of its routed layout can show it.
   parasitics.
 - 1,466 of the 1,970 hold buffers sit on port inputs, one each, because
   their minimum input delay is 0 at the registers' mean arrival.
-- `egr_ready` arrives 420 ps after the clock and reaches 393 registers per
-  bin. It was the worst path of trial t16 (-47.0 ps).
+- `egr_ready` arrives 420 ps after the clock. It now reaches only the
+  enables of the egress entries' clock gates, which were the worst setup
+  paths of run a20 (-75.0 ps), since a gate's clock arrives before its
+  registers'.
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
   released, or the core loads an unknown configuration (four-state reset
   simulation). The specification and integration notes say so.
