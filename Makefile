@@ -27,7 +27,7 @@ ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
                WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) \
                RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
-OPENROAD    := /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(NUM_CORES)
+OPENROAD    := /usr/bin/time -f '%C: %e s, %M kB peak' openroad -no_init -exit -threads $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -45,16 +45,18 @@ INPUTS_pdn       := $(STAGE_SCRIPTS) flow/scripts/pdn.tcl
 INPUTS_place     := $(STAGE_SCRIPTS) flow/scripts/place.tcl constraints/func.sdc
 
 INPUTS_stitch    := $(STAGE_SCRIPTS) flow/scripts/scan_procs.tcl flow/scripts/scan_stitch.tcl constraints/func.sdc
-INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/scan_procs.tcl \
-                    flow/scripts/hold_classes.tcl flow/scripts/cts.tcl constraints/func.sdc
-INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/clock_cells.tcl flow/scripts/hold_classes.tcl \
-                    flow/scripts/groute.tcl constraints/func.sdc
+INPUTS_cts       := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/clock_cells.tcl \
+                    flow/scripts/scan_procs.tcl flow/scripts/hold_classes.tcl flow/scripts/cts.tcl \
+                    constraints/func.sdc
+INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/clock_cells.tcl \
+                    flow/scripts/hold_classes.tcl flow/scripts/leaf_offsets.tcl flow/scripts/groute.tcl \
+                    constraints/func.sdc
 INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/drc_markers.tcl
 INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
                     constraints/func.sdc
 INPUTS_eco_route := $(STAGE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl \
                     flow/scripts/def_routes.py flow/scripts/eco_merge.tcl
-INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/finish.tcl constraints/func.sdc
+INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/finish.tcl constraints/func.sdc
 SETTINGS         := threads $(NUM_CORES), dont_use $(DONT_USE)
 SETTINGS_route    = route threads $(ROUTE_THREADS)
 SETTINGS_eco_route = route threads $(ROUTE_THREADS)
@@ -116,18 +118,32 @@ $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/stitch
 $(BUILD)/6_cts.odb: $(BUILD)/5_scan.odb $(BUILD)/stamps/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
+# Each leaf's clock arrival on global route parasitics is read at SS and at
+# FF in sessions of one corner each, side by side, for the global route
+# stage's leaf trim (clock_cells.tcl).
+LEAF_OFFSETS = CORNER=$(1) DATABASE=$(BUILD)/6_cts.odb OUT=$(BUILD)/reports/6_cts_leaves_$(1).txt \
+               NUM_CORES=4 /usr/bin/time -f '%C: %e s, %M kB peak' openroad -no_init -exit -threads 4 \
+               flow/scripts/leaf_offsets.tcl > $(LOGS)/7_leaf_offsets_$(1).log 2>&1
+
 $(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/groute
+	mkdir -p $(BUILD)/reports
+	$(call LEAF_OFFSETS,SS) & slow=$$!; \
+	$(call LEAF_OFFSETS,FF) & fast=$$!; \
+	status=0; wait $$slow || status=1; wait $$fast || status=1; \
+	tail -n 2 $(LOGS)/7_leaf_offsets_SS.log $(LOGS)/7_leaf_offsets_FF.log; exit $$status
 	$(OPENROAD) flow/scripts/groute.tcl 2>&1 | tee $(LOGS)/7_groute.log
 
-# Detailed routing runs alone, so it takes 12 threads. Its result depends on
-# the thread count, which is therefore fixed here and in the stamp.
-ROUTE_THREADS := 12
+# Detailed routing runs at 8 threads. At 12 threads run a15's route peaked
+# at 47.8 GB and the machine swapped; the router's memory grows with its
+# threads. Its result depends on the thread count, which is therefore fixed
+# here and in the stamp.
+ROUTE_THREADS := 8
 
 # route.tcl saves its database before it counts the router's markers. A
 # route that fails only on markers goes on to the ECO stage, which keeps
 # clear of the region round each marker; any other failure stops here.
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route
-	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s, %M kB peak' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/route.tcl 2>&1 | tee $(LOGS)/8_route.log || \
 	  grep '^ERROR: detailed route left [0-9]* DRC markers' $(LOGS)/8_route.log
 
@@ -148,7 +164,7 @@ $(BUILD)/8_eco_placed.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco_placed.odb $(BUILD)/stamps/eco_route
 	python3 flow/scripts/def_routes.py patches $(BUILD)/8_eco_placed.def $(BUILD)/8_eco_nets.txt \
 	  $(BUILD)/8_eco_patches.txt
-	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s' openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s, %M kB peak' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/8_eco_route.log || \
 	  grep '^ERROR: ECO route left [0-9]* DRC markers' $(LOGS)/8_eco_route.log
 	python3 flow/scripts/def_routes.py splice $(BUILD)/8_eco_placed.def $(BUILD)/8_eco_routed.def \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/sta_procs.tcl
 source [file dirname [info script]]/clock_cells.tcl
 source [file dirname [info script]]/scan_procs.tcl
 source [file dirname [info script]]/hold_classes.tcl
@@ -17,12 +18,7 @@ set_thread_count $threads
 
 # Setup is closed at SS and hold at SS and FF. The SRAM has one view, which
 # serves both corners.
-define_corners slow fast
-suppress_message STA 1212
-foreach file $lib_files {
-  read_liberty -corner slow $file
-  read_liberty -corner fast [string map {_SS_ _FF_} $file]
-}
+read_two_corners
 
 read_db $build/5_scan.odb
 
@@ -97,7 +93,10 @@ proc gate_loads {net} {
 }
 
 # Loads are halved across their longer side until each part fits.
-proc split_loads {loads} {
+proc split_loads {loads {span ""} {fewest 16}} {
+  if {$span eq ""} {
+    set span $::gate_span
+  }
   set xs {}
   set ys {}
   foreach load $loads {
@@ -106,12 +105,13 @@ proc split_loads {loads} {
   }
   set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
   set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
-  if {$width + $height <= $::gate_span || [llength $loads] < 16} {
+  if {$width + $height <= $span || [llength $loads] < $fewest} {
     return [list $loads]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
   set half   [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span $fewest] \
+    [split_loads [lrange $sorted $half end] $span $fewest]]
 }
 
 proc place_at_centre {inst loads} {
@@ -209,6 +209,58 @@ set root_y    [expr {[$clock_pin yMin] / double($dbu) - 4.0}]
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net clk_core -location [list $root_x $root_y] \
   -buffer_name clk_core_root -net_name clk_core_root_net
 
+# Wide fan-out nets of the tree are split by cloning their driver. The
+# builder's last trunk level drives up to 22 leaf buffers from one
+# BUFx16f, spread over up to 200 um; on global route parasitics the far end
+# of one such net (clkbuf_3_4__f_clk_core_regs, run a25) saw 137.6 ps of
+# slew at SS and 41.5 ps at FF, and its leaf read 40 ps late at SS and 10
+# ps early at FF, or the other way round once the net was routed again.
+# Each buffer whose loads spread over more than 60 um (width plus height)
+# gets a clone for each part, driven from the same net and placed at the
+# part's centre, so that no register's path gets a level more.
+set buffer_span 60.0
+set buffer_clones 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set parts  [split_loads [gate_loads $output] $buffer_span 4]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  place_at_centre $inst [lindex $parts 0]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$index"]
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    set net [odb::dbNet_create $block "[$output getName]_part$index"]
+    $net setSigType CLOCK
+    [$clone findITerm Y] connect $net
+    foreach load $part {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_centre $clone $part
+    incr buffer_clones
+  }
+}
+detailed_placement
+puts "cts: $buffer_clones clock buffer clones"
+
+# Long clock nets are split. The builder's trunk nets spread their sinks
+# over up to 200 um, and on global route parasitics their wire took 40 to
+# 91 ps a stage (run a21). Wire delay hardly shrinks from SS to FF, while
+# the delay buffers that balance the other branches halve, so the branches
+# through those nets ran 28 ps behind the mean at FF against 5 ps at SS,
+# and register skew at FF read 66.6 ps against the 45 ps limit. At 80 um
+# (run a24) 20 buffers went into 11 nets and skew at FF read 51.5 ps. At
+# 40 um (run a26) 122 buffers went into 43 nets, insertion rose by 115 ps
+# at SS and skew read 94.8 ps at SS and 72.9 ps at FF.
+repair_clock_nets -max_wire_length 80
+
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -274,7 +326,7 @@ proc sram_clock_pin {sram} {
 proc chain_head {sram} {
   set pin [sram_clock_pin $sram]
   while {1} {
-    set inst [[driver_of [$pin net]] instance]
+    set inst [[net_driver [$pin net]] instance]
     if {![string match sram_clock* [get_name $inst]]} {
       return $pin
     }
@@ -619,14 +671,27 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold buffers must leave 60 ps of setup slack on the placement estimate,
-# as in groute.tcl (run a09). The platform bars the HB delay cells with the
+# Setup is repaired with 25 ps in hand, because global route parasitics
+# read about 40 ps worse than the placement estimate here (run a20: +2.6
+# ps after the tree, -39.9 ps on lane 5's h_valid at global route before
+# repair), and repair on those parasitics is slow and runs the router
+# again after each step.
+#
+# Hold buffers must leave 100 ps of setup slack on the placement estimate,
+# as in groute.tcl. The platform bars the HB delay cells with the
 # other weak cells, which left chains of seven BUFx2 on each AXI4 read data
-# input (run a15), so they are freed for hold repair alone.
-repair_timing -setup -setup_margin 5
-set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+# input (run a15), so the two smallest of them are freed for hold repair
+# alone. Given all four, the repair took HB4xp67 everywhere: 149 ps at SS
+# on egr_ready[0] ahead of an egress gate's enable and 93 ps inside the
+# refill reader's issue logic, the worst setup paths of run a21 at global
+# route (-73.9 ps), where at most 20 ps of hold was missing at FF. With
+# HB1xp67 alone (12 to 22 ps at FF) run a23 ended at -21.6 ps, but with
+# 10,341 hold buffers, two and a half on each port input. HB2xp67 gives 18
+# to 30 ps at FF and 36 to 63 ps at SS.
+repair_timing -setup -setup_margin 25
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -setup_margin 60
+repair_timing -hold -hold_margin 5 -setup_margin 100
 set_dont_use $delay_cells
 puts "cts: hold buffers by class: [hold_buffer_classes]"
 

@@ -4,16 +4,12 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/sta_procs.tcl
 
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
 
-define_corners slow fast
-suppress_message STA 1212
-foreach file $lib_files {
-  read_liberty -corner slow $file
-  read_liberty -corner fast [string map {_SS_ _FF_} $file]
-}
+read_two_corners
 
 # The ECO stage's database is the input. FINISH_INPUT names another routed
 # database, so that a run can stream the detailed route before its ECO.
@@ -102,10 +98,7 @@ if {[string match "*ERROR*" $stream_log] || [string match "*not found*" $stream_
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+read_clocked_sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

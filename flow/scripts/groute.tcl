@@ -4,29 +4,22 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/sta_procs.tcl
 source [file dirname [info script]]/clock_cells.tcl
 source [file dirname [info script]]/hold_classes.tcl
 
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
 
-define_corners slow fast
-suppress_message STA 1212
-foreach file $lib_files {
-  read_liberty -corner slow $file
-  read_liberty -corner fast [string map {_SS_ _FF_} $file]
-}
+read_two_corners
 
 read_db $build/6_cts.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_clocked_sdc
 set_dont_use $dont_use_cells
-source $platform/setRC.tcl
 
 # M8 and M9 carry the grid only.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -75,6 +68,25 @@ proc route_again {} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf trim
+# ----------------------------------------------------------------------------
+
+# The leaves' arrivals at SS and FF come from leaf_offsets.tcl, run by the
+# Makefile on the tree stage's database ahead of this stage. The limits
+# keep a leaf within 12 ps of the mean at FF where a buffer can, against
+# the specification's 45 ps of skew at FF, and within 30 ps at SS, against
+# 80 (clock_cells.tcl).
+set stage         groute
+set delay_cell    BUFx2_ASAP7_75t_L
+set delay_step    21.0
+set trim_early    12.0
+set trim_late     18.0
+set trim_ss_late  30.0
+set trim_ss_early 35.0
+trim_leaves $build/reports/6_cts_leaves_SS.txt $build/reports/6_cts_leaves_FF.txt
+route_again
+
+# ----------------------------------------------------------------------------
 # Design and timing repair
 # ----------------------------------------------------------------------------
 
@@ -89,12 +101,16 @@ route_again
 # parasitics every buffer ran the router again (run a07). Hold paths are
 # short, so the estimate serves them. The setup check of each buffer then
 # reads the same estimate, which in run a09 let eight hold buffers onto the
-# AXI4 error counters' increment and took setup from -27.7 to -110.1 ps, so
-# a buffer must leave 60 ps of setup slack on that estimate.
+# AXI4 error counters' increment and took setup from -27.7 to -110.1 ps.
+# With 60 ps of setup slack required on that estimate, run a25 still put
+# two HB2xp67 (137 ps at SS) on egr_ready[1] ahead of an egress gate's
+# enable, which had 103 ps without them on global route parasitics, so a
+# buffer must now leave 100 ps. What this pass leaves goes to the second
+# pass below, which reads the global route.
 estimate_parasitics -placement
-set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -setup_margin 60
+repair_timing -hold -hold_margin 5 -setup_margin 100
 set_dont_use $delay_cells
 puts "groute: hold buffers by class: [hold_buffer_classes]"
 route_again
@@ -111,6 +127,15 @@ route_again
 check_placement
 
 set after [report_stage after_repair]
+
+# The worst paths in full, with the clock paths, since the enables of clock
+# gates and the SRAM inputs are timed against clocks that differ from the
+# registers' (run records quote these).
+foreach corner {slow fast} {
+  report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -corner $corner -group_path_count 5 \
+    -path_group clk_core -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $build/reports/7_groute_paths_$corner.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -3,10 +3,8 @@
 # Corner libraries, clock constraints and clock net walks
 # ============================================================================
 
-# Sourced after setup.tcl by the ECO stage and the clock reports in
-# scripts/. The other stage scripts keep their own copies until their next
-# change, since a change to a stage script rebuilds that stage and every
-# later one.
+# Sourced after setup.tcl by the tree, global route, ECO and finish stages
+# and by the clock reports in scripts/.
 
 # Corners named slow, typ and fast, each with its own Liberty files. The
 # SRAM has one view, which serves every corner.
