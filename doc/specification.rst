@@ -682,14 +682,24 @@ builder spreads two levels of SLVT buffers (BUFx16f, BUFx12f, at most
 clock gate (ICGx4) stands at the centre of its registers, and a gate whose
 registers spread over more than 60 um in width plus height is cloned, one
 gate for each part, so that the subtree below a gate is two levels deep and
-the gate sees the clock of a leaf. The builder's own delay buffers between
-the gates and the ungated registers are removed, because they leave out
-the gates' subtrees, and every gate group and then every leaf is delayed
-towards the latest with BUFx2 buffers of about 22 ps. Each SRAM clock pin
-hangs on an early branch through a strong buffer beside the tap and a short
-chain there, so that the SRAMs' 50 ps input hold comes from a lead of
-about 50 ps rather than from delay cells. The ``clk_ring`` tree is left as
-the tree builder makes it.
+the gate sees the clock of a leaf. Each buffer of the builder's last trunk
+level whose loads spread over more than 60 um is cloned the same way, so
+that no clock net reaches far: on global route parasitics such a net's far
+end saw 137.6 ps of slew at SS, and its leaf read 40 ps late at SS and 10
+ps early at FF (run a25). Clock nets still longer than 80 um get a buffer.
+
+The builder's own delay buffers between the gates and the ungated registers
+are removed, because they leave out the gates' subtrees, and every gate
+group and then every leaf is delayed towards the latest with BUFx2 buffers
+of about 22 ps. The delay that every group below one clock cell needs is
+then moved ahead of that cell, as high in the tree as it is common: a
+gate's clock, against which its enable is timed, then comes later, and the
+delay sits on shared clock paths, where the derates cancel. This took the
+delay buffers from 1,771 to 843 (run a25). Each SRAM clock pin hangs on an
+early branch through a strong buffer beside the tap and a short chain
+there, so that the SRAMs' 50 ps input hold comes from a lead of about 60
+ps rather than from delay cells. The ``clk_ring`` tree is left as the tree
+builder makes it.
 
 The table derives the insertion delay at SS from the latest register of the
 tree stage of run a17 (placement parasitics).
@@ -708,19 +718,35 @@ two levels below the gate            60 ps        375 ps
 
 The registers' mean is therefore about 365 ps, against 517 ps for the
 first tree, whose gates stood up to 99 um from their registers and hung
-behind the builder's delay buffers. The 5% derates act on about 18 ps of
-each clock path. Scan chains are cut again after the tree, gate by gate
-and leaf by leaf, so that most hops join two flops on one leaf and need no
-hold delay. Hold is then repaired on the final clock arrivals, with HB delay
-cells, against a setup margin of 60 ps on placement parasitics, because
-setup read 50 ps worse on global route parasitics than after the tree
-(run a03). The global route stage repairs hold a second time on its own
-parasitics. The clock wires spread the registers further there than the
-tree stage's estimate shows (run a19: 39.1 ps of skew at FF on the
-estimate, 50.7 ps on the global route, against the 45 ps limit). Balancing
-the leaves again on those parasitics (run a20) took 2,325 delay buffers,
-broke the SRAM leads and left 56.9 ps at FF, so it is not part of the
-flow, and the skew at FF is still open.
+behind the builder's delay buffers. The clones of the trunk's last level
+add one buffer to every path: run a31's tree reads 403.7 ps at SS on
+placement parasitics and 427.1 ps on a global route. The 5% derates act on
+about 20 ps of each clock path.
+
+The tree is balanced at SS on placement estimates. On the global route a
+leaf behind a long wire comes late at FF against leaves balanced by delay
+buffers, because wire delay hardly shrinks from SS to FF while a BUFx2's
+halves. The global route stage therefore reads each leaf's arrival at SS
+and at FF in sessions of one corner (with both corners in one session,
+the fast corner's clock read up to 22 ps off on such branches), and gives
+a delay buffer to each leaf more than 12 ps early at FF that stays within
+30 ps of the mean at SS (89 buffers in run a31).
+
+Scan chains are cut again after the tree, gate by gate and leaf by leaf,
+so that most hops join two flops on one leaf and need no hold delay. Hold
+is then repaired on the final clock arrivals with the two smallest HB delay
+cells (HB1xp67, HB2xp67). Allowed all four, the repair took HB4xp67, which
+gave 149 ps at SS on ``egr_ready[0]`` ahead of an egress gate's enable
+where at most 20 ps of hold was missing at FF (run a21). Each hold buffer
+must leave 100 ps of setup slack on placement parasitics, which read about
+40 ps better than the global route, and the global route stage repairs
+hold a second time on its own parasitics with 20 ps. After each repair only
+the changed nets are routed again, so that the clock nets keep their
+global routes. Run a31 meets setup (+4.5 ps) and hold (+2.0 ps) on global
+route parasitics with 5,506 hold buffers, of which 3,532 are on port
+inputs: their minimum input delay is 0 at the registers' mean arrival.
+Its register skew on a new global route reads 45.9, 52.8 and 49.2 ps at
+SS, TT and FF, so the skew at FF is still open.
 
 The table gives the limits that ``scripts/check_clock.tcl`` applies to the
 final layout. Skew is the spread of arrival over all registers of one

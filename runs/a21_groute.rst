@@ -161,3 +161,131 @@ are taken out and put back; another register read 8.5 ps below its
 one-corner figure. The flow's two-corner sessions therefore misjudge the
 fast corner's clock by up to 22 ps on such branches, and the clock figures
 of these records come from one-corner sessions only.
+
+6. Runs a26 to a28: setup margin of the hold repair, shorter clock wires
+========================================================================
+
+Runs a26 to a28 keep run a25's tree and require 100 ps of setup slack,
+instead of 60, of each hold buffer in the repairs on placement parasitics.
+That margin changed nothing in the tree stage (the same 3,461 HB2xp67 in
+run a28 as in run a25), so the estimate's setup slack there is over 100 ps
+on the paths that get them.
+
+=====  ==========================  ==========  ==========  ============  =========
+Run    Change against run a25      Setup WNS   Hold WNS    Hold buffers  clk_core
+                                   (GR, SS)    (GR)                      skew SS/FF
+=====  ==========================  ==========  ==========  ============  =========
+a26    clock nets split at 40 um   -2.1 ps     +0.7 ps     4,769         94.8 /
+                                                                         72.9 ps
+a27    a26 with HB1xp67 only       -11.0 ps    -4.6 ps     6,779         \-
+a28    clock nets split at 80 um   -18.9 ps    -7.0 ps     5,365         \-
+=====  ==========================  ==========  ==========  ============  =========
+
+At 40 um, ``repair_clock_nets`` put 122 buffers into 43 nets, and the
+insertion delay at SS rose from 398.1 ps (run a25) to 513.2 ps. Its global
+route met setup and hold, but register skew read 94.8 ps at SS (limit 80),
+78.3 ps at TT (limit 60) and 72.9 ps at FF (limit 45), so the split goes
+back to 80 um. Run a28's worst setup path is lane 7's H gate enable (-18.9
+ps) and its worst hold a scan input at SS (-7.0 ps).
+
+7. Run a29: wide clock fan-out buffers cloned
+=============================================
+
+Run a29 splits the tree builder's wide fan-out nets by cloning their
+driver, as the clock gates are cloned: each ``clkbuf_*`` buffer whose
+loads spread over more than 60 um (width plus height) gets a clone for
+each part, driven from the same net and placed at the part's centre (69
+clones). The clock nets are then split at 80 um as in run a24. The
+insertion delay on placement parasitics rose from 376.7 ps (run a25) to
+403.7 ps at SS, and the tree stage met setup (+21.6 ps) and hold.
+
+Read on the tree stage's database after a global route, in sessions of one
+corner, the leaves' mean arrivals now spread over 52.4 ps at SS and 42.0
+ps at FF (run a25: 47.9 and 48.8 ps), and the latest leaves at FF (+23 ps)
+are also the latest at SS (+20 ps), where before they had read +29 ps at FF
+and -3 ps at SS. So the clones took away the long branches whose delay
+differed between the corners.
+
+The global route stage read -44.4 ps before repair and -26.2 ps after, and
+hold missed by 19.2 ps at FF, with 5,250 HB2xp67 (127 on scan hops, 3,284
+on port inputs, 126 on SRAM pins, 1,713 other). The worst setup paths are
+bin 5's read credit registers (-26.2 ps) and lane 1's H gate enable (-20.6
+ps). The hold miss is a scan hop within the allocator
+(``u_alloc.g_state[4].occupancy[0]`` to ``select[66]/SI``), whose two clocks
+part at the top of the ungated tree and arrive 67 ps apart at FF; one of
+them passes a clock wire whose stage took 58.7 ps at FF. The stage's last
+hold pass had ended with +2.0 ps; the whole new global route after it
+moved the clock nets and undid it.
+
+8. Runs a30 and a31: leaf trim at SS and FF, incremental routes
+===============================================================
+
+Both runs start from run a29's tree stage database (scan chain order of
+run a29's tree stage, committed in ``flow/scan_chains.txt``) and add the
+leaf trim: ``flow/scripts/leaf_offsets.tcl`` reads each leaf's mean clock
+arrival against all registers' mean on a global route of the tree stage's
+database, in one session at SS and one at FF side by side (175 to 178 s
+each, 2.8 GB), and the global route stage gives one BUFx2 to each leaf
+more than 12 ps early at FF that stays within 30 ps of the mean at SS, and
+takes a delay buffer away above leaves more than 18 ps late at FF where
+every register below it is on such leaves. It added 89 buffers; none of
+the 20 late leaves had a delay buffer of its own to lose, since the
+hoisting had put their delay on shared branches. The first attempt of run
+a30 inserted them after the first global route and stopped with signal 8
+in the legalizer (``dpl::Opendp::pointOffMacro`` under ``insert_buffer``);
+the trim now comes ahead of the first route.
+
+Run a30 routes every net again after each repair, as before. Run a31 routes
+only the nets that each repair changed or moved (``global_route
+-start_incremental`` and ``-end_incremental``, as the flow's own global
+route stage does), so that the clock nets keep their routes through the
+repairs; its stage took 1,509 s against 1,769 s.
+
+==========================  ===========  ===========  ===========
+Figure, global route        Before       Run a30      Run a31
+                            repair       after        after
+==========================  ===========  ===========  ===========
+setup WNS at SS             -32.0 ps     -9.2 ps      +4.5 ps
+setup TNS at SS             -1,960.0 ps  -143.6 ps    0
+hold WNS (SS and FF)        -23.4 ps     -1.8 ps      +2.0 ps
+hold buffers (HB2xp67)      \-           5,003        5,506
+instances                   \-           113,528      114,033
+==========================  ===========  ===========  ===========
+
+Run a31's hold buffers are 134 on scan hops, 3,532 on port inputs, 126 on
+SRAM pins and 1,714 on other paths. No overflow remains (25.36% of the
+tracks). Its worst setup endpoints are ``scan_out[9]`` (+4.5 ps) and bin
+7's SRAM write data (+5.2 ps); its worst hold endpoints are a skid head
+register at FF (+2.0 ps) and a spill writer intake register at SS (+5.6
+ps).
+
+The own clock check, on a new global route of run a31's database, one
+corner per session:
+
+=======  =================  ===========  ====================
+Corner   clk_core skew      insertion    SRAM leads
+=======  =================  ===========  ====================
+SS       45.9 ps (max 80)   427.1 ps     all ten within
+TT       52.8 ps (max 60)   331.6 ps     all ten within
+FF       49.2 ps (max 45)   278.7 ps     all ten within
+=======  =================  ===========  ====================
+
+The leaves now read alike at both corners: the earliest are bin 4's
+egress entries (-22 ps at FF, -21 ps at SS) and the latest lane 1's A
+register (+25 ps at FF, +20 ps at SS). The leaf trim had read bin 4's
+entry 2 leaves at -11.6 to -15.8 ps at FF on the tree stage's database;
+after the repairs and a new route they read about 10 ps earlier. The
+clock wires' global routes move with the congestion that the repairs
+bring, so the check's new global route does not see exactly the routes
+that the stage leaves to the detailed router, and skew read on global
+route parasitics carries about 10 ps of that spread.
+
+9. Where the start condition stands
+===================================
+
+Run a31 meets setup (+4.5 ps) and hold (+2.0 ps) on global route
+parasitics without overflow, and clock skew at SS and TT with the SRAM
+leads, but not skew at FF (49.2 ps against 45). It has not been routed in
+detail. The next step is a second leaf trim after the repairs, read on the
+stage's own final routes in one-corner sessions, and then the detailed
+route at 8 threads.

@@ -34,6 +34,17 @@ a17    commit aff5ba3           clock tree  -110.4    -9,122.9     +3.1    \-   
 a18    commit 7432e40           clock tree  -112.0    -189.6       +2.7    none       \-     \-
 a19    commit 6c1c5f0           gl. route   -58.0     -1,134.7     -30.1   none       \-     \-
 a20    commit 69c90a8           gl. route   -75.0     -2,932.6     -8.8    none       \-     \-
+a21    commit fea7c59           gl. route   -73.9     -4,091.1     -3.5    none       \-     \-
+a22    working tree            gl. route   -65.9     -5,028.0     -11.6   none       \-     \-
+a23    working tree            gl. route   -21.6     -243.7       -4.6    none       \-     \-
+a24    working tree            gl. route   -18.7     -1,007.6     +1.3    none       \-     \-
+a25    working tree            gl. route   -34.6     -270.3       -4.3    none       \-     \-
+a26    working tree            gl. route   -2.1      -2.1         +0.7    none       \-     \-
+a27    working tree            gl. route   -11.0     -32.0        -4.6    none       \-     \-
+a28    working tree            gl. route   -18.9     -141.9       -7.0    none       \-     \-
+a29    working tree            gl. route   -26.2     -167.3       -19.2   none       \-     \-
+a30    working tree            gl. route   -9.2      -143.6       -1.8    none       \-     \-
+a31    this commit              gl. route   +4.5      0            +2.0    none       \-     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -78,4 +89,9 @@ a17's record. Run a19 reran run a18's tree stage and global route with the
 scan hop nets buffered and gives the global route stage's figures after
 its repair, at SS for setup and the worse of SS and FF for hold; run a20
 does the same for the RTL with the egress change and the global route
-stage that balances the leaves again on its parasitics.
+stage that balances the leaves again on its parasitics. Runs a21 to a31
+(record ``runs/a21_groute.rst``) all start from run a20's placement and
+give the global route stage's figures after its repair, at SS for setup
+and the worse of SS and FF for hold. Runs a22 to a30 ran the scripts of
+commit fea7c59 with the changes that the record names, one run after the
+other, and run a31 the committed scripts named in its row.

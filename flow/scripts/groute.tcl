@@ -38,6 +38,27 @@ proc route_globally {args} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Leaf trim
+# ----------------------------------------------------------------------------
+
+# The leaves' arrivals at SS and FF come from leaf_offsets.tcl, run by the
+# Makefile on the tree stage's database ahead of this stage. The limits
+# keep a leaf within 12 ps of the mean at FF where a buffer can, against
+# the specification's 45 ps of skew at FF, and within 30 ps at SS, against
+# 80 (clock_cells.tcl).
+set stage         groute
+set delay_cell    BUFx2_ASAP7_75t_L
+set delay_step    21.0
+set trim_early    12.0
+set trim_late     18.0
+set trim_ss_late  30.0
+set trim_ss_early 35.0
+# The trim comes ahead of the first route: inserted after it, the first
+# delay buffer stopped OpenROAD with signal 8 in the legalizer (run a30).
+trim_leaves $build/reports/6_cts_leaves_SS.txt $build/reports/6_cts_leaves_FF.txt
+detailed_placement
+
 route_globally -verbose
 estimate_parasitics -global_routing
 
@@ -56,35 +77,32 @@ set before [report_stage before_repair]
 # ----------------------------------------------------------------------------
 
 # Setup at SS reads worse here than after the tree (run a03: -1.2 ps after
-# the tree, -49.9 ps after global route), so it is repaired again. Moved and
-# new cells are legalized and every net is routed again, because the
-# incremental route ran over 30 minutes after a large repair (run a06),
-# while a whole new route takes under three.
-proc route_again {} {
+# the tree, -49.9 ps after global route), so it is repaired again. After
+# each repair the moved and new cells are legalized and only their nets
+# are routed again, as the flow's own global route stage does. A whole new
+# route after each repair moved the clock nets as well: in run a29 one
+# scan hop met hold (+2.0 ps) in the last repair and missed it by 19.2 ps
+# once everything was routed again, behind a clock wire whose stage took
+# 58.7 ps at FF. The resizer routes the nets that it changes on global
+# route parasitics itself; the repair on placement parasitics is opened
+# with begin_changes so that the router follows its changes.
+proc begin_changes {} {
+  global_route -start_incremental
+}
+
+proc route_again {{started 0}} {
+  if {!$started} {
+    global_route -start_incremental
+  }
   detailed_placement
-  grt::clear_route_guides
-  route_globally
+  file delete $::congestion
+  global_route -end_incremental -congestion_report_file $::congestion
+  if {[file exists $::congestion] && [file size $::congestion] > 0} {
+    fail "global route left overflow, see $::congestion"
+  }
   estimate_parasitics -global_routing
 }
 
-# ----------------------------------------------------------------------------
-# Leaf trim
-# ----------------------------------------------------------------------------
-
-# The leaves' arrivals at SS and FF come from leaf_offsets.tcl, run by the
-# Makefile on the tree stage's database ahead of this stage. The limits
-# keep a leaf within 12 ps of the mean at FF where a buffer can, against
-# the specification's 45 ps of skew at FF, and within 30 ps at SS, against
-# 80 (clock_cells.tcl).
-set stage         groute
-set delay_cell    BUFx2_ASAP7_75t_L
-set delay_step    21.0
-set trim_early    12.0
-set trim_late     18.0
-set trim_ss_late  30.0
-set trim_ss_early 35.0
-trim_leaves $build/reports/6_cts_leaves_SS.txt $build/reports/6_cts_leaves_FF.txt
-route_again
 
 # ----------------------------------------------------------------------------
 # Design and timing repair
@@ -108,12 +126,13 @@ route_again
 # buffer must now leave 100 ps. What this pass leaves goes to the second
 # pass below, which reads the global route.
 estimate_parasitics -placement
+begin_changes
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -setup_margin 100
 set_dont_use $delay_cells
 puts "groute: hold buffers by class: [hold_buffer_classes]"
-route_again
+route_again 1
 
 # What the placement estimate misses is repaired once more on global route
 # parasitics, with the router run again only once (run a19: -30.1 ps at FF

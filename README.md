@@ -11,9 +11,9 @@ block is built flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C) with ten
 fakeram7_64x256 macros, in revision A0 (44% utilization) and revision B0
 (a shorter outline, same netlist).
 
-![Revision A by unit, global route of run a19](doc/images/icicle_hrr_a_units.png)
+![Revision A by unit, global route of run a31](doc/images/icicle_hrr_a_units.png)
 
-The picture shows revision A after the global route stage of run a19:
+The picture shows revision A after the global route stage of run a31:
 registers, clock gates and SRAMs coloured by unit (logic cells without a
 unit's name in grey), the ten SRAMs outlined (bins 0 to 3 south, 4 to 7
 north, the two staging SRAMs south-west), the monitor keep-out and the pins
@@ -25,17 +25,24 @@ pictures` draws both.
 
 Revision A is **not signed off**. Its closure restarted upstream of the
 layout: the RTL now distributes the core reset through 36 local reset
-registers and resets only control state, the ingress H register and skid
-head load through their clock gates' enables, and the refill reader's
-issue cancel, which could not fire, is removed. The clock tree is replanned
-for 360 ps of insertion at SS, with the clock pin above the die's centre,
-clock gates cloned by region and placed among their registers, the scan
-chains cut again along the tree, hold repaired with HB delay cells, and a
-planned `scan_en` tree. Runs a19 and a20 take this through global route
-(records in `runs/a18_closure.rst`). Neither meets the start condition of
-a detailed route yet (run a20: setup -75.0 ps at SS, hold -8.8 ps and
-register skew 56.9 ps at FF on global route parasitics), so neither has been detail-routed, and
-no sign-off has read them.
+registers and resets only control state, the ingress H register, skid head
+and egress entries load through their clock gates' enables, and the refill
+reader's issue cancel, which could not fire, is removed. The clock tree is
+replanned (specification 6.2): clock pin above the die's centre, clock
+gates and wide trunk buffers cloned and placed among their loads, delay
+hoisted up the tree, a leaf trim read at SS and FF, scan chains cut again
+along the tree, and hold repaired with the two smallest HB delay cells.
+
+Run a31 (record `runs/a21_groute.rst`, scripts of the commit that adds its
+row to `runs/runs.rst`) reaches global route with no overflow, setup +4.5
+ps at SS and hold +2.0 ps on global route parasitics, with 5,506 hold
+buffers (20,989 in run a15) and 114,033 instances. Its register skew on a
+new global route meets the limits at SS (45.9 ps) and TT (52.8 ps) but not
+at FF (49.2 ps against 45), so the start condition of a detailed route is
+not met in full, and revision A has not been detail-routed since the
+closure changes. No sign-off has read the new layout. On the global route
+netlist of run a29 (the same RTL and tree stage), `signoff run --only
+size,equiv,rtl,structure,crossings,gatesim` passes all six checks.
 
 The last whole sign-off is run a15, on the RTL before these changes and the
 first tree (SIGNOFF FAIL, 23 checks passing, record in
@@ -47,9 +54,9 @@ flow, pin check, sign-off configuration and hand-off views are written.
 The table gives the targets of the specification against what has been
 measured. Bench, coverage and mutant figures come from commit 65ea870's
 RTL and testbench (`signoff run --only lock,design,bench,mutants,coverage`,
-the same as CI). Layout figures of run a19 are at the tree or global route
-stage, on placement or global route parasitics; those of run a15 are the
-last sign-off's, on the old RTL and tree.
+the same as CI); the RTL has not changed since. Layout figures of run a31
+are at the global route stage, on global route parasitics; those of run
+a15 are the last sign-off's, on the old RTL and tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,19 +68,24 @@ last sign-off's, on the old RTL and tree.
 | Coverage | 90% of lines and branches | 100% of lines and branches | commit 65ea870 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, 1 survivor | commit 65ea870 |
 | Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 65ea870, `make reset-sim` |
-| Gate-level runs, equivalence, crossings | pass | pass on the old RTL; not run on the new netlist | a15 |
-| Core clock at SS | 943 ps, no violation | WNS -58.0 ps after the global route stage's repair (TNS -1,134.7 ps), on global route parasitics | a19 |
-| Hold at SS and FF | no violation | WNS -30.1 ps at FF after repair (TNS -1,261.2 ps), on global route parasitics | a19 |
-| Hold buffers | a few thousand (plan) | WNS -30.1 ps at FF after repair (TNS -1,261.2 ps), on global route parasiticsBUF | a19 |
-| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 34.0, 32.4, 39.1 ps on placement parasitics | a19 tree stage, `scripts/check_clock.tcl` |
-| Clock insertion at SS | about 350 ps (plan), at most 700 | 360.4 ps (first tree: 501 ps routed) | a19 tree stage |
-| SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within | a19 tree stage |
-| Global route overflow | none | none (25.8% of the tracks) | a19 |
+| Gate-level runs, equivalence, crossings, structure | pass | pass (6 checks, 24 gate-level items) on the global route netlist; not yet on a final layout | a29, `signoff run --only` |
+| Core clock at SS | 943 ps, no violation | WNS +4.5 ps after the global route stage's repair, on global route parasitics | a31 |
+| Hold at SS and FF | no violation | WNS +2.0 ps after repair, on global route parasitics | a31 |
+| Hold buffers | a few thousand (plan) | 5,506 (134 scan hops, 3,532 port inputs, 126 SRAM pins, 1,714 other) | a31 |
+| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 45.9, 52.8, 49.2 ps on a new global route: FF misses | a31, trial script |
+| Clock insertion at SS | about 350 ps (plan), at most 700 | 427.1 ps on a global route, 403.7 ps on placement parasitics (first tree: 501 ps routed) | a31 |
+| SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within at every corner | a31, trial script |
+| Global route overflow | none | none (25.4% of the tracks) | a31 |
 | Utilization, revision A | 44% of the scan netlist (frozen outline) | 42.73% of the current netlist | a20, `make check-floorplan` |
 | Utilization, revision B | 48% | 46.60% of the current netlist (calculated), placed once at 47.98% of run a15's | a20, b01 |
-| Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 86,234 after synthesis | a20 |
+| Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 86,234 after synthesis (sign-off's count: 86,224) | a20, a29 |
 | Routing, DRC, LVS, IR drop, power | sign-off | not run on the new layout; run a15: routing and LVS fail on one short, DRC and IR drop pass | a15 |
 | Sign-off | SIGNOFF PASS | not run on the new layout; run a15: SIGNOFF FAIL, 23 checks pass | a15 |
+
+The skew and SRAM lead figures of run a31 come from a trial script kept
+outside the repository, which routes the stage's database globally again
+and reads one corner per session with the same limits as
+`scripts/check_clock.tcl`; `make check-clock` reads only a final layout.
 
 ## Size and RTL freeze
 
@@ -100,10 +112,10 @@ revision B's.
 | B0 | 314.820 um | 207.360 um | 310.500 um | 203.040 um | 46.60% |
 
 The scan chain order of revision A is committed in `flow/scan_chains.txt`,
-written by the tree stage of run a20: 16 clk_core chains of 1,252 or 1,253
-flops and one clk_ring chain of 1,801, cut along the clock tree so that
-19,437 of 21,837 hops join two flops on one clock leaf. Revision B reads
-it unchanged.
+written by the tree stage of run a29, whose database runs a30 and a31
+start from: 16 clk_core chains of 1,252 or 1,253 flops and one clk_ring
+chain of 1,801, cut along the clock tree so that 19,437 of 21,837 hops
+join two flops on one clock leaf. Revision B reads it unchanged.
 
 ## Closed
 
@@ -132,8 +144,9 @@ it unchanged.
   removed.
 - The flow to GDS as scripts of the project's own, with the replanned
   clock tree (specification 6.2), scan chains cut along the tree, hold
-  repair with HB delay cells reported by class, and a planned `scan_en`
-  tree (specification 4.1).
+  repair with HB1xp67 and HB2xp67 reported by class, incremental global
+  routes after each repair, and a planned `scan_en` tree (specification
+  4.1). Run a31 meets setup and hold at global route.
 - The ECO stage works on the detailed route: it repairs by sizing, swaps,
   clock driver moves and a few buffers on the extracted layout and routes
   only the nets that it changed, with every other wire held. The whole
@@ -155,24 +168,27 @@ it unchanged.
 ## Open
 
 Run a15's misses stand in `signoff/pending` with their figures and causes.
-The closure work of run a19 is meant to remove most of them, but only a
-sign-off of its routed layout can show it.
+The closure work of runs a17 to a31 is meant to remove most of them, but
+only a sign-off of its routed layout can show it.
 
 - Revision A has not been detail-routed since the closure changes. Run
-  a19 reached global route with no overflow, setup -58.0 ps at SS, hold
-  -30.1 ps at FF and register skew 50.7 ps at FF on global route
-  parasitics. Run a20, with the egress change and a leaf balancing on
-  global route parasitics, read setup -75.0 ps, hold -8.8 ps and skew
-  56.9 ps at FF, and broke two SRAM leads, so that balancing is taken out
-  again; the stage as committed has not run on the new RTL. Skew at FF and
-  the setup of the clock gates' enables, whose clock arrives about 120 ps
-  before their registers', are the causes left. The detailed route, the ECO
-  stage on it and the whole `make signoff` are the next work; a detailed
-  route took 2 h 25 min to 3 h 59 min on 12 threads with 21,000 hold
-  buffers, and the thread count that keeps its peak under the machine's
-  48 GB has not been measured at 8 threads.
-- The gate-level runs, equivalence, crossings, structure and every layout
-  check have not run on the new netlist.
+  a31 meets setup and hold on global route parasitics, but register skew
+  at FF reads 49.2 ps against the specification's 45 on a new global
+  route. The leaves read alike at SS and FF now (bin 4's egress entries
+  earliest, lane 1's A register latest), but the repairs move the clock
+  wires' global routes, so the leaf trim, read before them, misses by
+  about 10 ps. A second trim after the repairs, read on the stage's own
+  routes, is the next step, then the detailed route at 8 threads (the
+  route of run a15 took 2 h 25 min to 3 h 59 min on 12 threads with
+  21,000 hold buffers and peaked at 47.8 GB; 8 threads is not measured
+  yet), the ECO stage on it and the whole `make signoff`.
+- Every layout check of sign-off has not run on the new netlist.
+- The clock insertion at SS is 427 ps on a global route against the
+  plan's 350: the clones of the trunk's last level add a level, and the
+  leaf trim adds delay to early leaves.
+- The flow's own two-corner sessions misjudge the fast corner's clock by
+  up to 22 ps on long clock branches (run a25), so hold at FF as the flow
+  reads it can differ from sign-off's one-corner figure.
 - One of the 30 drawn mutants survives the bench. It holds
   `issue_hit[6]` at 1 where the refill reader loads bin 6's `head_block`
   as the bin drains its last staging block, so the bin's head takes the
@@ -184,15 +200,14 @@ sign-off of its routed layout can show it.
   applied by hand, so no test through the ports can catch it.
 - Before repair, the enables of the H register's clock gates were the
   worst setup paths of the tree stage (-219.2 ps, run a19): a gate's clock
-  arrives about 120 ps before its registers', and the enable comes from
-  this cycle's grant. Repair brought them to -5.0 ps on placement
-  parasitics.
-- 1,466 of the 1,970 hold buffers sit on port inputs, one each, because
-  their minimum input delay is 0 at the registers' mean arrival.
-- `egr_ready` arrives 420 ps after the clock. It now reaches only the
-  enables of the egress entries' clock gates, which were the worst setup
-  paths of run a20 (-75.0 ps), since a gate's clock arrives before its
-  registers'.
+  arrives before its registers', and the enable comes from this cycle's
+  grant. Hoisting the leaves' common delay above the gates brings their
+  clock later; repair closes the rest.
+- 3,532 of run a31's 5,506 hold buffers sit on port inputs, because their
+  minimum input delay is 0 at the registers' mean arrival. Where an input
+  also drives a long path (`egr_ready` to the egress gates' enables,
+  `axi_wready` to the write data enables), a hold buffer on the shared
+  net costs that path its delay; runs a21 and a25 lost 56 to 74 ps so.
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
   released, or the core loads an unknown configuration (four-state reset
   simulation). The specification and integration notes say so.
@@ -206,16 +221,14 @@ sign-off of its routed layout can show it.
 - The congestion picture counts whole guides, which are wider than the
   wires, so its values above 1 are not overflow; the global router
   reported none.
-- `duplicates` on `flow/` and `scripts/` finds no repeat in the ECO
-  scripts. It still pairs the clock driver walk of `cts.tcl` and the clock
-  chain walk of `scripts/clock_arrivals.tcl` with
-  `flow/scripts/sta_procs.tcl`, the corner and constraint set-up of
-  `cts.tcl`, `groute.tcl` and `finish.tcl` with each other, the scan
-  helpers of `scan_procs.tcl`, `clock_cells.tcl`, `scan_stitch.tcl` and
-  `scripts/check_floorplan.tcl`, and the database set-up of the checks in
-  `scripts/`, besides a few pairs alike in shape only. The tree and
-  global route stages changed in this commit's runs, and they move onto
-  `sta_procs.tcl` at their next change.
+- `duplicates` on `flow/` and `scripts/` still pairs the thread and
+  source lines at the head of the stage scripts, the scan helpers of
+  `scan_procs.tcl`, `clock_cells.tcl`, `scan_stitch.tcl` and
+  `scripts/check_floorplan.tcl`, the clock chain walk of
+  `scripts/clock_arrivals.tcl` with `flow/scripts/sta_procs.tcl`, and the
+  database set-up of the checks in `scripts/`, besides pairs alike in
+  shape only. The tree, global route and finish stages now read their
+  corners and constraints through `sta_procs.tcl`.
 - The gate-level starts replay the same stimulus, because the bench seeds
   its own random numbers. The power-up edges before the outputs are defined
   are not judged, as the specification allows.
