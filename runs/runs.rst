@@ -44,7 +44,7 @@ a27    working tree            gl. route   -11.0     -32.0        -4.6    none  
 a28    working tree            gl. route   -18.9     -141.9       -7.0    none       \-     \-
 a29    working tree            gl. route   -26.2     -167.3       -19.2   none       \-     \-
 a30    working tree            gl. route   -9.2      -143.6       -1.8    none       \-     \-
-a31    this commit              gl. route   +4.5      0            +2.0    none       \-     \-
+a31    commit e68c3ea           gl. route   +4.5      0            +2.0    none       \-     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup

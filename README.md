@@ -33,10 +33,10 @@ gates and wide trunk buffers cloned and placed among their loads, delay
 hoisted up the tree, a leaf trim read at SS and FF, scan chains cut again
 along the tree, and hold repaired with the two smallest HB delay cells.
 
-Run a31 (record `runs/a21_groute.rst`, scripts of the commit that adds its
-row to `runs/runs.rst`) reaches global route with no overflow, setup +4.5
-ps at SS and hold +2.0 ps on global route parasitics, with 5,506 hold
-buffers (20,989 in run a15) and 114,033 instances. Its register skew on a
+Run a31 (record `runs/a21_groute.rst`, scripts of commit e68c3ea) reaches
+global route with no overflow, setup +4.5 ps at SS and hold +2.0 ps on
+global route parasitics, with 5,506 hold buffers (20,989 in run a15) and
+114,033 instances. Its register skew on a
 new global route meets the limits at SS (45.9 ps) and TT (52.8 ps) but not
 at FF (49.2 ps against 45), so the start condition of a detailed route is
 not met in full, and revision A has not been detail-routed since the
