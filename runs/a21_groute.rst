@@ -280,12 +280,46 @@ bring, so the check's new global route does not see exactly the routes
 that the stage leaves to the detailed router, and skew read on global
 route parasitics carries about 10 ps of that spread.
 
-9. Where the start condition stands
-===================================
+9. Run a32: a tighter leaf trim
+===============================
+
+Run a32 is run a31 with the trim's limits at 6 ps early and 14 ps late at
+FF instead of 12 and 18. It gave a delay buffer to 391 leaves and took 2
+away, and met setup (+5.4 ps) and hold (+1.9 ps) with 5,019 hold buffers,
+in 1,119 s. On a new global route its skew read 64.4 ps at SS, 50.4 ps at
+TT and 58.1 ps at FF, worse than run a31's, so the limits stay at 12 and
+18 ps: the leaves' arrivals on one global route against another spread by
+about 10 ps, and a finer trim follows that spread rather than the tree.
+
+10. Run a33: a second leaf trim after the repairs
+=================================================
+
+Run a33 ran run a31's stage with a second leaf trim after the repairs: the
+stage wrote its database and its own global routes
+(``write_global_route_segments``), read each leaf's arrival on those
+routes in a one-corner session at SS and at FF (``read_global_route_segments``
+gave the same arrivals as the routes it was written from, to the
+picosecond, in a trial on run a31's database), and trimmed once more. Its
+first attempt stopped in the trim with EST-0104 (inconsistent parasitics
+state), because the estimator does not follow a clock buffer removed from
+the database while it holds global route parasitics; estimating again
+from placement between the removals and the insertions served in a trial.
+The second attempt gave 127 leaves a delay buffer and removed one, and
+then stopped in the incremental route of the new nets::
+
+   [ERROR GRT-0183] Net clk_trim_net23379: heap underflow during 3D maze routing.
+
+which is the error that run a20's first attempt met on a new delay
+buffer's net, there traced to the tree builder's non-default rules on the
+clock nets. Run a33 wrote no database after 1,355 s, and its scripts are
+not committed; the committed stage is run a31's.
+
+11. Where the start condition stands
+====================================
 
 Run a31 meets setup (+4.5 ps) and hold (+2.0 ps) on global route
 parasitics without overflow, and clock skew at SS and TT with the SRAM
 leads, but not skew at FF (49.2 ps against 45). It has not been routed in
-detail. The next step is a second leaf trim after the repairs, read on the
-stage's own final routes in one-corner sessions, and then the detailed
-route at 8 threads.
+detail. The next step is the second leaf trim of run a33 with the
+clock nets' non-default rules taken off ahead of its incremental route,
+and then the detailed route at 8 threads.

@@ -45,6 +45,8 @@ a28    working tree            gl. route   -18.9     -141.9       -7.0    none  
 a29    working tree            gl. route   -26.2     -167.3       -19.2   none       \-     \-
 a30    working tree            gl. route   -9.2      -143.6       -1.8    none       \-     \-
 a31    commit e68c3ea           gl. route   +4.5      0            +2.0    none       \-     \-
+a32    working tree         gl. route   +5.4      0            +1.9    none       \-     \-
+a33    working tree         gl. route   \-        \-           \-      \-         \-     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -89,9 +91,11 @@ a17's record. Run a19 reran run a18's tree stage and global route with the
 scan hop nets buffered and gives the global route stage's figures after
 its repair, at SS for setup and the worse of SS and FF for hold; run a20
 does the same for the RTL with the egress change and the global route
-stage that balances the leaves again on its parasitics. Runs a21 to a31
+stage that balances the leaves again on its parasitics. Runs a21 to a33
 (record ``runs/a21_groute.rst``) all start from run a20's placement and
 give the global route stage's figures after its repair, at SS for setup
 and the worse of SS and FF for hold. Runs a22 to a30 ran the scripts of
 commit fea7c59 with the changes that the record names, one run after the
-other, and run a31 the committed scripts named in its row.
+other, run a31 the committed scripts named in its row, run a32 those of
+commit e68c3ea with the leaf trim's limits changed, and run a33 those with
+a second trim, which stopped in the global router and wrote no database.

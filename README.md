@@ -178,7 +178,11 @@ only a sign-off of its routed layout can show it.
   earliest, lane 1's A register latest), but the repairs move the clock
   wires' global routes, so the leaf trim, read before them, misses by
   about 10 ps. A second trim after the repairs, read on the stage's own
-  routes, is the next step, then the detailed route at 8 threads (the
+  routes, stopped in the incremental global route of its new nets (run
+  a33, GRT-0183, as in run a20 on a net with the tree builder's
+  non-default rule) and is not committed. It is the next step, with the
+  clock nets' non-default rules taken off first, then the detailed route
+  at 8 threads (the
   route of run a15 took 2 h 25 min to 3 h 59 min on 12 threads with
   21,000 hold buffers and peaked at 47.8 GB; 8 threads is not measured
   yet), the ECO stage on it and the whole `make signoff`.
@@ -242,8 +246,9 @@ placement, `signoff run --early` on the placed database and the floorplan
 check with its self-test (about 35 minutes on 8 threads).
 
 `make signoff` builds the rest of the flow: scan stitching, clock tree,
-global route with slew, setup and hold repair, detailed route on 12
-threads, the ECO stage, fill and GDS. The ECO stage works on the detailed
+global route with the leaf trim and slew, setup and hold repair (about 30
+minutes, with two one-corner sessions of 3 minutes ahead of it), detailed
+route on 8 threads, the ECO stage, fill and GDS. The ECO stage works on the detailed
 route. `make eco-repair` extracts it and, on those parasitics, moves or
 strengthens the drivers of clock nets over the clock pin slew limit,
 removes clock buffers above late leaves and early SRAMs at FF, and
@@ -260,11 +265,13 @@ floorplan check on the final database, the clock check at SS, TT and FF,
 the scan shift simulation through every chain and the four-state reset
 simulation, each with a self-test on a bad input. Detailed routing alone
 took 2 h 25 min (runs a08 and a09) to 3 h 22 min (run a11) and 47.8 GB
-of memory, with a swap file beside the machine's 47 GB, and the whole
+of memory on 12 threads, with a swap file beside the machine's 47 GB, and
+the whole
 `signoff run` 2 h 16 min with 8 jobs (run a09) and 2 h 46 min with 12
-(run a15, whose routing check reran tiles round its one marker). A target given with
-`make -o` on the GDS is not passed to the inner `make` of the own
-scripts, which then rebuilds the ECO stage. `make model` runs the Murphi models with Rumur,
+(run a15, whose routing check reran tiles round its one marker). A
+target given with `make -o` on the GDS is not passed to the inner `make`
+of the own scripts, which then rebuilds the ECO stage. `make model` runs
+the Murphi models with Rumur,
 and `make pictures` draws the two pictures of `doc/images` from the global
 route stage's database.
 
