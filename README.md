@@ -226,7 +226,7 @@ only a sign-off of its routed layout can show it.
   wires, so its values above 1 are not overflow; the global router
   reported none.
 - `duplicates` on `flow/` and `scripts/` still pairs the thread and
-  source lines at the head of the stage scripts, the scan helpers of
+  source lines at the head of the stage scripts, the scan procedures of
   `scan_procs.tcl`, `clock_cells.tcl`, `scan_stitch.tcl` and
   `scripts/check_floorplan.tcl`, the clock chain walk of
   `scripts/clock_arrivals.tcl` with `flow/scripts/sta_procs.tcl`, and the
