@@ -52,7 +52,8 @@ INPUTS_groute    := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/clo
                     flow/scripts/hold_classes.tcl flow/scripts/leaf_offsets.tcl flow/scripts/groute.tcl \
                     constraints/func.sdc
 INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/drc_markers.tcl
-INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
+INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/clock_cells.tcl \
+                    flow/scripts/extract.tcl flow/scripts/leaf_offsets.tcl flow/scripts/eco.tcl \
                     constraints/func.sdc
 INPUTS_eco_route := $(STAGE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl \
                     flow/scripts/def_routes.py flow/scripts/eco_merge.tcl
@@ -118,19 +119,22 @@ $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/stitch
 $(BUILD)/6_cts.odb: $(BUILD)/5_scan.odb $(BUILD)/stamps/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
-# Each leaf's clock arrival on global route parasitics is read at SS and at
-# FF in sessions of one corner each, side by side, for the global route
-# stage's leaf trim (clock_cells.tcl).
-LEAF_OFFSETS = CORNER=$(1) DATABASE=$(BUILD)/6_cts.odb OUT=$(BUILD)/reports/6_cts_leaves_$(1).txt \
-               NUM_CORES=4 /usr/bin/time -f '%C: %e s, %M kB peak' openroad -no_init -exit -threads 4 \
-               flow/scripts/leaf_offsets.tcl > $(LOGS)/7_leaf_offsets_$(1).log 2>&1
+# Each leaf's clock arrival is read at SS and at FF in sessions of one
+# corner each, side by side, for the leaf trims of the global route and ECO
+# stages (clock_cells.tcl): $(1) database, $(2) its SPEF or nothing for a
+# global route, $(3) report and $(4) log, each less its _SS.txt or _FF.txt
+# and .log ending.
+LEAF_OFFSET = CORNER=$(5) DATABASE=$(1) SPEF=$(2) OUT=$(3)_$(5).txt \
+              NUM_CORES=4 /usr/bin/time -f '%C: %e s, %M kB peak' openroad -no_init -exit -threads 4 \
+              flow/scripts/leaf_offsets.tcl > $(4)_$(5).log 2>&1
+LEAF_OFFSETS = mkdir -p $(BUILD)/reports $(LOGS); \
+	$(call LEAF_OFFSET,$(1),$(2),$(3),$(4),SS) & slow=$$!; \
+	$(call LEAF_OFFSET,$(1),$(2),$(3),$(4),FF) & fast=$$!; \
+	status=0; wait $$slow || status=1; wait $$fast || status=1; \
+	tail -n 2 $(4)_SS.log $(4)_FF.log; exit $$status
 
 $(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/groute
-	mkdir -p $(BUILD)/reports
-	$(call LEAF_OFFSETS,SS) & slow=$$!; \
-	$(call LEAF_OFFSETS,FF) & fast=$$!; \
-	status=0; wait $$slow || status=1; wait $$fast || status=1; \
-	tail -n 2 $(LOGS)/7_leaf_offsets_SS.log $(LOGS)/7_leaf_offsets_FF.log; exit $$status
+	$(call LEAF_OFFSETS,$(BUILD)/6_cts.odb,,$(BUILD)/reports/6_cts_leaves,$(LOGS)/7_leaf_offsets)
 	$(OPENROAD) flow/scripts/groute.tcl 2>&1 | tee $(LOGS)/7_groute.log
 
 # Detailed routing runs at 8 threads. At 12 threads run a15's route peaked
@@ -147,18 +151,20 @@ $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route
 	  flow/scripts/route.tcl 2>&1 | tee $(LOGS)/8_route.log || \
 	  grep '^ERROR: detailed route left [0-9]* DRC markers' $(LOGS)/8_route.log
 
-# The ECO stage extracts the detailed route in a session of its own, then
-# repairs timing and clocks on those parasitics and lists the nets whose
-# pins changed or moved. Its route holds every other wire: eco_route.tcl
-# routes the listed nets in a scratch database in which the other nets are
-# special, def_routes.py splices their routes into the repaired DEF, and
-# eco_merge.tcl reads that back as the database that the finish stage
-# streams. A route that fails only on markers goes on, with its error line
-# in the log and its count in reports/8_eco_route.rpt; any other failure
-# stops here.
+# The ECO stage extracts the detailed route in a session of its own, reads
+# each leaf's clock arrival on that extraction at SS and FF for its leaf
+# trim, then repairs timing and clocks on those parasitics and lists the
+# nets whose pins changed or moved. Its route holds every other wire:
+# eco_route.tcl routes the listed nets in a scratch database in which the
+# other nets are special, def_routes.py splices their routes into the
+# repaired DEF, and eco_merge.tcl reads that back as the database that the
+# finish stage streams. A route that fails only on markers goes on, with its
+# error line in the log and its count in reports/8_eco_route.rpt; any other
+# failure stops here.
 $(BUILD)/8_eco_placed.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
+	$(call LEAF_OFFSETS,$(BUILD)/8_route.odb,$(BUILD)/8_route.spef,$(BUILD)/reports/8_route_leaves,$(LOGS)/8_leaf_offsets)
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco_placed.odb $(BUILD)/stamps/eco_route

@@ -730,7 +730,11 @@ halves. The global route stage therefore reads each leaf's arrival at SS
 and at FF in sessions of one corner (with both corners in one session,
 the fast corner's clock read up to 22 ps off on such branches), and gives
 a delay buffer to each leaf more than 12 ps early at FF that stays within
-30 ps of the mean at SS (89 buffers in run a31).
+30 ps of the mean at SS (89 buffers in run a31). A leaf's arrival moves by
+up to 10 ps from one global route to another (runs a31 and a32), so the
+ECO stage trims the leaves once more by the same rules on the extraction
+of the detailed route, which is the wiring that sign-off reads, and also
+takes a delay buffer away above leaves more than 18 ps late at FF.
 
 Scan chains are cut again after the tree, gate by gate and leaf by leaf,
 so that most hops join two flops on one leaf and need no hold delay. Hold

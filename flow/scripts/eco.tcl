@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/sta_procs.tcl
+source [file dirname [info script]]/clock_cells.tcl
 
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $threads
@@ -327,13 +328,11 @@ if {[llength $clock_moves] + [llength $clock_swaps] > 0} {
 # Clock skew and SRAM lead at FF
 # ----------------------------------------------------------------------------
 
-# The tree is balanced on placement estimates, and a long clock wire can
-# leave its leaf late once routed (run a15: 53.0 ps of skew at FF against
-# the specification's 45, the latest registers under a refill leaf whose
-# routed input wire took another 47.6 ps at SS). A clock pin's arrival at
-# FF is the fast corner's early arrival scaled by the SDC's derates (1.05
-# against 0.95), which gives the late arrival that make check-clock reads,
-# and at SS the slow corner's late arrival.
+# A clock pin's arrival at FF is the fast corner's early arrival scaled by
+# the SDC's derates (1.05 against 0.95), which gives the late arrival that
+# make check-clock reads, and at SS the slow corner's late arrival. These
+# serve the SRAM leads below; the leaves are trimmed after them on arrivals
+# read in one-corner sessions.
 proc ff_arrival {pin} {
   return [expr {[get_property $pin arrival_min_rise] * 1.05 / 0.95}]
 }
@@ -366,47 +365,8 @@ set ss_mean [expr {$ss_sum / $count}]
 puts [format "eco: clk_core registers %d, FF median %.1f ps, mean %.1f ps, latest %.1f ps; SS mean %.1f ps" \
   $count $ff_median $ff_mean [tcl::mathfunc::max {*}$ff_arrivals] $ss_mean]
 
-# Late leaves at FF
-set late_leaves {}
-foreach pin $core_registers {
-  set ff [ff_arrival $pin]
-  if {$ff <= $ff_median + 25.0} {
-    continue
-  }
-  set leaf [get_full_name [[net_driver [$pin net]] instance]]
-  if {![dict exists $late_leaves $leaf] || [dict get $late_leaves $leaf] < $ff} {
-    dict set late_leaves $leaf $ff
-    dict set late_pins $leaf $pin
-  }
-}
 set clock_removed {}
 set clock_removed_names {}
-# Above a leaf with a register over 25 ps later than the median, the tree
-# stage's delay buffers (clk_delay*) that feed only that leaf are removed,
-# the slowest first, while the leaf stays at least 15 ps after the median.
-# The walk stops where the chain branches, so that no other leaf moves.
-dict for {leaf latest} $late_leaves {
-  set room [expr {$latest - ($ff_median + 15.0)}]
-  set delays {}
-  foreach link [lrange [clock_chain [dict get $late_pins $leaf]] 1 end] {
-    lassign $link inst input output
-    if {[loads_of $output] != 1} {
-      break
-    }
-    set name [get_full_name $inst]
-    if {[string match "clk_delay*" $name]} {
-      lappend delays [list $name [expr {[ff_arrival $output] - [ff_arrival $input]}]]
-    }
-  }
-  foreach entry [lsort -real -decreasing -index 1 $delays] {
-    lassign $entry name delay
-    if {$delay <= $room} {
-      lappend clock_removed [format "%s (%.1f ps at FF, above %s at %.1f ps)" $name $delay $leaf $latest]
-      lappend clock_removed_names $name
-      set room [expr {$room - $delay}]
-    }
-  }
-}
 
 # An SRAM that leads the registers' mean by under 11 ps at FF loses the
 # slowest buffer that drives only its branch, if the lead then stays
@@ -452,6 +412,55 @@ if {[llength $clock_removed_names] > 0} {
 foreach entry $clock_removed {
   puts "eco: clock buffer removed: $entry"
 }
+
+# Leaf trim on the extracted route. The global route stage trims the
+# leaves on one global route, but the router lays the clock wires of the
+# next one differently, and a leaf's arrival moved by up to 10 ps between
+# two global routes of the same database (runs a31 and a32), which left
+# skew at FF at 49.2 ps against the specification's 45 (run a31). Here the
+# leaves' arrivals at SS and FF come from one-corner sessions on this
+# extraction (leaf_offsets.tcl, run by the Makefile ahead of this stage),
+# which are the wires that sign-off reads, and the rules are the global
+# route stage's (clock_cells.tcl): a leaf over 12 ps early at FF gets one
+# delay buffer, and one over 18 ps late loses a delay buffer above it.
+# With several corners loaded in one session the fast corner's clock
+# arrivals on long branches read up to 22 ps off (run a25), so this
+# session's own arrivals are not used for it.
+if {[llength $clock_removed_names] > 0} {
+  load_parasitics
+}
+proc count_cells {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set trims_before  [count_cells clk_trim*]
+set delays_before [count_cells clk_delay*]
+set stage         eco
+set delay_cell    BUFx2_ASAP7_75t_L
+set delay_step    21.0
+set trim_ss_late  30.0
+set trim_ss_early 35.0
+# The estimator does not follow a clock buffer removed from the database
+# while it holds parasitics, and the next insert_buffer then stops with
+# EST-0104 (run a33, and a trial of this stage on run a15's route). The
+# removals therefore come first, with no early leaf, and the insertions
+# after a new estimate, with no late leaf. Each call reads the same
+# arrivals.
+set trim_early    1e9
+set trim_late     18.0
+trim_leaves $build/reports/8_route_leaves_SS.txt $build/reports/8_route_leaves_FF.txt
+estimate_parasitics -placement
+set trim_early    12.0
+set trim_late     1e9
+trim_leaves $build/reports/8_route_leaves_SS.txt $build/reports/8_route_leaves_FF.txt
+set trims_added    [expr {[count_cells clk_trim*] - $trims_before}]
+set delays_removed [expr {$delays_before - [count_cells clk_delay*]}]
+load_parasitics
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -549,8 +558,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Their old wires
+# Their old wires. The nets to route carry no non-default rule: a clock
+# net with the tree builder's double spacing stopped the global router with
+# GRT-0183 (heap underflow in 3D maze routing, runs a20 and a33) when it
+# was routed again alone, and the ECO route starts with a global route of
+# its nets.
 set cleared 0
+set rules_off 0
 foreach name [dict keys $routes] {
   set net  [$block findNet $name]
   set wire [$net getWire]
@@ -558,8 +572,12 @@ foreach name [dict keys $routes] {
     odb::dbWire_destroy $wire
     incr cleared
   }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules_off
+  }
 }
-puts "eco: [dict size $routes] nets to route, wires removed from $cleared"
+puts "eco: [dict size $routes] nets to route, wires removed from $cleared, non-default rule taken off $rules_off"
 
 # ----------------------------------------------------------------------------
 # Outputs
@@ -587,14 +605,15 @@ puts $summary [format "register clock pins over %.0f ps at the worst corner %d; 
 foreach change [concat $clock_moves $clock_swaps] {
   puts $summary "  $change"
 }
-puts $summary [format "clock buffers removed for skew and SRAM lead at FF %d" [llength $clock_removed]]
+puts $summary [format "clock buffers removed for SRAM lead at FF %d" [llength $clock_removed]]
 foreach change $clock_removed {
   puts $summary "  $change"
 }
+puts $summary [format "leaf trim on the extracted route: %d delay buffers added, %d removed" $trims_added $delays_removed]
 puts $summary [format "keep-outs round the detailed route's %d markers: %d nets and %d cells dont_touch" \
   $marker_count [llength $keep_out_nets] [llength $keep_out_cells]]
 puts $summary $design_repair
 puts $summary [format "new or resized cells %d, new, resized or moved after legalization %d" $unlocked [llength $cells]]
-puts $summary [format "nets to route %d" [dict size $routes]]
+puts $summary [format "nets to route %d, of which %d clock nets without their non-default rule" [dict size $routes] $rules_off]
 close $summary
 puts [exec cat $build/reports/8_eco_repair.rpt]

@@ -3,8 +3,9 @@
 # Clock arrival of each leaf against the registers' mean, at one corner
 # ============================================================================
 
-# Reads DATABASE (the tree stage's database), routes it globally as the
-# global route stage does, and writes to OUT one line for each cell that
+# Reads DATABASE and, with SPEF set, that extraction of its detailed route;
+# without SPEF it routes DATABASE (the tree stage's) globally as the global
+# route stage does. It writes to OUT one line for each cell that
 # drives clk_core register clock pins: its database name, the mean late
 # arrival of its registers less the mean of all clk_core registers, in ps,
 # and the number of its registers. The SRAMs are left out. One corner is loaded
@@ -26,10 +27,15 @@ foreach file $lib_files {
 read_db $::env(DATABASE)
 read_clocked_sdc
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-global_route
-estimate_parasitics -global_routing
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  # ASAP7 has one set of extraction rules, which serves every corner.
+  read_spef $::env(SPEF)
+} else {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+  global_route
+  estimate_parasitics -global_routing
+}
 
 set sum 0.0
 set count 0
