@@ -475,11 +475,17 @@ load_parasitics
 # with nothing to mend: without it the first swap crashed in the global
 # router's callback (GlobalRouter::addDirtyNet, signal 11), for a cause not
 # traced.
-set design_repair "slew and capacitance repaired on extracted parasitics, no margin"
+# The repair's buffers are BUFx10 at most: in run a34 it put 26 BUFx16f
+# and BUFx12f into the crossbar round (135, 90) um, where the ECO route
+# kept 333 of its 451 markers within 20 um.
+set large_buffers [get_lib_cells {BUFx12*_ASAP7_75t_* BUFx16f_ASAP7_75t_* BUFx24_ASAP7_75t_*}]
+set_dont_use $large_buffers
+set design_repair "slew and capacitance repaired on extracted parasitics, no margin, buffers up to BUFx10"
 if {[catch {repair_design -slew_margin 0 -cap_margin 0} message]} {
   set design_repair "repair_design stopped: [string map [list \n { }] $message]"
   puts "eco: $design_repair"
 }
+unset_dont_use $large_buffers
 
 # The margins cover the new and moved nets, whose wires are estimated here
 # and routed later. On unchanged nets sign-off reads the same slack as the
