@@ -475,9 +475,9 @@ load_parasitics
 # with nothing to mend: without it the first swap crashed in the global
 # router's callback (GlobalRouter::addDirtyNet, signal 11), for a cause not
 # traced.
-# The repair's buffers are BUFx10 at most: in run a34 it put 26 BUFx16f
-# and BUFx12f into the crossbar round (135, 90) um, where the ECO route
-# kept 333 of its 451 markers within 20 um.
+# The repair's buffers are BUFx10 at most: in run a34 it put 27 BUFx16f
+# and BUFx12f into the crossbar between (115, 78) and (150, 110) um, where
+# the ECO route then kept 505 of its 544 markers.
 set large_buffers [get_lib_cells {BUFx12*_ASAP7_75t_* BUFx16f_ASAP7_75t_* BUFx24_ASAP7_75t_*}]
 set_dont_use $large_buffers
 set design_repair "slew and capacitance repaired on extracted parasitics, no margin, buffers up to BUFx10"

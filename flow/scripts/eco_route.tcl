@@ -105,9 +105,9 @@ foreach line [read_lines $build/8_eco_patches.txt] {
 # changed cell is routed again too, so that no pin of that cell lies under
 # a held wire.
 # A via counts by its bottom layer, so a V1 or V2 via over a cell is caught
-# with M1 and M2. M2 was left out until run a34, whose ECO route kept 451
-# markers after 30 passes, most of them shorts on M2 beside new buffers
-# under held M2 wires.
+# with M1 and M2. M2 was left out until run a34, whose ECO route kept 544
+# markers after 30 passes, 279 of them on M2 beside new buffers under held
+# M2 wires.
 set low_layers {M1 M2}
 set held 0
 set neighbours 0
