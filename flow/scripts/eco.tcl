@@ -420,46 +420,161 @@ foreach entry $clock_removed {
 # skew at FF at 49.2 ps against the specification's 45 (run a31). Here the
 # leaves' arrivals at SS and FF come from one-corner sessions on this
 # extraction (leaf_offsets.tcl, run by the Makefile ahead of this stage),
-# which are the wires that sign-off reads, and the rules are the global
-# route stage's (clock_cells.tcl): a leaf over 12 ps early at FF gets one
-# delay buffer, and one over 18 ps late loses a delay buffer above it.
-# With several corners loaded in one session the fast corner's clock
-# arrivals on long branches read up to 22 ps off (run a25), so this
-# session's own arrivals are not used for it.
+# which are the wires that sign-off reads. With several corners loaded in
+# one session the fast corner's clock arrivals on long branches read up to
+# 22 ps off (run a25), so this session's own arrivals are not used for it.
+#
+# The trim works on subtrees, not leaves. In run a34 the global route
+# stage's rule, one delay buffer at each leaf over 12 ps early, gave 261
+# leaves a buffer, and the leaves beside them under the same clock gate,
+# which kept a BUFx16f input in place of a BUFx2's on their parent's net,
+# came about 10 ps earlier than before (bin 1's egress entry 0 from -11.8
+# to -22.1 ps at FF); skew at FF went only from 61.3 to 56.8 ps. Late
+# leaves of ingress lane 1's record gate (+6 to +34 ps) kept their
+# delay buffer above the gate, because not every leaf under it was late.
+# So, with each leaf's offset from the registers' mean at FF and SS:
+#  - for each leaf over trim_late ps late at FF, latest first, the nearest
+#    delay buffer above it (clk_delay or clk_trim) is removed if no leaf
+#    under it then comes more than trim_early ps early at FF or
+#    trim_ss_early ps at SS;
+#  - for each leaf over trim_early ps early at FF, earliest first, one
+#    delay buffer goes in at the input of the highest clock cell above it
+#    whose every leaf then stays within trim_early ps late at FF and
+#    trim_ss_late ps at SS, so that a whole gate's subtree moves together
+#    and no parent net loses load.
+# A BUFx2 gives about ff_step ps at FF and ss_step ps at SS; offsets are
+# updated by these steps as the plan is made.
 if {[llength $clock_removed_names] > 0} {
   load_parasitics
 }
-proc count_cells {pattern} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
-set trims_before  [count_cells clk_trim*]
-set delays_before [count_cells clk_delay*]
-set stage         eco
 set delay_cell    BUFx2_ASAP7_75t_L
-set delay_step    21.0
+set ff_step       11.0
+set ss_step       21.0
+set trim_early    12.0
+set trim_late     18.0
 set trim_ss_late  30.0
 set trim_ss_early 35.0
+
+set ss_offsets [read_offsets $build/reports/8_route_leaves_SS.txt]
+set ff_offsets [read_offsets $build/reports/8_route_leaves_FF.txt]
+
+# Clock cells from each leaf up to the port, and the leaves under each.
+set chains {}
+set below  {}
+dict for {leaf offset} $ff_offsets {
+  if {![dict exists $ss_offsets $leaf]} {
+    fail "leaf $leaf read at FF but not at SS"
+  }
+  set inst [$block findInst $leaf]
+  if {$inst eq "NULL"} {
+    fail "leaf $leaf not in the database"
+  }
+  set chain {}
+  while {$inst ne ""} {
+    lappend chain [$inst getName]
+    dict lappend below [$inst getName] $leaf
+    set inst [clock_cell_above $inst]
+  }
+  dict set chains $leaf $chain
+}
+
+# Whether every leaf under a cell stays within the limits once the cell's
+# subtree moves by dff ps at FF and dss ps at SS: later, within trim_early
+# at FF and trim_ss_late at SS; earlier, within trim_early at FF and
+# trim_ss_early at SS.
+proc subtree_fits {cell dff dss} {
+  foreach leaf [dict get $::below $cell] {
+    set ff [expr {[dict get $::ff_offsets $leaf] + $dff}]
+    set ss [expr {[dict get $::ss_offsets $leaf] + $dss}]
+    if {$dff > 0 && ($ff > $::trim_early || $ss > $::trim_ss_late)} {
+      return 0
+    }
+    if {$dff < 0 && ($ff < -$::trim_early || $ss < -$::trim_ss_early)} {
+      return 0
+    }
+  }
+  return 1
+}
+proc shift_subtree {cell dff dss} {
+  foreach leaf [dict get $::below $cell] {
+    dict set ::ff_offsets $leaf [expr {[dict get $::ff_offsets $leaf] + $dff}]
+    dict set ::ss_offsets $leaf [expr {[dict get $::ss_offsets $leaf] + $dss}]
+  }
+}
+
+set removals {}
+set late_leaves 0
+foreach leaf [lsort -command {apply {{a b} {
+    expr {[dict get $::ff_offsets $b] > [dict get $::ff_offsets $a] ? 1 : -1}}}} [dict keys $ff_offsets]] {
+  if {[dict get $ff_offsets $leaf] <= $trim_late} {
+    continue
+  }
+  incr late_leaves
+  foreach cell [lrange [dict get $chains $leaf] 1 end] {
+    if {![regexp {^clk_(delay|trim)} $cell] || [dict exists $removals $cell]} {
+      continue
+    }
+    if {[subtree_fits $cell -$ff_step -$ss_step]} {
+      dict set removals $cell 1
+      shift_subtree $cell -$ff_step -$ss_step
+    }
+    break
+  }
+}
+
+# Two passes, so that a leaf over 23 ps early can take two buffers.
+set insertions {}
+set early_leaves {}
+foreach pass {1 2} {
+  foreach leaf [lsort -command {apply {{a b} {
+      expr {[dict get $::ff_offsets $a] > [dict get $::ff_offsets $b] ? 1 : -1}}}} [dict keys $ff_offsets]] {
+    if {[dict get $ff_offsets $leaf] >= -$trim_early} {
+      continue
+    }
+    dict set early_leaves $leaf 1
+    set target ""
+    foreach cell [dict get $chains $leaf] {
+      if {[dict exists $removals $cell] || ![subtree_fits $cell $ff_step $ss_step]} {
+        break
+      }
+      set target $cell
+    }
+    if {$target ne ""} {
+      dict incr insertions $target
+      shift_subtree $target $ff_step $ss_step
+    }
+  }
+}
+
 # The estimator does not follow a clock buffer removed from the database
 # while it holds parasitics, and the next insert_buffer then stops with
-# EST-0104 (run a33, and a trial of this stage on run a15's route). The
-# removals therefore come first, with no early leaf, and the insertions
-# after a new estimate, with no late leaf. Each call reads the same
-# arrivals.
-set trim_early    1e9
-set trim_late     18.0
-trim_leaves $build/reports/8_route_leaves_SS.txt $build/reports/8_route_leaves_FF.txt
+# EST-0104 (run a33, and a trial of this stage on run a15's route), so the
+# parasitics are estimated again between the removals and the insertions.
+dict for {name flag} $removals {
+  remove_clock_buffer [$block findInst $name]
+}
 estimate_parasitics -placement
-set trim_early    12.0
-set trim_late     1e9
-trim_leaves $build/reports/8_route_leaves_SS.txt $build/reports/8_route_leaves_FF.txt
-set trims_added    [expr {[count_cells clk_trim*] - $trims_before}]
-set delays_removed [expr {$delays_before - [count_cells clk_delay*]}]
+set added 0
+dict for {name count} $insertions {
+  for {set k 0} {$k < $count} {incr k} {
+    set inst  [$block findInst $name]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    lassign [$input getAvgXY] found x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_trim -net_name clk_trim_net
+    incr added
+  }
+}
+set removed [dict size $removals]
+set ff_left [dict values $ff_offsets]
+set trim_summary [format "%d leaves early and %d late at FF, %d delay buffers added above %d cells, %d removed; planned leaf offsets at FF %.1f to %.1f ps" \
+  [dict size $early_leaves] $late_leaves $added [dict size $insertions] $removed \
+  [tcl::mathfunc::min {*}$ff_left] [tcl::mathfunc::max {*}$ff_left]]
+puts "eco: clock trim, $trim_summary"
 load_parasitics
 
 # ----------------------------------------------------------------------------
@@ -615,7 +730,7 @@ puts $summary [format "clock buffers removed for SRAM lead at FF %d" [llength $c
 foreach change $clock_removed {
   puts $summary "  $change"
 }
-puts $summary [format "leaf trim on the extracted route: %d delay buffers added, %d removed" $trims_added $delays_removed]
+puts $summary "clock trim on the extracted route: $trim_summary"
 puts $summary [format "keep-outs round the detailed route's %d markers: %d nets and %d cells dont_touch" \
   $marker_count [llength $keep_out_nets] [llength $keep_out_cells]]
 puts $summary $design_repair
