@@ -35,18 +35,22 @@ a18    commit 7432e40           clock tree  -112.0    -189.6       +2.7    none 
 a19    commit 6c1c5f0           gl. route   -58.0     -1,134.7     -30.1   none       \-     \-
 a20    commit 69c90a8           gl. route   -75.0     -2,932.6     -8.8    none       \-     \-
 a21    commit fea7c59           gl. route   -73.9     -4,091.1     -3.5    none       \-     \-
-a22    working tree            gl. route   -65.9     -5,028.0     -11.6   none       \-     \-
-a23    working tree            gl. route   -21.6     -243.7       -4.6    none       \-     \-
-a24    working tree            gl. route   -18.7     -1,007.6     +1.3    none       \-     \-
-a25    working tree            gl. route   -34.6     -270.3       -4.3    none       \-     \-
-a26    working tree            gl. route   -2.1      -2.1         +0.7    none       \-     \-
-a27    working tree            gl. route   -11.0     -32.0        -4.6    none       \-     \-
-a28    working tree            gl. route   -18.9     -141.9       -7.0    none       \-     \-
-a29    working tree            gl. route   -26.2     -167.3       -19.2   none       \-     \-
-a30    working tree            gl. route   -9.2      -143.6       -1.8    none       \-     \-
+a22    working tree             gl. route   -65.9     -5,028.0     -11.6   none       \-     \-
+a23    working tree             gl. route   -21.6     -243.7       -4.6    none       \-     \-
+a24    working tree             gl. route   -18.7     -1,007.6     +1.3    none       \-     \-
+a25    working tree             gl. route   -34.6     -270.3       -4.3    none       \-     \-
+a26    working tree             gl. route   -2.1      -2.1         +0.7    none       \-     \-
+a27    working tree             gl. route   -11.0     -32.0        -4.6    none       \-     \-
+a28    working tree             gl. route   -18.9     -141.9       -7.0    none       \-     \-
+a29    working tree             gl. route   -26.2     -167.3       -19.2   none       \-     \-
+a30    working tree             gl. route   -9.2      -143.6       -1.8    none       \-     \-
 a31    commit e68c3ea           gl. route   +4.5      0            +2.0    none       \-     \-
-a32    working tree         gl. route   +5.4      0            +1.9    none       \-     \-
-a33    working tree         gl. route   \-        \-           \-      \-         \-     \-
+a32    working tree             gl. route   +5.4      0            +1.9    none       \-     \-
+a33    working tree             gl. route   \-        \-           \-      \-         \-     \-
+a34    copy of a31, 3bfaa44     GDS         -19.6     -362.7       -9.8    \-         544    16,860 um2
+a35    copy of a34, d3b589c     ECO route   \-        \-           \-      \-         \-     \-
+a36    copy of a34, 4ca9f95     ECO repair  +9.1      \-           +4.0    \-         \-     \-
+b02    commit c38e8d9           gl. route   -16.3     -41.1        +1.6    none       \-     17,171 um2
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -99,3 +103,16 @@ commit fea7c59 with the changes that the record names, one run after the
 other, run a31 the committed scripts named in its row, run a32 those of
 commit e68c3ea with the leaf trim's limits changed, and run a33 those with
 a second trim, which stopped in the global router and wrote no database.
+Runs a34 to a36 (record ``runs/a34_route.rst``) start from run a31's
+global route database. Run a34 routed it in detail (no marker) and ran
+the ECO and finish stages of commit 3bfaa44; it gives the finish stage's
+own figures on its routed and extracted layout, at SS for setup and the
+worse of SS and FF for hold, its DRC column counts the ECO route's
+markers, and its cell area leaves out tap and filler cells. Run a35 ran
+the ECO stage of commit d3b589c on run a34's route and was stopped in the
+first pass of its ECO route. Run a36 ran the ECO stage of commit 4ca9f95
+on the same route and gives its figures after repair, before routing;
+its ECO route had not ended when the records were written. Run b02 built
+revision B through the global route stage and gives that stage's figures
+after its repair; its cell area leaves out tap cells (record
+``runs/b02_groute.rst``).

@@ -36,27 +36,52 @@ along the tree, and hold repaired with the two smallest HB delay cells.
 Run a31 (record `runs/a21_groute.rst`, scripts of commit e68c3ea) reaches
 global route with no overflow, setup +4.5 ps at SS and hold +2.0 ps on
 global route parasitics, with 5,506 hold buffers (20,989 in run a15) and
-114,033 instances. Its register skew on a
-new global route meets the limits at SS (45.9 ps) and TT (52.8 ps) but not
-at FF (49.2 ps against 45), so the start condition of a detailed route is
-not met in full, and revision A has not been detail-routed since the
-closure changes. No sign-off has read the new layout. On the global route
-netlist of run a29 (the same RTL and tree stage), `signoff run --only
-size,equiv,rtl,structure,crossings,gatesim` passes all six checks.
+114,033 instances. Its register skew on a new global route read 49.2 ps at
+FF against 45, over the start condition of a detailed route. Run a34
+(record `runs/a34_route.rst`) routed it in detail anyway, to measure the
+route and the skew on real wires: 2 h 33 min at 8 threads, 44.9 GB peak,
+no marker. On that route the skew is 55.7, 55.9 and 61.3 ps at SS, TT
+and FF against 80, 60 and 45, with the same leaves at the ends as on the
+global route. Its ECO stage (commit 3bfaa44: a leaf trim on the
+extraction, slew, setup and hold repair, 1,431 nets routed again) left
+544 markers in its ECO route, and its finished layout reads setup -19.6
+ps at SS, hold -9.8 ps at FF and skew at FF 56.8 ps.
+
+The ECO stage of commit 4ca9f95 answers two causes found on run a34. A
+per-leaf trim makes the untrimmed leaves under the same gate earlier, so
+the trim now moves whole subtrees. The slew repair put 27 BUFx16f and
+BUFx12f buffers into the crossbar, where 505 of the markers lay, so it now
+uses BUFx10 at most, and the ECO route also frees held M2 wires over
+changed cells. Run a36 (that ECO stage on run a34's route) adds 23 delay
+buffers and removes 9. On its repaired database, with the route's
+extraction on every unchanged net, skew reads 70.0, 46.2 and 41.4 ps at
+SS, TT and FF, within all three limits, and setup +9.1 ps and hold +4.0
+ps before its ECO route. The second change did not cure the ECO route:
+it read 4,494 violations after 7 passes, mostly in the same crossbar
+region, and was stopped. That region's nets reach 413.7 ps on the
+detailed route's extraction against the 320 ps slew limit at SS, which
+the global route stage's repair did not see. No sign-off has read a
+layout of the closure but for the `signoff run --only` checks below.
 
 The last whole sign-off is run a15, on the RTL before these changes and the
 first tree (SIGNOFF FAIL, 23 checks passing, record in
 `runs/a15_eco_signoff.rst`). Its misses stand in `signoff/pending` with
 their figures and causes until a sign-off of the new layout replaces them.
-Revision B has been placed once (run b01) from run a15's netlist, and its
-flow, pin check, sign-off configuration and hand-off views are written.
+Revision B has been built through global route from the closure's
+netlist and revision A's chain order (run b02, record
+`runs/b02_groute.rst`): setup -16.3 ps at SS and hold +1.6 ps on global
+route parasitics, skew 70.7, 49.1 and 43.7 ps at SS, TT and FF on a new
+global route, all ten SRAM leads within their limits. Its flow, pin
+check, sign-off configuration and hand-off views are written.
 
 The table gives the targets of the specification against what has been
 measured. Bench, coverage and mutant figures come from commit 65ea870's
 RTL and testbench (`signoff run --only lock,design,bench,mutants,coverage`,
 the same as CI); the RTL has not changed since. Layout figures of run a31
 are at the global route stage, on global route parasitics; those of run
-a15 are the last sign-off's, on the old RTL and tree.
+a34 on its routed and extracted layout from the flow's own reports and
+`make check-clock`; those of run a15 are the last sign-off's, on the old
+RTL and tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -69,23 +94,25 @@ a15 are the last sign-off's, on the old RTL and tree.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, 1 survivor | commit 65ea870 |
 | Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 65ea870, `make reset-sim` |
 | Gate-level runs, equivalence, crossings, structure | pass | pass (6 checks, 24 gate-level items) on the global route netlist; not yet on a final layout | a29, `signoff run --only` |
-| Core clock at SS | 943 ps, no violation | WNS +4.5 ps after the global route stage's repair, on global route parasitics | a31 |
-| Hold at SS and FF | no violation | WNS +2.0 ps after repair, on global route parasitics | a31 |
+| Core clock at SS | 943 ps, no violation | WNS -19.6 ps on run a34's finished layout (finish stage's report); +4.5 ps at global route (a31); +9.1 ps after run a36's ECO repair, before its route | a34, a31, a36 |
+| Hold at SS and FF | no violation | WNS -5.9 ps at SS and -9.8 ps at FF on run a34's finished layout; +2.0 ps at global route (a31) | a34, a31 |
 | Hold buffers | a few thousand (plan) | 5,506 (134 scan hops, 3,532 port inputs, 126 SRAM pins, 1,714 other) | a31 |
-| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 45.9, 52.8, 49.2 ps on a new global route: FF misses | a31, trial script |
+| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 62.7, 56.3, 56.8 ps on run a34's finished layout (`make check-clock`): FF misses; 70.0, 46.2, 41.4 ps on run a36's repaired database before its ECO route (estimate) | a34, a36 |
 | Clock insertion at SS | about 350 ps (plan), at most 700 | 427.1 ps on a global route, 403.7 ps on placement parasitics (first tree: 501 ps routed) | a31 |
 | SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within at every corner | a31, trial script |
 | Global route overflow | none | none (25.4% of the tracks) | a31 |
 | Utilization, revision A | 44% of the scan netlist (frozen outline) | 42.73% of the current netlist | a20, `make check-floorplan` |
-| Utilization, revision B | 48% | 46.60% of the current netlist (calculated), placed once at 47.98% of run a15's | a20, b01 |
+| Utilization, revision B | 48% | 46.60% of the current netlist (floorplan of run b02) | b02 |
 | Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 86,234 after synthesis (sign-off's count: 86,224) | a20, a29 |
-| Routing, DRC, LVS, IR drop, power | sign-off | not run on the new layout; run a15: routing and LVS fail on one short, DRC and IR drop pass | a15 |
+| Routing, DRC, LVS, IR drop, power | sign-off | not run on the new layout; run a34's detailed route ended with no marker and its ECO route with 544; run a15: routing and LVS fail on one short, DRC and IR drop pass | a34, a15 |
 | Sign-off | SIGNOFF PASS | not run on the new layout; run a15: SIGNOFF FAIL, 23 checks pass | a15 |
 
 The skew and SRAM lead figures of run a31 come from a trial script kept
 outside the repository, which routes the stage's database globally again
 and reads one corner per session with the same limits as
 `scripts/check_clock.tcl`; `make check-clock` reads only a final layout.
+Run a36's skew is `scripts/check_clock.tcl` run by hand on its repaired
+database with run a34's extraction.
 
 ## Size and RTL freeze
 
@@ -171,21 +198,29 @@ Run a15's misses stand in `signoff/pending` with their figures and causes.
 The closure work of runs a17 to a31 is meant to remove most of them, but
 only a sign-off of its routed layout can show it.
 
-- Revision A has not been detail-routed since the closure changes. Run
-  a31 meets setup and hold on global route parasitics, but register skew
-  at FF reads 49.2 ps against the specification's 45 on a new global
-  route. The leaves read alike at SS and FF now (bin 4's egress entries
-  earliest, lane 1's A register latest), but the repairs move the clock
-  wires' global routes, so the leaf trim, read before them, misses by
-  about 10 ps. A second trim after the repairs, read on the stage's own
-  routes, stopped in the incremental global route of its new nets (run
-  a33, GRT-0183, as in run a20 on a net with the tree builder's
-  non-default rule) and is not committed. It is the next step, with the
-  clock nets' non-default rules taken off first, then the detailed route
-  at 8 threads (the
-  route of run a15 took 2 h 25 min to 3 h 59 min on 12 threads with
-  21,000 hold buffers and peaked at 47.8 GB; 8 threads is not measured
-  yet), the ECO stage on it and the whole `make signoff`.
+- Revision A's ECO route does not end clean. Run a34's left 544 markers
+  and run a36's read 4,494 violations after 7 passes when it was
+  stopped, both mostly in the
+  crossbar between (115, 78) and (150, 110) um, where 67 nets of the
+  detailed route's extraction are over the 320 ps slew limit at SS (up to
+  413.7 ps) and the ECO's slew buffers land between held wires. The
+  global route stage's slew repair (20% margin on global route
+  estimates) does not see these nets; whether their routed wires run
+  longer than their global routes is not checked. The fix belongs before
+  the detailed route, and then a new route, ECO and `make signoff`.
+- Run a34 was routed with skew at FF over its limit on a global route
+  (49.2 ps against 45), outside the start condition, to measure the route
+  (2 h 33 min at 8 threads, 44.9 GB peak). Its finished layout misses
+  setup (-19.6 ps at SS, from the spill writer's `unread[13]` to the
+  write staging SRAM's `wd_in[94]`, whose clock runs ahead of the
+  registers), hold (-9.8 ps at FF, from `scan_in[3]` to ingress lane 7's
+  `skid_head[123]`) and skew at FF (56.8 ps). Run a36's subtree trim brings skew within the limits on an
+  estimate (SS 70.0 ps, TT 46.2, FF 41.4), not yet on a routed layout.
+- The global route stage's leaf trim reads the tree stage's global route,
+  and the stage's repairs then move leaves by about 10 ps, so it leaves
+  leaves that the ECO trim must catch (run a34). A second trim after the
+  repairs stopped in the global router (run a33, GRT-0183) and is not
+  committed.
 - Every layout check of sign-off has not run on the new netlist.
 - The clock insertion at SS is 427 ps on a global route against the
   plan's 350: the clones of the trunk's last level add a level, and the
@@ -217,10 +252,14 @@ only a sign-off of its routed layout can show it.
   simulation). The specification and integration notes say so.
 - The power grid pitches are not derived from the 3% drop budget; sign-off
   fed the grid over its 45 M9 pin shapes for each rail.
-- Revision B waits for revision A's new route: it is to be clocked,
-  routed and signed off from revision A's final netlist and chain order.
-  Its equivalence to revision A has not run on a layout of revision B, and
-  no hand-off view is committed (`rebuilt` in `signoff/pending`).
+- Revision B reached global route (run b02) but misses the start
+  condition of a detailed route on setup (-16.3 ps at SS against -10),
+  and its scan hops take 1,069 hold buffers against revision A's 134,
+  since its chains keep revision A's order over its own placement. It is
+  not routed: its route needs about 45 GB and could not run beside
+  revision A's. Its equivalence to revision A has not run on a layout of
+  revision B, and no hand-off view is committed (`rebuilt` in
+  `signoff/pending`).
 - Release 1.0 is not marked.
 - The congestion picture counts whole guides, which are wider than the
   wires, so its values above 1 are not overflow; the global router
