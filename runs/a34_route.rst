@@ -183,7 +183,14 @@ in its eighth pass, and run a36 has no routed or finished layout. The extraction
 a34's route has 67 nets over Liberty's 320 ps slew limit at SS, up to
 413.7 ps on crossbar gate inputs (``_104066_/A2``), which the global
 route stage's repair, with 20% of slew margin on global route estimates,
-did not see. Whether those nets' routed wires run longer than their
-global routes has not been checked. Either way the slew belongs to the
+did not see. A one-corner session at SS on run a31's global route
+database, routed globally again, reads the worst of them (net
+``_053085_``, a BUFx2 driving nine crossbar gates) at 216 ps on global
+route parasitics against 413.7 ps on the detailed route's extraction:
+the crossbar's routed wires load their drivers about twice as much as
+their global route estimate. The same session still finds slew
+violations on the global route stage's own result, up to 384.0 ps at
+``u_spill_rd.refill_word[45]/D``, since that stage repairs slew before
+its setup and hold repairs and not after them. Both belong to the
 stages before the detailed route, not to buffers put in between held
 wires.

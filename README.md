@@ -60,8 +60,16 @@ ps before its ECO route. The second change did not cure the ECO route:
 it read 4,494 violations after 7 passes, mostly in the same crossbar
 region, and was stopped. That region's nets reach 413.7 ps on the
 detailed route's extraction against the 320 ps slew limit at SS, which
-the global route stage's repair did not see. No sign-off has read a
-layout of the closure but for the `signoff run --only` checks below.
+the global route stage's repair did not see.
+
+On run a34's finished layout (544 markers), `signoff run --only` passes
+size, equiv, rtl, structure, crossings, gatesim (24 of 24 items),
+placement, macros, grid, power (137.3 mW at TT), ir, parasitics and
+corners. Slack misses setup by 19.6 ps at SS (56 endpoints, the spill
+writer into its staging SRAM) and hold by 4.1 ps at FF (5 scan hops), and
+electrical finds 48 pins over the slew limit at SS (worst 498.4 ps in the
+crossbar); both stand in `signoff/pending` with run a34's figures. The
+routing, DRC and LVS checks have not read it.
 
 The last whole sign-off is run a15, on the RTL before these changes and the
 first tree (SIGNOFF FAIL, 23 checks passing, record in
@@ -93,7 +101,7 @@ RTL and tree.
 | Coverage | 90% of lines and branches | 100% of lines and branches | commit 65ea870 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, 1 survivor | commit 65ea870 |
 | Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 65ea870, `make reset-sim` |
-| Gate-level runs, equivalence, crossings, structure | pass | pass (6 checks, 24 gate-level items) on the global route netlist; not yet on a final layout | a29, `signoff run --only` |
+| Gate-level runs, equivalence, crossings, structure | pass | pass on run a34's finished netlist (size, equiv, rtl, structure, crossings, gatesim with 24 of 24 items) | a34, `signoff run --only` |
 | Core clock at SS | 943 ps, no violation | WNS -19.6 ps on run a34's finished layout (finish stage's report); +4.5 ps at global route (a31); +9.1 ps after run a36's ECO repair, before its route | a34, a31, a36 |
 | Hold at SS and FF | no violation | WNS -5.9 ps at SS and -9.8 ps at FF on run a34's finished layout; +2.0 ps at global route (a31) | a34, a31 |
 | Hold buffers | a few thousand (plan) | 5,506 (134 scan hops, 3,532 port inputs, 126 SRAM pins, 1,714 other) | a31 |
@@ -104,7 +112,8 @@ RTL and tree.
 | Utilization, revision A | 44% of the scan netlist (frozen outline) | 42.73% of the current netlist | a20, `make check-floorplan` |
 | Utilization, revision B | 48% | 46.60% of the current netlist (floorplan of run b02) | b02 |
 | Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 86,234 after synthesis (sign-off's count: 86,224) | a20, a29 |
-| Routing, DRC, LVS, IR drop, power | sign-off | not run on the new layout; run a34's detailed route ended with no marker and its ECO route with 544; run a15: routing and LVS fail on one short, DRC and IR drop pass | a34, a15 |
+| Placement, macros, grid, IR drop, power | sign-off | pass on run a34's finished layout; power 137.3 mW at TT | a34, `signoff run --only` |
+| Routing, DRC, LVS | sign-off | not run on the new layout; run a34's detailed route ended with no marker and its ECO route with 544; run a15: routing and LVS fail on one short, DRC passes | a34, a15 |
 | Sign-off | SIGNOFF PASS | not run on the new layout; run a15: SIGNOFF FAIL, 23 checks pass | a15 |
 
 The skew and SRAM lead figures of run a31 come from a trial script kept
@@ -204,10 +213,12 @@ only a sign-off of its routed layout can show it.
   crossbar between (115, 78) and (150, 110) um, where 67 nets of the
   detailed route's extraction are over the 320 ps slew limit at SS (up to
   413.7 ps) and the ECO's slew buffers land between held wires. The
-  global route stage's slew repair (20% margin on global route
-  estimates) does not see these nets; whether their routed wires run
-  longer than their global routes is not checked. The fix belongs before
-  the detailed route, and then a new route, ECO and `make signoff`.
+  worst net reads 216 ps on global route parasitics: the crossbar's
+  routed wires load their drivers about twice their global route
+  estimate, beyond the global route stage's 20% slew margin, and that
+  stage also repairs slew only before its setup and hold repairs, which
+  leave violations up to 384 ps. The fix belongs before the detailed
+  route, and then a new route, ECO and `make signoff`.
 - Run a34 was routed with skew at FF over its limit on a global route
   (49.2 ps against 45), outside the start condition, to measure the route
   (2 h 33 min at 8 threads, 44.9 GB peak). Its finished layout misses
@@ -288,11 +299,14 @@ check with its self-test (about 35 minutes on 8 threads).
 global route with the leaf trim and slew, setup and hold repair (about 30
 minutes, with two one-corner sessions of 3 minutes ahead of it), detailed
 route on 8 threads, the ECO stage, fill and GDS. The ECO stage works on the detailed
-route. `make eco-repair` extracts it and, on those parasitics, moves or
-strengthens the drivers of clock nets over the clock pin slew limit,
-removes clock buffers above late leaves and early SRAMs at FF, and
-repairs slew, setup by sizing and swaps, and hold, with the region round
-each marker of the detailed route kept out. `make eco` routes only the
+route. `make eco-repair` extracts it, reads each clock leaf's arrival on
+that extraction at SS and FF in two one-corner sessions (about a minute
+each), and, on those parasitics, moves or strengthens the drivers of
+clock nets over the clock pin slew limit, removes clock buffers above
+early SRAMs at FF, trims the clock tree by subtree (a delay buffer in
+above early subtrees, one out above late ones), and repairs slew with
+buffers up to BUFx10, setup by sizing and swaps, and hold, with the
+region round each marker of the detailed route kept out. `make eco` routes only the
 nets that the repair changed, with every other wire held as a special
 net, for at most 30 passes, and splices them back into the layout as
 `8_eco.odb`, which the finish stage streams. Markers left by either route
@@ -305,7 +319,8 @@ the scan shift simulation through every chain and the four-state reset
 simulation, each with a self-test on a bad input. Detailed routing alone
 took 2 h 25 min (runs a08 and a09) to 3 h 22 min (run a11) and 47.8 GB
 of memory on 12 threads, with a swap file beside the machine's 47 GB, and
-the whole
+2 h 33 min and 44.9 GB on 8 threads (run a34); the ECO route of run a34
+took 52 min and 32.7 GB. The whole
 `signoff run` 2 h 16 min with 8 jobs (run a09) and 2 h 46 min with 12
 (run a15, whose routing check reran tiles round its one marker). A
 target given with `make -o` on the GDS is not passed to the inner `make`
