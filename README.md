@@ -188,7 +188,9 @@ join two flops on one clock leaf. Revision B reads it unchanged.
   only the nets that it changed, with every other wire held. The whole
   reroute of the first ECO round, the second round's switch and the
   unsourced tree step are removed. It ran on a copy of run a15's layout
-  (setup -51.3 to -17.8 ps before routing, 540 nets to route).
+  (setup -51.3 to -17.8 ps before routing, 540 nets to route) and on run
+  a34's route (1,431 nets routed again); its route of them does not yet
+  end clean (Open).
 - The floorplan holds the frozen outline, and its check holds the placed
   design to it (run a20: 42.73% of the current scan netlist).
 - Revision B's flow is revision A's scripts with `REVISION=icicle_hrr_b`;
@@ -279,7 +281,10 @@ only a sign-off of its routed layout can show it.
   source lines at the head of the stage scripts, the scan procedures of
   `scan_procs.tcl`, `clock_cells.tcl`, `scan_stitch.tcl` and
   `scripts/check_floorplan.tcl`, the clock chain walk of
-  `scripts/clock_arrivals.tcl` with `flow/scripts/sta_procs.tcl`, and the
+  `scripts/clock_arrivals.tcl` with `flow/scripts/sta_procs.tcl`, the
+  leaf-to-port walk of the ECO stage's subtree trim with `trim_leaves`
+  in `clock_cells.tcl` (kept apart so that the tree and global route
+  stages' inputs stay as run a31 built them), and the
   database set-up of the checks in `scripts/`, besides pairs alike in
   shape only. The tree, global route and finish stages now read their
   corners and constraints through `sta_procs.tcl`.
