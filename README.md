@@ -106,8 +106,8 @@ RTL and tree.
 | Hold at SS and FF | no violation | WNS -5.9 ps at SS and -9.8 ps at FF on run a34's finished layout; +2.0 ps at global route (a31) | a34, a31 |
 | Hold buffers | a few thousand (plan) | 5,506 (134 scan hops, 3,532 port inputs, 126 SRAM pins, 1,714 other) | a31 |
 | Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 62.7, 56.3, 56.8 ps on run a34's finished layout (`make check-clock`): FF misses; 70.0, 46.2, 41.4 ps on run a36's repaired database before its ECO route (estimate) | a34, a36 |
-| Clock insertion at SS | about 350 ps (plan), at most 700 | 427.1 ps on a global route, 403.7 ps on placement parasitics (first tree: 501 ps routed) | a31 |
-| SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within at every corner | a31, trial script |
+| Clock insertion at SS | about 350 ps (plan), at most 700 | 398.8 ps on run a34's finished layout; 427.1 ps on run a31's global route (first tree: 501 ps routed) | a34, a31 |
+| SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within at every corner on run a34's finished layout (`make check-clock`) | a34 |
 | Global route overflow | none | none (25.4% of the tracks) | a31 |
 | Utilization, revision A | 44% of the scan netlist (frozen outline) | 42.73% of the current netlist | a20, `make check-floorplan` |
 | Utilization, revision B | 48% | 46.60% of the current netlist (floorplan of run b02) | b02 |
@@ -235,7 +235,7 @@ only a sign-off of its routed layout can show it.
   repairs stopped in the global router (run a33, GRT-0183) and is not
   committed.
 - Every layout check of sign-off has not run on the new netlist.
-- The clock insertion at SS is 427 ps on a global route against the
+- The clock insertion at SS is 399 ps on run a34's layout against the
   plan's 350: the clones of the trunk's last level add a level, and the
   leaf trim adds delay to early leaves.
 - The flow's own two-corner sessions misjudge the fast corner's clock by
