@@ -73,8 +73,9 @@ routing, DRC and LVS checks have not read it.
 
 The last whole sign-off is run a15, on the RTL before these changes and the
 first tree (SIGNOFF FAIL, 23 checks passing, record in
-`runs/a15_eco_signoff.rst`). Its misses stand in `signoff/pending` with
-their figures and causes until a sign-off of the new layout replaces them.
+`runs/a15_eco_signoff.rst`). `signoff/pending` gives run a34's figures
+where its partial sign-off or its router read them, and run a15's for
+the clock pin slew, which no check has read on the new layout yet.
 Revision B has been built through global route from the closure's
 netlist and revision A's chain order (run b02, record
 `runs/b02_groute.rst`): setup -16.3 ps at SS and hold +1.6 ps on global
@@ -205,9 +206,9 @@ join two flops on one clock leaf. Revision B reads it unchanged.
 
 ## Open
 
-Run a15's misses stand in `signoff/pending` with their figures and causes.
-The closure work of runs a17 to a31 is meant to remove most of them, but
-only a sign-off of its routed layout can show it.
+The misses stand in `signoff/pending` with their figures and causes, from
+run a34 where it was read and from run a15 otherwise. Only a whole
+sign-off of a clean route can show which remain.
 
 - Revision A's ECO route does not end clean. Run a34's left 544 markers
   and run a36's read 4,494 violations after 7 passes when it was
