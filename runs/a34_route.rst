@@ -70,9 +70,10 @@ FF (+6.4 to +34.1 ps), the longest wires of one gate's subtree.
 4. ECO stage
 ============
 
-Before the repair, on the extraction: setup -13.7 ps at SS and hold
--5.1 ps (scan inputs into ingress lane 7's and lane 1's record
-registers). The ECO stage of commit 3bfaa44 trims by the global route
+Before the repair, on the extraction: setup -13.7 ps at SS (the enable
+of ingress lane 5's H register gate, then the spill writer's address and
+staging SRAM inputs) and hold -5.1 ps at FF (the D inputs of ingress
+lane 7's and lane 1's A record registers). The ECO stage of commit 3bfaa44 trims by the global route
 stage's leaf rule (a delay buffer at each leaf over 12 ps early at FF,
 one removed above leaves over 18 ps late whose every neighbour is late),
 then repairs slew, setup by sizing and hold by buffers:
