@@ -69,7 +69,9 @@ corners. Slack misses setup by 19.6 ps at SS (56 endpoints, the spill
 writer into its staging SRAM) and hold by 4.1 ps at FF (5 scan hops), and
 electrical finds 48 pins over the slew limit at SS (worst 498.4 ps in the
 crossbar); both stand in `signoff/pending` with run a34's figures. The
-routing, DRC and LVS checks have not read it.
+clocks, sdc, constrained and exceptions checks of that run had not ended
+when this was written and give no figure here; the routing, DRC and LVS
+checks have not read it.
 
 The last whole sign-off is run a15, on the RTL before these changes and the
 first tree (SIGNOFF FAIL, 23 checks passing, record in
