@@ -64,20 +64,21 @@ the global route stage's repair did not see.
 
 On run a34's finished layout (544 markers), `signoff run --only` passes
 size, equiv, rtl, structure, crossings, gatesim (24 of 24 items),
-placement, macros, grid, power (137.3 mW at TT), ir, parasitics and
-corners. Slack misses setup by 19.6 ps at SS (56 endpoints, the spill
+placement, macros, grid, power (137.3 mW at TT), ir, parasitics,
+corners, sdc, constrained, exceptions and clocks (clock pin slew now
+within its limit; its one failed item asked that the pending row for it
+go, which is done). Slack misses setup by 19.6 ps at SS (56 endpoints, the spill
 writer into its staging SRAM) and hold by 4.1 ps at FF (5 scan hops), and
 electrical finds 48 pins over the slew limit at SS (worst 498.4 ps in the
 crossbar); both stand in `signoff/pending` with run a34's figures. The
-clocks, sdc, constrained and exceptions checks of that run had not ended
-when this was written and give no figure here; the routing, DRC and LVS
-checks have not read it.
+routing, DRC and LVS checks have not read it. Sign-off's clocks check
+does not hold register skew to the specification's limits, which
+`make check-clock` does (56.8 ps at FF against 45 on run a34).
 
 The last whole sign-off is run a15, on the RTL before these changes and the
 first tree (SIGNOFF FAIL, 23 checks passing, record in
-`runs/a15_eco_signoff.rst`). `signoff/pending` gives run a34's figures
-where its partial sign-off or its router read them, and run a15's for
-the clock pin slew, which no check has read on the new layout yet.
+`runs/a15_eco_signoff.rst`). `signoff/pending` gives run a34's figures,
+from its partial sign-off, its router and `make check-clock`.
 Revision B has been built through global route from the closure's
 netlist and revision A's chain order (run b02, record
 `runs/b02_groute.rst`): setup -16.3 ps at SS and hold +1.6 ps on global
@@ -117,7 +118,7 @@ RTL and tree.
 | Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 86,234 after synthesis (sign-off's count: 86,224) | a20, a29 |
 | Placement, macros, grid, IR drop, power | sign-off | pass on run a34's finished layout; power 137.3 mW at TT | a34, `signoff run --only` |
 | Routing, DRC, LVS | sign-off | not run on the new layout; run a34's detailed route ended with no marker and its ECO route with 544; run a15: routing and LVS fail on one short, DRC passes | a34, a15 |
-| Sign-off | SIGNOFF PASS | not run on the new layout; run a15: SIGNOFF FAIL, 23 checks pass | a15 |
+| Sign-off | SIGNOFF PASS | not run whole on the new layout; `signoff run --only` on run a34's finished layout: 16 checks pass, clocks fails only on a stale pending row (removed since), slack and electrical open, routing, DRC and LVS not run; run a15: SIGNOFF FAIL, 23 checks pass | a34, a15 |
 
 The skew and SRAM lead figures of run a31 come from a trial script kept
 outside the repository, which routes the stage's database globally again
@@ -208,9 +209,8 @@ join two flops on one clock leaf. Revision B reads it unchanged.
 
 ## Open
 
-The misses stand in `signoff/pending` with their figures and causes, from
-run a34 where it was read and from run a15 otherwise. Only a whole
-sign-off of a clean route can show which remain.
+The misses stand in `signoff/pending` with their figures and causes from
+run a34. Only a whole sign-off of a clean route can show which remain.
 
 - Revision A's ECO route does not end clean. Run a34's left 544 markers
   and run a36's read 4,494 violations after 7 passes when it was
