@@ -203,13 +203,15 @@ the block, so they may be driven from any domain. The minimum lengths and
 the order at power-up below are those of the specification (section 4.3,
 Resets).
 
-================================================  ==========
+================================================  ====================
 Rule                                              Length
-================================================  ==========
-``rst_core_n`` low                                40 ns
-``rst_ring_n`` low                                40 ns
+================================================  ====================
+``rst_core_n`` low, ``clk_core`` up to 2.5 ns     40 ns
+``rst_core_n`` low, ``clk_core`` up to 10 ns      70 ns
+``rst_ring_n`` low, ``clk_core`` up to 2.5 ns     40 ns
+``rst_ring_n`` low, ``clk_core`` up to 10 ns      60 ns
 ``rst_ring_n`` low before ``rst_core_n`` rises    30 ns
-================================================  ==========
+================================================  ====================
 
 The power-up order is needed because the ring node holds no known
 configuration until its reset. Once both domains have been reset, the two
@@ -287,7 +289,4 @@ Finish stage (every run)    The SRAMs have no layout in the GDS.
 ``make views``              The timing models cover the ``func`` mode only.
 Reset simulation, run a15   A core release less than 30 ns after the ring
                             reset asserts leaves ``ing_ready`` unknown.
-Bench multispill, run a15   After every bin has spilled, one bin can stay in
-                            spill state, and the block then passes 7.51
-                            records per cycle instead of 8.
 ==========================  ===================================================

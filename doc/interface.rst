@@ -55,7 +55,9 @@ Engine n uses bit n of ``egr_valid`` and ``egr_ready`` and bits
 [64n+63:64n] of ``egr_key`` and ``egr_payload``. All outputs come directly
 from flops. The engine may change ``egr_ready`` in any cycle. A record
 leaves at every edge at which ``egr_valid`` and ``egr_ready`` are both high,
-and the next record of the engine, if any, is on the port after that edge.
+and the next record of the engine is on the port after that edge while the
+egress skid holds one. After a stall, one empty cycle can come among the
+engine's first six records.
 
 ==================  =====  =====  ==========================================
 Port                Dir    Bits   Function
@@ -113,8 +115,11 @@ one ID must return in order, as AXI4 requires. Responses of different IDs may
 return in any order, and the master accepts B and R beats of any ID in any
 cycle in which ``axi_bready`` or ``axi_rready`` is high. ``axi_rready`` may
 be held low on alternate cycles, because the refill staging SRAM is written
-on one phase only. A response whose ID has no outstanding burst is accepted
-and ignored.
+on one phase only. A burst is outstanding from its address handshake until
+its last response. A response whose ID has no outstanding burst is accepted
+and ignored: it acknowledges nothing, writes no data and is not counted in
+``AXIERR``. A write response taken before the last W beat of its burst is
+ignored in the same way.
 
 The valid outputs, ``axi_bready`` and ``axi_rready`` fall at the third
 ``clk_core`` edge after ``rst_core_n`` falls, and none of them rises before
@@ -149,7 +154,8 @@ Bits       Field       Meaning
 [45:44]    cmd         0 none, 1 read, 2 write, 3 reserved
 [43]       done        set by the node that executed the command
 [42]       error       set with done for an unmapped address or a write to a
-                       read-only register
+                       read-only register, and cleared otherwise, by the node
+                       that executes the flit
 [41:40]    spare       passed unchanged
 [39:32]    address     register address
 [31:0]     data        write data, or read data on return
@@ -173,9 +179,9 @@ a commit and the transfer that follows.
 Name                  Address  Access  Reset         Contents
 ====================  =======  ======  ============  ==========================
 ``ID``                0x00     RO      0x48525201    block identifier
-``COMMIT``            0x01     RW      0             write: commit; read: [0]
-                                                     transfer busy, [1] commit
-                                                     pending
+``COMMIT``            0x01     RW      0             write (any data): commit;
+                                                     read: [0] transfer busy,
+                                                     [1] commit pending
 ``SEED_LO``           0x02     RW      0             seed[31:0]
 ``SEED_HI``           0x03     RW      0             seed[63:32]
 ``STATUS``            0x04     RO      0             [7:0] AXI error seen, one
@@ -194,8 +200,7 @@ Name                  Address  Access  Reset         Contents
 
 Addresses 0x13+4b and 0x43+4b, and every address not in the table, are
 unmapped: a read returns 0, a write has no effect, and both set ``error``.
-A write to a read-only register sets ``error`` and has no effect, except
-that any write to ``COMMIT`` commits.
+A write to a read-only register sets ``error`` and has no effect.
 
 The counters wrap at 2^32. ``STATUS[b]`` is 1 while ``AXIERR[b]`` is not 0,
 so it is sticky until a core reset clears the counter. Counter registers
@@ -204,7 +209,9 @@ and the core's counts show again after the next one.
 
 ``COMMIT`` reads bit 0 high from the ring cycle after the commit until the
 core has loaded the set and the handshake has returned to idle, and bit 1
-high while a commit waits behind a transfer in progress. Both read 0 within
+high while a commit waits behind a transfer in progress. Bit 0 is also high
+during the transfer that answers the core's request after a core reset.
+Both read 0 within
 30 ``clk_ring`` cycles of the last commit. Counter snapshots are at most
 8 ``clk_ring`` cycles old, and ``AXIERR`` at most 9 because of its counting
 pipeline.

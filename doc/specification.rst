@@ -152,8 +152,10 @@ A bin writes its SRAM on even cycles and reads it on odd cycles. The phase is
 counted from the end of core reset. A word is read only once it has been
 written, so a word reserved for refill waits for its data, and only when
 the read-word register and the egress skid can take all of its records. The egress skid
-holds ``SKID_DEPTH`` records (3 as built, 1 to 3 allowed) and drives
-``egr_*`` from flops.
+holds ``SKID_DEPTH`` records and drives ``egr_*`` from flops. Only depth 3
+is supported. The record counts of this section, the latency of section 3.2
+and the rate of section 3.3 hold at depth 3 only, and the block passes 5.33
+records per cycle at depth 2 and 4.0 at depth 1.
 
 2.4 Spill and refill
 --------------------
@@ -296,7 +298,8 @@ base and size apply to bin b at the first cycle in which ``spill_count[b]``
 is 0, and in that cycle the bin's write, acknowledged and read positions are
 set to 0. Until then the bin keeps its previous ring. No spill grant for the bin is
 given in the cycle in which the new ring applies, so the next spilled record
-lands at position 0 of the new ring.
+lands at position 0 of the new ring. Every load applies to every bin, with
+its base and size changed or not.
 
 Per-bin counters (records granted to the bin or to spill, records granted to
 spill, AXI error responses) count in clk_core. They are copied as one
@@ -359,12 +362,16 @@ latency_cycles``.
 3.3 Throughput
 --------------
 
-When every cycle's records name eight different engines and every engine is
-ready, each lane is granted every cycle, each bin receives one record per
+When the eight records accepted in each cycle name eight different engines,
+a lane presents its next record only when all eight have been accepted, and
+every engine is ready, each lane is granted every cycle, each bin receives one record per
 cycle and pairs them, and 8 records per cycle leave the block. A bin needs
 the read-word register and its egress skid to hold at least five records to
 read one word every two cycles across the credit loop, which sets
-``SKID_DEPTH`` to 3.
+``SKID_DEPTH`` to 3. Lanes that present records out of step can hold the
+rate below 8. After a stall of one engine, lanes that each present their
+next record as soon as they are free fall out of step, and records of one
+engine then meet in H.
 
 4. Clocks, modes and resets
 ===========================
@@ -373,14 +380,18 @@ read one word every two cycles across the credit loop, which sets
 --------------------
 
 The block has two clocks with no phase relation. Both enter on the north
-edge.
+edge. The table gives the periods that the block supports in each mode.
+Timing is closed at the shortest, and the crossings hold at any period in
+the range.
 
-==========  ========  ========  ================================================
-Clock       func      shift     Contents
-==========  ========  ========  ================================================
-clk_core    943 ps    10 ns     lanes, allocator, crossbar, bins, egress, spill
-clk_ring    10 ns     10 ns     ring node, working registers, bank, mirrors
-==========  ========  ========  ================================================
+==========  ===============  ========  =========================================
+Clock       func             shift     Contents
+==========  ===============  ========  =========================================
+clk_core    943 ps to 10 ns  10 ns     lanes, allocator, crossbar, bins,
+                                       egress, spill
+clk_ring    10 ns            10 ns     ring node, working registers, bank,
+                                       mirrors
+==========  ===============  ========  =========================================
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Every flop is a
 scan flop. There are 16 chains in clk_core, equal in length within one flop,
@@ -558,7 +569,9 @@ Reset                Effect
                      request that is already high at the release is
                      acknowledged without a load, and the core's own request
                      fetches the bank again, so the first load comes at least
-                     three ``clk_ring`` cycles after the release.
+                     three ``clk_ring`` cycles after the release, unless a
+                     commit's transfer starts after the release and answers
+                     the request.
 ``rst_ring_n`` only  The working registers, the bank and the counter mirrors
                      return to their defaults. Flits that arrive from the
                      third ``clk_ring`` edge after the assertion until the
@@ -577,13 +590,22 @@ both                 Both of the above. Whenever the two pulses overlap, the
 must be reset with it, so no response to a transfer issued before the reset
 arrives after it.
 
-Each reset must be held low for at least 40 ns. A reset must pass the stages
-of its own domain and then hold that domain's handshake flops at their reset
-value until the two-stage synchronizer of the other domain has seen them,
-which takes two cycles of the other clock and one more for its unknown
-phase. For ``rst_core_n`` that is 4 x 943 ps + 3 x 10 ns = 33.8 ns, and for
-``rst_ring_n`` it is 3 x 10 ns + 3 x 943 ps = 32.8 ns, so four ``clk_ring``
-cycles cover both with at least 6 ns of margin. Once both domains have been
+A reset must pass the stages of its own domain and then hold that domain's
+handshake flops at their reset value until the two-stage synchronizer of
+the other domain has seen them, which takes two cycles of the other clock
+and one more for its unknown phase. For ``rst_core_n`` that is 4 x
+``clk_core`` + 3 x ``clk_ring``, and for ``rst_ring_n`` 3 x ``clk_ring`` + 3
+x ``clk_core``. The table gives the minimum low time of each reset over
+each range of periods, rounded up to whole ``clk_ring`` cycles.
+
+==============================================  ==========  ==========
+Periods                                         Core reset  Ring reset
+==============================================  ==========  ==========
+func, ``clk_core`` 943 ps to 2.5 ns             40 ns       40 ns
+func, ``clk_core`` 2.5 ns to 10 ns, and shift   70 ns       60 ns
+==============================================  ==========  ==========
+
+At 943 ps the rules give 33.8 ns and 32.8 ns. Once both domains have been
 reset, the two resets may be asserted and released in any order and at any
 phase.
 
