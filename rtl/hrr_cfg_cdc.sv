@@ -93,7 +93,9 @@ module hrr_cfg_cdc (
   // transfer that a ring reset is about to abandon. It is acknowledged without
   // a load, and the core request then brings the bank again. Only a request
   // seen to rise after the release is loaded, and never a falling one.
-  assign config_answer = config_request_core & ~config_ack & ~rst_core_logic;
+  // Both reset stages mask the answer, for the same reason as the snapshot
+  // take below.
+  assign config_answer = config_request_core & ~config_ack & ~rst_core_port & ~rst_core_logic;
   assign config_load   = config_answer & config_armed;
 
   always_ff @(posedge clk_core) begin
@@ -226,7 +228,10 @@ module hrr_cfg_cdc (
     .q   (snapshot_request_core)
   );
 
-  assign snapshot_take = snapshot_request_core & ~snapshot_ack & ~rst_core_logic;
+  // The acknowledge clears in the port reset stage, a cycle or more before
+  // rst_core_logic asserts, so the take is masked by both stages. Otherwise
+  // the snapshot reloads while the ring may still be copying it.
+  assign snapshot_take = snapshot_request_core & ~snapshot_ack & ~rst_core_port & ~rst_core_logic;
 
   always_ff @(posedge clk_core) begin
     if (rst_core_port) begin

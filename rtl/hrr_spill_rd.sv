@@ -281,19 +281,22 @@ module hrr_spill_rd (
   // R channel
   // ==========================================================================
 
-  logic         response_valid;
-  logic [3:0]   response_id;
-  logic         response_error;
-  logic [255:0] response_data;
-  logic         response_clk;
-  logic [2:0]   response_bin;
-  logic         response_hit;
-  logic [3:0]   landing_block;
-  logic [1:0]   landing_beat;
-  logic         landing_done;
-  logic [3:0]   landing_next;
-  logic [7:0]   landing_hit;
-  logic [7:0]   landing_done_hit;
+  logic            response_valid;
+  logic [3:0]      response_id;
+  logic            response_error;
+  logic [255:0]    response_data;
+  logic            response_clk;
+  logic [2:0]      response_bin;
+  logic            response_hit;
+  logic [3:0]      landing_block;
+  logic [1:0]      landing_beat;
+  logic            landing_done;
+  logic [3:0]      landing_next;
+  logic [7:0]      landing_hit;
+  logic [7:0]      landing_done_hit;
+  logic [7:0]      address_done;
+  logic [7:0]      answerable;
+  logic [7:0][6:0] beats_open;
 
   // Beats are taken at edges that end a phase 0 cycle and written one cycle
   // later. Opening only after rst_logic falls keeps the port closed until the
@@ -306,11 +309,36 @@ module hrr_spill_rd (
     end
   end
 
+  // A beat belongs to its ID only while beats of bursts whose AR was taken at
+  // earlier edges are still due. Any other beat is a stray, taken and
+  // ignored, so the beats due are counted per bin from the AR handshake.
+  always_comb begin
+    address_done = '0;
+    address_done[axi_arid[2:0]] = axi_arvalid && axi_arready;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (rst_logic) begin
+        beats_open[b] <= '0;
+      end else begin
+        beats_open[b] <= beats_open[b] + (address_done[b] ? 7'(axi_arlen[1:0]) + 7'd1 : 7'd0)
+                         - 7'(landing_hit[b]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      answerable[b] = beats_open[b] > 7'(landing_hit[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= axi_rvalid && axi_rready;
+      response_valid <= axi_rvalid && axi_rready && !axi_rid[3] && answerable[axi_rid[2:0]];
     end
   end
 
@@ -333,7 +361,7 @@ module hrr_spill_rd (
   end
 
   assign response_bin  = response_id[2:0];
-  assign response_hit  = response_valid && !response_id[3] && receiving[response_bin];
+  assign response_hit  = response_valid;
   assign landing_block = receive_block[response_bin];
   assign landing_beat  = receive_beat[response_bin];
   assign landing_done  = landing_beat == block_last[landing_block];

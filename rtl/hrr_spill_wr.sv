@@ -766,6 +766,7 @@ module hrr_spill_wr (
   logic       staged_lower;
   logic       staged_upper;
   logic       staged_last;
+  logic [2:0] staged_bin;
   logic       w_load;
   logic       w_clk;
   logic       staged_clk;
@@ -773,6 +774,7 @@ module hrr_spill_wr (
   logic       read_upper;
   logic       w_lower;
   logic       w_upper;
+  logic [2:0] w_bin;
 
   assign w_load       = staged_valid && (!axi_wvalid || axi_wready);
   assign staging_read = head_ready && !pair_write && !lone_write
@@ -802,6 +804,7 @@ module hrr_spill_wr (
       staged_lower <= read_lower;
       staged_upper <= read_upper;
       staged_last  <= beat == head_last;
+      staged_bin   <= head_bin;
     end
   end
 
@@ -849,6 +852,7 @@ module hrr_spill_wr (
       axi_wdata <= staging_rdata;
       w_lower   <= staged_lower;
       w_upper   <= staged_upper;
+      w_bin     <= staged_bin;
     end
   end
 
@@ -886,13 +890,18 @@ module hrr_spill_wr (
   // B channel
   // ==========================================================================
 
-  logic        response_valid;
-  logic [3:0]  response_id;
-  logic        response_error;
-  logic [2:0]  response_bin;
-  logic        response_hit;
-  logic [14:0] ack_sum;
-  logic [3:0]  done_entry;
+  logic            response_valid;
+  logic [3:0]      response_id;
+  logic            response_error;
+  logic [2:0]      response_bin;
+  logic            response_hit;
+  logic [14:0]     ack_sum;
+  logic [3:0]      done_entry;
+  logic [7:0]      address_done;
+  logic [7:0]      data_done;
+  logic [7:0][4:0] address_open;
+  logic [7:0][4:0] data_open;
+  logic [7:0]      answerable;
 
   always_ff @(posedge clk) begin
     if (rst_port) begin
@@ -902,12 +911,40 @@ module hrr_spill_wr (
     end
   end
 
+  // A response belongs to the oldest burst of its ID only if that burst's
+  // AW and last W were taken at earlier edges. Anything else is a stray,
+  // taken and ignored, so the counts of both handshakes are kept per bin.
+  always_comb begin
+    address_done = '0;
+    data_done    = '0;
+    address_done[axi_awid[2:0]] = axi_awvalid && axi_awready;
+    data_done[w_bin]            = axi_wvalid && axi_wready && axi_wlast;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (rst_logic || apply[b]) begin
+        address_open[b] <= '0;
+        data_open[b]    <= '0;
+      end else begin
+        address_open[b] <= address_open[b] + 5'(address_done[b]) - 5'(burst_pop[b]);
+        data_open[b]    <= data_open[b] + 5'(data_done[b]) - 5'(burst_pop[b]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      answerable[b] = address_open[b] > 5'(burst_pop[b]) && data_open[b] > 5'(burst_pop[b]);
+    end
+  end
+
   // responses are registered at the pins before use
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= axi_bvalid && axi_bready;
+      response_valid <= axi_bvalid && axi_bready && !axi_bid[3] && answerable[axi_bid[2:0]];
     end
   end
 
@@ -917,7 +954,7 @@ module hrr_spill_wr (
   end
 
   assign response_bin = response_id[2:0];
-  assign response_hit = response_valid && !response_id[3] && outstanding[response_bin];
+  assign response_hit = response_valid;
   assign done_entry   = burst_head[response_bin];
 
   always_comb begin
