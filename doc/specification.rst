@@ -491,20 +491,22 @@ bin (each of 8)               1          33     partner wait flags, write and
                                                 free skid places
 egress skid (each of 8)       1          4      entry valid bits (``egr_valid``
                                                 for entry 0), ``taken``
-spill writer                  1          739    intake valid, idle timers and
+spill writer                  1          819    intake valid, idle timers and
                                                 release flags, ring positions,
                                                 burst pick, queue and list
                                                 state, AW and W state, unread
+                                                counts, open AW and last W
                                                 counts, credit and response
                                                 valids, error pulses,
                                                 ``axi_awvalid``,
                                                 ``axi_wvalid``, ``axi_wlast``,
                                                 ``axi_bready``
-spill reader                  1          379    pick and issue state, block
+spill reader                  1          435    pick and issue state, block
                                                 lists and free blocks, ready
-                                                beat counts, read positions,
-                                                response and refill valids,
-                                                error pulses, ``axi_arvalid``,
+                                                and due beat counts, read
+                                                positions, response and
+                                                refill valids, error pulses,
+                                                ``axi_arvalid``,
                                                 ``axi_rready``
 configuration crossing, core  1          8      handshake flags, snapshot
                                                 request synchronizer,
@@ -515,7 +517,7 @@ counters                      4          768    granted, spilled and error
 write phase                   1          1      ``phase``
 ============================  =========  =====  ===============================
 
-The core therefore holds 36 local reset registers and 2,760 reset flops. The
+The core therefore holds 36 local reset registers and 2,896 reset flops. The
 port handshake flops (``ing_ready``, ``egr_valid``, ``axi_*valid``,
 ``axi_bready``, ``axi_rready``, ``ring_o_valid``) are reset from the second
 synchronizer stage, and each of them is also held in reset while the logic
@@ -528,7 +530,9 @@ meets running logic. ``axi_wlast`` takes the second stage alone, so that it
 is defined as early as ``axi_wvalid``. The handshake flops of the
 configuration and snapshot crossings (``config_ack``, ``snapshot_ack``,
 ``config_request`` and ``snapshot_request``) are also reset from the second
-stage.
+stage. The core takes no snapshot and loads no configuration while the
+second stage or its local reset is asserted, so the snapshot stays still
+while the ring may still copy it.
 
 Each stage adds one cycle of latency. The table gives the edge of the
 domain's clock at which each group loads its reset value after an
