@@ -108,9 +108,12 @@ proc route_again {{started 0}} {
 # Design and timing repair
 # ----------------------------------------------------------------------------
 
-# Slew and capacitance get a margin, because the extracted wires of run a08
-# were heavier than these estimates and left 1,904 pins over the slew limit.
-repair_design -slew_margin 20 -cap_margin 20
+# Slew and capacitance get a margin, because extracted wires are heavier
+# than these estimates. In the crossbar they load their drivers about twice
+# as much (run a34: 216 ps here, 413.7 ps on the route's extraction, against
+# the 320 ps limit), so slew gets half the limit as margin.
+set slew_margin 50
+repair_design -slew_margin $slew_margin -cap_margin 20
 route_again
 repair_timing -setup -setup_margin 5
 route_again
@@ -143,6 +146,16 @@ repair_timing -hold -hold_margin 2 -setup_margin 20
 set_dont_use $delay_cells
 puts "groute: hold buffers by class after the second pass: [hold_buffer_classes]"
 route_again
+
+# The setup and hold repairs leave slew violations of their own (run a34:
+# 384 ps at u_spill_rd.refill_word[45]/D on this stage's result), so the
+# design is repaired once more, and hold after it on the same parasitics.
+repair_design -slew_margin $slew_margin -cap_margin 20
+route_again
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 2 -setup_margin 20
+set_dont_use $delay_cells
+route_again
 check_placement
 
 set after [report_stage after_repair]
@@ -174,6 +187,7 @@ foreach {tag values} [list before_repair $before after_repair $after] {
   puts $summary [format "%-13s setup wns %7.1f ps, hold wns %7.1f ps, setup tns %9.1f ps, hold tns %9.1f ps" \
     $tag $setup $hold $setup_tns $hold_tns]
 }
+puts $summary [format "slew_violations %d" [sta::max_slew_violation_count]]
 puts $summary [format "antenna_violations %s" $antennas]
 puts $summary [format "instances %d" [llength [$block getInsts]]]
 close $summary
