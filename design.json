@@ -35,8 +35,8 @@
       "+test=workload",
       "+test=hotkey",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random,stray_write +seed=1",
+      "+test=random,stray_read +seed=2",
       "+test=ring",
       "+test=fill",
       "+test=multispill",

@@ -105,6 +105,8 @@ module hrr_axi_mem
   int              b_shown;
   int              r_shown;
   bit              r_shown_error;
+  bit              b_stray_bin;
+  bit              r_stray_bin;
   int              r_current;
   int              writes_open;
   int              reads_open;
@@ -116,8 +118,9 @@ module hrr_axi_mem
   logic [47:0]     effect_base    [8];
   int unsigned     effect_units   [8];
 
-  // A response with an ID that has no burst outstanding (8 to 15) is
-  // shown now and then, and the master must take and ignore it.
+  // A response with an ID that has no burst outstanding (8 to 15, or a
+  // bin's ID in the stray modes) is shown now and then, and the master must
+  // take and ignore it.
   localparam int STRAY = -2;
 
   // previous samples for the hold rules
@@ -142,6 +145,33 @@ module hrr_axi_mem
 
   function automatic logic [127:0] slot_value(longint slot);
     return slot_data.exists(slot) ? slot_data[slot] : {2{64'hDEAD_BEEF_0BAD_F00D}};
+  endfunction
+
+  // SLVERR or DECERR
+  function automatic logic [1:0] error_response();
+    return $urandom_range(1) ? 2'b11 : 2'b10;
+  endfunction
+
+  // Write bursts of a bin from the AW handshake to the B response
+  function automatic int writes_open_for(int bin);
+    int count = b_queue[bin].size();
+    foreach (aw_queue[i]) begin
+      if (aw_queue[i].id == bin) count++;
+    end
+    return count;
+  endfunction
+
+  // A bin of the mask whose ID has no burst of the kind outstanding and no
+  // address on the port, or -1
+  function automatic int stray_bin(logic [7:0] candidates, bit write);
+    int choices [$];
+    for (int b = 0; b < 8; b++) begin
+      bit busy  = write ? writes_open_for(b) != 0 : r_queue[b].size() != 0;
+      bit shown = write ? awvalid && awid == 4'(b) : arvalid && arid == 4'(b);
+      if (candidates[b] && !busy && !shown) choices.push_back(b);
+    end
+    if (choices.size() == 0) return -1;
+    return choices[$urandom_range(choices.size() - 1)];
   endfunction
 
   function automatic bit acked(longint slot);
@@ -368,6 +398,8 @@ module hrr_axi_mem
     b_shown       = -1;
     r_shown       = -1;
     r_shown_error = 1'b0;
+    b_stray_bin   = 1'b0;
+    r_stray_bin   = 1'b0;
     awready       = 1'b0;
     wready        = 1'b0;
     arready       = 1'b0;
@@ -415,9 +447,11 @@ module hrr_axi_mem
         ports_defined = 1'b1;
       end
       clear_all();
-      b_shown    = -1;
-      r_shown    = -1;
-      stall_left = 0;
+      b_shown     = -1;
+      r_shown     = -1;
+      b_stray_bin = 1'b0;
+      r_stray_bin = 1'b0;
+      stall_left  = 0;
       awready <= 1'b0;
       wready  <= 1'b0;
       arready <= 1'b0;
@@ -494,6 +528,8 @@ module hrr_axi_mem
       // write response taken, a stray one ignored
       if (bvalid && bready && b_shown == STRAY) begin
         mem_strays++;
+        if (b_stray_bin) mem_bin_strays++;
+        if (b_stray_bin && awvalid && awid == bid) mem_b_strays_ahead++;
         b_shown = -1;
       end
       else if (bvalid && bready) begin
@@ -511,6 +547,8 @@ module hrr_axi_mem
       // read beat taken, a stray one ignored
       if (rvalid && rready && r_shown == STRAY) begin
         mem_strays++;
+        if (r_stray_bin) mem_bin_strays++;
+        if (r_stray_bin && arvalid && arid == rid) mem_r_strays_ahead++;
         r_shown = -1;
       end
       else if (rvalid && rready) begin
@@ -546,8 +584,10 @@ module hrr_axi_mem
       // next write response
       if (!bvalid || bready) begin
         int     chosen = -1;
+        int     stray  = -1;
         longint oldest = 0;
         int     ready_count = 0;
+        b_stray_bin = 1'b0;
         for (int id = 0; id < 16; id++) begin
           if (b_queue[id].size() > 0 && b_queue[id][0].due <= cycle) begin
             ready_count++;
@@ -564,22 +604,34 @@ module hrr_axi_mem
           bid    <= 4'(chosen);
           bresp  <= b_queue[chosen][0].error ? 2'b10 : 2'b00;
         end
-        else if (chance(mem_stray_pct)) begin
-          b_shown = STRAY;
-          bvalid <= 1'b1;
-          bid    <= 4'(pick(8, 15));
-          bresp  <= 2'b00;
-        end
         else begin
-          bvalid <= 1'b0;
+          if (mem_stray_b_bins != 8'h00) stray = stray_bin(mem_stray_b_bins, 1'b1);
+          if (stray >= 0) begin
+            b_shown     = STRAY;
+            b_stray_bin = 1'b1;
+            bvalid <= 1'b1;
+            bid    <= 4'(stray);
+            bresp  <= error_response();
+          end
+          else if (chance(mem_stray_pct)) begin
+            b_shown = STRAY;
+            bvalid <= 1'b1;
+            bid    <= 4'(pick(8, 15));
+            bresp  <= 2'b00;
+          end
+          else begin
+            bvalid <= 1'b0;
+          end
         end
       end
 
       // next read beat, a whole burst at a time unless interleaving
       if (!rvalid || rready) begin
         int     chosen = -1;
+        int     stray  = -1;
         longint oldest = 0;
         int     ready_count = 0;
+        r_stray_bin = 1'b0;
         if (!mem_interleave && r_current >= 0) begin
           chosen = r_current;
         end
@@ -607,17 +659,33 @@ module hrr_axi_mem
           rresp  <= r_shown_error ? 2'b10 : 2'b00;
           rlast  <= last;
         end
-        else if (chosen < 0 && r_current < 0 && chance(mem_stray_pct)) begin
-          r_shown       = STRAY;
-          r_shown_error = 1'b0;
-          rvalid <= 1'b1;
-          rid    <= 4'(pick(8, 15));
-          rdata  <= {8{$urandom()}};
-          rresp  <= 2'b00;
-          rlast  <= 1'b1;
-        end
         else begin
-          rvalid <= 1'b0;
+          if (chosen < 0 && r_current < 0 && mem_stray_r_bins != 8'h00) begin
+            stray = stray_bin(mem_stray_r_bins, 1'b0);
+          end
+          if (stray >= 0) begin
+            r_shown       = STRAY;
+            r_shown_error = 1'b0;
+            r_stray_bin   = 1'b1;
+            rvalid <= 1'b1;
+            rid    <= 4'(stray);
+            rdata  <= {$urandom(), $urandom(), $urandom(), $urandom(),
+                       $urandom(), $urandom(), $urandom(), $urandom()};
+            rresp  <= error_response();
+            rlast  <= 1'b1;
+          end
+          else if (chosen < 0 && r_current < 0 && chance(mem_stray_pct)) begin
+            r_shown       = STRAY;
+            r_shown_error = 1'b0;
+            rvalid <= 1'b1;
+            rid    <= 4'(pick(8, 15));
+            rdata  <= {8{$urandom()}};
+            rresp  <= 2'b00;
+            rlast  <= 1'b1;
+          end
+          else begin
+            rvalid <= 1'b0;
+          end
         end
       end
 
@@ -634,10 +702,14 @@ module hrr_axi_mem
       end
       aw_stalled = stall_left > 0 && stall_kind != 2;
       w_stalled  = stall_left > 0 && stall_kind != 1;
-      awready <= !aw_stalled && !mem_write_hold && !mem_aw_hold && chance(mem_aw_ready_pct);
+      // A stray of a bin's ID holds the address channels' ready low, so that
+      // no address is taken at the edge that takes the stray. The two
+      // handshakes at one edge have no defined order.
+      awready <= !aw_stalled && !mem_write_hold && !mem_aw_hold && chance(mem_aw_ready_pct) &&
+                 !b_stray_bin;
       wready  <= !w_stalled && !mem_write_hold && chance(mem_w_ready_pct) &&
                  (!mem_w_after_aw || aw_queue.size() > 0 || (awvalid && awready));
-      arready <= chance(mem_ar_ready_pct);
+      arready <= chance(mem_ar_ready_pct) && !r_stray_bin;
 
       // bursts outstanding after this edge
       if (writes_open > MAX_WRITES) begin

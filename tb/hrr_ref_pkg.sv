@@ -460,6 +460,11 @@ package hrr_ref_pkg;
   bit          mem_aw_hold         = 1'b0;
   int unsigned mem_stray_pct       = 0;
 
+  // Bins whose IDs are shown as stray B or R responses, with an error, in
+  // the cycles in which they have no burst of that kind outstanding
+  logic [7:0]  mem_stray_b_bins    = 8'h00;
+  logic [7:0]  mem_stray_r_bins    = 8'h00;
+
   // master limits
   localparam int MAX_WRITES = 16;
   localparam int MAX_READS  = 16;
@@ -486,6 +491,12 @@ package hrr_ref_pkg;
   int unsigned mem_most_writes;
   int unsigned mem_most_reads;
   int unsigned mem_strays;
+  int unsigned mem_bin_strays;
+
+  // stray responses of a bin's ID taken while an address of that ID waited
+  // for its handshake
+  int unsigned mem_b_strays_ahead;
+  int unsigned mem_r_strays_ahead;
 
   // Rings of the last four committed sets, newest first. A bin moves to a
   // new ring only once its old one is empty, so older rings stay legal until

@@ -931,6 +931,8 @@ module hrr_tb;
     mem_write_hold       = 1'b0;
     mem_aw_hold          = 1'b0;
     mem_stray_pct        = 0;
+    mem_stray_b_bins     = 8'h00;
+    mem_stray_r_bins     = 8'h00;
   endfunction
 
   function automatic void start_window(int engine, bit spilled_only, longint from, longint length);
@@ -2320,6 +2322,75 @@ module hrr_tb;
     check_counters();
   endtask
 
+  // ==========================================================================
+  // Stray responses
+  // ==========================================================================
+
+  // Bin 1 for B responses, or bin 0 for R beats, has the only ring, of eight
+  // units. Its engine stalls until the bin spills, then lane 0 offers one of
+  // its records in every third cycle, so that the bin stays in spill state
+  // and writes and reads its ring in bursts. Write responses come 2 cycles
+  // after the last W beat and read data 2 cycles after the AR. In each cycle
+  // in which the bin's ID has no burst of the kind outstanding and no
+  // address on the port, the memory shows a stray response with that ID and
+  // an error, so that strays meet every new burst between its issue and its
+  // address handshake. No stray may count in AXIERR, acknowledge a ring slot
+  // or put a record into the bin.
+  task automatic test_stray(bit read_side);
+    logic [47:0] base  [ENGINES];
+    int unsigned units [ENGINES];
+    int          bin  = read_side ? 0 : 1;
+    string       name = read_side ? "stray_read" : "stray_write";
+    string       kind = read_side ? "R beats" : "B responses";
+    int unsigned strays;
+    int unsigned ahead;
+    int unsigned writes;
+    int unsigned reads;
+    int          taken;
+
+    startup(64'h0057_0A7B_0000_0001, 0);
+    default_rings(base, units, 0);
+    units[bin] = 8;
+    configure(seed_new, base, units);
+
+    mem_write_latency = '{2, 2};
+    mem_read_latency  = '{2, 2};
+    if (read_side) mem_stray_r_bins = 8'h01 << bin;
+    else           mem_stray_b_bins = 8'h01 << bin;
+    strays = mem_bin_strays;
+    ahead  = read_side ? mem_r_strays_ahead : mem_b_strays_ahead;
+    writes = mem_write_bursts;
+    reads  = mem_read_bursts;
+
+    egr_hold[bin] = 1'b1;
+    feed(0, bin, BIN_RECORDS + HELD_BELOW + 16);
+    wait_spilled(bin, 16, 2000, name);
+    egr_hold[bin] = 1'b0;
+
+    for (int k = 0; k < 300; k++) begin
+      feed(0, bin, 1);
+      wait_core(3);
+    end
+    wait_delivered(bin, 2000, name, taken);
+
+    strays = mem_bin_strays - strays;
+    ahead  = (read_side ? mem_r_strays_ahead : mem_b_strays_ahead) - ahead;
+    writes = mem_write_bursts - writes;
+    reads  = mem_read_bursts - reads;
+    $display("%s: %0d stray %s with ID %0d taken, %0d of them while an address of ID %0d waited; %0d write and %0d read bursts",
+             name, strays, kind, bin, ahead, bin, writes, reads);
+    if (writes < 20 || reads < 20) begin
+      fail($sformatf("%s: bin %0d wrote %0d and read %0d bursts, 20 of each expected", name, bin, writes, reads));
+    end
+    if (ahead == 0) begin
+      fail($sformatf("%s: no stray with ID %0d was taken while an address of that ID waited", name, bin));
+    end
+
+    memory_plain();
+    drain(2000);
+    check_counters();
+  endtask
+
   // Each reset is held for exactly its minimum length. An access reaches the
   // ports at the first edge of each clock after it ends.
   task automatic check_access(string name);
@@ -2527,6 +2598,7 @@ module hrr_tb;
   // ==========================================================================
 
   logic [103:0] crc_vectors [8];
+  string        test_list [$];
 
   initial begin
     // quiet inputs
@@ -2605,6 +2677,9 @@ module hrr_tb;
     mem_most_writes    = 0;
     mem_most_reads     = 0;
     mem_strays         = 0;
+    mem_bin_strays     = 0;
+    mem_b_strays_ahead = 0;
+    mem_r_strays_ahead = 0;
     ring_set_loaded    = 1'b0;
     foreach (lane_mode[l]) begin
       lane_mode[l]        = GEN_OFF;
@@ -2662,20 +2737,40 @@ module hrr_tb;
     if (crc_self_test(crc_vectors) != 4) fail("tests/cases/crc32c_vectors.hex did not give four vectors");
 
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, run_seed, core_period);
-    case (test_name)
-      "workload":   test_workload();
-      "hotkey":     test_hotkey();
-      "latency":    test_latency();
-      "random":     test_random(run_seed == 1 ? 1 : 2);
-      "ring":       test_ring();
-      "fill":       test_fill();
-      "multispill": test_multispill();
-      "model_cases": test_model_cases();
-      "reset_core": test_reset(0);
-      "reset_ring": test_reset(1);
-      "reset_both": test_reset(2);
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A run may hold several tests, separated by commas. Each starts from
+    // its own power-up, and a failure ends the run.
+    test_list = {};
+    begin
+      int first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
+
+    foreach (test_list[t]) begin
+      if (error_count != 0) break;
+      if (t > 0) $display("test %s", test_list[t]);
+      case (test_list[t])
+        "workload":    test_workload();
+        "hotkey":      test_hotkey();
+        "latency":     test_latency();
+        "random":      test_random(run_seed == 1 ? 1 : 2);
+        "ring":        test_ring();
+        "fill":        test_fill();
+        "multispill":  test_multispill();
+        "model_cases": test_model_cases();
+        "reset_core":  test_reset(0);
+        "reset_ring":  test_reset(1);
+        "reset_both":  test_reset(2);
+        "stray_write": test_stray(1'b0);
+        "stray_read":  test_stray(1'b1);
+        default:       fail($sformatf("unknown test %s", test_list[t]));
+      endcase
+    end
     finish_run();
   end
 
