@@ -244,7 +244,7 @@ signoff: $(FINAL)/final.gds
 	exit $$status
 
 signoff-scripts: check-final check-final-selftest check-clock check-clock-selftest scan-sim scan-sim-selftest \
-                 reset-sim reset-sim-selftest reset-sim-netlist
+                 reset-sim reset-sim-selftest reset-sim-netlist cdc-sim cdc-sim-selftest
 
 check-final: $(FINAL)/final.gds
 	DATABASE=$(FINAL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -305,6 +305,8 @@ ci:
 	$(MAKE) bench
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-selftest
+	$(MAKE) cdc-sim
+	$(MAKE) cdc-sim-selftest
 	$(MAKE) synth
 	$(MAKE) scan
 	$(MAKE) floorplan

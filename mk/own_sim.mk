@@ -1,6 +1,6 @@
 # ============================================================================
 # own_sim.mk
-# Scan shift and four-state reset simulations
+# Scan shift, four-state reset and crossing simulations
 # ============================================================================
 
 NETLIST         ?= build/icicle_hrr_a/final/final.v
@@ -12,7 +12,7 @@ OWN_SIM_CELLS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_SIM_MODELS   = $(wildcard $(OWN_SIM_CELLS)/asap7sc7p5t_*_RVT_*.v)
 OWN_SIM_SEQ      = $(wildcard $(OWN_SIM_CELLS)/asap7sc7p5t_SEQ_RVT_*.v)
 
-.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest reset-sim-netlist
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest reset-sim-netlist cdc-sim cdc-sim-selftest
 
 # ----------------------------------------------------------------------------
 # Cell models for netlists
@@ -185,3 +185,73 @@ reset-sim-netlist:
 	  --out $(OWN_SIM)/reset_netlist/netlist.v
 	$(call reset_sim_steps,$(OWN_SIM)/reset_netlist,$(OWN_SIM)/reset_netlist/netlist.v $(OWN_SIM)/reset_netlist/cells/*.v)
 	$(call reset_sim_verdict,$(OWN_SIM)/reset_netlist,reset-sim-netlist)
+
+# ----------------------------------------------------------------------------
+# Crossings under core reset pulses
+# ----------------------------------------------------------------------------
+
+# Cases are the clk_ring phase in ps and the seed of the delays before the
+# falls of rst_core_n. The four cases run side by side.
+CDC_CASES       := 3217:1 777:2 6100:3 9432:4
+CDC_PULSES      := 80
+
+# $(1) folder
+define cdc_sim_build
+	iverilog -g2012 -o $(1)/cdc_reset_tb.vvp -s cdc_reset_tb tb/cdc_reset_tb.sv $(OWN_SIM_RTL) \
+	  sim/fakeram7_64x256.sv $(OWN_SIM_SEQ) > $(1)/build.log 2>&1 \
+	  || { grep -v 'sorry:' $(1)/build.log; echo "FAIL: the crossing bench did not build"; exit 1; }
+endef
+
+# One case in the background: $(1) folder, $(2) case name, $(3) plusargs
+cdc_sim_case     = ( /usr/bin/time -f "$(2): %e s" timeout 600 vvp -n $(1)/cdc_reset_tb.vvp $(3) \
+                     > $(1)/$(2).log 2> $(1)/$(2).time; echo $$? > $(1)/$(2).status ) &
+
+cdc-sim:
+	@rm -rf $(OWN_SIM)/cdc && mkdir -p $(OWN_SIM)/cdc
+	$(call cdc_sim_build,$(OWN_SIM)/cdc)
+	-@for case in $(CDC_CASES); do \
+	  phase=$${case%%:*}; seed=$${case##*:}; \
+	  $(call cdc_sim_case,$(OWN_SIM)/cdc,case_$$phase,+ring_phase_ps=$$phase +seed=$$seed +pulses=$(CDC_PULSES)) \
+	done; \
+	wait; \
+	for case in $(CDC_CASES); do \
+	  phase=$${case%%:*}; cat $(OWN_SIM)/cdc/case_$$phase.log $(OWN_SIM)/cdc/case_$$phase.time; \
+	done
+	@for case in $(CDC_CASES); do \
+	  phase=$${case%%:*}; \
+	  if [ "$$(cat $(OWN_SIM)/cdc/case_$$phase.status)" != 0 ] || ! tail -1 $(OWN_SIM)/cdc/case_$$phase.log | grep -q '^PASS'; then \
+	    echo "FAIL cdc-sim: case $$case: $$(grep -m1 '^FAIL' $(OWN_SIM)/cdc/case_$$phase.log || echo 'simulation did not finish')"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "PASS cdc-sim: no crossing load under the core port reset in $(words $(CDC_CASES)) cases of $(CDC_PULSES) pulses"
+
+# The snapshot and the shadow registers are each loaded once, by force,
+# inside the port reset of the last pulse, and the snapshot once at the
+# last clk_core edge before a mirror load. Each case must fail on its own
+# fault, and at that pulse.
+CDC_FAULTS      := snapshot shadow mirror
+
+cdc-sim-selftest:
+	@rm -rf $(OWN_SIM)/cdc_selftest && mkdir -p $(OWN_SIM)/cdc_selftest
+	$(call cdc_sim_build,$(OWN_SIM)/cdc_selftest)
+	-@for fault in $(CDC_FAULTS); do \
+	  $(call cdc_sim_case,$(OWN_SIM)/cdc_selftest,$$fault,+pulses=4 +force=$$fault +force_pulse=3) \
+	done; \
+	wait; \
+	for fault in $(CDC_FAULTS); do \
+	  cat $(OWN_SIM)/cdc_selftest/$$fault.log $(OWN_SIM)/cdc_selftest/$$fault.time; \
+	done
+	@cd $(OWN_SIM)/cdc_selftest; \
+	for fault in $(CDC_FAULTS); do \
+	  case $$fault in \
+	    snapshot) line='^FAIL cdc: snapshot loaded at .* of pulse 3, with rst_core_port asserted' ;; \
+	    shadow)   line='^FAIL cdc: shadow registers loaded at .* of pulse 3, with rst_core_port asserted' ;; \
+	    mirror)   line='^FAIL cdc: snapshot changed [0-9]* ps before the mirror load at .* (pulse 3)' ;; \
+	  esac; \
+	  if [ "$$(cat $$fault.status)" != 0 ] || ! tail -1 $$fault.log | grep -q '^FAIL' \
+	     || ! grep -q "$$line" $$fault.log; then \
+	    echo "FAIL cdc-sim-selftest: the forced $$fault load was not rejected"; exit 1; \
+	  fi; \
+	done; \
+	echo "PASS cdc-sim-selftest: each forced load, two under the port reset and one before a mirror load, is rejected"

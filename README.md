@@ -299,6 +299,7 @@ run a34. Only a whole sign-off of a clean route can show which remain.
 
 `make ci` is the test command, and `.ci/run` calls it. It runs `signoff run
 --only lock,design,bench,mutants,coverage`, the four-state reset simulation
+and the crossing simulation under core reset pulses (`make cdc-sim`), each
 with its self-test, synthesis, the scan swap, floorplan, power grid and
 placement, `signoff run --early` on the placed database and the floorplan
 check with its self-test (about 35 minutes on 8 threads).
@@ -357,7 +358,7 @@ KLayout and, for `make model`, Debian's `rumur`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file |
-| `tb/`, `sim/`, `tests/cases/` | testbench, scan and reset benches, SRAM simulation model, test inputs |
+| `tb/`, `sim/`, `tests/cases/` | testbench, scan, reset and crossing benches, SRAM simulation model, test inputs |
 | `model/` | Murphi models of the spill protocol |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | synthesis settings, the stage scripts and the scan chain order |
