@@ -111,8 +111,16 @@ proc route_again {{started 0}} {
 # Slew and capacitance get a margin, because extracted wires are heavier
 # than these estimates. In the crossbar they load their drivers about twice
 # as much (run a34: 216 ps here, 413.7 ps on the route's extraction, against
-# the 320 ps limit), so slew gets half the limit as margin.
-set slew_margin 50
+# the 320 ps limit), so slew first gets half the limit as margin. That pass
+# reads placement parasitics, because on global route parasitics the router
+# ran again for every buffer and the pass had not ended after 20 minutes
+# (run a37). The pass on global route parasitics then takes the rest.
+estimate_parasitics -placement
+begin_changes
+repair_design -slew_margin 50 -cap_margin 20
+route_again 1
+
+set slew_margin 20
 repair_design -slew_margin $slew_margin -cap_margin 20
 route_again
 repair_timing -setup -setup_margin 5
