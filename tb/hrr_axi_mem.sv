@@ -61,6 +61,7 @@ module hrr_axi_mem
     int          length;
     int          beat;
     logic [7:0]  slots;
+    bit          late;
   } write_burst_t;
 
   typedef struct {
@@ -107,11 +108,14 @@ module hrr_axi_mem
   bit              r_shown_error;
   bit              b_stray_bin;
   bit              r_stray_bin;
+  int              r_stray_id;
   int              r_current;
   int              writes_open;
   int              reads_open;
   int              aw_taken;
   int              w_bursts_taken;
+  int              aw_plan;
+  int              aw_wait_cycles;
 
   // ring in effect per bin
   int              ring_in_effect [8];
@@ -122,6 +126,16 @@ module hrr_axi_mem
   // bin's ID in the stray modes) is shown now and then, and the master must
   // take and ignore it.
   localparam int STRAY = -2;
+
+  // Release plans for an AW of a stray bin, by the place of its last W beat
+  // against the AW handshake, and a plan without a stray at that edge
+  localparam int PLAN_DATA_FIRST    = 0;
+  localparam int PLAN_DATA_TOGETHER = 1;
+  localparam int PLAN_DATA_AFTER    = 2;
+  localparam int PLAN_QUIET         = 3;
+
+  // An AW that waits this many cycles is taken whatever its plan.
+  localparam int PLAN_CYCLES        = 32;
 
   // previous samples for the hold rules
   logic            aw_waiting;
@@ -152,25 +166,28 @@ module hrr_axi_mem
     return $urandom_range(1) ? 2'b11 : 2'b10;
   endfunction
 
-  // Write bursts of a bin from the AW handshake to the B response
-  function automatic int writes_open_for(int bin);
-    int count = b_queue[bin].size();
+  // Write bursts of a bin whose AW was taken and whose last W beat was not
+  function automatic int data_open_for(int bin);
+    int count = 0;
     foreach (aw_queue[i]) begin
       if (aw_queue[i].id == bin) count++;
     end
     return count;
   endfunction
 
-  // A bin of the mask whose ID has no burst of the kind outstanding and no
-  // address on the port, or -1
-  function automatic int stray_bin(logic [7:0] candidates, bit write);
+  // A bin of the mask that no response can belong to at the next edge, or
+  // -1, with the preferred bin first. A write burst enters b_queue once its
+  // AW and last W beat are both taken, and a response must come after both.
+  function automatic int stray_bin(logic [7:0] candidates, bit write, int preferred);
     int choices [$];
     for (int b = 0; b < 8; b++) begin
-      bit busy  = write ? writes_open_for(b) != 0 : r_queue[b].size() != 0;
-      bit shown = write ? awvalid && awid == 4'(b) : arvalid && arid == 4'(b);
-      if (candidates[b] && !busy && !shown) choices.push_back(b);
+      bit busy = write ? b_queue[b].size() != 0 : r_queue[b].size() != 0;
+      if (candidates[b] && !busy) choices.push_back(b);
     end
     if (choices.size() == 0) return -1;
+    foreach (choices[i]) begin
+      if (choices[i] == preferred) return preferred;
+    end
     return choices[$urandom_range(choices.size() - 1)];
   endfunction
 
@@ -205,6 +222,8 @@ module hrr_axi_mem
     reads_open       = 0;
     aw_taken         = 0;
     w_bursts_taken   = 0;
+    aw_plan          = -1;
+    aw_wait_cycles   = 0;
     r_current        = -1;
     aw_waiting       = 1'b0;
     w_waiting        = 1'b0;
@@ -343,7 +362,8 @@ module hrr_axi_mem
 
       if (last) begin
         write_response_t response;
-        response.due     = cycle + pick(mem_write_latency[0], mem_write_latency[1]);
+        response.due     = cycle + (burst.late ? longint'(mem_stray_late) :
+                                             pick(mem_write_latency[0], mem_write_latency[1]));
         response.order   = issue_order++;
         response.error   = chance(mem_b_error_pct);
         response.address = burst.address;
@@ -400,6 +420,7 @@ module hrr_axi_mem
     r_shown_error = 1'b0;
     b_stray_bin   = 1'b0;
     r_stray_bin   = 1'b0;
+    r_stray_id    = -1;
     awready       = 1'b0;
     wready        = 1'b0;
     arready       = 1'b0;
@@ -424,6 +445,14 @@ module hrr_axi_mem
   end
 
   task automatic clock_edge();
+    int stray_id         = -1;
+    int data_open_before = 0;
+    int data_open_after  = 0;
+    int aw_index         = 0;
+    int w_done_before    = 0;
+    bit aw_open          = 1'b0;
+    bit ar_quiet         = 1'b0;
+
     cycle++;
 
     // interconnect reset
@@ -451,6 +480,7 @@ module hrr_axi_mem
       r_shown     = -1;
       b_stray_bin = 1'b0;
       r_stray_bin = 1'b0;
+      r_stray_id  = -1;
       stall_left  = 0;
       awready <= 1'b0;
       wready  <= 1'b0;
@@ -478,6 +508,14 @@ module hrr_axi_mem
       ar_waiting = arvalid && !arready;
       ar_held    = {arid, araddr, arlen};
 
+      // W state of the stray bin before this edge's handshakes
+      if (bvalid && bready && b_shown == STRAY && b_stray_bin) begin
+        stray_id         = int'(bid[2:0]);
+        data_open_before = data_open_for(stray_id);
+      end
+      aw_index      = aw_taken;
+      w_done_before = w_bursts_taken;
+
       // no W beat ahead of the address of its burst
       if (wvalid && w_bursts_taken >= aw_taken + int'(awvalid)) begin
         fail($sformatf("W beat presented before the address of its burst (%0d addresses seen, %0d bursts written)",
@@ -498,6 +536,9 @@ module hrr_axi_mem
         reads_open++;
         mem_read_bursts++;
         mem_bursts_run++;
+        if (rvalid && !rready && r_shown == STRAY && r_stray_bin && rid == arid) begin
+          fail($sformatf("memory model: stray R beat of ID %0d still shown after the AR handshake of that ID", arid));
+        end
       end
 
       // write data and write address
@@ -511,6 +552,7 @@ module hrr_axi_mem
         mem_w_slots += (wstrb[15:0] == 16'hFFFF) + (wstrb[31:16] == 16'hFFFF);
       end
       take_write_beats();
+      if (stray_id >= 0) data_open_after = data_open_for(stray_id);
       if (awvalid && awready) begin
         write_burst_t burst;
         check_burst("AW", awid, awaddr, awlen);
@@ -521,15 +563,49 @@ module hrr_axi_mem
         burst.length  = int'(awlen);
         burst.beat    = 0;
         burst.slots   = '0;
+        burst.late    = 1'b0;
         aw_queue.push_back(burst);
         take_write_beats();
+        aw_plan        = -1;
+        aw_wait_cycles = 0;
+      end
+      else if (aw_waiting && aw_plan >= 0) begin
+        aw_wait_cycles++;
+      end
+      if (bvalid && !bready && b_shown == STRAY && b_stray_bin && b_queue[bid[2:0]].size() != 0) begin
+        fail($sformatf("memory model: stray B of ID %0d still shown after a burst of that ID completed", bid));
       end
 
-      // write response taken, a stray one ignored
+      // Write response taken, a stray one ignored. The burst whose AW is
+      // taken at this edge has the index aw_index, and its last W beat came
+      // before this edge if w_done_before passes that index.
       if (bvalid && bready && b_shown == STRAY) begin
         mem_strays++;
-        if (b_stray_bin) mem_bin_strays++;
-        if (b_stray_bin && awvalid && awid == bid) mem_b_strays_ahead++;
+        if (b_stray_bin) begin
+          mem_bin_strays++;
+          if (awvalid && awready && awid == bid) begin
+            mem_b_strays_at_address[w_done_before > aw_index ? 0 : w_bursts_taken > aw_index ? 1 : 2]++;
+          end
+          else if (awvalid && awid == bid) begin
+            mem_b_strays_ahead++;
+          end
+          if (data_open_before != 0) begin
+            mem_b_strays_before_data[data_open_after < data_open_before]++;
+          end
+
+          // Every burst of the ID that is open at this edge answers late, so
+          // that a refill of its slots ahead of its response shows a stray
+          // taken as that response. The bursts in b_queue all closed at this
+          // edge, since the stray was shown only while it was empty.
+          if (mem_stray_late != 0) begin
+            foreach (aw_queue[i]) begin
+              if (aw_queue[i].id == stray_id) aw_queue[i].late = 1'b1;
+            end
+            foreach (b_queue[stray_id][i]) begin
+              b_queue[stray_id][i].due = cycle + longint'(mem_stray_late);
+            end
+          end
+        end
         b_shown = -1;
       end
       else if (bvalid && bready) begin
@@ -547,8 +623,15 @@ module hrr_axi_mem
       // read beat taken, a stray one ignored
       if (rvalid && rready && r_shown == STRAY) begin
         mem_strays++;
-        if (r_stray_bin) mem_bin_strays++;
-        if (r_stray_bin && arvalid && arid == rid) mem_r_strays_ahead++;
+        if (r_stray_bin) begin
+          mem_bin_strays++;
+          if (arvalid && arready && arid == rid) begin
+            mem_r_strays_at_address++;
+          end
+          else if (arvalid && arid == rid) begin
+            mem_r_strays_ahead++;
+          end
+        end
         r_shown = -1;
       end
       else if (rvalid && rready) begin
@@ -605,7 +688,9 @@ module hrr_axi_mem
           bresp  <= b_queue[chosen][0].error ? 2'b10 : 2'b00;
         end
         else begin
-          if (mem_stray_b_bins != 8'h00) stray = stray_bin(mem_stray_b_bins, 1'b1);
+          logic [7:0] candidates = mem_stray_b_bins;
+          if (aw_waiting && aw_plan == PLAN_QUIET) candidates[awid[2:0]] = 1'b0;
+          if (candidates != 8'h00) stray = stray_bin(candidates, 1'b1, awvalid ? int'(awid) : -1);
           if (stray >= 0) begin
             b_shown     = STRAY;
             b_stray_bin = 1'b1;
@@ -632,6 +717,7 @@ module hrr_axi_mem
         longint oldest = 0;
         int     ready_count = 0;
         r_stray_bin = 1'b0;
+        r_stray_id  = -1;
         if (!mem_interleave && r_current >= 0) begin
           chosen = r_current;
         end
@@ -660,13 +746,21 @@ module hrr_axi_mem
           rlast  <= last;
         end
         else begin
+          // A waiting AR of a stray bin is now and then taken at an edge
+          // without a stray of its ID.
           if (chosen < 0 && r_current < 0 && mem_stray_r_bins != 8'h00) begin
-            stray = stray_bin(mem_stray_r_bins, 1'b0);
+            logic [7:0] candidates = mem_stray_r_bins;
+            if (ar_waiting && !arid[3] && candidates[arid[2:0]] && chance(25)) begin
+              candidates[arid[2:0]] = 1'b0;
+              ar_quiet = 1'b1;
+            end
+            stray = stray_bin(candidates, 1'b0, ar_waiting ? int'(arid) : -1);
           end
           if (stray >= 0) begin
             r_shown       = STRAY;
             r_shown_error = 1'b0;
             r_stray_bin   = 1'b1;
+            r_stray_id    = stray;
             rvalid <= 1'b1;
             rid    <= 4'(stray);
             rdata  <= {$urandom(), $urandom(), $urandom(), $urandom(),
@@ -702,14 +796,27 @@ module hrr_axi_mem
       end
       aw_stalled = stall_left > 0 && stall_kind != 2;
       w_stalled  = stall_left > 0 && stall_kind != 1;
-      // A stray of a bin's ID holds the address channels' ready low, so that
-      // no address is taken at the edge that takes the stray. The two
-      // handshakes at one edge have no defined order.
-      awready <= !aw_stalled && !mem_write_hold && !mem_aw_hold && chance(mem_aw_ready_pct) &&
-                 !b_stray_bin;
+      aw_open    = !aw_stalled && !mem_write_hold && !mem_aw_hold;
+
+      // In the stray write mode an AW waits for at least one cycle, and an AW
+      // of a stray bin is then taken as its plan says.
+      if (mem_stray_b_bins == 8'h00) begin
+        awready <= aw_open && chance(mem_aw_ready_pct);
+      end
+      else if (aw_waiting && aw_plan == PLAN_QUIET) begin
+        awready <= aw_open;
+      end
+      else begin
+        awready <= aw_open && aw_waiting && !mem_stray_b_bins[awid[2:0]] && chance(mem_aw_ready_pct);
+      end
       wready  <= !w_stalled && !mem_write_hold && chance(mem_w_ready_pct) &&
                  (!mem_w_after_aw || aw_queue.size() > 0 || (awvalid && awready));
-      arready <= chance(mem_ar_ready_pct) && !r_stray_bin;
+
+      // A stray R of a bin's ID holds ARREADY low for an AR that may carry
+      // that ID, because the beat waits for RREADY and would belong to the
+      // new burst once its AR is taken.
+      arready <= chance(mem_ar_ready_pct) && (!r_stray_bin || (ar_waiting && int'(arid) != r_stray_id)) ||
+                 ar_quiet;
 
       // bursts outstanding after this edge
       if (writes_open > MAX_WRITES) begin
@@ -723,6 +830,73 @@ module hrr_axi_mem
     end
   endtask
 
+  // ==========================================================================
+  // Releases at the same edge as a stray
+  // ==========================================================================
+
+  // The address or last W beat that must be taken at the edge of a stray of
+  // its ID is released at the falling edge, once the master's outputs for
+  // the cycle are known. RREADY is high on alternate cycles only, so an AR
+  // released one cycle ahead could be taken while its stray waits.
+  task automatic release_at_fall();
+    bit aw_free;
+    bit w_free;
+    bit own_data;
+    bit data_done;
+    bit last_shown;
+    bit stray_own;
+    bit timed_out;
+
+    // AW of a stray bin, with a plan chosen in its first cycle
+    if (awvalid && !awid[3] && mem_stray_b_bins[awid[2:0]]) begin
+      if (aw_plan < 0) begin
+        aw_plan        = pick(PLAN_DATA_FIRST, PLAN_QUIET);
+        aw_wait_cycles = 0;
+      end
+      aw_free    = !aw_stalled && !mem_write_hold && !mem_aw_hold;
+      w_free     = !w_stalled && !mem_write_hold;
+      own_data   = w_bursts_taken == aw_taken;
+      data_done  = w_bursts_taken > aw_taken;
+      last_shown = own_data && wvalid && wlast;
+      stray_own  = bvalid && bready && b_shown == STRAY && b_stray_bin && bid == awid;
+      timed_out  = aw_wait_cycles >= PLAN_CYCLES;
+
+      case (aw_plan)
+        PLAN_DATA_FIRST: begin
+          if (aw_free && ((stray_own && data_done) || timed_out)) awready <= 1'b1;
+        end
+        PLAN_DATA_TOGETHER: begin
+          if (last_shown) begin
+            if (aw_free && w_free && (stray_own || timed_out)) begin
+              awready <= 1'b1;
+              wready  <= 1'b1;
+            end
+            else begin
+              wready <= 1'b0;
+            end
+          end
+          else if (aw_free && ((stray_own && data_done) || timed_out)) begin
+            awready <= 1'b1;
+          end
+        end
+        PLAN_DATA_AFTER: begin
+          if (aw_free && (stray_own || timed_out)) awready <= 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // AR of a stray bin, taken with the stray or after it
+    if (arvalid && rvalid && rready && r_shown == STRAY && r_stray_bin && rid == arid && chance(60)) begin
+      arready <= 1'b1;
+    end
+  endtask
+
   always @(posedge clk) clock_edge();
+
+  always @(negedge clk) begin
+    if (rst_n && ports_defined) release_at_fall();
+  end
 
 endmodule

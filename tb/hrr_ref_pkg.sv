@@ -461,9 +461,13 @@ package hrr_ref_pkg;
   int unsigned mem_stray_pct       = 0;
 
   // Bins whose IDs are shown as stray B or R responses, with an error, in
-  // the cycles in which they have no burst of that kind outstanding
+  // the cycles in which no burst of theirs can take a response
   logic [7:0]  mem_stray_b_bins    = 8'h00;
   logic [7:0]  mem_stray_r_bins    = 8'h00;
+
+  // Latency of the write response of a burst that met a stray of its ID
+  // while open, or 0 for the usual latency
+  int unsigned mem_stray_late      = 0;
 
   // master limits
   localparam int MAX_WRITES = 16;
@@ -493,10 +497,20 @@ package hrr_ref_pkg;
   int unsigned mem_strays;
   int unsigned mem_bin_strays;
 
-  // stray responses of a bin's ID taken while an address of that ID waited
-  // for its handshake
+  // Stray responses of a bin's ID taken while an address of that ID waited
+  // past the edge
   int unsigned mem_b_strays_ahead;
   int unsigned mem_r_strays_ahead;
+
+  // Stray responses of a bin's ID taken at the address handshake of a burst
+  // of that ID. For writes they are split by the place of that burst's last
+  // W beat: before, at or after the edge.
+  int unsigned mem_b_strays_at_address [3];
+  int unsigned mem_r_strays_at_address;
+
+  // Stray B responses of a bin's ID taken after the AW handshake of a burst
+  // of that ID and before its last W beat (0) or at the same edge (1)
+  int unsigned mem_b_strays_before_data [2];
 
   // Rings of the last four committed sets, newest first. A bin moves to a
   // new ring only once its old one is empty, so older rings stay legal until

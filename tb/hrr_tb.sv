@@ -933,6 +933,7 @@ module hrr_tb;
     mem_stray_pct        = 0;
     mem_stray_b_bins     = 8'h00;
     mem_stray_r_bins     = 8'h00;
+    mem_stray_late       = 0;
   endfunction
 
   function automatic void start_window(int engine, bit spilled_only, longint from, longint length);
@@ -2326,16 +2327,34 @@ module hrr_tb;
   // Stray responses
   // ==========================================================================
 
+  // Each stray case must be reached at least this many times, so that a
+  // test that stops reaching one fails.
+  localparam int unsigned STRAY_HITS = 10;
+
+  function automatic void check_hits(string name, string what, int unsigned hits);
+    $display("%s: %0d %s", name, hits, what);
+    if (hits < STRAY_HITS) begin
+      fail($sformatf("%s: %0d %s, at least %0d expected", name, hits, what, STRAY_HITS));
+    end
+  endfunction
+
   // Bin 1 for B responses, or bin 0 for R beats, has the only ring, of eight
   // units. Its engine stalls until the bin spills, then lane 0 offers one of
   // its records in every third cycle, so that the bin stays in spill state
   // and writes and reads its ring in bursts. Write responses come 2 cycles
   // after the last W beat and read data 2 cycles after the AR. In each cycle
-  // in which the bin's ID has no burst of the kind outstanding and no
-  // address on the port, the memory shows a stray response with that ID and
-  // an error, so that strays meet every new burst between its issue and its
-  // address handshake. No stray may count in AXIERR, acknowledge a ring slot
-  // or put a record into the bin.
+  // in which no burst of the bin can take a response at the next edge, the
+  // memory shows a stray response with the bin's ID and an error. A write
+  // burst that meets a stray while open is answered 10 cycles after its last
+  // W beat instead, so that its slots are read back early if a stray was
+  // taken as its response.
+  //
+  // Each AW of the bin waits while strays pass, and is then taken with a
+  // stray after its last W beat, with that beat or before it, or at an edge
+  // without a stray. Each AR is taken with a stray, after one or at an edge
+  // without one. A stray after the AW and before or with the last W beat
+  // comes when the burst's W beats follow its AW handshake. No stray may
+  // count in AXIERR, acknowledge a ring slot or put a record into the bin.
   task automatic test_stray(bit read_side);
     logic [47:0] base  [ENGINES];
     int unsigned units [ENGINES];
@@ -2344,6 +2363,9 @@ module hrr_tb;
     string       kind = read_side ? "R beats" : "B responses";
     int unsigned strays;
     int unsigned ahead;
+    int unsigned at_address [3];
+    int unsigned at_read_address;
+    int unsigned before_data [2];
     int unsigned writes;
     int unsigned reads;
     int          taken;
@@ -2355,28 +2377,37 @@ module hrr_tb;
 
     mem_write_latency = '{2, 2};
     mem_read_latency  = '{2, 2};
+    mem_stray_late    = 10;
     if (read_side) mem_stray_r_bins = 8'h01 << bin;
     else           mem_stray_b_bins = 8'h01 << bin;
-    strays = mem_bin_strays;
-    ahead  = read_side ? mem_r_strays_ahead : mem_b_strays_ahead;
-    writes = mem_write_bursts;
-    reads  = mem_read_bursts;
+    strays          = mem_bin_strays;
+    ahead           = read_side ? mem_r_strays_ahead : mem_b_strays_ahead;
+    at_address      = mem_b_strays_at_address;
+    at_read_address = mem_r_strays_at_address;
+    before_data     = mem_b_strays_before_data;
+    writes          = mem_write_bursts;
+    reads           = mem_read_bursts;
 
     egr_hold[bin] = 1'b1;
     feed(0, bin, BIN_RECORDS + HELD_BELOW + 16);
     wait_spilled(bin, 16, 2000, name);
     egr_hold[bin] = 1'b0;
 
-    for (int k = 0; k < 300; k++) begin
+    for (int k = 0; k < 900; k++) begin
       feed(0, bin, 1);
       wait_core(3);
     end
     wait_delivered(bin, 2000, name, taken);
 
-    strays = mem_bin_strays - strays;
-    ahead  = (read_side ? mem_r_strays_ahead : mem_b_strays_ahead) - ahead;
-    writes = mem_write_bursts - writes;
-    reads  = mem_read_bursts - reads;
+    // counts of this test
+    strays          = mem_bin_strays - strays;
+    ahead           = (read_side ? mem_r_strays_ahead : mem_b_strays_ahead) - ahead;
+    writes          = mem_write_bursts - writes;
+    reads           = mem_read_bursts - reads;
+    at_read_address = mem_r_strays_at_address - at_read_address;
+    foreach (at_address[k]) at_address[k] = mem_b_strays_at_address[k] - at_address[k];
+    foreach (before_data[k]) before_data[k] = mem_b_strays_before_data[k] - before_data[k];
+
     $display("%s: %0d stray %s with ID %0d taken, %0d of them while an address of ID %0d waited; %0d write and %0d read bursts",
              name, strays, kind, bin, ahead, bin, writes, reads);
     if (writes < 20 || reads < 20) begin
@@ -2384,6 +2415,16 @@ module hrr_tb;
     end
     if (ahead == 0) begin
       fail($sformatf("%s: no stray with ID %0d was taken while an address of that ID waited", name, bin));
+    end
+    if (read_side) begin
+      check_hits(name, "strays taken at the AR handshake of their ID", at_read_address);
+    end
+    else begin
+      check_hits(name, "strays taken at the AW handshake of their ID, after its last W beat", at_address[0]);
+      check_hits(name, "strays taken at the AW handshake of their ID, with its last W beat", at_address[1]);
+      check_hits(name, "strays taken at the AW handshake of their ID, before its last W beat", at_address[2]);
+      check_hits(name, "strays taken after the AW handshake of their ID, before its last W beat", before_data[0]);
+      check_hits(name, "strays taken after the AW handshake of their ID, with its last W beat", before_data[1]);
     end
 
     memory_plain();
@@ -2680,6 +2721,11 @@ module hrr_tb;
     mem_bin_strays     = 0;
     mem_b_strays_ahead = 0;
     mem_r_strays_ahead = 0;
+
+    mem_r_strays_at_address  = 0;
+    mem_b_strays_at_address  = '{default: 0};
+    mem_b_strays_before_data = '{default: 0};
+
     ring_set_loaded    = 1'b0;
     foreach (lane_mode[l]) begin
       lane_mode[l]        = GEN_OFF;
