@@ -807,3 +807,46 @@ block's supply pins. M7 holds only the vias between M6 and M8. Signal
 routing uses M1 to M7. The static drop must stay within 3% of the supply on
 each of VDD and VSS at the workload's power, with each SRAM counted as
 6 mW.
+
+The drop is checked at the typical corner, at which sign-off also takes the
+workload's power, so the supply is 700 mV and the budget 21.0 mV on each
+net. Run a15, the last whole sign-off, gave 142.9 mW, which is 204.1 mA,
+or 2.97 uA/um2 over the 68,745 um2 core. Over an SRAM the density is
+8.27 uA/um2, since the ten SRAMs drew 90.1 mW of run a08's 139.5 mW with
+their 6 mW each included. Each span is taken as a uniformly loaded strap fed
+at both ends, whose largest drop is I x R / 8, because every span ends at a
+connection to the level above. Only one M6 strap in four of each net lies
+under an M8 strap and is fed through M7, every 10.8 um. The M5 straps
+therefore span 21.6 um between fed M6 straps, and the other M6 straps carry
+almost no current under an even load. The M9 straps are the block's pins
+and are held at the supply by sign-off. The kit's technology LEF gives no
+resistance for any layer or via, so the sheet resistance is the platform's
+resistance per unit length of a minimum-width wire times that width, with
+M7's figure for M8 and M9, which have none. The vias are left out, because
+their cut counts have not been read from the layout.
+
+The table gives, for each level, the band of core that one strap feeds, the
+current that it carries over one span at the mean density, and the drop at
+the mean density and over an SRAM, where there are no rails.
+
+====================  =====  =====  =====  =====  ============  =====  =======  =====  =========
+Level                 Width  Pitch  Band   Span   Sheet         Strap  Current  Drop   Drop over
+                      (um)   (um)   (um)   (um)   (ohm/sq)      (ohm)  (uA)     (mV)   SRAM (mV)
+====================  =====  =====  =====  =====  ============  =====  =======  =====  =========
+M1 and M2 rails       0.018  0.54   0.54   5.4    1.268, 0.832  150.7  8.7      0.16   0
+M5 straps             0.12   5.4    5.4    21.6   0.463         83.4   346      3.61   10.06
+M6 straps under M8    0.288  5.4    21.6   10.8   0.380         14.2   693      1.23   3.43
+M8 straps             1.6    21.6   21.6   21.6   0.401         5.41   1,385    0.94   2.61
+M9 straps (pins)      1.6    21.6                 0.401                         0      0
+Sum                                                                             5.94   16.10
+Budget, 3% of 700 mV                                                            21.00  21.00
+Margin                                                                          15.06  4.90
+====================  =====  =====  =====  =====  ============  =====  =======  =====  =========
+
+Sign-off measured 12.7 and 15.3 mV (1.81% and 2.19%) on VDD and VSS in run
+a09, and 13.7 and 17.0 mV (1.96% and 2.43%) in run a15. The estimate at the
+mean density is less than half of that, because the drop peaks over the
+SRAMs, which draw about 65% of the power on 23% of the core. Over an SRAM
+the estimate is 16.1 mV, within the measured range, and the M5 straps give
+10.1 mV of it. The estimate is the same for both nets and leaves out the
+vias, so it does not explain why VSS reads 2.7 to 3.3 mV higher than VDD.
