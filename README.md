@@ -23,88 +23,56 @@ pictures` draws both.
 
 ## Status
 
-Revision A is **not signed off**. Its closure restarted upstream of the
-layout: the RTL now distributes the core reset through 36 local reset
-registers and resets only control state, the ingress H register, skid head
-and egress entries load through their clock gates' enables, and the refill
-reader's issue cancel, which could not fire, is removed. The clock tree is
-replanned (specification 6.2): clock pin above the die's centre, clock
-gates and wide trunk buffers cloned and placed among their loads, delay
-hoisted up the tree, a leaf trim read at SS and FF, scan chains cut again
-along the tree, and hold repaired with the two smallest HB delay cells.
+Revision A is **not signed off**. The RTL of commit ed6caa8 matches an
+AXI response only to a burst whose address handshake (for a write, also
+its last W beat) came at an earlier edge, and takes and ignores every
+other response, and the counter snapshot and configuration shadows no
+longer load while the core's port reset stage is asserted. The bench
+presents stray B and R responses of idle bins around, at and after the
+address handshake of each new burst, and `make cdc-sim` pulses
+`rst_core_n` through both crossing handshakes (interface 1.4,
+specification 4.2 and 4.3). Both fail on the RTL before the change and
+pass on this commit's.
 
-Run a31 (record `runs/a21_groute.rst`, scripts of commit e68c3ea) reaches
-global route with no overflow, setup +4.5 ps at SS and hold +2.0 ps on
-global route parasitics, with 5,506 hold buffers (20,989 in run a15) and
-114,033 instances. Its register skew on a new global route read 49.2 ps at
-FF against 45, over the start condition of a detailed route. Run a34
-(record `runs/a34_route.rst`) routed it in detail anyway, to measure the
-route and the skew on real wires: 2 h 33 min at 8 threads, 44.9 GB peak,
-no marker. On that route the skew is 55.7, 55.9 and 61.3 ps at SS, TT
-and FF against 80, 60 and 45, with the same leaves at the ends as on the
-global route. Its ECO stage (commit 3bfaa44: a leaf trim on the
-extraction, slew, setup and hold repair, 1,431 nets routed again) left
-544 markers in its ECO route, and its finished layout reads setup -19.6
-ps at SS, hold -9.8 ps at FF and skew at FF 56.8 ps.
+The layout is therefore being rebuilt from synthesis as run a37 (record
+`runs/a37_layout.rst`), with a global route stage that now repairs slew
+with half the limit as margin, on placement parasitics, ahead of its
+other repairs, and repairs slew and hold once more after them, because
+run a34's crossbar nets loaded their drivers about twice their global
+route estimate and its ECO route did not end clean. Run a37 reaches
+global route with no overflow, setup -2.2 ps at SS (one endpoint), hold
++2.1 ps and no slew violation on global route parasitics, with 121,754
+instances. Skew on a new global route reads 71.9, 53.1 and 50.2 ps at
+SS, TT and FF against 80, 60 and 45. Its detailed route had not ended when this was written.
 
-The ECO stage of commit 4ca9f95 answers two causes found on run a34. A
-per-leaf trim makes the untrimmed leaves under the same gate earlier, so
-the trim now moves whole subtrees. The slew repair put 27 BUFx16f and
-BUFx12f buffers into the crossbar, where 505 of the markers lay, so it now
-uses BUFx10 at most, and the ECO route also frees held M2 wires over
-changed cells. Run a36 (that ECO stage on run a34's route) adds 23 delay
-buffers and removes 9. On its repaired database, with the route's
-extraction on every unchanged net, skew reads 70.0, 46.2 and 41.4 ps at
-SS, TT and FF, within all three limits, and setup +9.1 ps and hold +4.0
-ps before its ECO route. The second change did not cure the ECO route:
-it read 4,494 violations after 7 passes, mostly in the same crossbar
-region, and was stopped. That region's nets reach 413.7 ps on the
-detailed route's extraction against the 320 ps slew limit at SS, which
-the global route stage's repair did not see.
-
-On run a34's finished layout (544 markers), `signoff run --only` passes
-size, equiv, rtl, structure, crossings, gatesim (24 of 24 items),
-placement, macros, grid, power (137.3 mW at TT), ir, parasitics,
-corners, sdc, constrained, exceptions and clocks (clock pin slew now
-within its limit; its one failed item asked that the pending row for it
-go, which is done). Slack misses setup by 19.6 ps at SS (56 endpoints, the spill
-writer into its staging SRAM) and hold by 4.1 ps at FF (5 scan hops), and
-electrical finds 48 pins over the slew limit at SS (worst 498.4 ps in the
-crossbar); both stand in `signoff/pending` with run a34's figures. The
-routing, DRC and LVS checks have not read it. Sign-off's clocks check
-does not hold register skew to the specification's limits, which
-`make check-clock` does (56.8 ps at FF against 45 on run a34).
-
-The last whole sign-off is run a15, on the RTL before these changes and the
-first tree (SIGNOFF FAIL, 23 checks passing, record in
-`runs/a15_eco_signoff.rst`). `signoff/pending` gives run a34's figures,
-from its partial sign-off, its router and `make check-clock`.
-Revision B has been built through global route from the closure's
-netlist and revision A's chain order (run b02, record
-`runs/b02_groute.rst`): setup -16.3 ps at SS and hold +1.6 ps on global
-route parasitics, skew 70.7, 49.1 and 43.7 ps at SS, TT and FF on a new
-global route, all ten SRAM leads within their limits. Its flow, pin
-check, sign-off configuration and hand-off views are written.
+The earlier layouts of the closure (runs a31 to a36, records
+`runs/a21_groute.rst` and `runs/a34_route.rst`) were built from the RTL
+before this change, and the last whole sign-off (run a15, SIGNOFF FAIL,
+`runs/a15_eco_signoff.rst`) from the RTL before the closure. Revision B
+has been built through global route from the closure's netlist (run b02,
+`runs/b02_groute.rst`) and is to be built again from this RTL.
 
 The table gives the targets of the specification against what has been
-measured. Bench, coverage and mutant figures come from commit 65ea870's
+measured. Bench, coverage and mutant figures come from commit c69caec's
 RTL and testbench (`signoff run --only lock,design,bench,mutants,coverage`,
-the same as CI); the RTL has not changed since. Layout figures of run a31
-are at the global route stage, on global route parasitics; those of run
-a34 on its routed and extracted layout from the flow's own reports and
-`make check-clock`; those of run a15 are the last sign-off's, on the old
-RTL and tree.
+the same as CI); the RTL and testbench have not changed since. Figures of
+run a37 are this RTL's. Those of runs a31, a34 and a36 are of the RTL
+before commit ed6caa8, run a31's at the global route stage on global route
+parasitics and run a34's on its routed and extracted layout from the
+flow's own reports and `make check-clock`; those of run a15 are the last
+sign-off's, on the RTL and tree before the closure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | commit 65ea870, bench `workload` |
-| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | commit 65ea870, bench `hotkey` |
-| Rate after every bin has spilled | at least 8.0 records per cycle | 8.000, reached 2,407 cycles after the engines' release | commit 65ea870, bench `multispill` |
-| Latency, no contention or spill | at most 11 cycles | 9 | commit 65ea870, bench `latency` |
-| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass | commit 65ea870 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | commit 65ea870 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, 1 survivor | commit 65ea870 |
-| Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 65ea870, `make reset-sim` |
+| Sustained workload, eight engines per cycle | at least 8.0 records per cycle | 8.000 | commit c69caec, bench `workload` |
+| Hot-key spill, read latency 100 cycles | at least 1.0 record per cycle | 1.000 | commit c69caec, bench `hotkey` |
+| Rate after every bin has spilled | at least 8.0 records per cycle | 8.000, reached 2,407 cycles after the engines' release | commit c69caec, bench `multispill` |
+| Latency, no contention or spill | at most 11 cycles | 9 | commit c69caec, bench `latency` |
+| Testbench, 12 runs | BENCH PASS | 16 of 16 items pass, with the stray response tests in the two `random` runs | commit c69caec |
+| Coverage | 90% of lines and branches | 100% of lines and branches | commit c69caec |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20, 1 survivor | commit c69caec |
+| Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 00f4aff, `make reset-sim` |
+| Crossings under core reset pulses | no snapshot or shadow load under the port reset, no snapshot change within 943 ps of a mirror load | pass, 4 cases of 80 pulses of 40 ns | commit 00f4aff, `make cdc-sim` |
 | Gate-level runs, equivalence, crossings, structure | pass | pass on run a34's finished netlist (size, equiv, rtl, structure, crossings, gatesim with 24 of 24 items) | a34, `signoff run --only` |
 | Core clock at SS | 943 ps, no violation | WNS -19.6 ps on run a34's finished layout (finish stage's report); +4.5 ps at global route (a31); +9.1 ps after run a36's ECO repair, before its route | a34, a31, a36 |
 | Hold at SS and FF | no violation | WNS -5.9 ps at SS and -9.8 ps at FF on run a34's finished layout; +2.0 ps at global route (a31) | a34, a31 |
@@ -113,9 +81,9 @@ RTL and tree.
 | Clock insertion at SS | about 350 ps (plan), at most 700 | 398.8 ps on run a34's finished layout; 427.1 ps on run a31's global route (first tree: 501 ps routed) | a34, a31 |
 | SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within at every corner on run a34's finished layout (`make check-clock`) | a34 |
 | Global route overflow | none | none (25.4% of the tracks) | a31 |
-| Utilization, revision A | 44% of the scan netlist (frozen outline) | 42.73% of the current netlist | a20, `make check-floorplan` |
-| Utilization, revision B | 48% | 46.60% of the current netlist (floorplan of run b02) | b02 |
-| Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 86,234 after synthesis (sign-off's count: 86,224) | a20, a29 |
+| Utilization, revision A | 44% of the scan netlist (frozen outline) | 43.00% of the scan netlist (13,998.9 um2 of cells and ten SRAMs) | a37 |
+| Utilization, revision B | 48% | 46.89% of run a37's scan netlist in revision B's core | a37 |
+| Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 87,687 after synthesis | a37 |
 | Placement, macros, grid, IR drop, power | sign-off | pass on run a34's finished layout; power 137.3 mW at TT | a34, `signoff run --only` |
 | Routing, DRC, LVS | sign-off | not run on the new layout; run a34's detailed route ended with no marker and its ECO route with 544; run a15: routing and LVS fail on one short, DRC passes | a34, a15 |
 | Sign-off | SIGNOFF PASS | not run whole on the new layout; `signoff run --only` on run a34's finished layout: 16 checks pass, clocks fails only on a stale pending row (removed since), slack and electrical open, routing, DRC and LVS not run; run a15: SIGNOFF FAIL, 23 checks pass | a34, a15 |
@@ -139,23 +107,24 @@ depth 2 gives 5.33 records per cycle. The specification gives the cells of
 each unit (section 1).
 
 The RTL was frozen at commit 5e15793, and the netlist of run a04 set both
-outlines at 44% and 48%. The closure's RTL changes of commits 7432e40 and 7d5d525, each
-with its reason from run a15's report or the review, re-freeze it. The
-outline stays as frozen, since the locked limits hold its die area as a
-goal, so the new scan netlist (13,815.9 um2 of cells, 86,234 cells after
-synthesis, run a20) fills 42.73% of revision A's core and 46.60% of
-revision B's.
+outlines at 44% and 48%. The closure's RTL changes of commits 7432e40 and
+7d5d525, each with its reason from run a15's report or the review, and the
+response and crossing change of commit ed6caa8 re-freeze it. The outline
+stays as frozen, since the locked limits hold its die area as a goal, so
+the scan netlist of run a37 (13,998.9 um2 of cells, 87,687 cells after
+synthesis) with the ten SRAMs fills 43.00% of revision A's core and 46.89%
+of revision B's.
 
 | Revision | Die width | Die height | Core width | Core height | Utilization now |
 |---|---|---|---|---|---|
-| A0 | 314.820 um | 225.720 um | 310.500 um | 221.400 um | 42.73% |
-| B0 | 314.820 um | 207.360 um | 310.500 um | 203.040 um | 46.60% |
+| A0 | 314.820 um | 225.720 um | 310.500 um | 221.400 um | 43.00% |
+| B0 | 314.820 um | 207.360 um | 310.500 um | 203.040 um | 46.89% |
 
 The scan chain order of revision A is committed in `flow/scan_chains.txt`,
-written by the tree stage of run a29, whose database runs a30 and a31
-start from: 16 clk_core chains of 1,252 or 1,253 flops and one clk_ring
-chain of 1,801, cut along the clock tree so that 19,437 of 21,837 hops
-join two flops on one clock leaf. Revision B reads it unchanged.
+written by the tree stage of run a37: 16 clk_core chains of 1,261 flops
+and one clk_ring chain of 1,801, cut along the clock tree so that 19,512
+of 21,977 hops join two flops on one clock leaf. Revision B reads it
+unchanged.
 
 ## Closed
 
@@ -170,7 +139,7 @@ join two flops on one clock leaf. Revision B reads it unchanged.
 - The core reset tree: 36 local reset registers, one for each unit
   instance (three for the allocator, four for the counters), fed from the
   third synchronizer stage, so that no reset net crosses the die to more
-  than those registers; 2,760 reset flops, all control state; every port
+  than those registers; 2,896 reset flops, all control state; every port
   handshake flop held in reset by the second stage or its unit's local
   reset (specification 4.3).
 - After a spill of every bin, the bench `multispill` requires 8.0 records
@@ -182,6 +151,22 @@ join two flops on one clock leaf. Revision B reads it unchanged.
   fault (design review finding 18).
 - The refill reader's issue cancel could not fire (finding 25) and is
   removed.
+- AXI responses: the spill writer counts, per bin, the AW and last W
+  handshakes not yet answered and the refill reader the beats due from
+  accepted ARs, and a B or R beat is matched only from those counts of
+  earlier edges. The bench's stray tests present error responses of idle
+  bins before, at and after each address handshake and between a write's
+  AW and its last W beat, each case reached at least 10 times (runs
+  `random,stray_write` and `random,stray_read`).
+- The counter snapshot and the configuration shadows never load while the
+  port reset stage is asserted (`make cdc-sim`, 320 pulses of
+  `rst_core_n`, with a self-test that forces each load).
+- The documents give the supported clock periods and the reset minimum
+  over them (70 ns for `rst_core_n` with both clocks at 10 ns), skid depth
+  3 as the only supported depth, and what a stray response does.
+- The power grid is derived from the 3% drop budget (specification 6.3):
+  16.1 mV estimated over an SRAM against 21.0 mV, and 13.7 and 17.0 mV
+  measured by sign-off in run a15.
 - The flow to GDS as scripts of the project's own, with the replanned
   clock tree (specification 6.2), scan chains cut along the tree, hold
   repair with HB1xp67 and HB2xp67 reported by class, incremental global
@@ -266,8 +251,10 @@ run a34. Only a whole sign-off of a clean route can show which remain.
 - At power-up `rst_ring_n` must be low 30 ns before `rst_core_n` is
   released, or the core loads an unknown configuration (four-state reset
   simulation). The specification and integration notes say so.
-- The power grid pitches are not derived from the 3% drop budget; sign-off
-  fed the grid over its 45 M9 pin shapes for each rail.
+- The power grid's derivation leaves out the vias, whose cut counts have
+  not been read, and it shows the M5 straps giving about 60% of the drop,
+  since only one M6 strap in four is fed through M7; the other M6 straps
+  carry almost no current. The grid is unchanged.
 - Revision B reached global route (run b02) but misses the start
   condition of a detailed route on setup (-16.3 ps at SS against -10),
   and its scan hops take 1,069 hold buffers against revision A's 134,
@@ -286,11 +273,13 @@ run a34. Only a whole sign-off of a clean route can show which remain.
   `scripts/check_floorplan.tcl`, the clock chain walk of
   `scripts/clock_arrivals.tcl` with `flow/scripts/sta_procs.tcl`, the
   leaf-to-port walk of the ECO stage's subtree trim with `trim_leaves`
-  in `clock_cells.tcl` (kept apart so that the tree and global route
-  stages' inputs stay as run a31 built them), and the
-  database set-up of the checks in `scripts/`, besides pairs alike in
+  in `clock_cells.tcl` (kept apart, since a shared procedure changes the
+  inputs of the tree and global route stages that run a37 has built), and
+  the database set-up of the checks in `scripts/`, besides pairs alike in
   shape only. The tree, global route and finish stages now read their
-  corners and constraints through `sta_procs.tcl`.
+  corners and constraints through `sta_procs.tcl`. In `tb/`, the crossing
+  bench repeats the port declarations and top-level instance of the
+  four-state reset bench and the scan bench's clock set-up.
 - The gate-level starts replay the same stimulus, because the bench seeds
   its own random numbers. The power-up edges before the outputs are defined
   are not judged, as the specification allows.
