@@ -72,3 +72,55 @@ All ten SRAM leads are within their limits. Skew at FF is over its limit,
 as in run a31 (49.2 ps). The route started anyway, since the ECO stage's
 subtree trim works on the route's own extraction (run a36), which this
 record states as a departure from the start condition.
+
+4. Detailed route
+=================
+
+The route took much longer than run a34's and used more memory than the
+machine holds, so a 16 GB swap file was added during its second pass.
+
+==========================  ==========================================
+Figure                      Run a37
+==========================  ==========================================
+threads                     8
+time                        15,508 s (4 h 18 min), of which 4 h 10 min
+                            in the router's iterations
+peak memory                 47.2 GB (``/usr/bin/time``), 46.1 GB by
+                            the router's own count
+violations by iteration     58,601; 16,633; 16,430; 2,209; 908; 509;
+                            264; 193; 175; 127; 37; 26; 7; 6; 6; 6; 0
+markers at the end          0
+wire length                 1,339,906 um, 1,442,106 vias
+==========================  ==========================================
+
+5. The route's extraction
+=========================
+
+The route was extracted (``flow/scripts/extract.tcl``) and read by the
+own clock check and by a trial script outside the repository that reads
+timing and slew on the extraction, one corner per session. The ECO stage
+was not run, because the route ended too late in the session.
+
+==================================  ===============  ===============
+Figure                              Run a34 route    Run a37 route
+==================================  ===============  ===============
+pins over the 320 ps slew limit,    67, worst        6, worst
+SS                                  413.7 ps         350.2 ps
+setup WNS at SS                     -13.7 ps         -13.5 ps (TNS
+                                                     -55.0 ps)
+hold WNS, worse of SS and FF        -5.1 ps          -14.5 ps at SS,
+                                                     -13.6 ps at FF
+clk_core skew at SS, TT, FF         55.7, 55.9,      64.9, 47.0,
+                                    61.3 ps          47.2 ps
+clk_core insertion at SS            395.9 ps         426.4 ps
+==================================  ===============  ===============
+
+The half-limit slew pass took the crossbar's violations from 67 pins to
+6, all still crossbar gate inputs (worst ``_107944_/A2``), which the ECO
+stage's own slew repair is sized for. Skew at FF is 2.2 ps over its
+limit, and SS and TT pass. The worst setup path ends at the allocator's
+``spill_room`` of bin 0 (-13.5 ps), then the enables of ingress lanes 2
+and 5's H gates. The worst hold paths are a scan hop into bin 4's
+``read_address[4]`` (-13.6 ps at FF) and ingress lane 4's skid head.
+These are the ECO stage's to repair, and its route and `make signoff`
+have not run on this layout.

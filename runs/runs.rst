@@ -51,6 +51,7 @@ a34    copy of a31, 3bfaa44     GDS         -19.6     -362.7       -9.8    \-   
 a35    copy of a34, d3b589c     ECO route   \-        \-           \-      \-         \-     \-
 a36    copy of a34, 4ca9f95     ECO repair  +9.1      \-           +4.0    \-         \-     \-
 b02    commit c38e8d9           gl. route   -16.3     -41.1        +1.6    none       \-     17,171 um2
+a37    commit 51faf70           route       -13.5     -55.0        -14.5   none       0      \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -115,4 +116,7 @@ on the same route and gives its figures after repair, before routing;
 its ECO route had not ended when the records were written. Run b02 built
 revision B through the global route stage and gives that stage's figures
 after its repair; its cell area leaves out tap cells (record
-``runs/b02_groute.rst``).
+``runs/b02_groute.rst``). Run a37 builds revision A from synthesis with
+the RTL of commit ed6caa8 and the flow of commit 51faf70, and gives the
+figures of its detailed route's extraction, before any ECO, at SS for
+setup and the worse of SS and FF for hold (record ``runs/a37_layout.rst``).

@@ -43,7 +43,13 @@ route estimate and its ECO route did not end clean. Run a37 reaches
 global route with no overflow, setup -2.2 ps at SS (one endpoint), hold
 +2.1 ps and no slew violation on global route parasitics, with 121,754
 instances. Skew on a new global route reads 71.9, 53.1 and 50.2 ps at
-SS, TT and FF against 80, 60 and 45. Its detailed route had not ended when this was written.
+SS, TT and FF against 80, 60 and 45. Its detailed route ended with no
+marker after 4 h 18 min at 8 threads (47.2 GB peak, with a swap file).
+On the route's extraction 6 pins are over the 320 ps slew limit at SS
+(run a34: 67), setup reads -13.5 ps at SS, hold -14.5 ps at SS and -13.6
+ps at FF, and skew 64.9, 47.0 and 47.2 ps at SS, TT and FF, FF 2.2 ps
+over its limit. The ECO stage, its route and `make signoff` have not run
+on it.
 
 The earlier layouts of the closure (runs a31 to a36, records
 `runs/a21_groute.rst` and `runs/a34_route.rst`) were built from the RTL
@@ -74,26 +80,25 @@ sign-off's, on the RTL and tree before the closure.
 | Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 00f4aff, `make reset-sim` |
 | Crossings under core reset pulses | no snapshot or shadow load under the port reset, no snapshot change within 943 ps of a mirror load | pass, 4 cases of 80 pulses of 40 ns | commit 00f4aff, `make cdc-sim` |
 | Gate-level runs, equivalence, crossings, structure | pass | pass on run a34's finished netlist (size, equiv, rtl, structure, crossings, gatesim with 24 of 24 items) | a34, `signoff run --only` |
-| Core clock at SS | 943 ps, no violation | WNS -19.6 ps on run a34's finished layout (finish stage's report); +4.5 ps at global route (a31); +9.1 ps after run a36's ECO repair, before its route | a34, a31, a36 |
-| Hold at SS and FF | no violation | WNS -5.9 ps at SS and -9.8 ps at FF on run a34's finished layout; +2.0 ps at global route (a31) | a34, a31 |
-| Hold buffers | a few thousand (plan) | 5,506 (134 scan hops, 3,532 port inputs, 126 SRAM pins, 1,714 other) | a31 |
-| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 62.7, 56.3, 56.8 ps on run a34's finished layout (`make check-clock`): FF misses; 70.0, 46.2, 41.4 ps on run a36's repaired database before its ECO route (estimate) | a34, a36 |
-| Clock insertion at SS | about 350 ps (plan), at most 700 | 398.8 ps on run a34's finished layout; 427.1 ps on run a31's global route (first tree: 501 ps routed) | a34, a31 |
-| SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within at every corner on run a34's finished layout (`make check-clock`) | a34 |
-| Global route overflow | none | none (25.4% of the tracks) | a31 |
+| Core clock at SS | 943 ps, no violation | WNS -13.5 ps on run a37's detailed route before its ECO; -2.2 ps at its global route (previous RTL: -19.6 ps on run a34's finished layout) | a37, a34 |
+| Hold at SS and FF | no violation | WNS -14.5 ps at SS and -13.6 ps at FF on run a37's detailed route before its ECO; +2.1 ps at its global route | a37 |
+| Hold buffers | a few thousand (plan) | 5,822 (198 scan hops, 3,460 port inputs, 1 SRAM pin, 2,163 other) | a37 |
+| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 64.9, 47.0, 47.2 ps on run a37's detailed route before its ECO (`scripts/check_clock.tcl` on the route's extraction): FF misses by 2.2 ps | a37 |
+| Clock insertion at SS | about 350 ps (plan), at most 700 | 426.4 ps on run a37's detailed route; 398.8 ps on run a34's finished layout (previous RTL) | a37, a34 |
+| SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within at every corner on run a37's detailed route | a37 |
+| Global route overflow | none | none (about 31% of the tracks) | a37 |
 | Utilization, revision A | 44% of the scan netlist (frozen outline) | 43.00% of the scan netlist (13,998.9 um2 of cells and ten SRAMs) | a37 |
 | Utilization, revision B | 48% | 46.89% of run a37's scan netlist in revision B's core | a37 |
 | Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 87,687 after synthesis | a37 |
 | Placement, macros, grid, IR drop, power | sign-off | pass on run a34's finished layout; power 137.3 mW at TT | a34, `signoff run --only` |
-| Routing, DRC, LVS | sign-off | not run on the new layout; run a34's detailed route ended with no marker and its ECO route with 544; run a15: routing and LVS fail on one short, DRC passes | a34, a15 |
-| Sign-off | SIGNOFF PASS | not run whole on the new layout; `signoff run --only` on run a34's finished layout: 16 checks pass, clocks fails only on a stale pending row (removed since), slack and electrical open, routing, DRC and LVS not run; run a15: SIGNOFF FAIL, 23 checks pass | a34, a15 |
+| Routing, DRC, LVS | sign-off | not run on this RTL's layout; run a37's detailed route ended with no marker, and no ECO has run on it; run a15: routing and LVS fail on one short, DRC passes | a37, a15 |
+| Sign-off | SIGNOFF PASS | not run on this RTL's layout, which has no ECO or finish stage yet; on the previous RTL `signoff run --only` on run a34's finished layout: 16 checks pass, clocks fails only on a stale pending row (removed since), slack and electrical open, routing, DRC and LVS not run; run a15: SIGNOFF FAIL, 23 checks pass | a34, a15 |
 
-The skew and SRAM lead figures of run a31 come from a trial script kept
-outside the repository, which routes the stage's database globally again
-and reads one corner per session with the same limits as
-`scripts/check_clock.tcl`; `make check-clock` reads only a final layout.
-Run a36's skew is `scripts/check_clock.tcl` run by hand on its repaired
-database with run a34's extraction.
+Run a37's route figures come from `scripts/check_clock.tcl` (skew,
+insertion and SRAM leads) and from a trial script kept outside the
+repository (timing and slew), each run by hand on the route's database
+and its extraction, one corner per session; `make check-clock` reads only
+a final layout.
 
 ## Size and RTL freeze
 
@@ -195,35 +200,29 @@ unchanged.
 ## Open
 
 The misses stand in `signoff/pending` with their figures and causes from
-run a34. Only a whole sign-off of a clean route can show which remain.
+run a34, on the RTL before commit ed6caa8, and run a37's figures on this
+RTL are in the list below. Only a whole sign-off of a clean route can show
+which remain.
 
-- Revision A's ECO route does not end clean. Run a34's left 544 markers
-  and run a36's read 4,494 violations after 7 passes when it was
-  stopped, both mostly in the
-  crossbar between (115, 78) and (150, 110) um, where 67 nets of the
-  detailed route's extraction are over the 320 ps slew limit at SS (up to
-  413.7 ps) and the ECO's slew buffers land between held wires. The
-  worst net reads 216 ps on global route parasitics: the crossbar's
-  routed wires load their drivers about twice their global route
-  estimate, beyond the global route stage's 20% slew margin, and that
-  stage also repairs slew only before its setup and hold repairs, which
-  leave violations up to 384 ps. The fix belongs before the detailed
-  route, and then a new route, ECO and `make signoff`.
-- Run a34 was routed with skew at FF over its limit on a global route
-  (49.2 ps against 45), outside the start condition, to measure the route
-  (2 h 33 min at 8 threads, 44.9 GB peak). Its finished layout misses
-  setup (-19.6 ps at SS, from the spill writer's `unread[13]` to the
-  write staging SRAM's `wd_in[94]`, whose clock runs ahead of the
-  registers), hold (-9.8 ps at FF, from `scan_in[3]` to ingress lane 7's
-  `skid_head[123]`) and skew at FF (56.8 ps). Run a36's subtree trim brings skew within the limits on an
-  estimate (SS 70.0 ps, TT 46.2, FF 41.4), not yet on a routed layout.
+- Run a37's detailed route has not had its ECO stage, ECO route, finish
+  stage or `make signoff`: on its extraction it misses setup by 13.5 ps
+  at SS (the allocator's `spill_room` of bin 0, then lanes 2 and 5's H
+  gate enables), hold by 14.5 ps at SS and 13.6 ps at FF (a scan hop into
+  bin 4's `read_address[4]`, lane 4's skid head), skew at FF by 2.2 ps,
+  and 6 crossbar gate inputs are over the slew limit (worst 350.2 ps).
+  The route started with skew at FF over its limit on a new global route
+  (50.2 ps against 45), outside the start condition.
+- The detailed route takes 4 h 18 min and 47.2 GB at 8 threads on a
+  machine of 47 GB (run a34: 2 h 33 min, 44.9 GB), so it needs a swap
+  file, and it and the ECO route (about 33 GB) cannot run beside
+  another route.
 - The global route stage's leaf trim reads the tree stage's global route,
   and the stage's repairs then move leaves by about 10 ps, so it leaves
   leaves that the ECO trim must catch (run a34). A second trim after the
   repairs stopped in the global router (run a33, GRT-0183) and is not
   committed.
-- Every layout check of sign-off has not run on the new netlist.
-- The clock insertion at SS is 399 ps on run a34's layout against the
+- No layout check of sign-off has run on this RTL's netlist.
+- The clock insertion at SS is 426 ps on run a37's route against the
   plan's 350: the clones of the trunk's last level add a level, and the
   leaf trim adds delay to early leaves.
 - The flow's own two-corner sessions misjudge the fast corner's clock by
@@ -317,7 +316,8 @@ the scan shift simulation through every chain and the four-state reset
 simulation, each with a self-test on a bad input. Detailed routing alone
 took 2 h 25 min (runs a08 and a09) to 3 h 22 min (run a11) and 47.8 GB
 of memory on 12 threads, with a swap file beside the machine's 47 GB, and
-2 h 33 min and 44.9 GB on 8 threads (run a34); the ECO route of run a34
+2 h 33 min and 44.9 GB on 8 threads (run a34), and 4 h 18 min and 47.2
+GB with a swap file for run a37's larger netlist; the ECO route of run a34
 took 52 min and 32.7 GB. The whole
 `signoff run` 2 h 16 min with 8 jobs (run a09) and 2 h 46 min with 12
 (run a15, whose routing check reran tiles round its one marker). A
