@@ -27,23 +27,23 @@ a synchronous reset needs a gate, since no ASAP7 flop has a reset input
 (runs a01 and a04). The egress skid depth stays at 3, since depth 2 gives
 5.33 records per cycle, so the size was corrected rather than the design.
 The table gives the cells of each unit from a hierarchical synthesis of
-the current RTL (``make synth-units``, 89,713 cells, where the flat netlist
-of run a20 holds 86,234). The closure's RTL changes took the egress skids
+the current RTL (``make synth-units``, 90,055 cells, where the flat netlist
+of run a37 holds 87,687). The closure's RTL changes took the egress skids
 from about 15,000 cells to 8,912, since their entries now load through
 their clock gates.
 
 ================  ======  ======  ==========
 Unit              Cells   Flops   Area (um2)
 ================  ======  ======  ==========
-8 ingress lanes   10,600  4,152   1,709
-allocator         5,717   963     723
-crossbar          9,149   1,172   1,200
+8 ingress lanes   10,608  4,152   1,711
+allocator         5,999   963     754
+crossbar          9,149   1,172   1,211
 8 bins            19,554  4,888   2,700
 8 egress skids    8,912   3,104   1,415
-spill writer      13,845  2,540   1,750
-spill reader      7,295   1,150   896
+spill writer      13,413  2,625   1,770
+spill reader      7,773   1,205   951
 ring node         4,995   1,029   623
-crossing          9,236   2,800   1,370
+crossing          9,242   2,800   1,370
 other             400     53      89
 ================  ======  ======  ==========
 
