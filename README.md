@@ -11,9 +11,9 @@ block is built flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C) with ten
 fakeram7_64x256 macros, in revision A0 (44% utilization) and revision B0
 (a shorter outline, same netlist).
 
-![Revision A by unit, global route of run a31](doc/images/icicle_hrr_a_units.png)
+![Revision A by unit, global route of run a37](doc/images/icicle_hrr_a_units.png)
 
-The picture shows revision A after the global route stage of run a31:
+The picture shows revision A after the global route stage of run a37:
 registers, clock gates and SRAMs coloured by unit (logic cells without a
 unit's name in grey), the ten SRAMs outlined (bins 0 to 3 south, 4 to 7
 north, the two staging SRAMs south-west), the monitor keep-out and the pins
