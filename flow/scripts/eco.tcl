@@ -593,6 +593,74 @@ load_parasitics
 # The repair's buffers are BUFx10 at most: in run a34 it put 27 BUFx16f
 # and BUFx12f into the crossbar between (115, 78) and (150, 110) um, where
 # the ECO route then kept 505 of its 544 markers.
+#
+# A buffer that drives a net over the slew limit is first sized up in
+# place, to the smallest size that brings every pin of its net within the
+# limit, BUFx10 at most, so that the net keeps its loads and its route can
+# follow the old one. In run a37 the repair put one BUFx10 into a crossbar
+# select net of nine loads, and the new net's route kept 189 of the ECO
+# route's 227 markers, in the crossbar between (110, 80) and (150, 90) um.
+set slew_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10}
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[string match "*VIOLATED*" $line]} {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin limit slew]} {
+        fail "unreadable slew line: $line"
+      }
+      dict set pins $pin $limit
+    }
+  }
+  return $pins
+}
+set slew_sized {}
+dict for {name limit} [slew_violators] {
+  if {[llength [get_pins -quiet $name]] != 1} {
+    puts "eco: slew pin $name not found by name, left to repair_design"
+    continue
+  }
+  set driver [net_driver [get_nets -of_objects [get_pins $name]]]
+  if {$driver eq "" || [$driver instance] eq "NULL"} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  set inst_name [$inst getName]
+  if {[dict exists $slew_sized $inst_name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavor]} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
+  set start [lsearch -exact $slew_ladder $size]
+  if {$start < 0 || $start == [llength $slew_ladder] - 1} {
+    continue
+  }
+  set worst 0
+  foreach bigger [lrange $slew_ladder [expr {$start + 1}] end] {
+    replace_cell [get_cells $inst_name] ${bigger}_ASAP7_75t_$flavor
+    set worst 0
+    foreach load $loads {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst <= $limit} {
+      break
+    }
+  }
+  dict set slew_sized $inst_name "$master to [[$inst getMaster] getName], worst load slew [format %.1f $worst] ps"
+  puts "eco: slew driver $inst_name sized from [dict get $slew_sized $inst_name]"
+}
+# As after the clock swaps, the estimator does not follow replace_cell
+# (repair_design stopped with EST-0104 in run a37's ECO stage).
+if {[dict size $slew_sized] > 0} {
+  load_parasitics
+}
+
 set large_buffers [get_lib_cells {BUFx12*_ASAP7_75t_* BUFx16f_ASAP7_75t_* BUFx24_ASAP7_75t_*}]
 set_dont_use $large_buffers
 set design_repair "slew and capacitance repaired on extracted parasitics, no margin, buffers up to BUFx10"
@@ -733,6 +801,10 @@ foreach change $clock_removed {
 puts $summary "clock trim on the extracted route: $trim_summary"
 puts $summary [format "keep-outs round the detailed route's %d markers: %d nets and %d cells dont_touch" \
   $marker_count [llength $keep_out_nets] [llength $keep_out_cells]]
+puts $summary "slew drivers sized in place [dict size $slew_sized]"
+dict for {name text} $slew_sized {
+  puts $summary "  $name $text"
+}
 puts $summary $design_repair
 puts $summary [format "new or resized cells %d, new, resized or moved after legalization %d" $unlocked [llength $cells]]
 puts $summary [format "nets to route %d, of which %d clock nets without their non-default rule" [dict size $routes] $rules_off]
