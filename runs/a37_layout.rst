@@ -122,5 +122,95 @@ limit, and SS and TT pass. The worst setup path ends at the allocator's
 ``spill_room`` of bin 0 (-13.5 ps), then the enables of ingress lanes 2
 and 5's H gates. The worst hold paths are a scan hop into bin 4's
 ``read_address[4]`` (-13.6 ps at FF) and ingress lane 4's skid head.
-These are the ECO stage's to repair, and its route and `make signoff`
-have not run on this layout.
+These are the ECO stage's to repair.
+
+6. ECO stage
+============
+
+The ECO stage ran on the route of section 4 and its extraction of section
+5, first with the scripts of commit d8a4d47 (run a38) and then with those
+of commit c8ebbe2 (run a39), which sizes the driver of a net over the slew limit in place
+ahead of repair_design. The leaf arrivals took 252 and 249 s at SS and FF.
+Both stages repair the same way apart from that net:
+
+==========================================  ===============  ===============
+Figure                                      Run a38          Run a39
+==========================================  ===============  ===============
+before repair (extraction)                  setup -13.5 ps,  same
+                                            hold -13.6 ps
+clock trim                                  23 leaves early  same
+                                            and 2 late at
+                                            FF, 26 delay
+                                            buffers added,
+                                            2 removed
+slew                                        1 BUFx10 on the  driver BUFx2
+                                            one net over     sized to BUFx3
+                                            the limit        in place, 300.0
+                                                             ps worst load
+setup repair                                97 cells         same
+                                            resized, 9 pin
+                                            swaps
+hold repair                                 51 buffers       same
+after repair (new nets estimated)           setup +10.2 ps,  same
+                                            hold +4.0 ps
+new or resized cells                        108              108
+nets to route                               235              235
+stage time, peak memory                     466 s, 6.5 GB    636 s, 6.9 GB
+==========================================  ===============  ===============
+
+The one net over the slew limit is a crossbar select net of nine
+``OAI22x1`` loads between (123, 85) and (154, 110) um, driven by a BUFx2
+at (110.1, 85.9) um; its six loads over the limit are the six pins of
+section 5.
+
+7. ECO route
+============
+
+The ECO route routes the changed nets and every held net with a low wire
+over a changed cell, with all other wires held as special nets, for at
+most 30 passes. None of its runs ended clean. The markers lie in the
+crossbar band between (110, 80) and (150, 90) um, along the select net.
+
+==================================  ===================================
+Run of the ECO route                Violations by pass, end
+==================================  ===================================
+run a38: 753 nets                   4,650; 1,339; 1,099; 632; 496; 447;
+(235 listed, 518 over changed       396; 344; 328; 284; ...; 200 (pass
+cells), 115,508 held                17); 476; ...; 227 markers after 30
+                                    passes, 196 of them between (110,
+                                    80) and (150, 90) um, along the new
+                                    BUFx10's net; 2,697 s, 31.1 GB
+same, again with every held net     85,029 in the first pass; stopped in
+within 2 um of those 227 markers    the second
+(4,369 more nets)
+run a39: 747 nets                   4,330; 970; 800; 359; 281; 246; 219;
+(235 listed, 512 over changed       193; 173; 154; 149; 145; 135; 130;
+cells)                              112; 112; 103; stopped after 17
+                                    passes, the select net in 48 of the
+                                    103 markers
+same, held wires counted against    4,358; 945; 779; 416; 320; 264; 232;
+the global route's capacity         218; 193; 184; 174; 164; 143; 137;
+(a trial)                           122; 117; 112; stopped after 17
+                                    passes
+same, local held nets near the      RELEASE_RESULT
+markers routed again (a trial)
+==================================  ===================================
+
+The global route of the ECO route does not count the held nets' special
+wires against its capacity: it reported 1,953,533 M2 tracks against
+1,403,763 in the global route stage, which sets a 0.25 adjustment on
+the same die. A trial script outside the repository therefore summed
+the held wires' area over tiles of four global route cells and put a
+band of that share of each tile's tracks in as an obstruction for the
+global route only (region adjustments of the global router wrapped its
+capacities to tens of millions of tracks and were stopped). The global
+route then reported 1,694,568 M2 tracks with overflow in a few tiles of
+M2 to M6, and the detailed route went as without it, so the guides are
+not the cause. The select net's loads lie across the crossbar's busiest
+band, where the held wires leave it no route that the router finds
+while only the nets round the changed cells may move; the same band kept
+505 of run a34's 544 ECO route markers.
+
+No ECO route, finish stage or `make signoff` of this RTL's layout has
+ended, and the layout of record stays the detailed route of section 4
+with the misses of section 5.

@@ -52,6 +52,9 @@ a35    copy of a34, d3b589c     ECO route   \-        \-           \-      \-   
 a36    copy of a34, 4ca9f95     ECO repair  +9.1      \-           +4.0    \-         \-     \-
 b02    commit c38e8d9           gl. route   -16.3     -41.1        +1.6    none       \-     17,171 um2
 a37    commit 51faf70           route       -13.5     -55.0        -14.5   none       0      \-
+b03    commit d8a4d47           gl. route   -3.0      -3.0         +2.1    none       \-     \-
+a38    copy of a37, d8a4d47     ECO route   +10.2     \-           +4.0    \-         227    \-
+a39    copy of a37, c8ebbe2     ECO route   +10.2     \-           +4.0    \-         103    \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -120,3 +123,11 @@ after its repair; its cell area leaves out tap cells (record
 the RTL of commit ed6caa8 and the flow of commit 51faf70, and gives the
 figures of its detailed route's extraction, before any ECO, at SS for
 setup and the worse of SS and FF for hold (record ``runs/a37_layout.rst``).
+Run b03 builds revision B from synthesis with the same RTL and the
+scripts of commit d8a4d47 and gives the global route stage's figures
+after its repair (record ``runs/b03_groute.rst``). Runs a38 and a39 ran
+the ECO stage on run a37's route with the scripts of commits d8a4d47 and
+c8ebbe2 and give its figures after repair, before routing; their DRC
+column counts the markers of their ECO routes, run a38's after 30
+passes and run a39's after 17 passes, when it was stopped (record
+``runs/a37_layout.rst``, sections 6 and 7).

@@ -598,7 +598,7 @@ load_parasitics
 # place, to the smallest size that brings every pin of its net within the
 # limit, BUFx10 at most, so that the net keeps its loads and its route can
 # follow the old one. In run a37 the repair put one BUFx10 into a crossbar
-# select net of nine loads, and the new net's route kept 189 of the ECO
+# select net of nine loads, and the new net's route kept 196 of the ECO
 # route's 227 markers, in the crossbar between (110, 80) and (150, 90) um.
 set slew_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10}
 proc slew_violators {} {

@@ -48,15 +48,23 @@ marker after 4 h 18 min at 8 threads (47.2 GB peak, with a swap file).
 On the route's extraction 6 pins are over the 320 ps slew limit at SS
 (run a34: 67), setup reads -13.5 ps at SS, hold -14.5 ps at SS and -13.6
 ps at FF, and skew 64.9, 47.0 and 47.2 ps at SS, TT and FF, FF 2.2 ps
-over its limit. The ECO stage, its route and `make signoff` have not run
-on it.
+over its limit. Its ECO stage ran twice (record section 6): on the
+extraction it trims 25 clock leaves, sizes the driver of the one net over
+the slew limit, a crossbar select net, in place, resizes 97 cells for
+setup and adds 51 hold buffers, for setup +10.2 ps and hold +4.0 ps with
+the new nets estimated. Its ECO route, which moves only the changed nets
+and the nets over changed cells, did not end clean: about 100 markers
+stay in the crossbar band between (110, 80) and (150, 90) um, where the
+select net runs through held wires (record section 7). The finish stage
+and `make signoff` have therefore not run on this RTL's layout.
 
 The earlier layouts of the closure (runs a31 to a36, records
 `runs/a21_groute.rst` and `runs/a34_route.rst`) were built from the RTL
 before this change, and the last whole sign-off (run a15, SIGNOFF FAIL,
 `runs/a15_eco_signoff.rst`) from the RTL before the closure. Revision B
-has been built through global route from the closure's netlist (run b02,
-`runs/b02_groute.rst`) and is to be built again from this RTL.
+has been built through global route from this RTL (run b03,
+`runs/b03_groute.rst`: setup -3.0 ps and hold +2.1 ps at global route,
+no overflow) and is not routed.
 
 The table gives the targets of the specification against what has been
 measured. Bench, coverage and mutant figures come from commit c69caec's
@@ -88,11 +96,11 @@ sign-off's, on the RTL and tree before the closure.
 | SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within at every corner on run a37's detailed route | a37 |
 | Global route overflow | none | none (about 31% of the tracks) | a37 |
 | Utilization, revision A | 44% of the scan netlist (frozen outline) | 43.00% of the scan netlist (13,998.9 um2 of cells and ten SRAMs) | a37 |
-| Utilization, revision B | 48% | 46.89% of run a37's scan netlist in revision B's core | a37 |
+| Utilization, revision B | 48% | 46.89% of the scan netlist in revision B's core; 48.38% after placement | a37, b03 |
 | Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 87,687 after synthesis | a37 |
 | Placement, macros, grid, IR drop, power | sign-off | pass on run a34's finished layout; power 137.3 mW at TT | a34, `signoff run --only` |
-| Routing, DRC, LVS | sign-off | not run on this RTL's layout; run a37's detailed route ended with no marker, and no ECO has run on it; run a15: routing and LVS fail on one short, DRC passes | a37, a15 |
-| Sign-off | SIGNOFF PASS | not run on this RTL's layout, which has no ECO or finish stage yet; on the previous RTL `signoff run --only` on run a34's finished layout: 16 checks pass, clocks fails only on a stale pending row (removed since), slack and electrical open, routing, DRC and LVS not run; run a15: SIGNOFF FAIL, 23 checks pass | a34, a15 |
+| Routing, DRC, LVS | sign-off | not run on this RTL's layout; run a37's detailed route ended with no marker, and its ECO route left about 100 markers in the crossbar (no run ended clean); run a15: routing and LVS fail on one short, DRC passes | a37, a15 |
+| Sign-off | SIGNOFF PASS | not run on this RTL's layout, which has no clean ECO route or finish stage yet; on the previous RTL `signoff run --only` on run a34's finished layout: 16 checks pass, clocks fails only on a stale pending row (removed since), slack and electrical open, routing, DRC and LVS not run; run a15: SIGNOFF FAIL, 23 checks pass | a34, a15 |
 
 Run a37's route figures come from `scripts/check_clock.tcl` (skew,
 insertion and SRAM leads) and from a trial script kept outside the
@@ -183,8 +191,9 @@ unchanged.
   reroute of the first ECO round, the second round's switch and the
   unsourced tree step are removed. It ran on a copy of run a15's layout
   (setup -51.3 to -17.8 ps before routing, 540 nets to route) and on run
-  a34's route (1,431 nets routed again); its route of them does not yet
-  end clean (Open).
+  a34's route (1,431 nets routed again) and on run a37's (runs a38 and
+  a39, 235 changed nets); its route of them does not yet end clean in
+  the crossbar (Open).
 - The floorplan holds the frozen outline, and its check holds the placed
   design to it (run a20: 42.73% of the current scan netlist).
 - Revision B's flow is revision A's scripts with `REVISION=icicle_hrr_b`;
@@ -204,8 +213,18 @@ run a34, on the RTL before commit ed6caa8, and run a37's figures on this
 RTL are in the list below. Only a whole sign-off of a clean route can show
 which remain.
 
-- Run a37's detailed route has not had its ECO stage, ECO route, finish
-  stage or `make signoff`: on its extraction it misses setup by 13.5 ps
+- Run a37's ECO route does not end clean. With every wire held but the
+  235 changed nets and the nets over changed cells, the router keeps
+  about 100 markers in the crossbar band between (110, 80) and (150, 90)
+  um after 17 passes, most of them on the select net whose driver the
+  stage sizes for slew; with a BUFx10 on that net in place of the sizing,
+  227 after 30 passes. Routing again every held net within 2 um of the
+  markers gave 85,029 violations in the first pass, and counting the held
+  wires against the global route's capacity changed nothing (record
+  section 7). The same band kept 505 of run a34's 544 ECO route markers.
+  So neither the finish stage nor `make signoff` has run on this RTL's
+  layout, and the layout of record is the detailed route, which on its
+  extraction misses setup by 13.5 ps
   at SS (the allocator's `spill_room` of bin 0, then lanes 2 and 5's H
   gate enables), hold by 14.5 ps at SS and 13.6 ps at FF (a scan hop into
   bin 4's `read_address[4]`, lane 4's skid head), skew at FF by 2.2 ps,
@@ -254,12 +273,15 @@ which remain.
   not been read, and it shows the M5 straps giving about 60% of the drop,
   since only one M6 strap in four is fed through M7; the other M6 straps
   carry almost no current. The grid is unchanged.
-- Revision B reached global route (run b02) but misses the start
-  condition of a detailed route on setup (-16.3 ps at SS against -10),
-  and its scan hops take 1,069 hold buffers against revision A's 134,
-  since its chains keep revision A's order over its own placement. It is
-  not routed: its route needs about 45 GB and could not run beside
-  revision A's. Its equivalence to revision A has not run on a layout of
+- Revision B reached global route with this RTL (run b03: setup -3.0
+  ps at SS, hold +2.1 ps, no overflow, no slew violation), and its scan
+  hops take 752 hold buffers against revision A's 198, since its chains
+  keep revision A's order over its own placement. On a new global route
+  its skew passes at SS, TT and FF (58.0, 39.6 and 39.2 ps), and the
+  refill reader's staging SRAM leads the registers by 13.5 ps at FF
+  against at least 15. It is not routed: its
+  route needs about the machine's memory and could not run beside
+  revision A's stages. Its equivalence to revision A has not run on a layout of
   revision B, and no hand-off view is committed (`rebuilt` in
   `signoff/pending`).
 - Release 1.0 is not marked.
@@ -299,7 +321,8 @@ route on 8 threads, the ECO stage, fill and GDS. The ECO stage works on the deta
 route. `make eco-repair` extracts it, reads each clock leaf's arrival on
 that extraction at SS and FF in two one-corner sessions (about a minute
 each), and, on those parasitics, moves or strengthens the drivers of
-clock nets over the clock pin slew limit, removes clock buffers above
+clock nets over the clock pin slew limit, sizes in place a buffer that
+drives a net over the slew limit, removes clock buffers above
 early SRAMs at FF, trims the clock tree by subtree (a delay buffer in
 above early subtrees, one out above late ones), and repairs slew with
 buffers up to BUFx10, setup by sizing and swaps, and hold, with the
