@@ -192,8 +192,10 @@ same, held wires counted against    4,358; 945; 779; 416; 320; 264; 232;
 the global route's capacity         218; 193; 184; 174; 164; 143; 137;
 (a trial)                           122; 117; 112; stopped after 17
                                     passes
-same, local held nets near the      RELEASE_RESULT
-markers routed again (a trial)
+same, held nets within 2 um of the  10,753; 5,721; 4,993; 3,848; 3,500;
+112 markers of the row above whose  3,213; stopped after 6 passes
+pins lie within 10 um routed again
+(a trial, 1,716 more nets)
 ==================================  ===================================
 
 The global route of the ECO route does not count the held nets' special
