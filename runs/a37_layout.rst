@@ -216,3 +216,26 @@ while only the nets round the changed cells may move; the same band kept
 No ECO route, finish stage or `make signoff` of this RTL's layout has
 ended, and the layout of record stays the detailed route of section 4
 with the misses of section 5.
+
+8. ECO route on the whole database (trial)
+==========================================
+
+A trial script outside the repository routed run a39's repair on the
+whole database instead: it reads the ECO stage's database, in which the
+changed nets have no wires and every other net keeps its own, runs the
+global router (which routed only the nets without wires, 5,836 um) and
+then the detailed router, which keeps the wires it finds clean and works
+round the new ones. Its first run stopped after 18 minutes with DRT-1231
+(no access point for the scan enable pin of
+``u_spill_wr.axi_wdata[15]``, on a net that the repair had not
+changed), as the tool notes for an ECO on a routed block foretell; the
+second run, with that scan enable net's wire taken away too, passed that
+point. Its first pass took 49 min at 8 threads and 47.8 GB (the
+machine's memory, with the swap file beside it) and ended with 6,499
+violations; the session ended before its later passes, so whether it
+converges is not known. The first passes of the held-net routes of
+section 7 ended with about 4,300 to 4,700 on a tenth of the memory.
+
+It is a candidate for the ECO route's next form, in place of the route
+with the held nets made special, if its later passes converge; it needs
+the whole machine, as the detailed route does.

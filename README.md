@@ -222,6 +222,9 @@ which remain.
   markers gave 85,029 violations in the first pass, and counting the held
   wires against the global route's capacity changed nothing (record
   section 7). The same band kept 505 of run a34's 544 ECO route markers.
+  A trial that routes the repair on the whole database, keeping every
+  clean wire, ended its first pass with 6,499 violations after 49 min at
+  47.8 GB; its later passes have not run (record section 8).
   So neither the finish stage nor `make signoff` has run on this RTL's
   layout, and the layout of record is the detailed route, which on its
   extraction misses setup by 13.5 ps
