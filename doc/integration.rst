@@ -207,9 +207,11 @@ Resets).
 Rule                                              Length
 ================================================  ====================
 ``rst_core_n`` low, ``clk_core`` up to 2.5 ns     40 ns
-``rst_core_n`` low, ``clk_core`` up to 10 ns      70 ns
+``rst_core_n`` low, ``clk_core`` up to 5 ns       50 ns
+``rst_core_n`` low, shift mode                    70 ns
 ``rst_ring_n`` low, ``clk_core`` up to 2.5 ns     40 ns
-``rst_ring_n`` low, ``clk_core`` up to 10 ns      60 ns
+``rst_ring_n`` low, ``clk_core`` up to 5 ns       50 ns
+``rst_ring_n`` low, shift mode                    60 ns
 ``rst_ring_n`` low before ``rst_core_n`` rises    30 ns
 ================================================  ====================
 

@@ -387,7 +387,7 @@ the range.
 ==========  ===============  ========  =========================================
 Clock       func             shift     Contents
 ==========  ===============  ========  =========================================
-clk_core    943 ps to 10 ns  10 ns     lanes, allocator, crossbar, bins,
+clk_core    943 ps to 5 ns   10 ns     lanes, allocator, crossbar, bins,
                                        egress, spill
 clk_ring    10 ns            10 ns     ring node, working registers, bank,
                                        mirrors
@@ -426,8 +426,10 @@ counter snapshot to ring          four-phase request   core snapshot, until
 ================================  ===================  =====================
 
 The core samples the bank in the cycle in which it first sees the request
-high, which is at most three ``clk_core`` cycles (2.8 ns) after the ring
-raises it, well inside the 10 ns for which the bank is held. The core never
+high, which is at most three ``clk_core`` cycles after the ring raises it,
+or four where its synchronizer resolves an edge late. A ring reset holds
+the bank for only two ``clk_ring`` cycles (20 ns) after the request rises,
+so the functional ``clk_core`` period is at most 5 ns. The core never
 loads on a falling edge of the request, so the drop caused by a ring reset
 loads nothing.
 
@@ -606,7 +608,8 @@ each range of periods, rounded up to whole ``clk_ring`` cycles.
 Periods                                         Core reset  Ring reset
 ==============================================  ==========  ==========
 func, ``clk_core`` 943 ps to 2.5 ns             40 ns       40 ns
-func, ``clk_core`` 2.5 ns to 10 ns, and shift   70 ns       60 ns
+func, ``clk_core`` 2.5 ns to 5 ns               50 ns       50 ns
+shift, both clocks at 10 ns                     70 ns       60 ns
 ==============================================  ==========  ==========
 
 At 943 ps the rules give 33.8 ns and 32.8 ns. Once both domains have been

@@ -158,10 +158,8 @@ unchanged.
 - After a spill of every bin, the bench `multispill` requires 8.0 records
   per cycle and reaches it 2,407 cycles after the engines' release, 1,500
   of them under long write stalls, then holds it over 1,024 cycles while
-  one bin stays in spill state at one record per cycle. The 7.51 records
-  per cycle listed before was the first 256-cycle window after the lanes
-  restart, which holds the pipeline's refill; the spill engine had no
-  fault (design review finding 18).
+  one bin stays in spill state at one record per cycle (design review
+  finding 18).
 - The refill reader's issue cancel could not fire (finding 25) and is
   removed.
 - AXI responses: the spill writer counts, per bin, the AW and last W
@@ -174,8 +172,9 @@ unchanged.
 - The counter snapshot and the configuration shadows never load while the
   port reset stage is asserted (`make cdc-sim`, 320 pulses of
   `rst_core_n`, with a self-test that forces each load).
-- The documents give the supported clock periods and the reset minimum
-  over them (70 ns for `rst_core_n` with both clocks at 10 ns), skid depth
+- The documents give the supported clock periods (functional `clk_core`
+  943 ps to 5 ns) and the reset minimums over them (50 ns for both resets
+  at 5 ns, 70 ns for `rst_core_n` in shift mode), skid depth
   3 as the only supported depth, and what a stray response does.
 - The power grid is derived from the 3% drop budget (specification 6.3):
   16.1 mV estimated over an SRAM against 21.0 mV, and 13.7 and 17.0 mV
