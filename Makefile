@@ -55,8 +55,7 @@ INPUTS_route     := $(STAGE_SCRIPTS) flow/scripts/route.tcl flow/scripts/drc_mar
 INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/clock_cells.tcl \
                     flow/scripts/extract.tcl flow/scripts/leaf_offsets.tcl flow/scripts/eco.tcl \
                     constraints/func.sdc
-INPUTS_eco_route := $(STAGE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl \
-                    flow/scripts/def_routes.py flow/scripts/eco_merge.tcl
+INPUTS_eco_route := $(STAGE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl
 INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/finish.tcl constraints/func.sdc
 SETTINGS         := threads $(NUM_CORES), dont_use $(DONT_USE)
 SETTINGS_route    = route threads $(ROUTE_THREADS)
@@ -153,14 +152,14 @@ $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route
 
 # The ECO stage extracts the detailed route in a session of its own, reads
 # each leaf's clock arrival on that extraction at SS and FF for its leaf
-# trim, then repairs timing and clocks on those parasitics and lists the
-# nets whose pins changed or moved. Its route holds every other wire:
-# eco_route.tcl routes the listed nets in a scratch database in which the
-# other nets are special, def_routes.py splices their routes into the
-# repaired DEF, and eco_merge.tcl reads that back as the database that the
-# finish stage streams. A route that fails only on markers goes on, with its
-# error line in the log and its count in reports/8_eco_route.rpt; any other
-# failure stops here.
+# trim, then repairs timing and clocks on those parasitics and takes the
+# wires off the nets whose pins changed or moved. eco_route.tcl then routes
+# the whole database, keeping every clean wire. Where the detailed router
+# finds no access point for a pin of a net that keeps its wire, the script
+# adds that net to 8_eco_release.txt and exits with code 3, and the route
+# runs again with that net's wire taken off too, at most five times. A
+# route that fails only on markers goes on, with its error line in the log
+# and its count in reports/8_eco_route.rpt; any other failure stops here.
 $(BUILD)/8_eco_placed.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
 	DATABASE=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
@@ -168,14 +167,14 @@ $(BUILD)/8_eco_placed.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco_placed.odb $(BUILD)/stamps/eco_route
-	python3 flow/scripts/def_routes.py patches $(BUILD)/8_eco_placed.def $(BUILD)/8_eco_nets.txt \
-	  $(BUILD)/8_eco_patches.txt
-	NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s, %M kB peak' openroad -no_init -exit -threads $(ROUTE_THREADS) \
-	  flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/8_eco_route.log || \
-	  grep '^ERROR: ECO route left [0-9]* DRC markers' $(LOGS)/8_eco_route.log
-	python3 flow/scripts/def_routes.py splice $(BUILD)/8_eco_placed.def $(BUILD)/8_eco_routed.def \
-	  $(BUILD)/8_eco_routed_nets.txt $(BUILD)/8_eco.def
-	$(OPENROAD) flow/scripts/eco_merge.tcl 2>&1 | tee $(LOGS)/8_eco_merge.log
+	: > $(BUILD)/8_eco_release.txt
+	for run in 1 2 3 4 5; do \
+	  NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s, %M kB peak' openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	    flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/8_eco_route_$$run.log; status=$$?; \
+	  cp $(LOGS)/8_eco_route_$$run.log $(LOGS)/8_eco_route.log; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || grep '^ERROR: ECO route left [0-9]* DRC markers' $(LOGS)/8_eco_route.log
 
 $(BUILD)/final/final.gds: $(BUILD)/8_eco.odb $(BUILD)/stamps/finish
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
