@@ -55,6 +55,8 @@ a37    commit 51faf70           route       -13.5     -55.0        -14.5   none 
 b03    commit d8a4d47           gl. route   -3.0      -3.0         +2.1    none       \-     \-
 a38    copy of a37, d8a4d47     ECO route   +10.2     \-           +4.0    \-         227    \-
 a39    copy of a37, c8ebbe2     ECO route   +10.2     \-           +4.0    \-         103    \-
+b04    commit 2f8d74a           placement   \-        \-           \-      \-         \-     \-
+a40    commit 2f8d74a           route       \-        \-           \-      none       0      \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -130,4 +132,10 @@ the ECO stage on run a37's route with the scripts of commits d8a4d47 and
 c8ebbe2 and give its figures after repair, before routing; their DRC
 column counts the markers of their ECO routes, run a38's after 30
 passes and run a39's after 17 passes, when it was stopped (record
-``runs/a37_layout.rst``, sections 6 and 7).
+``runs/a37_layout.rst``, sections 6 and 7). Run a40 rebuilt revision A
+from synthesis in an empty build folder with the scripts of commit
+2f8d74a, whose stages through the ECO repair are those of run a39, and
+run b04 revision B through placement beside it (record
+``runs/a40_rebuild.rst``); every figure that they print matches runs a37
+and b03 up to the route's end, whose wire length and vias differ from
+run a37's record by under 1%; its timing figures have not been read.

@@ -52,11 +52,18 @@ over its limit. Its ECO stage ran twice (record section 6): on the
 extraction it trims 25 clock leaves, sizes the driver of the one net over
 the slew limit, a crossbar select net, in place, resizes 97 cells for
 setup and adds 51 hold buffers, for setup +10.2 ps and hold +4.0 ps with
-the new nets estimated. Its ECO route, which moves only the changed nets
+the new nets estimated. Its ECO route, which moved only the changed nets
 and the nets over changed cells, did not end clean: about 100 markers
-stay in the crossbar band between (110, 80) and (150, 90) um, where the
-select net runs through held wires (record section 7). The finish stage
-and `make signoff` have therefore not run on this RTL's layout.
+stayed in the crossbar band between (110, 80) and (150, 90) um, where the
+select net runs through held wires (record section 7). The ECO route is
+therefore now a route of the whole database that keeps every clean wire
+(commit 2f8d74a); the held-net route is kept in `flow/retired`, outside
+the build. Run a40 (record `runs/a40_rebuild.rst`) rebuilt the layout
+from synthesis in an empty build folder with the same scripts: its
+figures match run a37's through global route, and its detailed route
+ended with no marker after the same violations in every iteration (4 h
+48 min, 47.5 GB). The new ECO route has not yet run on it. The finish stage and `make signoff`
+have therefore not run on this RTL's layout.
 
 The earlier layouts of the closure (runs a31 to a36, records
 `runs/a21_groute.rst` and `runs/a34_route.rst`) were built from the RTL
@@ -185,14 +192,14 @@ unchanged.
   routes after each repair, and a planned `scan_en` tree (specification
   4.1). Run a31 meets setup and hold at global route.
 - The ECO stage works on the detailed route: it repairs by sizing, swaps,
-  clock driver moves and a few buffers on the extracted layout and routes
-  only the nets that it changed, with every other wire held. The whole
-  reroute of the first ECO round, the second round's switch and the
-  unsourced tree step are removed. It ran on a copy of run a15's layout
-  (setup -51.3 to -17.8 ps before routing, 540 nets to route) and on run
-  a34's route (1,431 nets routed again) and on run a37's (runs a38 and
-  a39, 235 changed nets); its route of them does not yet end clean in
-  the crossbar (Open).
+  clock driver moves and a few buffers on the extracted layout and takes
+  the wires off only the nets that it changed, and its route works on the
+  whole database, keeping every clean wire. The second ECO round's
+  switch and the unsourced tree step are removed. Its repair ran on a
+  copy of run a15's layout (setup -51.3 to -17.8 ps before routing, 540
+  nets to route), on run a34's route and on run a37's (runs a38 and
+  a39, 235 changed nets); its route has not yet ended clean on this
+  RTL's layout (Open).
 - The floorplan holds the frozen outline, and its check holds the placed
   design to it (run a20: 42.73% of the current scan netlist).
 - Revision B's flow is revision A's scripts with `REVISION=icicle_hrr_b`;
@@ -212,7 +219,7 @@ run a34, on the RTL before commit ed6caa8, and run a37's figures on this
 RTL are in the list below. Only a whole sign-off of a clean route can show
 which remain.
 
-- Run a37's ECO route does not end clean. With every wire held but the
+- No ECO route of this RTL's layout has ended clean. With every wire held but the
   235 changed nets and the nets over changed cells, the router keeps
   about 100 markers in the crossbar band between (110, 80) and (150, 90)
   um after 17 passes, most of them on the select net whose driver the
@@ -223,7 +230,10 @@ which remain.
   section 7). The same band kept 505 of run a34's 544 ECO route markers.
   A trial that routes the repair on the whole database, keeping every
   clean wire, ended its first pass with 6,499 violations after 49 min at
-  47.8 GB; its later passes have not run (record section 8).
+  47.8 GB; its later passes have not run (record section 8). That route
+  is now the committed ECO route (commit 2f8d74a) and has not run to its
+  end: no database of run a37 was left, and run a40 rebuilt the
+  detailed route that it starts from.
   So neither the finish stage nor `make signoff` has run on this RTL's
   layout, and the layout of record is the detailed route, which on its
   extraction misses setup by 13.5 ps
@@ -235,8 +245,8 @@ which remain.
   (50.2 ps against 45), outside the start condition.
 - The detailed route takes 4 h 18 min and 47.2 GB at 8 threads on a
   machine of 47 GB (run a34: 2 h 33 min, 44.9 GB), so it needs a swap
-  file, and it and the ECO route (about 33 GB) cannot run beside
-  another route.
+  file, and it and the ECO route of the whole database (47.8 GB in its
+  first pass) cannot run beside another route.
 - The global route stage's leaf trim reads the tree stage's global route,
   and the stage's repairs then move leaves by about 10 ps, so it leaves
   leaves that the ECO trim must catch (run a34). A second trim after the
@@ -328,10 +338,13 @@ drives a net over the slew limit, removes clock buffers above
 early SRAMs at FF, trims the clock tree by subtree (a delay buffer in
 above early subtrees, one out above late ones), and repairs slew with
 buffers up to BUFx10, setup by sizing and swaps, and hold, with the
-region round each marker of the detailed route kept out. `make eco` routes only the
-nets that the repair changed, with every other wire held as a special
-net, for at most 30 passes, and splices them back into the layout as
-`8_eco.odb`, which the finish stage streams. Markers left by either route
+region round each marker of the detailed route kept out. `make eco` routes the
+whole repaired database for at most 30 passes: the global router routes
+only the nets that the repair left without wires, and the detailed
+router keeps every clean wire. Where it finds no access point for a pin
+of an unchanged net (DRT-1231), the stage takes that net's wire off too
+and runs again, at most five times. It writes `8_eco.odb`, which the
+finish stage streams. Markers left by either route
 do not stop the flow, and the sign-off's DRC and LVS judge them.
 `make signoff` then runs
 the whole `signoff run` with `--record` and 12 jobs, which writes its
