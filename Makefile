@@ -153,11 +153,14 @@ $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route
 # The ECO stage extracts the detailed route in a session of its own, reads
 # each leaf's clock arrival on that extraction at SS and FF for its leaf
 # trim, then repairs timing and clocks on those parasitics and takes the
-# wires off the nets whose pins changed or moved. eco_route.tcl then routes
-# the whole database, keeping every clean wire. Where the detailed router
-# finds no access point for a pin of a net that keeps its wire, the script
-# adds that net to 8_eco_release.txt and exits with code 3, and the route
-# runs again with that net's wire taken off too, at most five times. A
+# wires off the nets whose pins changed or moved. A new repair empties the
+# list of pins on which the ECO route stopped.
+#
+# eco_route.tcl then routes the whole database, keeping every clean wire.
+# Where the detailed router stops with DRT-1231 (a pin without access
+# point), the pin that its log names goes into 8_eco_release_pins.txt and
+# the route runs again with that pin's net unrouted too, at most five times
+# in one make; the list is kept for the next make of the same repair. A
 # route that fails only on markers goes on, with its error line in the log
 # and its count in reports/8_eco_route.rpt; any other failure stops here.
 $(BUILD)/8_eco_placed.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
@@ -165,14 +168,24 @@ $(BUILD)/8_eco_placed.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
 	$(call LEAF_OFFSETS,$(BUILD)/8_route.odb,$(BUILD)/8_route.spef,$(BUILD)/reports/8_route_leaves,$(LOGS)/8_leaf_offsets)
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+	: > $(BUILD)/8_eco_release_pins.txt
+
+ACCESS_STOP := sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p'
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco_placed.odb $(BUILD)/stamps/eco_route
-	: > $(BUILD)/8_eco_release.txt
+	touch $(BUILD)/8_eco_release_pins.txt
 	for run in 1 2 3 4 5; do \
 	  NUM_CORES=$(ROUTE_THREADS) /usr/bin/time -f '%C: %e s, %M kB peak' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	    flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/8_eco_route_$$run.log; status=$$?; \
 	  cp $(LOGS)/8_eco_route_$$run.log $(LOGS)/8_eco_route.log; \
-	  [ $$status -eq 3 ] || break; \
+	  [ $$status -ne 0 ] || break; \
+	  pin=$$($(ACCESS_STOP) $(LOGS)/8_eco_route_$$run.log | head -n 1); \
+	  [ -n "$$pin" ] || break; \
+	  if grep -qxF "$$pin" $(BUILD)/8_eco_release_pins.txt; then \
+	    echo "ECO route stopped again on released pin $$pin"; break; \
+	  fi; \
+	  echo "$$pin" >> $(BUILD)/8_eco_release_pins.txt; \
+	  echo "ECO route stopped with DRT-1231 on $$pin; its net loses its wire in the next run"; \
 	done; \
 	[ $$status -eq 0 ] || grep '^ERROR: ECO route left [0-9]* DRC markers' $(LOGS)/8_eco_route.log
 
