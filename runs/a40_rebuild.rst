@@ -62,12 +62,10 @@ that the router prints at the end differ from run a37's record by 0.12%
 and 0.63%, and run a37's log is gone, so whether the two routes are the
 same, or the record took its figures from another line, is not known.
 
-3. Not run
-==========
+3. ECO stage
+============
 
-The ECO stage and the ECO route of the whole database (commit 2f8d74a)
-had not run when this record was written (the route was extracted, in
-66 s), so run a40's row in the run table gives no timing figure and no
-figure of run a37's extraction is claimed for this route. The ECO route needs the whole machine (run a37's trial of it:
-47.8 GB and 49 min in its first pass), as the detailed route does, so it
-could not run beside the route.
+The ECO stage and the ECO route of the whole database ran on this route
+as run a41 (record ``runs/a41_eco.rst``). Its repair read setup -13.5 ps
+and hold -13.6 ps on this route's extraction, run a37's figures, and gave
+the same repair.

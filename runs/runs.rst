@@ -57,6 +57,8 @@ a38    copy of a37, d8a4d47     ECO route   +10.2     \-           +4.0    \-   
 a39    copy of a37, c8ebbe2     ECO route   +10.2     \-           +4.0    \-         103    \-
 b04    commit 2f8d74a           placement   \-        \-           \-      \-         \-     \-
 a40    commit 2f8d74a           route       \-        \-           \-      none       0      \-
+b05    copy of b04, d8edecc     gl. route   -3.0      -3.0         +2.1    none       \-     \-
+a41    copy of a40, 6fe0417     GDS         -12.9     -81.3        -6.9    none       0      \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -138,4 +140,10 @@ from synthesis in an empty build folder with the scripts of commit
 run b04 revision B through placement beside it (record
 ``runs/a40_rebuild.rst``); every figure that they print matches runs a37
 and b03 up to the route's end, whose wire length and vias differ from
-run a37's record by under 1%; its timing figures have not been read.
+run a37's record by under 1%; its timing figures have not been read. Run
+b05 built revision B from run b04's placement through the global route
+stage, with the same figures as run b03. Run a41 ran the ECO stage and
+the whole-database ECO route of commit 6fe0417 on run a40's route and
+finished it; its figures are sign-off's slack check on the finished
+layout (``signoff run --only timing``), hold the worst of SS, TT and FF,
+and its DRC column the ECO route's markers (record ``runs/a41_eco.rst``).

@@ -19,7 +19,9 @@ unit's name in grey), the ten SRAMs outlined (bins 0 to 3 south, 4 to 7
 north, the two staging SRAMs south-west), the monitor keep-out and the pins
 on each edge. `doc/images/icicle_hrr_a_congestion.png` beside it gives the
 guide demand of that global route over each gcell's tracks; `make
-pictures` draws both.
+pictures` draws both. `doc/images/icicle_hrr_a_routed.png` is the finish stage's
+picture of run a41's final database (signal wires over the macros),
+which `flow/scripts/finish.tcl` draws as `9_final.png`.
 
 ## Status
 
@@ -56,14 +58,24 @@ the new nets estimated. Its ECO route, which moved only the changed nets
 and the nets over changed cells, did not end clean: about 100 markers
 stayed in the crossbar band between (110, 80) and (150, 90) um, where the
 select net runs through held wires (record section 7). The ECO route is
-therefore now a route of the whole database that keeps every clean wire
-(commit 2f8d74a); the held-net route is kept in `flow/retired`, outside
-the build. Run a40 (record `runs/a40_rebuild.rst`) rebuilt the layout
-from synthesis in an empty build folder with the same scripts: its
-figures match run a37's through global route, and its detailed route
-ended with no marker after the same violations in every iteration (4 h
-48 min, 47.5 GB). The new ECO route has not yet run on it. The finish stage and `make signoff`
-have therefore not run on this RTL's layout.
+therefore now a route of the whole database that keeps every clean wire;
+the held-net route is kept in `flow/retired`, outside the build. Run a40
+(record `runs/a40_rebuild.rst`) rebuilt the layout from synthesis in an
+empty build folder with the same scripts: its figures match run a37's
+through global route, and its detailed route ended with no marker after
+the same violations in every iteration (4 h 48 min, 47.5 GB). Run a41
+(record `runs/a41_eco.rst`, commit 6fe0417) ran the ECO stage on it,
+with the same repair figures as on run a37's route, and its ECO route of
+the whole database ended with no marker and no unrouted net after seven
+passes (3 h 05 min, 48.9 GB). On the finished layout `signoff run --only
+timing` reads setup -12.9 ps at SS (20 endpoints, 81.3 ps in all) and
+hold -5.4 ps at SS, -0.7 ps at TT and -6.9 ps at FF (9 endpoints at FF),
+against the repair's estimate of +10.2 and +4.0 ps, and passes the slew
+limit and the corners and parasitics checks, and `--only routing,lvs`
+passes both checks but for their stale pending rows; `make check-clock` passes
+at SS, TT and FF (clk_core skew 73.2, 42.0 and 34.4 ps against 80, 60
+and 45). A second ECO round on the routed database has not run, and the
+whole `make signoff` has not run on this RTL's layout.
 
 The earlier layouts of the closure (runs a31 to a36, records
 `runs/a21_groute.rst` and `runs/a34_route.rst`) were built from the RTL
@@ -71,13 +83,16 @@ before this change, and the last whole sign-off (run a15, SIGNOFF FAIL,
 `runs/a15_eco_signoff.rst`) from the RTL before the closure. Revision B
 has been built through global route from this RTL (run b03,
 `runs/b03_groute.rst`: setup -3.0 ps and hold +2.1 ps at global route,
-no overflow) and is not routed.
+no overflow; run b05 repeated it in the present build folder) and is not
+routed.
 
 The table gives the targets of the specification against what has been
 measured. Bench, coverage and mutant figures come from commit c69caec's
 RTL and testbench (`signoff run --only lock,design,bench,mutants,coverage`,
 the same as CI); the RTL and testbench have not changed since. Figures of
-run a37 are this RTL's. Those of runs a31, a34 and a36 are of the RTL
+runs a37 and a41 are this RTL's, run a41's on its finished layout from
+`signoff run --only timing`, `--only routing,lvs` and `make
+check-clock`. Those of runs a31, a34 and a36 are of the RTL
 before commit ed6caa8, run a31's at the global route stage on global route
 parasitics and run a34's on its routed and extracted layout from the
 flow's own reports and `make check-clock`; those of run a15 are the last
@@ -95,21 +110,21 @@ sign-off's, on the RTL and tree before the closure.
 | Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 00f4aff, `make reset-sim` |
 | Crossings under core reset pulses | no snapshot or shadow load under the port reset, no snapshot change within 943 ps of a mirror load | pass, 4 cases of 80 pulses of 40 ns | commit 00f4aff, `make cdc-sim` |
 | Gate-level runs, equivalence, crossings, structure | pass | pass on run a34's finished netlist (size, equiv, rtl, structure, crossings, gatesim with 24 of 24 items) | a34, `signoff run --only` |
-| Core clock at SS | 943 ps, no violation | WNS -13.5 ps on run a37's detailed route before its ECO; -2.2 ps at its global route (previous RTL: -19.6 ps on run a34's finished layout) | a37, a34 |
-| Hold at SS and FF | no violation | WNS -14.5 ps at SS and -13.6 ps at FF on run a37's detailed route before its ECO; +2.1 ps at its global route | a37 |
+| Core clock at SS | 943 ps, no violation | WNS -12.9 ps, 20 endpoints, 81.3 ps in all, on run a41's finished layout (sign-off's slack check); -13.5 ps on the detailed route before its ECO, -2.2 ps at global route | a41, a37 |
+| Hold at SS and FF | no violation | WNS -5.4 ps at SS, -0.7 ps at TT and -6.9 ps at FF (9 endpoints) on run a41's finished layout (sign-off's slack check); -14.5 and -13.6 ps on the detailed route before its ECO | a41, a37 |
 | Hold buffers | a few thousand (plan) | 5,822 (198 scan hops, 3,460 port inputs, 1 SRAM pin, 2,163 other) | a37 |
-| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 64.9, 47.0, 47.2 ps on run a37's detailed route before its ECO (`scripts/check_clock.tcl` on the route's extraction): FF misses by 2.2 ps | a37 |
-| Clock insertion at SS | about 350 ps (plan), at most 700 | 426.4 ps on run a37's detailed route; 398.8 ps on run a34's finished layout (previous RTL) | a37, a34 |
-| SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within at every corner on run a37's detailed route | a37 |
+| Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 73.2, 42.0, 34.4 ps on run a41's finished layout (`make check-clock`); 64.9, 47.0, 47.2 ps on the detailed route before its ECO | a41, a37 |
+| Clock insertion at SS | about 350 ps (plan), at most 700 | 430.6 ps on run a41's finished layout; 398.8 ps on run a34's finished layout (previous RTL) | a41, a34 |
+| SRAM clock lead, SS, TT, FF | 30-90, 20-70, 15-60 ps | all ten within at every corner on run a41's finished layout (SS 40.9 to 84.8 ps, FF 24.6 to 45.6 ps) | a41 |
 | Global route overflow | none | none (about 31% of the tracks) | a37 |
 | Utilization, revision A | 44% of the scan netlist (frozen outline) | 43.00% of the scan netlist (13,998.9 um2 of cells and ten SRAMs) | a37 |
 | Utilization, revision B | 48% | 46.89% of the scan netlist in revision B's core; 48.38% after placement | a37, b03 |
 | Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 87,687 after synthesis | a37 |
 | Placement, macros, grid, IR drop, power | sign-off | pass on run a34's finished layout; power 137.3 mW at TT | a34, `signoff run --only` |
-| Routing, DRC, LVS | sign-off | not run on this RTL's layout; run a37's detailed route ended with no marker, and its ECO route left about 100 markers in the crossbar (no run ended clean); run a15: routing and LVS fail on one short, DRC passes | a37, a15 |
-| Sign-off | SIGNOFF PASS | not run on this RTL's layout, which has no clean ECO route or finish stage yet; on the previous RTL `signoff run --only` on run a34's finished layout: 16 checks pass, clocks fails only on a stale pending row (removed since), slack and electrical open, routing, DRC and LVS not run; run a15: SIGNOFF FAIL, 23 checks pass | a34, a15 |
+| Routing, DRC, LVS | sign-off | routing and LVS pass on run a41's finished layout (`signoff run --only routing,lvs`: each failed only on its stale pending rows, removed since; 1,342,100 um of wire); DRC has not run on it; run a15: routing and LVS fail on one short, DRC passes | a41, a15 |
+| Sign-off | SIGNOFF PASS | the whole run has not run on this RTL's layout; on run a41's finished layout `--only timing` passes parasitics and corners, fails electrical only on its stale slew pending row (removed since), and slack is open (setup and hold above); on the previous RTL `signoff run --only` on run a34's finished layout: 16 checks pass, clocks fails only on a stale pending row (removed since), slack and electrical open, routing, DRC and LVS not run; run a15: SIGNOFF FAIL, 23 checks pass | a34, a15 |
 
-Run a37's route figures come from `scripts/check_clock.tcl` (skew,
+Run a37's figures on its detailed route before the ECO come from `scripts/check_clock.tcl` (skew,
 insertion and SRAM leads) and from a trial script kept outside the
 repository (timing and slew), each run by hand on the route's database
 and its extraction, one corner per session; `make check-clock` reads only
@@ -198,8 +213,10 @@ unchanged.
   switch and the unsourced tree step are removed. Its repair ran on a
   copy of run a15's layout (setup -51.3 to -17.8 ps before routing, 540
   nets to route), on run a34's route and on run a37's (runs a38 and
-  a39, 235 changed nets); its route has not yet ended clean on this
-  RTL's layout (Open).
+  a39, 235 changed nets) and on run a40's (run a41), whose ECO route
+  of the whole database ended with no marker and no unrouted net after
+  seven passes; its repair estimate did not hold on the routed nets
+  (Open).
 - The floorplan holds the frozen outline, and its check holds the placed
   design to it (run a20: 42.73% of the current scan netlist).
 - Revision B's flow is revision A's scripts with `REVISION=icicle_hrr_b`;
@@ -214,47 +231,42 @@ unchanged.
 
 ## Open
 
-The misses stand in `signoff/pending` with their figures and causes from
-run a34, on the RTL before commit ed6caa8, and run a37's figures on this
-RTL are in the list below. Only a whole sign-off of a clean route can show
-which remain.
+The misses stand in `signoff/pending` with the figures of run a41's
+finished layout (`signoff run --only timing`).
+Only a whole sign-off can show which remain.
 
-- No ECO route of this RTL's layout has ended clean. With every wire held but the
-  235 changed nets and the nets over changed cells, the router keeps
-  about 100 markers in the crossbar band between (110, 80) and (150, 90)
-  um after 17 passes, most of them on the select net whose driver the
-  stage sizes for slew; with a BUFx10 on that net in place of the sizing,
-  227 after 30 passes. Routing again every held net within 2 um of the
-  markers gave 85,029 violations in the first pass, and counting the held
-  wires against the global route's capacity changed nothing (record
-  section 7). The same band kept 505 of run a34's 544 ECO route markers.
-  A trial that routes the repair on the whole database, keeping every
-  clean wire, ended its first pass with 6,499 violations after 49 min at
-  47.8 GB; its later passes have not run (record section 8). That route
-  is now the committed ECO route (commit 2f8d74a) and has not run to its
-  end: no database of run a37 was left, and run a40 rebuilt the
-  detailed route that it starts from.
-  So neither the finish stage nor `make signoff` has run on this RTL's
-  layout, and the layout of record is the detailed route, which on its
-  extraction misses setup by 13.5 ps
-  at SS (the allocator's `spill_room` of bin 0, then lanes 2 and 5's H
-  gate enables), hold by 14.5 ps at SS and 13.6 ps at FF (a scan hop into
-  bin 4's `read_address[4]`, lane 4's skid head), skew at FF by 2.2 ps,
-  and 6 crossbar gate inputs are over the slew limit (worst 350.2 ps).
-  The route started with skew at FF over its limit on a new global route
-  (50.2 ps against 45), outside the start condition.
-- The detailed route takes 4 h 18 min and 47.2 GB at 8 threads on a
-  machine of 47 GB (run a34: 2 h 33 min, 44.9 GB), so it needs a swap
-  file, and it and the ECO route of the whole database (47.8 GB in its
-  first pass) cannot run beside another route.
+- Run a41's finished layout misses setup by 12.9 ps at SS (20 endpoints,
+  81.3 ps in all; the spill writer's `intake_bin[1]` to bin 7's
+  `bin_release_pos[5]`, launched at 454.8 ps of clock insertion and
+  captured at 367.6 ps) and hold by 5.4 ps at SS, 0.7 ps at TT and 6.9
+  ps at FF (9 endpoints at FF, 16.0 ps in all; a scan hop into ingress
+  lane 5's `skid_valid[0]`, and the spill writer's `intake_partner[104]`
+  into its staging SRAM), in the func and shift modes alike. The ECO
+  repair had estimated +10.2 and +4.0 ps with its new nets unrouted. A
+  second ECO round on the routed database, repairing on its extraction,
+  has not run; each ECO route of the whole database takes about 3 hours
+  and the whole machine.
+- `make signoff` has not run to its end on this RTL's layout. Of its
+  checks, only timing, routing and LVS have run on run a41's finished
+  layout (`--only`); routing and LVS pass but for stale pending rows
+  (removed since), and DRC, power, IR drop, the netlist checks and the
+  rest have not run on it.
+- The ECO route took the wires off 557 nets whose wire ended on their own
+  pin at a router worker edge, and off one scan enable net on which its
+  first run stopped with DRT-1231 (the pin of run a37's trial too), so it
+  reroutes about three times the nets that the repair changed; whether
+  the tear-up alone would have avoided that stop was not tried.
+- The detailed route takes 4 h 18 min to 4 h 48 min and 47.2 to 47.5 GB
+  at 8 threads on a machine of 47 GB (runs a37 and a40; run a34: 2 h 33
+  min, 44.9 GB), so it needs a swap file, and it and the ECO route of the
+  whole database (48.9 GB, run a41) cannot run beside another route.
 - The global route stage's leaf trim reads the tree stage's global route,
   and the stage's repairs then move leaves by about 10 ps, so it leaves
   leaves that the ECO trim must catch (run a34). A second trim after the
   repairs stopped in the global router (run a33, GRT-0183) and is not
   committed.
-- No layout check of sign-off has run on this RTL's netlist.
-- The clock insertion at SS is 426 ps on run a37's route against the
-  plan's 350: the clones of the trunk's last level add a level, and the
+- The clock insertion at SS is 430.6 ps on run a41's finished layout
+  against the plan's 350: the clones of the trunk's last level add a level, and the
   leaf trim adds delay to early leaves.
 - The flow's own two-corner sessions misjudge the fast corner's clock by
   up to 22 ps on long clock branches (run a25), so hold at FF as the flow
@@ -285,8 +297,9 @@ which remain.
   not been read, and it shows the M5 straps giving about 60% of the drop,
   since only one M6 strap in four is fed through M7; the other M6 straps
   carry almost no current. The grid is unchanged.
-- Revision B reached global route with this RTL (run b03: setup -3.0
-  ps at SS, hold +2.1 ps, no overflow, no slew violation), and its scan
+- Revision B reached global route with this RTL (run b03, repeated as
+  run b05 in the present build folder: setup -3.0 ps at SS, hold +2.1
+  ps, no overflow, no slew violation), and its scan
   hops take 752 hold buffers against revision A's 198, since its chains
   keep revision A's order over its own placement. On a new global route
   its skew passes at SS, TT and FF (58.0, 39.6 and 39.2 ps), and the
@@ -341,9 +354,12 @@ buffers up to BUFx10, setup by sizing and swaps, and hold, with the
 region round each marker of the detailed route kept out. `make eco` routes the
 whole repaired database for at most 30 passes: the global router routes
 only the nets that the repair left without wires, and the detailed
-router keeps every clean wire. Where it finds no access point for a pin
-of an unchanged net (DRT-1231), the stage takes that net's wire off too
-and runs again, at most five times. It writes `8_eco.odb`, which the
+router keeps every clean wire. Nets whose wire ends on one of their own
+pins at the edge of a router worker lose their wires first, since such
+ends stopped the router with DRT-1231 (a pin without access point) in
+run a10. Where the router still stops so, the stage lists the pin that
+its log names, takes that pin's net's wire off too and runs again, at
+most five times. It writes `8_eco.odb`, which the
 finish stage streams. Markers left by either route
 do not stop the flow, and the sign-off's DRC and LVS judge them.
 `make signoff` then runs
