@@ -140,9 +140,9 @@ routing        fails only on its two pending rows, under which nothing
                tile markers was not read
 lvs            fails only on its pending row (removed since); the GDS's
                metal and vias traced to the cells' pins
-clocks, sdc,   had not ended when this record was written (the func SS
-constrained,   timing audit had run 25 min)
-exceptions
+clocks, sdc,   not reported: the timing audit of the func mode at SS
+constrained,   took 32 min on one core, the shift mode's had just
+exceptions     started, and the run was stopped when the work landed
 =============  ===========================================================
 
 The worst setup path launches at 454.8 ps of clock insertion and captures
