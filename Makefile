@@ -56,6 +56,8 @@ INPUTS_eco       := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/clo
                     flow/scripts/extract.tcl flow/scripts/leaf_offsets.tcl flow/scripts/eco.tcl \
                     constraints/func.sdc
 INPUTS_eco_route := $(STAGE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/drc_markers.tcl
+INPUTS_eco_swap  := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/extract.tcl flow/scripts/eco_swap.tcl \
+                    constraints/func.sdc
 INPUTS_finish    := $(STAGE_SCRIPTS) flow/scripts/sta_procs.tcl flow/scripts/finish.tcl constraints/func.sdc
 SETTINGS         := threads $(NUM_CORES), dont_use $(DONT_USE)
 SETTINGS_route    = route threads $(ROUTE_THREADS)
@@ -102,7 +104,7 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/place
 # Scan stitching, clock tree, routing and streaming
 # ----------------------------------------------------------------------------
 
-.PHONY: stitch cts groute route eco-repair eco finish
+.PHONY: stitch cts groute route eco-repair eco eco-swap finish
 
 stitch: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
@@ -110,6 +112,7 @@ groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 eco-repair: $(BUILD)/8_eco_placed.odb
 eco: $(BUILD)/8_eco.odb
+eco-swap: $(BUILD)/8_eco_swap.odb
 finish: $(BUILD)/final/final.gds
 
 $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(BUILD)/stamps/stitch
@@ -189,7 +192,15 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco_placed.odb $(BUILD)/stamps/eco_route
 	done; \
 	[ $$status -eq 0 ] || grep '^ERROR: ECO route left [0-9]* DRC markers' $(LOGS)/8_eco_route.log
 
-$(BUILD)/final/final.gds: $(BUILD)/8_eco.odb $(BUILD)/stamps/finish
+# The swap stage extracts the ECO route in a session of its own and gives
+# the cells on paths under their slack targets another threshold-voltage
+# flavor of the same drawing, so that no wire changes (eco_swap.tcl).
+$(BUILD)/8_eco_swap.odb: $(BUILD)/8_eco.odb $(BUILD)/stamps/eco_swap
+	DATABASE=$(BUILD)/8_eco.odb SPEF=$(BUILD)/8_eco.spef \
+	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_eco_extract.log
+	$(OPENROAD) flow/scripts/eco_swap.tcl 2>&1 | tee $(LOGS)/8_eco_swap.log
+
+$(BUILD)/final/final.gds: $(BUILD)/8_eco_swap.odb $(BUILD)/stamps/finish
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/9_finish.log
 
 # Cells by unit come from a separate hierarchical synthesis, since the flow's

@@ -11,9 +11,9 @@ set_thread_count $threads
 
 read_two_corners
 
-# The ECO stage's database is the input. FINISH_INPUT names another routed
+# The swap stage's database is the input. FINISH_INPUT names another routed
 # database, so that a run can stream the detailed route before its ECO.
-set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$build/8_eco.odb"}]
+set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$build/8_eco_swap.odb"}]
 puts "finish: reading $input"
 read_db $input
 
