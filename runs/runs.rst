@@ -59,6 +59,8 @@ b04    commit 2f8d74a           placement   \-        \-           \-      \-   
 a40    commit 2f8d74a           route       \-        \-           \-      none       0      \-
 b05    copy of b04, d8edecc     gl. route   -3.0      -3.0         +2.1    none       \-     \-
 a41    copy of a40, 6fe0417     GDS         -12.9     -81.3        -6.9    none       0      \-
+a42    copy of a41, 6d8ec92     GDS         +2.2      0            +2.0    none       0      \-
+a43    commit 6d8ec92           gl. route   -2.2      -2.2         +2.1    none       \-     \-
 =====  =======================  ==========  ========  ===========  ======  =========  =====  ============
 
 Cell area counts standard cells only (the macros add 15,561 um2). Setup
@@ -147,3 +149,13 @@ the whole-database ECO route of commit 6fe0417 on run a40's route and
 finished it; its figures are sign-off's slack check on the finished
 layout (``signoff run --only timing``), hold the worst of SS, TT and FF,
 and its DRC column the ECO route's markers (record ``runs/a41_eco.rst``).
+Run a42 ran the swap stage of commit 6d8ec92 on run a41's ECO route and
+the finish stage on its result; its figures are the swap stage's own
+three-corner session on the ECO route's extraction (hold the worst of
+SS, TT and FF), which the finish stage's session repeats, not sign-off's,
+which did not run on it (record ``runs/a42_swap.rst``).
+Run a43 rebuilt revision A from synthesis with the scripts of commit
+6d8ec92 and gives the global route stage's figures after its repair,
+the same as runs a37 and a40; its detailed route was stopped in its
+second iteration, since it would have ended after the round (record
+``runs/a43_rebuild.rst``).

@@ -25,78 +25,53 @@ which `flow/scripts/finish.tcl` draws as `9_final.png`.
 
 ## Status
 
-Revision A is **not signed off**. The RTL of commit ed6caa8 matches an
-AXI response only to a burst whose address handshake (for a write, also
-its last W beat) came at an earlier edge, and takes and ignores every
-other response, and the counter snapshot and configuration shadows no
-longer load while the core's port reset stage is asserted. The bench
-presents stray B and R responses of idle bins around, at and after the
-address handshake of each new burst, and `make cdc-sim` pulses
-`rst_core_n` through both crossing handshakes (interface 1.4,
-specification 4.2 and 4.3). Both fail on the RTL before the change and
-pass on this commit's.
+Revision A is **not signed off**: no layout of the present RTL has
+passed `signoff run`. The RTL of commit ed6caa8 (unchanged since) matches
+an AXI response only to a burst whose address handshake (for a write,
+also its last W beat) came at an earlier edge, and takes and ignores
+every other response; the counter snapshot and the configuration
+shadows do not load while the core's port reset stage is asserted
+(interface 1.4, specification 4.2 and 4.3). The bench's stray response
+runs and `make cdc-sim` fail on the RTL before that commit and pass on
+it.
 
-The layout is therefore being rebuilt from synthesis as run a37 (record
-`runs/a37_layout.rst`), with a global route stage that now repairs slew
-with half the limit as margin, on placement parasitics, ahead of its
-other repairs, and repairs slew and hold once more after them, because
-run a34's crossbar nets loaded their drivers about twice their global
-route estimate and its ECO route did not end clean. Run a37 reaches
-global route with no overflow, setup -2.2 ps at SS (one endpoint), hold
-+2.1 ps and no slew violation on global route parasitics, with 121,754
-instances. Skew on a new global route reads 71.9, 53.1 and 50.2 ps at
-SS, TT and FF against 80, 60 and 45. Its detailed route ended with no
-marker after 4 h 18 min at 8 threads (47.2 GB peak, with a swap file).
-On the route's extraction 6 pins are over the 320 ps slew limit at SS
-(run a34: 67), setup reads -13.5 ps at SS, hold -14.5 ps at SS and -13.6
-ps at FF, and skew 64.9, 47.0 and 47.2 ps at SS, TT and FF, FF 2.2 ps
-over its limit. Its ECO stage ran twice (record section 6): on the
-extraction it trims 25 clock leaves, sizes the driver of the one net over
-the slew limit, a crossbar select net, in place, resizes 97 cells for
-setup and adds 51 hold buffers, for setup +10.2 ps and hold +4.0 ps with
-the new nets estimated. Its ECO route, which moved only the changed nets
-and the nets over changed cells, did not end clean: about 100 markers
-stayed in the crossbar band between (110, 80) and (150, 90) um, where the
-select net runs through held wires (record section 7). The ECO route is
-therefore now a route of the whole database that keeps every clean wire;
-the held-net route is kept in `flow/retired`, outside the build. Run a40
-(record `runs/a40_rebuild.rst`) rebuilt the layout from synthesis in an
-empty build folder with the same scripts: its figures match run a37's
-through global route, and its detailed route ended with no marker after
-the same violations in every iteration (4 h 48 min, 47.5 GB). Run a41
-(record `runs/a41_eco.rst`, commit 6fe0417) ran the ECO stage on it,
-with the same repair figures as on run a37's route, and its ECO route of
-the whole database ended with no marker and no unrouted net after seven
-passes (3 h 05 min, 48.9 GB). On the finished layout `signoff run --only
-timing` reads setup -12.9 ps at SS (20 endpoints, 81.3 ps in all) and
-hold -5.4 ps at SS, -0.7 ps at TT and -6.9 ps at FF (9 endpoints at FF),
-against the repair's estimate of +10.2 and +4.0 ps, and passes the slew
-limit and the corners and parasitics checks, and `--only routing,lvs`
-passes both checks but for their stale pending rows; `make check-clock` passes
-at SS, TT and FF (clk_core skew 73.2, 42.0 and 34.4 ps against 80, 60
-and 45). A second ECO round on the routed database has not run, and the
-whole `make signoff` has not run on this RTL's layout.
+The last finished layout of this RTL is run a41's (scripts of commit
+6fe0417, record `runs/a41_eco.rst`). On it sign-off's slack check reads
+setup -12.9 ps at SS and hold -5.4, -0.7 and -6.9 ps at SS, TT and FF;
+routing and LVS pass, `make check-clock` passes, and DRC, power, IR
+drop and the netlist checks have not run. The swap stage of commit
+6d8ec92 (run a42, record `runs/a42_swap.rst`) gave 34 cells of that
+layout another threshold-voltage flavor of the same drawing, with no
+wire change; its own session then read setup +2.2 ps at SS and hold
++2.3, +4.6 and +2.0 ps at SS, TT and FF, with no slew, capacitance or
+fanout violation, and the finish stage's session at SS and FF read the
+same. Sign-off has not read that
+layout, whose build folder was lost before it could run.
 
-The earlier layouts of the closure (runs a31 to a36, records
-`runs/a21_groute.rst` and `runs/a34_route.rst`) were built from the RTL
-before this change, and the last whole sign-off (run a15, SIGNOFF FAIL,
-`runs/a15_eco_signoff.rst`) from the RTL before the closure. Revision B
-has been built through global route from this RTL (run b03,
-`runs/b03_groute.rst`: setup -3.0 ps and hold +2.1 ps at global route,
-no overflow; run b05 repeated it in the present build folder) and is not
+Run a43 (record `runs/a43_rebuild.rst`) rebuilt revision A from
+synthesis with the scripts of commit 6d8ec92 and repeated runs a37 and
+a40 through global route (same netlist, placement, and setup -2.2 ps and
+hold +2.1 ps after the global route stage's repair). Its detailed route
+ran far slower than run a40's on this machine (first iteration 1 h 41
+min, second 30% done after 51 min) and was stopped, since it would have
+ended after the round. The ECO stage, its route and the swap and finish
+stages have not run since runs a41 and a42, and the views and the whole
+`make signoff` have never run on a layout of this RTL.
+
+Revision B is built from this RTL through global route (runs b03 and
+b05, records `runs/b03_groute.rst` and `runs/a41_eco.rst`) and is not
 routed.
 
 The table gives the targets of the specification against what has been
 measured. Bench, coverage and mutant figures come from commit c69caec's
 RTL and testbench (`signoff run --only lock,design,bench,mutants,coverage`,
 the same as CI); the RTL and testbench have not changed since. Figures of
-runs a37 and a41 are this RTL's, run a41's on its finished layout from
-`signoff run --only timing`, `--only routing,lvs` and `make
-check-clock`. Those of runs a31, a34 and a36 are of the RTL
-before commit ed6caa8, run a31's at the global route stage on global route
-parasitics and run a34's on its routed and extracted layout from the
-flow's own reports and `make check-clock`; those of run a15 are the last
-sign-off's, on the RTL and tree before the closure.
+runs a37 to a43 are this RTL's: run a41's on its finished layout from
+`signoff run --only timing`, `--only routing,lvs` and `make check-clock`,
+run a42's from the swap and finish stages' own timing sessions. Those of
+run a34 are of the RTL before commit ed6caa8, on its finished layout,
+from `signoff run --only` and the flow's own reports; those of run a15
+are the last whole sign-off's, on the RTL and tree before the closure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -110,8 +85,8 @@ sign-off's, on the RTL and tree before the closure.
 | Four-state reset simulation | no control output unknown | pass, 5 cases, each reset at exactly its 40 ns minimum | commit 00f4aff, `make reset-sim` |
 | Crossings under core reset pulses | no snapshot or shadow load under the port reset, no snapshot change within 943 ps of a mirror load | pass, 4 cases of 80 pulses of 40 ns | commit 00f4aff, `make cdc-sim` |
 | Gate-level runs, equivalence, crossings, structure | pass | pass on run a34's finished netlist (size, equiv, rtl, structure, crossings, gatesim with 24 of 24 items) | a34, `signoff run --only` |
-| Core clock at SS | 943 ps, no violation | WNS -12.9 ps, 20 endpoints, 81.3 ps in all, on run a41's finished layout (sign-off's slack check); -13.5 ps on the detailed route before its ECO, -2.2 ps at global route | a41, a37 |
-| Hold at SS and FF | no violation | WNS -5.4 ps at SS, -0.7 ps at TT and -6.9 ps at FF (9 endpoints) on run a41's finished layout (sign-off's slack check); -14.5 and -13.6 ps on the detailed route before its ECO | a41, a37 |
+| Core clock at SS | 943 ps, no violation | WNS -12.9 ps, 20 endpoints, 81.3 ps in all, on run a41's finished layout (sign-off's slack check); +2.2 ps after run a42's swaps (the swap and finish stages' sessions, not sign-off) | a41, a42 |
+| Hold at SS, TT and FF | no violation | WNS -5.4, -0.7 and -6.9 ps on run a41's finished layout (sign-off's slack check); +2.3, +4.6 and +2.0 ps after run a42's swaps (the swap stage's session, not sign-off) | a41, a42 |
 | Hold buffers | a few thousand (plan) | 5,822 (198 scan hops, 3,460 port inputs, 1 SRAM pin, 2,163 other) | a37 |
 | Clock skew over registers, SS, TT, FF | at most 80, 60, 45 ps | 73.2, 42.0, 34.4 ps on run a41's finished layout (`make check-clock`); 64.9, 47.0, 47.2 ps on the detailed route before its ECO | a41, a37 |
 | Clock insertion at SS | about 350 ps (plan), at most 700 | 430.6 ps on run a41's finished layout; 398.8 ps on run a34's finished layout (previous RTL) | a41, a34 |
@@ -121,8 +96,8 @@ sign-off's, on the RTL and tree before the closure.
 | Utilization, revision B | 48% | 46.89% of the scan netlist in revision B's core; 48.38% after placement | a37, b03 |
 | Cells | about 94,000 after synthesis (corrected plan), ceiling 100,000 | 87,687 after synthesis | a37 |
 | Placement, macros, grid, IR drop, power | sign-off | pass on run a34's finished layout; power 137.3 mW at TT | a34, `signoff run --only` |
-| Routing, DRC, LVS | sign-off | routing and LVS pass on run a41's finished layout (`signoff run --only routing,lvs`: each failed only on its stale pending rows, removed since; 1,342,100 um of wire); DRC has not run on it; run a15: routing and LVS fail on one short, DRC passes | a41, a15 |
-| Sign-off | SIGNOFF PASS | the whole run has not run on this RTL's layout; on run a41's finished layout `--only timing` passes parasitics and corners, fails electrical only on its stale slew pending row (removed since), and slack is open (setup and hold above); on the previous RTL `signoff run --only` on run a34's finished layout: 16 checks pass, clocks fails only on a stale pending row (removed since), slack and electrical open, routing, DRC and LVS not run; run a15: SIGNOFF FAIL, 23 checks pass | a34, a15 |
+| Routing, DRC, LVS | sign-off | routing and LVS pass on run a41's finished layout (`signoff run --only routing,lvs`, 1,342,100 um of wire); DRC has not run on a layout of this RTL; run a15: routing and LVS fail on one short, DRC passes | a41, a15 |
+| Sign-off | SIGNOFF PASS | not run on a layout of this RTL; on run a41's finished layout `--only timing` reads the slack misses above and no pin over the slew limit, and passes parasitics and corners; run a15 (RTL before the closure): SIGNOFF FAIL, 23 checks pass | a41, a15 |
 
 Run a37's figures on its detailed route before the ECO come from `scripts/check_clock.tcl` (skew,
 insertion and SRAM leads) and from a trial script kept outside the
@@ -209,14 +184,14 @@ unchanged.
 - The ECO stage works on the detailed route: it repairs by sizing, swaps,
   clock driver moves and a few buffers on the extracted layout and takes
   the wires off only the nets that it changed, and its route works on the
-  whole database, keeping every clean wire. The second ECO round's
-  switch and the unsourced tree step are removed. Its repair ran on a
-  copy of run a15's layout (setup -51.3 to -17.8 ps before routing, 540
-  nets to route), on run a34's route and on run a37's (runs a38 and
-  a39, 235 changed nets) and on run a40's (run a41), whose ECO route
-  of the whole database ended with no marker and no unrouted net after
-  seven passes; its repair estimate did not hold on the routed nets
-  (Open).
+  whole database, keeping every clean wire. On run a40's route (run a41)
+  the ECO route of the whole database ended with no marker and no
+  unrouted net after seven passes; its repair estimate did not hold on
+  the routed nets (Open).
+- The swap stage after the ECO route gives cells on paths under their
+  slack targets another threshold-voltage flavor of the same drawing, so
+  that no wire changes and the routed extraction stays true; on run
+  a41's ECO route it closed setup and hold in its own session (run a42).
 - The floorplan holds the frozen outline, and its check holds the placed
   design to it (run a20: 42.73% of the current scan netlist).
 - Revision B's flow is revision A's scripts with `REVISION=icicle_hrr_b`;
@@ -231,35 +206,36 @@ unchanged.
 
 ## Open
 
-The misses stand in `signoff/pending` with the figures of run a41's
-finished layout (`signoff run --only timing`).
+The misses of the last sign-off reading stand in `signoff/pending`.
 Only a whole sign-off can show which remain.
 
-- Run a41's finished layout misses setup by 12.9 ps at SS (20 endpoints,
-  81.3 ps in all; the spill writer's `intake_bin[1]` to bin 7's
-  `bin_release_pos[5]`, launched at 454.8 ps of clock insertion and
-  captured at 367.6 ps) and hold by 5.4 ps at SS, 0.7 ps at TT and 6.9
-  ps at FF (9 endpoints at FF, 16.0 ps in all; a scan hop into ingress
-  lane 5's `skid_valid[0]`, and the spill writer's `intake_partner[104]`
-  into its staging SRAM), in the func and shift modes alike. The ECO
-  repair had estimated +10.2 and +4.0 ps with its new nets unrouted. A
-  second ECO round on the routed database, repairing on its extraction,
-  has not run; each ECO route of the whole database takes about 3 hours
-  and the whole machine.
-- `make signoff` has not run to its end on this RTL's layout. Of its
-  checks, only timing, routing and LVS have run on run a41's finished
-  layout (`--only`); routing and LVS pass but for stale pending rows
-  (removed since), and DRC, power, IR drop, the netlist checks and the
-  rest have not run on it.
+- Revision A is not signed off. Run a41's finished layout misses setup by
+  12.9 ps at SS (20 endpoints, 81.3 ps in all) and hold by 5.4, 0.7 and
+  6.9 ps at SS, TT and FF in sign-off's slack check. Run a42's swaps
+  closed both in the flow's own sessions, but sign-off has not read that
+  layout, and its build folder was lost.
+  Run a43's rebuild reached global route, and its detailed route was
+  stopped unfinished.
+- `make signoff` has not run to its end on a layout of this RTL: DRC,
+  power, IR drop, the clocks, sdc, constrained and exceptions checks and
+  the netlist checks (size, equivalence, RTL match, structure, crossings,
+  gate-level runs) have not read one. The hand-off views of revision A
+  are not committed (`rebuilt` in `signoff/pending`).
 - The ECO route took the wires off 557 nets whose wire ended on their own
   pin at a router worker edge, and off one scan enable net on which its
   first run stopped with DRT-1231 (the pin of run a37's trial too), so it
   reroutes about three times the nets that the repair changed; whether
   the tear-up alone would have avoided that stop was not tried.
 - The detailed route takes 4 h 18 min to 4 h 48 min and 47.2 to 47.5 GB
-  at 8 threads on a machine of 47 GB (runs a37 and a40; run a34: 2 h 33
-  min, 44.9 GB), so it needs a swap file, and it and the ECO route of the
-  whole database (48.9 GB, run a41) cannot run beside another route.
+  at 8 threads on a machine of 47 GB (runs a37 and a40), and about 7 to
+  8 h on the machine of run a43, whose first iteration took 1 h 41 min
+  and whose second had done 30% after 51 min; 14 threads ran the first
+  iteration only 1.22 times as fast. With the ECO route of the whole
+  database (3 h 05 min, 48.9 GB, run a41) and the whole sign-off (about
+  2 h 46 min), the layout needs more machine time than one round gives,
+  and nothing can run beside either route. A route that stops after a
+  set number of iterations and goes on from its saved database in a
+  later round has not been written.
 - The global route stage's leaf trim reads the tree stage's global route,
   and the stage's repairs then move leaves by about 10 ps, so it leaves
   leaves that the ECO trim must catch (run a34). A second trim after the
@@ -342,7 +318,7 @@ check with its self-test (about 35 minutes on 8 threads).
 `make signoff` builds the rest of the flow: scan stitching, clock tree,
 global route with the leaf trim and slew, setup and hold repair (about 30
 minutes, with two one-corner sessions of 3 minutes ahead of it), detailed
-route on 8 threads, the ECO stage, fill and GDS. The ECO stage works on the detailed
+route on 8 threads, the ECO stage, the swap stage, fill and GDS. The ECO stage works on the detailed
 route. `make eco-repair` extracts it, reads each clock leaf's arrival on
 that extraction at SS and FF in two one-corner sessions (about a minute
 each), and, on those parasitics, moves or strengthens the drivers of
@@ -359,8 +335,13 @@ pins at the edge of a router worker lose their wires first, since such
 ends stopped the router with DRT-1231 (a pin without access point) in
 run a10. Where the router still stops so, the stage lists the pin that
 its log names, takes that pin's net's wire off too and runs again, at
-most five times. It writes `8_eco.odb`, which the
-finish stage streams. Markers left by either route
+most five times. It writes `8_eco.odb`. `make eco-swap` extracts that
+database (about a minute) and, at SS, TT and FF on the extraction, gives
+each cell on a path under +2.0 ps of setup or hold slack the faster
+(setup) or slower (hold) threshold-voltage flavor of the same drawing
+where that lowers the sum of the misses; clock tree cells keep theirs
+(about 8 minutes, 4.7 GB). It writes `8_eco_swap.odb`, which the finish
+stage streams. Markers left by either route
 do not stop the flow, and the sign-off's DRC and LVS judge them.
 `make signoff` then runs
 the whole `signoff run` with `--record` and 12 jobs, which writes its
